@@ -1,0 +1,40 @@
+{
+  "top": "marabou_pcc",
+  "files": [
+    "rtl/pcc_clock_gate.sv",
+    "rtl/pcc_sync.sv",
+    "rtl/pcc_reset_sync.sv",
+    "rtl/pcc_clock_mux.sv",
+    "rtl/pcc_sram.sv",
+    "rtl/pcc_regs.sv",
+    "rtl/pcc_input.sv",
+    "rtl/pcc_lane.sv",
+    "rtl/pcc_table.sv",
+    "rtl/pcc_reorder.sv",
+    "rtl/pcc_gap.sv",
+    "rtl/pcc_remap.sv",
+    "rtl/marabou_pcc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 12.5, "target_ns": 12.5},
+    {"port": "reg_clk", "period_ns": 50.0, "target_ns": 50.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "marabou_pcc_tb",
+    "files": ["tb/marabou_pcc_tb.sv"],
+    "inc": [],
+    "data": null,
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/pcc_model.py",
+  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_frame_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
