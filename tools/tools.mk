@@ -1,0 +1,83 @@
+# Synthesis with gatesyn, layout with laypnr in the OpenROAD flow scripts,
+# equivalence with eqcheck
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= /usr/local/bin/laypnr
+EQCHECK  ?= eqcheck
+OPENROAD ?= openroad
+
+# Threads are pinned to their own cores, because other jobs run on the machine.
+SYNTH_THREADS ?= 4
+SYNTH_CPUS    ?= 3-6
+FLOW_CORES    ?= 8
+FLOW_CPUS     ?= 7-14
+
+# Synthesis
+
+SYNTH_STAGES := $(SYNTH_DIR)/stages
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) $(DONT_USE) $(SRAM_LIB) $(SRAM_LEF)
+	mkdir -p $(SYNTH_DIR)/reports
+	rm -rf $(SYNTH_STAGES)
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_TOP=$(TOP) \
+	SYNTH_SOURCES="$(RTL_FILES)" \
+	SYNTH_CELL_LIB=$(SLOW_LIB) \
+	SYNTH_MACRO_LIB=$(SRAM_LIB) \
+	SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_CELL_LEF=$(CELL_LEF) \
+	SYNTH_MACRO_LEF=$(SRAM_LEF) \
+	SYNTH_DONT_USE=$(DONT_USE) \
+	SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_STAGES=$(SYNTH_STAGES) \
+	SYNTH_REPORTS=$(SYNTH_DIR)/reports \
+	SYNTH_NETLIST=$@ \
+	taskset -c $(SYNTH_CPUS) $(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Equivalence of the synthesized netlist with the RTL
+# The checker refuses paths through links and inputs in its working folder, so
+# it runs in the real folder with copies of its inputs one level down.
+
+EQUIVALENCE_DIR    := $(BUILD)/eqcheck
+EQUIVALENCE_RESULT := $(EQUIVALENCE_DIR)/result.json
+
+$(EQUIVALENCE_RESULT): $(SYNTH_NETLIST) tools/equivalence.yaml
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	$(GATESYN) ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
+	  --findings $(EQUIVALENCE_DIR)/in/findings.txt -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES)
+	cp $(SYNTH_NETLIST) $(EQUIVALENCE_DIR)/in/net.v
+	cp -r $(SYNTH_STAGES) $(EQUIVALENCE_DIR)/in/stages
+	cp $(SLOW_LIB) $(EQUIVALENCE_DIR)/in/cells.lib
+	cp $(SRAM_LIB) $(EQUIVALENCE_DIR)/in/sram.lib
+	cp tools/equivalence.yaml $(EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(EQUIVALENCE_DIR)) && \
+	  taskset -c $(SYNTH_CPUS) $(EQCHECK) --config job.yaml 2>&1 | tee run.log
+
+# Layout
+# The flow would resynthesize unless make is told that its netlist is current.
+
+FLOW_MAKE = taskset -c $(FLOW_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
+	WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+	BLOCK_ROOT=$(CURDIR) \
+	NUM_CORES=$(FLOW_CORES) \
+	OPENROAD_EXE=$(LAYPNR) \
+	-o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v \
+	-o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
+
+FLOW_SCRIPT_ENV = BLOCK_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) \
+	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) \
+	SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) SRAM_LIB=$(SRAM_LIB) \
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF)
+
+# Timing of a saved stage, named by STAGE and STAGE_REPORT
+FLOW_TIMING = $(FLOW_SCRIPT_ENV) taskset -c $(FLOW_CPUS) $(LAYPNR) -exit flow/placed_timing.tcl
+
+# A saved stage as DEF for the open tools, named by STAGE
+FLOW_EXPORT_DEF = $(FLOW_SCRIPT_ENV) taskset -c $(FLOW_CPUS) $(LAYPNR) -exit flow/export_def.tcl
+
+FLOW_PICTURES = STAGE=3_place $(FLOW_EXPORT_DEF) && \
+	$(FLOW_SCRIPT_ENV) taskset -c $(FLOW_CPUS) $(LAYPNR) -exit flow/congestion.tcl && \
+	$(FLOW_SCRIPT_ENV) QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -exit flow/pictures.tcl
