@@ -1,0 +1,588 @@
+Marabou-PCC plan
+================
+
+Marabou-PCC is the count-correction block of the photon-counting detector
+module ASIC. One block serves one module of eight 256 x 256 readout chips in
+a 2 x 4 tile, with the top row mounted rotated by 180 degrees. It corrects
+every raw count (mask, deadtime table, flat-field gain), puts each chip's rows
+back into module order, fills the gaps between the chips with virtual pixels
+and hands the output framer a 1036 x 516 virtual frame. It is one flat block,
+``marabou_pcc``, in sky130hd with ten 256 x 32 dual-port SRAMs
+(``sky130_sram_1kbyte_1rw1r_32x256_8``), signed off at 80 MHz on the fab's
+approved cell list.
+
+The ports, registers and every outcome that can be seen from outside are in
+the interface specification (doc/interface.rst). This document gives the
+structure behind them, the floorplan and clocking, and the budgets that the
+implementation is held to.
+
+Data flow
+---------
+
+Pixel words (``LANES`` counts of 12 bits) and coefficient words (``LANES``
+gains and masks of 16 bits) come in on the west side. Each stream has its own
+two-word queue with its ready straight from a flop, and the input gives every
+accepted pixel word its raw row and word number. The join pairs the head pixel
+word, or a pad word, with the head coefficient word and loads the join
+register. That register feeds every lane and addresses the table copies
+directly.
+
+Each of the ``LANES`` correction lanes looks up the deadtime segment of its
+count, applies the piecewise-linear step and the flat-field gain, and rounds
+and saturates to 16 bits six cycles after the join. The join's tags (row slot,
+first raw column, segment part, row end) follow in a five-stage delay line in
+``pcc_reorder``, so the slot writer has the module address ready when the lane
+results arrive. The corrected pixels are written into one of two row slots at
+their module positions, which undoes the reversed rows and segments of the
+rotated chips. Once a row's row-end word is written, the reader sends the row
+in ascending module order, one module word of eight pixels a cycle.
+
+The gap stage splits the gap-edge pixels in two pipeline stages. A gap-edge
+row leaves twice from its slot while it is copied into G0 and G1, and its
+third virtual row is replayed from them. The remap stage packs the 8 or 10
+virtual pixels of each module word into output words and puts them into a
+seven-entry queue, whose head drives the output ports on the east side.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - function
+     - memories
+   * - ``pcc_input``
+     - pixel and coefficient queues, join, frame and row position,
+       malformed-row handling, ``HOLD``, count of output words owed and the
+       row-end hold
+     -
+   * - ``pcc_lane`` (x ``LANES``)
+     - mask, deadtime step, 17 x 12 flat-field multiply, round and saturate
+     - reads one port of a table copy
+   * - ``pcc_table``
+     - ``ceil(LANES/2)`` copies of the 256-segment deadtime table, all written
+       at once from the register port
+     - T0 to T3
+   * - ``pcc_reorder``
+     - delay line for the join's tags, two row slots with their address maps,
+       slot writer, reader with its output credits
+     - R0 to R3
+   * - ``pcc_gap``
+     - split by 3 and 9 with the remainder rule, copy and replay of gap-edge
+       rows
+     - G0, G1
+   * - ``pcc_remap``
+     - packing into output words at fixed offsets, ``out_row``, ``out_sof``,
+       ``out_last``, seven-entry output queue
+     -
+   * - ``pcc_regs``
+     - register port on ``reg_clk``, four-phase crossing to the core,
+       control, status and geometry registers, table window
+     -
+   * - wrappers
+     - ``pcc_sram`` (macro, its clock gates and read data registers),
+       ``pcc_clock_gate`` (sdlclkp), ``pcc_sync``, ``pcc_reset_sync``,
+       ``pcc_clock_mux``
+     -
+
+Output packing
+~~~~~~~~~~~~~~
+
+Module words are eight pixels whatever ``LANES`` is, and the gap-edge columns
+always sit at lane 7 of module words 31, 63 and 95 and at lane 0 of module
+words 32, 64 and 96. Those six words give 10 virtual pixels and every other
+word gives 8. The number of pixels carried over into the next output word is
+therefore fixed by the module word alone.
+
+.. list-table:: Packing by module word
+   :header-rows: 1
+
+   * - module word
+     - virtual pixels
+     - pixels carried after it
+   * - 0 to 30
+     - 8
+     - 0
+   * - 31
+     - 10
+     - 2
+   * - 32
+     - 10
+     - 4
+   * - 33 to 62
+     - 8
+     - 4
+   * - 63
+     - 10
+     - 6
+   * - 64
+     - 10
+     - 8, sent as a word of their own in the next cycle
+   * - 65 to 94
+     - 8
+     - 0
+   * - 95
+     - 10
+     - 2
+   * - 96
+     - 10
+     - 4
+   * - 97 to 126
+     - 8
+     - 4
+   * - 127
+     - 8
+     - 4, sent in the next cycle with zeros in ``out_data[127:64]``
+
+Every module word gives one output word, and the reader leaves an idle cycle
+after words 64 and 127 for the two extra words, so a virtual row is 128 + 2 =
+130 words. For example module word 40 leaves as the four pixels carried from
+word 39 followed by its own pixels 0 to 3, and its pixels 4 to 7 wait for word
+41.
+
+The first version of this plan packed with a running insertion offset and a
+24-entry window, and its one-cycle loop (offset add, decode, 24-to-1 select,
+fanout to 128 bits) was expected to be the critical path. That loop was
+replaced, because the offset is a fixed function of the module word as the
+table shows. Packing is now a few fixed multiplexer settings decoded from the
+word number, and no loop is left.
+
+Packed words wait in a seven-entry queue. Entry 0 drives ``out_data``,
+``out_row``, ``out_sof`` and ``out_last``, and ``out_valid`` comes from a flop,
+so the outputs hold while ``out_ready`` is 0 and keep the last word sent while
+the queue is empty. The reader holds seven credits. It spends one per read
+request, two for module words 64 and 127 because they give two output words,
+and it gets one back for every word sent. The queue therefore never overflows,
+however long ``out_ready`` stays 0, and no stall runs back through the read
+pipeline. With ``out_ready`` at 1 a credit comes back six cycles after its read
+request, so six credits keep the reader at one word a cycle and the seventh
+pays for the extra word after words 64 and 127.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - port 0
+     - port 1
+     - bandwidth
+   * - T0 to T3
+     - read for lane 2i, table write and readback while idle
+     - read for lane 2i+1
+     - one read per lane per cycle
+   * - R0 to R3
+     - write at module positions, byte mask for partial pairs (read data
+       unused)
+     - read, 128 bits a cycle in module order
+     - eight pixels a cycle each way
+   * - G0, G1
+     - copy of a gap-edge row, two pixels a cycle each, and replay read
+     - replay read
+     - write four pixels, replay eight pixels a cycle
+
+Reorder slots
+~~~~~~~~~~~~~
+
+Each reorder bank holds two row slots, addresses 0 to 127 for slot 0 and 128
+to 255 for slot 1, and rows use the slots in turn. One slot address across the
+four banks holds one module word of eight pixels. Module pixel pair ``p`` of
+the word (pixels ``2p`` and ``2p+1``) is in bank ``p``, with the even pixel in
+bits 15:0.
+
+Which address holds which module word is not fixed. Each slot keeps a map
+with one entry per chip column ``C``, made of a block number (0 to 3) and a
+flip bit. Module word ``j`` (chip column ``C = j / 32``, word ``g = j mod 32``
+of the chip) is at slot address ``32 * block + g``, or
+``32 * block + 31 - g`` when the flip bit is set. The reader at step ``j``
+reads exactly that address.
+
+The writer uses the same map, but indexed by the raw segment instead of the
+chip column. Raw group ``u`` (raw columns ``8u`` to ``8u + 7``, in segment
+``u / 32``) is therefore written to the address that the reader read at step
+``u`` of the slot's previous row. When the row-end word is written, the map is
+replaced by the one for the new row. Chip column ``C`` takes the block of the
+segment that feeds it, and that segment's flip bit, inverted if the segment is
+reversed. Inside a word a lane goes to its module position, mirrored in a
+reversed segment.
+
+As an example take the reset geometry at ``LANES = 8`` and slot 0, whose map
+starts as block ``C`` for chip column ``C`` with no flip. The bottom half keeps
+that map. The first top-half row in slot 0 (raw row 256) has segment ``s`` in
+chip column ``3 - s``, reversed, and raw word ``w`` goes to address ``w``. Its
+map then gives chip column ``C`` block ``3 - C`` with the flip bit set, so the
+reader's first step reads address 127, which holds the last raw word. The next
+top-half row in slot 0 writes its raw word 0 to address 127, raw word 1 to
+address 126, and so on, in the order in which the previous row was read.
+
+The writer can never overtake the reader. Raw groups arrive in ascending
+order and the reader's steps run in the same order, so raw group ``u`` only
+needs the reader to be past step ``u``. Each slot keeps a free count, the
+number of steps of its last read pass that have been issued (128 for an empty
+slot, 0 once a row is complete in it). The join fires a word only when the
+free count of its slot is above the raw group of the word's last pixel. The
+write lands seven cycles later at an address that has already been read, and
+the free count only grows while the slot is read, so this holds in every
+geometry and whatever ``out_ready`` does. The map itself only changes at a
+row-end write, which needs the whole slot to be free, so it never changes
+under the reader. An assertion checks that the two ports never meet on one
+address.
+
+A row is read only after its row-end word has been written, because the
+first module word of a reversed row comes from its last raw word. A gap-edge
+row is read twice from its slot, and the free count follows the second pass.
+
+At ``LANES`` of 6 and 7 a raw word can cover two module words. Its pixels
+still fall on different module positions, so every bank takes one address in
+a cycle, and the byte mask writes only the pixels that are present. A word
+that crosses a segment edge (raw column 256, 512 or 768 inside the word) goes
+to two unrelated addresses, so the join issues it twice, once for each
+segment's pixels, and the input waits for it. That happens three times a row
+at ``LANES = 7`` and twice at ``LANES = 6``, where column 768 falls on a word
+boundary.
+
+Gap memories
+~~~~~~~~~~~~
+
+G0 holds module pixels 0 to 3 and G1 pixels 4 to 7 of each module word ``j``,
+two pixels to an address. G0 address ``2j`` holds pixels 1 and 0, address
+``2j+1`` pixels 3 and 2, and G1 holds pixels 5 and 4, and 7 and 6, in the same
+way. While a gap-edge row leaves as its first virtual row, pixels 0, 1, 4 and
+5 of every word are written at ``2j``, and during the second virtual row
+pixels 2, 3, 6 and 7 at ``2j+1``, one port 0 write per memory a cycle. The
+slot is then free, and the third virtual row reads all four addresses of word
+``j`` in one cycle over both ports of both memories.
+
+The copy writes reach port 0 two cycles after the reader's request, while a
+replay read goes out with the request. The reader therefore waits two cycles
+between the second and the third virtual row, so the last copy write and the
+first replay read never share port 0 (an assertion checks it).
+
+Macros
+~~~~~~
+
+The macros have typical-only Liberty. Their figures at the slow and fast
+corners are estimates and take a 10% derate. Read data leaves the macro after
+the falling edge, so it is registered at the next rising edge in a flop
+inside ``pcc_sram`` with no logic in between. The macros have no reset, so
+the table must be loaded after power-up before ``HOLD`` is cleared.
+
+Pipeline and latency
+--------------------
+
+The latency bound counts from the transfer of a row's row-end word to the
+transfer of the first word of its first virtual row. The table counts rising
+edges from the row-end word's handshake (edge 0) for a row whose first module
+word comes from its row-end word, which is the case for a reversed row.
+
+.. list-table:: Row-end word to first output word
+   :header-rows: 1
+
+   * - stage
+     - edges
+     - cycles
+   * - join register (the word was written into the pixel queue at edge 0)
+     - 1
+     - 1
+   * - lane: table read, table data registered, deadtime step, two multiply
+       halves, sum and scale, saturate
+     - 2 to 7
+     - 6
+   * - reorder write at the macro (write registers loaded at edge 7 with the
+       lane result), reader loads its first address
+     - 8
+     - 1
+   * - reorder read at the macro, read data register
+     - 9, 10
+     - 2
+   * - gap split
+     - 11, 12
+     - 2
+   * - packing into the output queue
+     - 13
+     - 1
+   * - output handshake
+     - 14
+     - 1
+   * - total
+     -
+     - 14
+
+The slot's complete flag is set at edge 7 together with the write registers,
+so the reader requests the first word at edge 9, one edge after the write has
+reached the macro.
+
+The release rule below lets the row-end word in while up to 16 output words
+of earlier rows are still owed. When exactly 16 are owed, the last of them
+leaves at edge 14, and the new row's first word waits one cycle at the queue
+head and leaves at edge 15. By this count the worst latency is 15 cycles
+against the specification's bound of 16, and 15 is the usual figure when rows
+follow each other without a gap. The testbench asserts the bound and records
+the worst latency it saw with each run.
+
+.. list-table:: Release of word ``W-1``
+   :header-rows: 1
+
+   * - condition
+     - reason
+   * - at most 16 output words owed
+     - keeps the latency within the bound
+   * - no pixel word queued ahead of it and no pad words being issued
+     - the word is joined in the cycle after its handshake
+   * - its coefficient word received
+     - the join never waits for a late coefficient word
+
+The input counts the output words owed. A row adds 130 when its row-end word
+is joined, a gap-edge row (module row 255 or 256) adds 390, and every word
+sent takes one off. Because the count holds all three virtual rows of a
+gap-edge row, the next row-end word is held until the third one is nearly
+out. That also keeps two adjacent gap-edge rows from sharing G0 and G1.
+``pix_ready`` cannot depend on ``pix_eor``, so the rule applies to the word at
+position ``W-1`` whether it carries ``pix_eor`` or not.
+
+Throughput
+----------
+
+The reader sends a virtual row as 128 reads and two idle cycles, which carry
+the extra words after module words 64 and 127, so a virtual row takes 130
+output cycles. Between the second and third virtual rows of a gap-edge row the
+reader waits one cycle more for the G memories. With rows following each
+other without a gap, a frame therefore needs 516 x 130 + 2 = 67,082 output
+cycles.
+
+At ``LANES = 8`` with a word offered on every cycle the input fills a row in
+128 cycles, fewer than the 130 it takes to send, so the output sets the pace.
+The bound is ``floor(512 * 128 * 16 / 15)`` = 69,905 cycles, which leaves 2,823
+cycles per frame (4%). Rows follow without a gap because of the release rule.
+The next row's row-end word goes in while up to 16 words of the current
+virtual row are still owed, and its first word is ready 14 cycles later.
+
+At ``LANES`` of 7 and 6 the input sets the pace. A row takes ``W`` join cycles
+plus one for each word that crosses a segment edge, 150 and 173 cycles, which
+is more than the 130 output cycles of a row. After a gap-edge row the input is
+held until the row's 390 words are nearly out, which costs about 390 - 150 =
+240 and 390 - 173 = 217 cycles for each of the two gap-edge rows of a frame.
+The frame times in the table are this arithmetic, with input on every cycle.
+The measured frame spans are in the testbench's run records.
+
+.. list-table:: Frame time by lane count, input on every cycle
+   :header-rows: 1
+
+   * - ``LANES``
+     - words per row ``W``
+     - join cycles per row
+     - frame (cycles, estimate)
+     - frame bound (cycles)
+     - pixel rate at 80 MHz, 15 in 16
+   * - 8
+     - 128
+     - 128
+     - 67,082 (output)
+     - 69,905
+     - 600 Mpixel/s
+   * - 7
+     - 147
+     - 150
+     - about 77,300
+     - 80,281
+     - 525 Mpixel/s
+   * - 6
+     - 171
+     - 173
+     - about 89,000
+     - 93,388
+     - 450 Mpixel/s
+
+At the link's long-run rate of 15 words in 16 cycles a row of 128 words
+arrives in about 137 cycles, so at ``LANES = 8`` the input sets the pace as
+well. After a gap-edge row the input is held for about 250 cycles, until the
+row's third virtual row is nearly out. The block then takes up to 128 words
+in 130 cycles against the link's 122, so a backlog of about 235 words is
+worked off in about 5,000 cycles, or about 40 rows. The link receivers must
+buffer the words that arrive while the input is held. With two adjacent
+gap-edge rows (both halves in one row direction) the hold is about twice as
+long. The depths measured by the testbench's queue runs are given in the
+integration notes.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` (port ``clk``, 12.5 ns) clocks everything but the ``reg_clk``
+side of the register port, which is a few dozen flip-flops on ``reg_clk``
+(50 ns, asynchronous). The register port crosses to the core with a
+four-phase handshake. The request and acknowledge levels pass through
+``pcc_sync``, and the address, write data, write flag and read data are held
+stable in registers without reset while they cross.
+
+Clock gates with a test enable (sky130_fd_sc_hd__sdlclkp) gate each lane's
+data registers, each memory's clock and each memory's read data registers.
+The valid bits that open the gates run on the free clock.
+
+Both resets are synchronized on assertion and on release. The plan first had
+an asynchronous assertion, but a falling ``rst_n`` close to a clock edge would
+then change memory pins or a clock gate's enable inside the setup window and
+could write a wrong table word. With the assertion synchronized, every
+register that drives a memory pin or a clock gate enable is reset through its
+data input, and the path is timed like any other. The minimum reset length
+of 200 ns covers the two synchronizer stages of both clocks and lets the
+register port see a dropped acknowledge before the core can answer the same
+request again.
+
+In ``shift`` mode ``test_mode`` is 1: ``pcc_clock_mux`` puts the ``reg_clk``
+flip-flops on ``clk``, the reset synchronizers pass ``rst_n`` and
+``reg_rst_n`` straight through, and the clock gates are open while
+``scan_en`` is 1. All flip-flops shift on ``shift_clk`` (50 ns) in eight
+chains balanced within 10%, stitched by location after global placement.
+The cell list has no latch, so there is no lockup latch. Hold between chains
+is met with buffers.
+
+Floorplan
+---------
+
+The data flow runs west to east, and the ten macros stand in two rows of five
+along the north and south core edges with the logic in a band between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+   * - core (trial)
+     - about 2,230 x 1,390 um, aspect 1.6
+   * - core at 48%
+     - about 2,230 x 1,325 um
+   * - macro columns, west to east
+     - T0/T2, T1/T3, R0/R2, R1/R3, G0/G1 (south/north)
+   * - macro orientation
+     - R270 in the south row, R270 mirrored north to south (MXR90) in the
+       north row
+   * - channels, west to east
+     - about 55, 65, 30, 30, 40 and 20 um
+   * - strips at the core edge
+     - about 10 um between each macro row and the core edge
+   * - logic band
+     - the rest of the height, about 345 um at 48%, west to east: input and
+       lanes, reorder control, gap fill, remap and output
+   * - signal layers
+     - met1 to met4
+
+Turned by 270 degrees, a macro's port 0 face (the LEF's south edge: clk0,
+din0, dout0, wmask0, one address bit and four bits of addr1) faces west and
+port 1's data face (the LEF's north edge: dout1, clk1, one bit of addr1)
+faces east. The LEF's west edge (the rest of addr0, csb0 and web0) then faces
+the band, and the LEF's east edge (csb1 and three bits of addr1) faces the
+core edge, where the strip carries them round to the channels. The north row
+is mirrored so that the same faces point at the band and at the edge.
+
+Each channel is sized from the nets that run along it between the band and a
+macro face, at no more than 80% of the vertical tracks. A channel of width
+``w`` um has ``w / 0.46`` met2 tracks and ``w / 0.92`` met4 tracks, less about
+6% for the met4 supply straps, so it carries about ``2.6 * w`` nets at 80%.
+
+.. list-table:: Channel nets (south half; the north half carries as many, the
+   register port and scan instead of the coefficient bus)
+   :header-rows: 1
+
+   * - channel
+     - nets
+     - width needed (um)
+     - width planned (um)
+   * - west of T0
+     - T0 port 0 (74), half the coefficient bus (66)
+     - 54
+     - 55
+   * - T0 to T1
+     - T0 port 1 (34), T1 port 0 (74), half the coefficient bus (66)
+     - 67
+     - 65
+   * - T1 to R0
+     - T1 port 1 (34), R0 port 0 (42)
+     - 29
+     - 30
+   * - R0 to R1
+     - R0 port 1 (34), R1 port 0 (42)
+     - 29
+     - 30
+   * - R1 to G0
+     - R1 port 1 (34), G0 port 0 (74)
+     - 42
+     - 40
+   * - east of G0
+     - G0 port 1 (34)
+     - 13
+     - 20
+
+A reorder bank's port 0 only writes, so its 32 read data pins stay
+unconnected and its port 0 face needs 42 nets. The read data registers stand
+in the channels beside the macro faces that they serve.
+
+Pins follow the neighbours: the pixel input on the west edge of the band in
+the link receivers' lane order, the output on the east edge of the band, the
+coefficient stream at the mouths of the two westmost south channels, the
+register port and scan at the mouths of the two westmost north channels, and
+``clk`` and ``rst_n`` near the middle of the north edge.
+
+Power
+-----
+
+The grid has met1 rails on the cell rows, met4 vertical straps, and met5
+horizontal straps at the chip grid's pitch that are also the block's supply
+pins, since met5 is shared with the chip grid. Met5 straps cross each macro's
+rotated met4 supply stripes (1.74 um wide, 1.66 um apart) and connect to
+them.
+
+The supply is 1.8 V, so the static IR-drop target of 2% is 36 mV per rail.
+The ten macros draw 5 mW each at 80 MHz (50 mW). The logic of about 40,000
+cells is estimated at 20 to 40 mW at the workload's activity, so the block
+draws about 50 mA. Spread over the core of about 3 mm2, that is about
+17 nA/um2. A met1 rail between two met4 straps 27 um apart then drops well
+under 1 mV, and the met4 and met5 straps, fed from every met5 strap at the
+block's edge, stay far below the 36 mV limit. The sign-off run measures the
+drop with the workload's power.
+
+Timing budgets
+--------------
+
+.. list-table:: Budgets at ss, 1.60 V, 100 C, with 5% OCV and 375 ps setup
+   uncertainty
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - output packing (word number decode, fixed multiplexer settings,
+       fanout to 128 bits)
+     - one cycle, with no loop since the offsets follow from the module word
+   * - ``out_ready`` (5.6 ns outside) to the output queue's shift enables
+     - 6.5 ns, buffered to about 1,000 flops
+   * - memory read data to its first flop
+     - half a cycle, 6.25 ns less the macro's clock-to-output (0.34 to
+       0.48 ns typical, plus the 10% derate) and the uncertainty, which
+       leaves about 5 ns for the wire
+   * - flat-field multiply 17 x 12
+     - two stages
+   * - coefficient inputs (6.25 ns outside)
+     - 5.9 ns from the pin to a flop at the pin cluster, with no logic before
+       it
+   * - pixel inputs (5.0 ns outside)
+     - 7.1 ns from the pin to the skid buffer
+   * - outputs (5.6 ns outside)
+     - 6.5 ns from the clock to the pin, straight from flops
+   * - register port (20 ns each way of 50 ns)
+     - relaxed
+   * - crossing between ``core_clk`` and ``reg_clk``
+     - bounded by a maximum delay of one ``core_clk`` period on the levels,
+       with the qualified data held for at least two cycles of the
+       receiving clock
+
+Every mode is timed at the slow and fast corners. Placed timing at the slow
+corner, with scan flops, clock gates, OCV and uncertainty in, must have a WNS
+no worse than -0.625 ns (5% of the period) before routing starts.
+
+Area
+----
+
+Utilization is the standard-cell area (logic, registers, clock tree, buffers
+and taps, no fill or decap) over the core area left by the macros. The ten
+macros take 10 x 479.78 x 397.5 um = 1.907 mm2. With the planned 38,000 cells
+at about 11 um2 and 20% for scan, tree and repair, the cells take about
+0.5 mm2, and a core near 1.907 + 0.5 / 0.48 = 2.95 mm2 gives 48%. The outline
+is fixed at RTL freeze from the cell area of the first routed layout.
