@@ -1,7 +1,6 @@
-# Scan chains by location
-# The flops were swapped for their scan twins after the floorplan, each with
-# its scan data tied to its own output. Here they are joined into the chains,
-# scan_en gets a buffer tree, and scan_out leaves its tie cells.
+# Scan chains by location, after global placement
+# Each scan flop still has its scan data tied to its own output from the swap
+# after the floorplan.
 
 set ::scan_block [ord::get_db_block]
 set ::scan_db [ord::get_db]
@@ -154,8 +153,13 @@ proc scan_single_load {flop} {
   set seen 0
   while {[llength $nets] > 0} {
     set nets [lassign $nets net]
-    if {[incr seen] > 64 || [llength [$net getBTerms]] > 0} {
+    if {[incr seen] > 64} {
       return NULL
+    }
+    foreach bterm [$net getBTerms] {
+      if {![string match "scan_out\\\[*" [$bterm getName]]} {
+        return NULL
+      }
     }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -269,10 +273,132 @@ foreach flop $flops {
     lappend last_excluded $flop
   }
 }
-puts "Scan: [llength $last_excluded] flops kept off the chain ends:"
-foreach flop $last_excluded {
-  puts "  [$flop getName]"
+puts "Scan: [llength $last_excluded] flops kept off the chain ends"
+
+# Flops with a reset
+# scan_out follows the last flop of its chain in functional operation too, so
+# every chain ends on a flop that the reset sets, to keep scan_out known from
+# reset on. A reset net is driven by the cell that takes both a reset port and
+# the second stage of that port's synchronizer (the test bypass).
+proc scan_port_behind {net} {
+  while {$net ne "NULL"} {
+    lassign [scan_driver $net] kind object
+    if {$kind eq "port"} {
+      return [$object getName]
+    }
+    if {$kind ne "pin"} {
+      return {}
+    }
+    set inst [$object getInst]
+    set master [$inst getMaster]
+    if {![scan_is_buffer $master] && ![scan_is_inverter $master]} {
+      return {}
+    }
+    set net [scan_input_net $inst A]
+  }
+  return {}
 }
+
+proc scan_logic_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[scan_is_buffer $master] || [scan_is_inverter $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+set ::scan_reset_nets [dict create]
+foreach flop $last_excluded {
+  set port [scan_port_behind [scan_input_net $flop D]]
+  if {$port eq {}} {
+    continue
+  }
+  set second [scan_single_load $flop]
+  foreach inst [scan_logic_loads [[$second findITerm Q] getNet]] {
+    if {![scan_is_logic $inst]} {
+      continue
+    }
+    set bypass 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+          && [scan_port_behind [$iterm getNet]] eq $port} {
+        set bypass 1
+      }
+    }
+    if {!$bypass} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set ::scan_reset_nets [[$iterm getNet] getName] $port
+      }
+    }
+  }
+}
+puts "Scan: [dict size $::scan_reset_nets] reset nets"
+
+proc scan_has_reset {flop} {
+  set nets {}
+  foreach pin {D DE} {
+    set net [scan_input_net $flop $pin]
+    if {$net ne "NULL"} {
+      lappend nets [list $net 0]
+    }
+  }
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets entry]
+    lassign $entry net depth
+    if {[dict exists $::scan_reset_nets [$net getName]]} {
+      return 1
+    }
+    lassign [scan_driver $net] kind object
+    if {$kind ne "pin"} {
+      continue
+    }
+    set inst [$object getInst]
+    set master [$inst getMaster]
+    if {![scan_is_logic $inst]} {
+      continue
+    }
+    if {![scan_is_buffer $master] && ![scan_is_inverter $master]} {
+      incr depth
+    }
+    if {$depth > $::scan_crossing_depth} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend nets [list [$input getNet] $depth]
+      }
+    }
+  }
+  return 0
+}
+
+array set with_reset {}
+foreach flop $flops {
+  if {[scan_has_reset $flop]} {
+    set with_reset($flop) 1
+  }
+}
+puts "Scan: [array size with_reset] flops with a reset"
 
 # Order
 # One serpentine runs through vertical strips, south to north and back, from
@@ -286,13 +412,9 @@ foreach flop $flops {
   lassign [scan_center $flop] x y
   set strip [expr {($x - [$core xMin]) / $strip_width}]
   set along [expr {$strip % 2 ? -$y : $y}]
-  lappend keyed [list $strip $along $x $flop]
+  lappend keyed [list $strip $along $flop]
 }
-set order {}
-foreach entry [lsort -integer -index 1 $keyed] {
-  lappend order $entry
-}
-set order [lsort -integer -index 0 $order]
+set order [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
 
 set chains {}
 set start 0
@@ -300,17 +422,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set end [expr {($chain + 1) * $flop_count / $chain_count}]
   set members {}
   foreach entry [lrange $order $start [expr {$end - 1}]] {
-    lappend members [lindex $entry 3]
+    lappend members [lindex $entry 2]
   }
   set start $end
 
-  # A synchronizer's first stage never drives scan_out
+  # The chain ends on the nearest flop with a reset that is no synchronizer's
+  # first stage.
   set last [expr {[llength $members] - 1}]
-  while {$last > 0 && [lindex $members $last] in $last_excluded} {
+  while {$last >= 0 && ([lindex $members $last] in $last_excluded
+                        || ![info exists with_reset([lindex $members $last])])} {
     incr last -1
   }
-  if {$last == 0} {
-    error "Scan: chain $chain has no flop that can end it"
+  if {$last < 0} {
+    error "Scan: chain $chain holds no flop with a reset to end it"
   }
   set tail [lindex $members $last]
   set members [lreplace $members $last $last]
@@ -420,9 +544,9 @@ puts [format "Scan: %d flops in %d chains, %.0f um between neighbours" \
   $flop_count $chain_count [expr {double($wire_length) / [$::scan_block getDefUnits]}]]
 
 # Scan enable tree
-# The buffers and inverter pairs on scan_en are taken out, and every enable pin is
-# driven again through a tree built by location, with at most this many
-# loads on each buffer.
+# The buffers and inverter pairs on scan_en are taken out, and every enable
+# pin is driven again through a tree built by location, with at most this
+# many loads on each buffer.
 set fanout 16
 set root [[$::scan_block findBTerm scan_en] getNet]
 set sinks {}
@@ -451,21 +575,18 @@ while {[llength $nets] > 0} {
   }
 }
 
-set enable_pins 0
+array set enable_sinks {}
 foreach iterm $sinks {
-  if {[[$iterm getMTerm] getName] eq "SCE"} {
-    incr enable_pins
-  }
+  set enable_sinks($iterm) 1
 }
-set scan_enable_flops 0
+set unreached 0
 foreach flop $flops {
-  set net [[$flop findITerm SCE] getNet]
-  if {$net ne "NULL"} {
-    incr scan_enable_flops
+  if {![info exists enable_sinks([$flop findITerm SCE])]} {
+    incr unreached
   }
 }
-if {$scan_enable_flops != $flop_count} {
-  error "Scan: [expr {$flop_count - $scan_enable_flops}] scan flops without an enable"
+if {$unreached > 0} {
+  error "Scan: scan_en reaches no enable on $unreached scan flops"
 }
 
 foreach inst $buffers {
@@ -547,4 +668,4 @@ while {[llength $items] > $fanout} {
 foreach item $items {
   [lindex $item 2] connect $root
 }
-puts "Scan: scan_en reaches [llength $sinks] pins ($enable_pins enables) through $buffer_count buffers in $level levels"
+puts "Scan: scan_en reaches [llength $sinks] pins through $buffer_count buffers in $level levels"
