@@ -16,7 +16,10 @@ FLOW_CPUS     ?= 7-14
 
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) $(DONT_USE) $(SRAM_LIB) $(SRAM_LEF)
+$(STAMPS)/synth.stamp: $(sort tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) $(DONT_USE) $(SRAM_LIB) $(SRAM_LEF)) FORCE
+	$(content_stamp)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.stamp
 	mkdir -p $(SYNTH_DIR)/reports
 	rm -rf $(SYNTH_STAGES)
 	SYNTH_THREADS=$(SYNTH_THREADS) \
@@ -77,6 +80,9 @@ FLOW_TIMING = $(FLOW_SCRIPT_ENV) taskset -c $(FLOW_CPUS) $(LAYPNR) -exit flow/pl
 
 # A saved stage as DEF for the open tools, named by STAGE
 FLOW_EXPORT_DEF = $(FLOW_SCRIPT_ENV) taskset -c $(FLOW_CPUS) $(LAYPNR) -exit flow/export_def.tcl
+
+# Checks on the placed design
+FLOW_PLACE_CHECKS = $(FLOW_SCRIPT_ENV) FUNC_SDC=$(FUNC_SDC) taskset -c $(FLOW_CPUS) $(LAYPNR) -exit flow/place_checks.tcl
 
 FLOW_PICTURES = STAGE=3_place $(FLOW_EXPORT_DEF) && \
 	$(FLOW_SCRIPT_ENV) taskset -c $(FLOW_CPUS) $(LAYPNR) -exit flow/congestion.tcl && \
