@@ -46,41 +46,54 @@ FLOW_RESULTS := $(FLOW_DIR)/results/$(PLATFORM)/$(TOP)/base
 FLOW_REPORTS := $(FLOW_DIR)/reports/$(PLATFORM)/$(TOP)/base
 FLOW_CONFIG  ?= flow/config.mk
 
+# Content stamps
+# The checkout is laid anew in every session, so the dates of its files say
+# nothing about change. A stamp holds the hashes of its inputs and is
+# rewritten only when they differ, and a stage depends on its stamp.
+STAMPS := $(BUILD)/stamps
+
+define content_stamp
+	mkdir -p $(@D)
+	sha256sum $(filter-out FORCE,$^) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 # Tool commands and their recipes
 include tools/tools.mk
 
-.PHONY: synth equivalence floorplan place placed_timing pictures check_floorplan
+.PHONY: synth equivalence floorplan place placed_timing pictures check_floorplan place_checks
 
 synth: $(SYNTH_NETLIST)
 
 equivalence: $(EQUIVALENCE_RESULT)
 
-# The flow starts from the synthesized netlist, never from its own synthesis.
-# A new netlist therefore clears every layout stage after it.
-$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
-	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
-	cp $< $@
-
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(SYNTH_SDC)
-	mkdir -p $(FLOW_RESULTS)
-	cp $< $@
-
-# The flow tracks its hook files, but not the settings or the common floorplan
-# derivation, so a change there clears the floorplan and every stage after it.
-$(FLOW_RESULTS)/floorplan.stamp: $(FLOW_CONFIG) flow/config.mk flow/plan.tcl flow/scan_replace.tcl
-	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
-	touch $@
-
-FLOW_INPUTS := $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/floorplan.stamp \
+# The flow starts from the synthesized netlist, never from its own synthesis,
+# and every setting or hook up to placement can move the floorplan. A change
+# in any of them clears every layout stage.
+PLACE_HOOKS := flow/plan.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl \
+	flow/scan_replace.tcl $(wildcard flow/scan_stitch.tcl)
+LAYOUT_INPUTS := $(SYNTH_NETLIST) $(SYNTH_SDC) $(FUNC_SDC) $(FLOW_CONFIG) flow/config.mk $(PLACE_HOOKS) \
 	$(SRAM_LIB) $(SRAM_LEF) $(DONT_USE)
 
-floorplan: $(FLOW_INPUTS)
+$(STAMPS)/layout.stamp: $(sort $(LAYOUT_INPUTS)) FORCE
+	$(content_stamp)
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/layout.stamp
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(SYNTH_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) floorplan
 
-place: $(FLOW_INPUTS)
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
 	$(FLOW_MAKE) place
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+place: $(FLOW_RESULTS)/3_place.odb
 
 placed_timing: place
 	STAGE=3_3_place_gp STAGE_REPORT=$(FLOW_REPORTS)/timing_global_place.rpt $(FLOW_TIMING)
@@ -93,6 +106,10 @@ check_floorplan: place
 	STAGE=3_place $(FLOW_EXPORT_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config $(FLOW_CONFIG) \
 	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEF)
+
+# Constraints, macros and supply on the placed design, for CI
+place_checks: place
+	$(FLOW_PLACE_CHECKS)
 
 # Clock tree, routing and hand-off views follow here.
 

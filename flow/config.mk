@@ -39,8 +39,10 @@ export CORE_AREA = 4.6 5.44 2234.68 1395.36
 export OUTLINE_FROZEN = 0
 
 # Channels are sized so that their nets take at most this share of the met2
-# and met4 tracks.
-export CHANNEL_TRACK_SHARE = 0.8
+# and met4 tracks that the router keeps. The adjustment is the platform's
+# global-route setting, repeated here for the channel sizing.
+export CHANNEL_TRACK_SHARE      = 0.8
+export ROUTING_LAYER_ADJUSTMENT = 0.2
 export UTILIZATION_TARGET = 48
 
 export FOOTPRINT_TCL       = $(BLOCK_ROOT)/flow/pins.tcl
@@ -62,3 +64,6 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PLACE_DENSITY          = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN      = 1
+
+# Scan chains are stitched by location once cells have a place.
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_ROOT)/flow/scan_stitch.tcl

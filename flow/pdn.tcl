@@ -15,39 +15,59 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Every channel needs a met4 strap of each net, or the rows between two SRAMs
-# are left without supply. The straps go in pairs, and the pitch and offset
-# are the first on the site grid, from the usual 27.14 um down, that put a
-# whole pair inside every channel.
-set strap_width 1.6
-set strap_spacing 1.7
+# are left without supply, and the channels are sized for exactly one pair.
+# The pitch is the least on the site grid, from the widest channel up, at
+# which some offset puts one whole pair in every channel. Among the pitches up
+# to 20 um above that one, the choice puts the most pairs inside a single
+# 6.9 um gcell of the router, where a pair takes the met4 capacity of one
+# gcell and not of two. The band gets the same pitch, which is ample for its
+# met1 rails.
+lassign $plan(strap_pair) strap_width strap_spacing
 set pair_width [expr {2 * $strap_width + $strap_spacing}]
 set clearance 2.0
 set site 0.46
 lassign $plan(core) core_x1
+set widest 0.0
+foreach channel $plan(channels) {
+  set widest [expr {max($widest, [lindex $channel 1] - [lindex $channel 0])}]
+}
+set gcell 6.9
+set least [expr {ceil(($widest - 2 * $clearance - $pair_width) / $site) * $site}]
 set met4_pitch {}
-for {set pitch 27.14} {$pitch > 18.0 && $met4_pitch eq {}} {set pitch [expr {$pitch - $site}]} {
+set best_straddles 0
+for {set pitch $least} {$pitch < 200.0} {set pitch [expr {$pitch + $site}]} {
+  if {$met4_pitch ne {} && $pitch > $met4_pitch + 20.0} {
+    break
+  }
   for {set offset 0.0} {$offset < $pitch} {set offset [expr {$offset + $site}]} {
     set fits 1
+    set straddles 0
     foreach channel $plan(channels) {
       lassign $channel from to
       set first [expr {$core_x1 + $offset}]
-      set k [expr {ceil(($from + $clearance - $first) / $pitch)}]
-      if {$first + $k * $pitch + $pair_width > $to - $clearance} {
+      set low [expr {ceil(($from + $clearance - $first) / $pitch - 1e-6)}]
+      set high [expr {floor(($to - $clearance - $pair_width - $first) / $pitch + 1e-6)}]
+      if {$high != $low} {
         set fits 0
         break
       }
+      set phase [expr {fmod($first + $low * $pitch, $gcell)}]
+      if {$phase < 0.2 || $phase + $pair_width > $gcell - 0.2} {
+        incr straddles
+      }
     }
-    if {$fits} {
+    if {$fits && ($met4_pitch eq {} || $straddles < $best_straddles)} {
       set met4_pitch $pitch
       set met4_offset $offset
-      break
+      set best_straddles $straddles
     }
   }
 }
 if {$met4_pitch eq {}} {
-  error "no met4 strap pitch puts a pair in every channel"
+  error "no met4 strap pitch puts exactly one pair in every channel"
 }
-puts [format "Power: met4 strap pairs at a pitch of %.2f um from offset %.2f um" $met4_pitch $met4_offset]
+puts [format "Power: met4 strap pairs at a pitch of %.2f um from offset %.2f um, %d of them across two gcells" \
+  $met4_pitch $met4_offset $best_straddles]
 
 # Met5 over the SRAM supply stripes
 # Turned a quarter, each macro's met4 supply stripes run west to east, 1.74 um

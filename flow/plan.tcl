@@ -141,8 +141,20 @@ foreach key [array names plan mouth,*] {
   lappend channel_nets($row,$channel) {*}$plan($key)
 }
 
+# The router keeps only (1 - adjustment) of each layer's tracks, and the one
+# met4 strap pair of every channel takes the tracks under it and one more, so
+# both count against the channel.
+set adjustment $::env(ROUTING_LAYER_ADJUSTMENT)
+set usable_per_um [expr {(1.0 - $adjustment) * $tracks_per_um}]
+set met4_pitch [expr {[[$tech findLayer met4] getPitch] / double($dbu)}]
+set plan(strap_pair) {1.6 1.7}
+lassign $plan(strap_pair) strap_width strap_spacing
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+set strap_tracks [expr {ceil($pair_width / $met4_pitch) + 1}]
+set strap_um [expr {$strap_tracks * (1.0 - $adjustment) / $usable_per_um}]
+
 set plan(channel_nets) {}
-set plan(channel_need) {}
+set most_nets {}
 for {set k 0} {$k < $channel_count} {incr k} {
   set most 0
   foreach row {south north} {
@@ -150,9 +162,27 @@ for {set k 0} {$k < $channel_count} {incr k} {
     lappend plan(channel_nets) $count
     set most [expr {max($most, $count)}]
   }
-  set need [expr {$most / ($plan(track_share) * $tracks_per_um)}]
-  lappend plan(channel_need) [expr {ceil($need / $site_width) * $site_width}]
+  lappend most_nets $most
 }
+
+# Where the outline is too narrow for the share, every channel gets the same,
+# higher share instead, so that no channel is shorter than the others.
+set available [expr {$core_x2 - $core_x1 - [llength $plan(columns)] * $lef_height}]
+set net_total [tcl::mathop::+ {*}$most_nets]
+set plan(channel_share) [expr {$net_total / ($usable_per_um * ($available - $channel_count * $strap_um))}]
+set rule_width [expr {$net_total / ($plan(track_share) * $usable_per_um) + $channel_count * $strap_um}]
+if {$plan(channel_share) > $plan(track_share)} {
+  set message [format "channels hold their nets at %.0f%% of the router's tracks, above %.0f%%; they need %.1f um, the outline gives %.1f um" \
+    [expr {100 * $plan(channel_share)}] [expr {100 * $plan(track_share)}] $rule_width $available]
+  if {$::env(OUTLINE_FROZEN)} {
+    error $message
+  }
+  puts "Floorplan: $message"
+  set share $plan(channel_share)
+} else {
+  set share $plan(track_share)
+}
+set plan(channel_need) [lmap most $most_nets {expr {$most / ($share * $usable_per_um) + $strap_um}}]
 
 # Columns on the site grid, the last channel takes what is left
 # The first stage stores the columns in the database, so that later stages
@@ -165,7 +195,7 @@ if {$stored ne "NULL"} {
   set x $core_x1
   for {set k 0} {$k < [llength $plan(columns)]} {incr k} {
     set x [expr {$x + [lindex $plan(channel_need) $k]}]
-    set x [expr {$core_x1 + ceil(($x - $core_x1) / $site_width - 1e-6) * $site_width}]
+    set x [expr {$core_x1 + round(($x - $core_x1) / $site_width) * $site_width}]
     lappend plan(column_x) $x
     set x [expr {$x + $lef_height}]
   }
@@ -190,13 +220,13 @@ set north_top [expr {floor(($core_y2 - $plan(strip) - $grid_offset) / $grid) * $
 set plan(row_y) [list [expr {$south_top - $lef_width}] [expr {$north_top - $lef_width}]]
 set plan(band) [list $south_top [expr {$north_top - $lef_width}]]
 
-puts [format "Floorplan: channels %s um (need %s), nets south/north %s, band %.2f to %.2f um" \
+puts [format "Floorplan: channels %s um (need %s), nets south/north %s, share %.2f, band %.2f to %.2f um" \
   [join [lmap channel $plan(channels) {format %.2f [expr {[lindex $channel 1] - [lindex $channel 0]}]}] /] \
   [join [lmap need $plan(channel_need) {format %.2f $need}] /] \
-  [join $plan(channel_nets) /] {*}$plan(band)]
+  [join $plan(channel_nets) /] $share {*}$plan(band)]
 
 set east_width [expr {$core_x2 - $west}]
-if {$east_width < [lindex $plan(channel_need) end]} {
+if {$east_width < [lindex $plan(channel_need) end] - [llength $plan(columns)] * $site_width / 2} {
   error [format "core is %.2f um too narrow for the east channel" \
     [expr {[lindex $plan(channel_need) end] - $east_width}]]
 }
