@@ -669,3 +669,6 @@ foreach item $items {
   [lindex $item 2] connect $root
 }
 puts "Scan: scan_en reaches [llength $sinks] pins through $buffer_count buffers in $level levels"
+
+# The new buffers join the supply nets like every other cell
+global_connect
