@@ -113,4 +113,50 @@ place_checks: place
 
 # Clock tree, routing and hand-off views follow here.
 
-# Sign-off and the project's own checks follow here.
+# Sign-off and the project's own checks
+
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG := signoff/marabou_pcc.toml
+SIGNOFF_CORES  ?= 8
+PLACED_DEF     := $(FLOW_RESULTS)/3_place.def
+
+.PHONY: cells model_test bench function early check_cells_synth check_gates lanes ci
+
+cells: $(DONT_USE)
+
+# Reference model on its directed cases
+model_test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+# Testbench on the RTL, then coverage and mutants
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_bench
+
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_function
+
+# Constraints and taps on the placed design
+early: check_floorplan
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early
+
+# Approved cells in the synthesized netlist and the placed design
+check_cells_synth: $(SYNTH_NETLIST) $(DONT_USE)
+	$(PYTHON) scripts/check_cells.py $(SYNTH_NETLIST)
+
+check_cells_placed: check_floorplan
+	$(PYTHON) scripts/check_cells.py $(PLACED_DEF)
+
+# Clock gates on every lane and memory
+check_gates: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_clock_gates.py $(SYNTH_NETLIST)
+
+# The lane counts that are not signed off
+lanes:
+	scripts/check_lanes.sh
+
+# What CI runs on every landing
+CI_STEPS := cells model_test function lanes check_cells_synth check_gates equivalence placed_timing \
+	place_checks check_floorplan check_cells_placed early
+
+ci:
+	scripts/ci_steps.sh $(CI_STEPS)

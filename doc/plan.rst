@@ -586,3 +586,25 @@ macros take 10 x 479.78 x 397.5 um = 1.907 mm2. With the planned 38,000 cells
 at about 11 um2 and 20% for scan, tree and repair, the cells take about
 0.5 mm2, and a core near 1.907 + 0.5 / 0.48 = 2.95 mm2 gives 48%. The outline
 is fixed at RTL freeze from the cell area of the first routed layout.
+
+Size and lane count
+~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the full design (run ``synth-1`` in the run records)
+gave 18,245 standard cells and 4,384 registers at ``LANES = 8``, with about
+208,000 um2 of cell area. That is less than half of the 38,000 cells first
+estimated. ``LANES = 8`` is the legal value nearest to the estimate, so the
+block keeps 8 lanes, and the planned size is corrected to the real count
+instead of being padded. Most of the difference is in the output packing,
+which needs no window and no offset loop (see Output packing), and in the
+lanes, whose multipliers came out smaller than estimated.
+
+With the real count the two outline targets no longer fit together. The
+placed cells of the trial layout, with taps, take 314,000 um2, and about 10%
+more is expected for the clock tree and repair. At 48% that asks for a core
+of about 1.907 + 0.346 / 0.48 = 2.63 mm2. The plan's five macro columns and
+six channels need a width of at least 2,230 um, so that core is about
+2,230 x 1,180 um, an aspect of 1.89. At 1.6:1 a core of 2.63 mm2 would be
+2,051 um wide and leave 63 um for all six channels. No arrangement that keeps
+two rows of five macros meets both targets. The choice is made at RTL freeze
+and recorded there.
