@@ -145,7 +145,9 @@ Valid never waits for ready, and once valid is 1 the word and valid are held
 until the transfer. The block keeps to this on the output: ``out_valid``,
 ``out_data``, ``out_row``, ``out_sof`` and ``out_last`` do not change while
 ``out_valid`` is 1 and ``out_ready`` is 0. While ``out_valid`` is 0 the output
-fields keep the last word sent. ``pix_ready``, ``coef_ready`` and
+fields keep the last word sent. From reset until the first word,
+``out_row``, ``out_sof`` and ``out_last`` are 0 and ``out_data`` is
+undefined. ``pix_ready``, ``coef_ready`` and
 ``out_valid`` come straight from flip-flops.
 
 Frames
@@ -325,6 +327,9 @@ the two aligned, so a faulty row or frame never affects the next frame.
        511, then the word starts a new frame
      - ``SHORT_FRAME``
 
+After a long row 511 the frame has ended, so the words that follow it are
+dropped as words outside a frame and set ``NO_SOF``, not ``LONG_ROW``.
+
 A pad word uses one coefficient word and gives masked pixels, so its virtual
 pixels are 0. A frame therefore always leaves whole, as 516 virtual rows of
 130 words. The rules combine: a word with ``pix_sof`` among dropped words
@@ -341,7 +346,8 @@ The register port is a four-phase handshake on ``reg_clk``. The master sets
 out the access in the core and raises ``reg_ack``, with ``reg_rdata`` valid for
 a read. The master then lowers ``reg_req`` and the block lowers ``reg_ack``. A
 new request may start once ``reg_ack`` is 0. ``reg_rdata`` keeps its value
-until the next read completes.
+until the next read completes. ``reg_ack`` and ``reg_rdata`` change only just
+after a rising edge of ``reg_clk``.
 
 Addresses are 32-bit word addresses. An address that is not listed reads as
 0 and ignores writes. Every access is acknowledged.
