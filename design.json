@@ -28,7 +28,21 @@
     "inc": [],
     "data": null,
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=queue +seed=2",
+      "+test=adjacent +seed=3",
+      "+test=geometry +geometry_bottom=14567 +geometry_top=14567 +seed=4",
+      "+test=geometry +geometry_bottom=03210 +geometry_top=03210 +geometry_shuffle=1 +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=late_coefficients +seed=7",
+      "+test=registers +seed=8 +reg_period_ns=50.3",
+      "+test=resets +seed=9 +reg_period_ns=50.3",
+      "+test=malformed +seed=10",
+      "+test=resets +seed=11 +reg_period_ns=49.8 +reg_phase_ns=3.9",
+      "+test=backpressure +seed=12 +geometry_bottom=04567 +geometry_top=03210 +reg_phase_ns=31.1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/pcc_model.py",
