@@ -26,7 +26,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $env(SYNTH_TOP) {*}$env(SYNTH_SOURCES)
+# Top parameters, as NAME=VALUE words in SYNTH_PARAMETERS
+set parameters {}
+if {[info exists env(SYNTH_PARAMETERS)]} {
+  foreach parameter $env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $parameter
+  }
+}
+
+read_rtl -top $env(SYNTH_TOP) {*}$parameters {*}$env(SYNTH_SOURCES)
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
 synthesize -stages $env(SYNTH_STAGES)

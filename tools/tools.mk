@@ -58,6 +58,76 @@ $(EQUIVALENCE_RESULT): $(SYNTH_NETLIST) tools/equivalence.yaml
 	cd $$(realpath $(EQUIVALENCE_DIR)) && \
 	  taskset -c $(SYNTH_CPUS) $(EQCHECK) --config job.yaml 2>&1 | tee run.log
 
+# Synthesis at the other legal LANES values
+# Each value gets its own folder, and a netlist without cells fails.
+
+LANES_VALUES   ?= 6 7
+LANES_DIR      := $(BUILD)/lanes
+LANES_NETLISTS := $(foreach lanes,$(LANES_VALUES),$(LANES_DIR)/synth$(lanes)/$(TOP).v)
+
+$(LANES_DIR)/synth%/$(TOP).v: $(STAMPS)/synth.stamp
+	rm -rf $(@D)
+	mkdir -p $(@D)/reports
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_TOP=$(TOP) \
+	SYNTH_PARAMETERS=LANES=$* \
+	SYNTH_SOURCES="$(RTL_FILES)" \
+	SYNTH_CELL_LIB=$(SLOW_LIB) \
+	SYNTH_MACRO_LIB=$(SRAM_LIB) \
+	SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_CELL_LEF=$(CELL_LEF) \
+	SYNTH_MACRO_LEF=$(SRAM_LEF) \
+	SYNTH_DONT_USE=$(DONT_USE) \
+	SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_STAGES=$(@D)/stages \
+	SYNTH_REPORTS=$(@D)/reports \
+	SYNTH_NETLIST=$(@D)/netlist.v \
+	taskset -c $(SYNTH_CPUS) $(GATESYN) --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	  || { tail -n 20 $(@D)/synth.log; echo "LANES $*: synthesis failed, see $(@D)/synth.log"; exit 1; }
+	cells=$$(awk '$$1 == "cells" { print $$2 }' $(@D)/reports/results.rpt); \
+	instances=$$(grep -cE '^ *sky130_[A-Za-z0-9_]+ +[^ ]+ *\(' $(@D)/netlist.v || true); \
+	if [ -z "$$cells" ] || [ "$$cells" -eq 0 ] || [ "$$instances" -eq 0 ]; then \
+	  echo "LANES $*: netlist has no cells (report: '$$cells', instances: $$instances)"; exit 1; \
+	fi
+	mv $(@D)/netlist.v $@
+
+LANES_SUMMARY = for lanes in $(LANES_VALUES); do \
+	  cells=$$(awk '$$1 == "cells" { print $$2 }' $(LANES_DIR)/synth$$lanes/reports/results.rpt); \
+	  [ -n "$$cells" ] && [ "$$cells" -gt 0 ] || { echo "LANES $$lanes: no cell count"; exit 1; }; \
+	  echo "LANES $$lanes: synthesis PASS, $$cells cells"; \
+	done
+
+# Equivalence of the placed netlist with the RTL
+# The scan chains are stitched into the placed netlist, so scan_en is held low
+# and scan_out, tied low in the RTL, is taken off both sides. Cells without
+# signal pins (taps) are left out when the netlist is written.
+
+PLACED_EQUIVALENCE_DIR     := $(BUILD)/eq_placed
+PLACED_NETLIST             := $(PLACED_EQUIVALENCE_DIR)/3_place.v
+PLACED_EQUIVALENCE_NETLIST ?= $(PLACED_NETLIST)
+PLACED_EQUIVALENCE_CHECK   ?= $(PLACED_EQUIVALENCE_DIR)/check
+PLACED_EQUIVALENCE_RESULT  := $(PLACED_EQUIVALENCE_CHECK)/result.json
+
+$(PLACED_NETLIST): $(FLOW_RESULTS)/3_place.odb flow/export_verilog.tcl
+	mkdir -p $(@D)
+	$(FLOW_SCRIPT_ENV) STAGE=3_place NETLIST=$@ taskset -c $(SYNTH_CPUS) $(LAYPNR) -exit flow/export_verilog.tcl
+
+$(PLACED_EQUIVALENCE_RESULT): $(PLACED_EQUIVALENCE_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) \
+		scripts/drop_outputs.py tools/placed_equivalence.yaml
+	rm -rf $(PLACED_EQUIVALENCE_CHECK)
+	mkdir -p $(PLACED_EQUIVALENCE_CHECK)/in
+	$(GATESYN) ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
+	  --findings $(PLACED_EQUIVALENCE_CHECK)/in/findings.txt -o $(PLACED_EQUIVALENCE_CHECK)/in/ref.v $(RTL_FILES)
+	$(PYTHON) scripts/drop_outputs.py --top $(TOP) --port scan_out \
+	  $(PLACED_EQUIVALENCE_NETLIST) $(PLACED_EQUIVALENCE_CHECK)/in/net.v
+	cp -r $(SYNTH_STAGES) $(PLACED_EQUIVALENCE_CHECK)/in/stages
+	cp $(SLOW_LIB) $(PLACED_EQUIVALENCE_CHECK)/in/cells.lib
+	cp $(SRAM_LIB) $(PLACED_EQUIVALENCE_CHECK)/in/sram.lib
+	cp tools/placed_equivalence.yaml $(PLACED_EQUIVALENCE_CHECK)/job.yaml
+	cd $$(realpath $(PLACED_EQUIVALENCE_CHECK)) && \
+	  taskset -c $(SYNTH_CPUS) $(EQCHECK) --config job.yaml 2>&1 | tee run.log
+
 # Layout
 # The flow would resynthesize unless make is told that its netlist is current.
 
