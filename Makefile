@@ -64,11 +64,16 @@ FORCE:
 # Tool commands and their recipes
 include tools/tools.mk
 
-.PHONY: synth equivalence floorplan place placed_timing pictures check_floorplan place_checks
+.PHONY: synth equivalence lanes_synth floorplan place placed_timing pictures check_floorplan place_checks \
+	placed_equivalence
 
 synth: $(SYNTH_NETLIST)
 
 equivalence: $(EQUIVALENCE_RESULT)
+
+# The other legal LANES values, for scripts/check_lanes.sh
+lanes_synth: $(LANES_NETLISTS)
+	$(LANES_SUMMARY)
 
 # The flow starts from the synthesized netlist, never from its own synthesis,
 # and every setting or hook up to placement can move the floorplan. A change
@@ -110,6 +115,9 @@ check_floorplan: place
 # Constraints, macros and supply on the placed design, for CI
 place_checks: place
 	$(FLOW_PLACE_CHECKS)
+
+# Equivalence of the placed netlist, scan chains included, with the RTL
+placed_equivalence: $(PLACED_EQUIVALENCE_RESULT)
 
 # Clock tree, routing and hand-off views follow here.
 
