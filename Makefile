@@ -128,7 +128,8 @@ SIGNOFF_CONFIG := signoff/marabou_pcc.toml
 SIGNOFF_CORES  ?= 8
 PLACED_DEF     := $(FLOW_RESULTS)/3_place.def
 
-.PHONY: cells model_test bench function early check_cells_synth check_gates lanes ci
+.PHONY: cells model_test bench function early check_cells_synth check_cells_placed check_gates lanes \
+	check_scan_placed fourstate ci
 
 cells: $(DONT_USE)
 
@@ -163,8 +164,17 @@ lanes:
 	scripts/check_lanes.sh
 
 # What CI runs on every landing
+# Scan chains in the placed netlist: count, balance, ends, and a shift
+check_scan_placed: $(PLACED_NETLIST)
+	$(PYTHON) scripts/check_scan.py $(PLACED_NETLIST) --liberty $(SLOW_LIB) --liberty $(SRAM_LIB)
+	tools/scan_shift.sh $(PLACED_NETLIST) $(BUILD)/scan_shift_placed
+
+# No control output unknown after reset, on the RTL
+fourstate:
+	tools/fourstate.sh -w $(BUILD)/fourstate
+
 CI_STEPS := cells model_test function lanes check_cells_synth check_gates equivalence placed_timing \
-	place_checks check_floorplan check_cells_placed early
+	place_checks check_floorplan check_cells_placed placed_equivalence check_scan_placed fourstate early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
