@@ -1,0 +1,49 @@
+Run records
+===========
+
+Every run that decided something has a record in this folder. The table
+gives the stage each run reached and its main figures. Timing is setup at the
+slow corner (ss, 1.60 V, 100 C) with 5% OCV and 375 ps of uncertainty, and
+hold at the fast corner (ff, 1.95 V, -40 C). Area is standard-cell area with
+taps, without fill and decap. Overflow counts global-route gcell edges over
+capacity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - sources
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `synth-1 <synth-1.rst>`_
+     - 9e06540
+     - synthesis
+     - -1.84 (wire estimate)
+     - -289.6
+     -
+     -
+     -
+     - 212,725
+   * - `place-1 <place-1.rst>`_
+     - e59f272
+     - detailed placement
+     - +0.847
+     - 0
+     - +0.113
+     - 246
+     -
+     - 314,430
+   * - `place-2 <place-2.rst>`_
+     - da82a00
+     - detailed placement, scan stitched
+     - +0.842
+     - 0
+     - +0.152
+     - 3
+     -
+     - 313,940
