@@ -1,0 +1,183 @@
+Marabou-PCC design review
+=========================
+
+The plan was reviewed before any design work by reviewers who saw only the
+requirements and the plan, and a second set of cases was worked through the
+plan later. Each finding below was a failing case that could be shown on
+the plan. The table gives the fix that the plan or the specification now
+carries, and the test or run that covers it. Test names are the testbench's
+runs (``test=NAME``) and the project's own scripts.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - Gap-edge rows hold the input for about 254 cycles each. A source that
+       never exceeds 15 words in 16 cycles falls behind by about 3,000
+       pixels a frame, and a workload that offers a word on every cycle does
+       not show it.
+     - 15 in 16 is the link's long-run rate, and the receivers' buffers
+       present a word on every cycle after a hold. The integration notes
+       give the buffer depth from the measured queue depth.
+     - ``test=workload`` (``FIGURE frame_cycles``), ``test=queue`` (depth and
+       hold per gap-edge row), integration notes
+   * - R2
+     - serious
+     - A reversed row is read from its top address down. If the framer stalls
+       near the end of a row, the row two later overwrites the first address
+       of the slot before it has been read. A long stall does the same to
+       forward rows.
+     - The writer never overwrites a slot address before it has been read,
+       whatever the backpressure, and the frame time still holds in every
+       geometry.
+     - ``test=backpressure`` (random stalls on both inputs and the output,
+       bursts in the last 16 words of reversed and forward rows, every pixel
+       checked)
+   * - R3
+     - serious
+     - Copying a forward gap-edge row into G0 and G1 while it streams needs
+       two writes a cycle on port 0 for 117 cycles.
+     - The gap-edge row stays in its slot for its first two virtual rows,
+       each pass copies half of every word, one write a cycle, and the third
+       virtual row is replayed from G0 and G1.
+     - full frames in every run, an RTL assertion of at most one port-0
+       access per G memory per cycle, every virtual row checked
+   * - R4
+     - serious
+     - At 6 or 7 lanes a row does not fit slots of one bank per lane pair,
+       G0 would need 342 addresses, and the scaled frame bound was below the
+       real input time.
+     - Slots and G memories hold pixels by module pair with byte masks for
+       partial pairs. A row is ``ceil(1024/LANES)`` words and the frame bound
+       is ``floor(512 * W * 16 / 15)``.
+     - lane-count check script (synthesis and a short testbench run at each
+       lane count that is not signed off)
+   * - R5
+     - serious
+     - A row-end word accepted while its coefficient word is 5 cycles late
+       leaves its first output word at 19 cycles.
+     - ``pix_ready`` stays low on the row-end word until its coefficient word
+       is in the skid buffer.
+     - ``test=late_coefficients`` with the latency asserted on every row
+   * - R6
+     - serious
+     - With both halves in one row direction the two gap-edge rows are
+       adjacent, and the second one writes G0 and G1 while the first still
+       replays from them.
+     - Legal but slower: the second row's row-end word is held until the
+       first row's replay no longer needs G0 and G1.
+     - ``test=adjacent`` (both halves descending, then ascending) and ``test=geometry`` (every row reversed, shuffled segments)
+   * - R7
+     - serious
+     - A core reset alone clears read data and acknowledge after the register
+       side has taken the acknowledge, and a read completes with reset values.
+       A register-port reset alone clears address and data while the core
+       samples the request, and a write lands at an address nobody wrote.
+     - Only the request and acknowledge levels of the crossing are reset.
+       Address, data, write flag and read data have no reset, so a completed
+       access is one consistent transfer and a cut one takes effect whole or
+       not at all.
+     - ``test=resets`` (each reset alone asserted in every cycle of a
+       register transfer, at its minimum length)
+   * - R8
+     - serious
+     - The north row turned by 90 degrees puts port 0 on the east face,
+       against the data flow, and leaves port 1's csb1 and addr1 bits facing
+       the core edge with no room to reach them.
+     - South row R270, north row R270 mirrored north to south, and a strip of
+       about 10 um along each row's edge face.
+     - floorplan check script (orientation and pin faces), placement and
+       global route without overflow
+   * - R9
+     - serious
+     - The T0 to T1 channel of 37.5 um carried 173 nets over 122 tracks.
+     - Channels sized from their nets at no more than 80% of the tracks
+       (about 55, 65, 30, 30, 40 and 20 um), register port and scan in the
+       north halves of the western channels.
+     - global-route congestion map of the trial floorplan in its run record
+   * - R10
+     - minor
+     - The plan gave 130 cycles of input hold per gap-edge row. The worked
+       case gives about 254 cycles and about 240 buffered words.
+     - Figure corrected, and the measured depth goes into the integration
+       notes.
+     - ``test=queue``
+   * - R11
+     - minor
+     - The coefficient stream has no frame marker. After ``rst_n`` alone in
+       mid-frame every later frame pairs pixels with shifted coefficients.
+     - The DRAM reader restarts at a frame start whenever ``rst_n`` is
+       asserted, an integration requirement.
+     - ``test=resets`` with a coefficient source that restarts as the
+       integration notes require
+   * - R12
+     - minor
+     - A base of 65,000 plus a slope term of 938 cut to 16 bits gives 402,
+       and with a gain of 0.9 the pixel leaves as 362 where 59,370 is right.
+     - The deadtime result keeps 17 bits into a 17 x 12 multiply, then is
+       rounded and saturated.
+     - directed model case ``r12_table_segments`` and ``test=malformed``,
+       which must see masked, saturated and 17-bit deadtime pixels
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - One row with a dropped word leaves the join one coefficient word
+       ahead, and every later pixel, in every later frame, takes the gain and
+       mask of another pixel.
+     - A short row is padded with masked words that use up its coefficients,
+       a long row is cut at word ``W-1`` and its extra words are dropped
+       without coefficients, an early ``pix_sof`` pads the frame to its end,
+       and words outside a frame are dropped. The damage ends with the faulty
+       row.
+     - ``test=malformed``, model cases ``malformed_*`` for each rule
+   * - S2
+     - serious
+     - Nothing makes room between frames for table and geometry loads. A table
+       load overlaps the next frame and either corrupts lane reads or hangs,
+       and a geometry write after the last input word changes rows still
+       leaving.
+     - ``CONTROL.HOLD`` holds the next frame start and lets the output drain,
+       ``STATUS.IDLE`` reports it, and table and geometry writes take effect
+       only while idle. Otherwise they are dropped and ``STATUS.REJECTED`` is
+       set.
+     - ``test=registers``
+   * - S3
+     - serious
+     - An asynchronous assertion of ``rst_n`` just before a clock edge changes
+       memory pins or a clock gate enable in the setup window, and the table
+       memory can take a wrong write.
+     - Both resets are synchronized on assertion too, and every register that
+       drives a memory pin or a clock gate enable is reset through its data
+       input. The minimum reset length includes the synchronizer.
+     - ``test=resets``; the timing of those paths in every sign-off run
+   * - S4
+     - serious
+     - With both halves in one row direction the two gap-edge rows are
+       adjacent, and the input is held about twice as long, so the receivers
+       need about 480 words, not 240.
+     - The integration notes give the depth for adjacent gap-edge rows from
+       the queue run in that geometry, including adjacency across a frame
+       boundary.
+     - ``test=adjacent`` (479 words, against 240 apart)
