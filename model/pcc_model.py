@@ -183,8 +183,10 @@ class Core:
         elif self.word == self.words - 1:
             if not eor:
                 self.status.add("LONG_ROW")
-                self.dropping = True
             self._end_row("whole" if eor else "long")
+
+            # After row 511 the words that follow are outside the frame
+            self.dropping = not eor and self.in_frame
         else:
             self.word += 1
 
