@@ -1,6 +1,11 @@
 # laypnr's own options for the layout stages from the clock tree on
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. The
-# stock argument list is replaced whole, and flow/cts.tcl gives the cells and
-# clusters through set_cts_config.
+# stock argument list is replaced whole, and flow/cts.tcl gives the tree
+# cells through set_cts_config.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW)
+
+# laypnr's detailed_route cures antenna violations itself, with repeaters and
+# spare gates as well as diodes. -bridge_antennas keeps it to metal bridges,
+# and flow/route_antennas.tcl adds diodes where a bridge is not enough.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -bridge_antennas
