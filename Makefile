@@ -119,7 +119,26 @@ place_checks: place
 # Equivalence of the placed netlist, scan chains included, with the RTL
 placed_equivalence: $(PLACED_EQUIVALENCE_RESULT)
 
-# Clock tree, routing and hand-off views follow here.
+# Clock tree, repair, routing, fill and GDS
+# The flow's finish step writes the final DEF, netlist and SPEF from the
+# router, and the pin shapes are then copied to drawing metal in the GDS.
+.PHONY: route
+
+BACKEND_HOOKS := flow/cts.tcl flow/post_cts.tcl flow/modes.tcl flow/layers.tcl flow/padding.tcl \
+	flow/global_route.tcl flow/post_global_route.tcl flow/pre_detail_route.tcl flow/route_antennas.tcl
+BACKEND_INPUTS := $(BACKEND_HOOKS) flow/backend.mk tools/backend.mk constraints/shift.sdc
+
+$(STAMPS)/backend.stamp: $(sort $(BACKEND_INPUTS)) FORCE
+	$(content_stamp)
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/backend.stamp
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(FLOW_MAKE) finish
+
+route: $(FLOW_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory gds_pins
+
+include flow/views.mk
 
 # Sign-off and the project's own checks
 

@@ -7,28 +7,42 @@ export POST_CTS_TCL  = $(BLOCK_ROOT)/flow/post_cts.tcl
 export CTS_BUF_LIST  = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 export CTS_ROOT_BUF  = sky130_fd_sc_hd__clkbuf_8
 # Skew bound of each tree, in ns
-export CTS_MAX_SKEW  = 0.25
+export CTS_MAX_SKEW   = 0.25
 
 # The port budgets count from the tree's mean arrival, so timing is repaired
 # only once the constraints have been read again behind the tree. The flow
-# has unset SDC_FILE by then, hence a name of our own.
+# has unset SDC_FILE by then, hence names of our own.
 export SKIP_CTS_REPAIR_TIMING = 1
-export FUNC_SDC_FILE = $(BLOCK_ROOT)/constraints/func.sdc
+export FUNC_SDC_FILE  = $(BLOCK_ROOT)/constraints/func.sdc
+export SHIFT_SDC_FILE = $(BLOCK_ROOT)/constraints/shift.sdc
 
-# Timing repair, at both corners
+# Timing repair, in both modes at both corners
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN  = 0.1
 export TNS_END_PERCENT    = 100
+# Slew is held 20% inside the limit for the step from estimated to extracted
+# wires. With 10%, a hold buffer's 314 um net came out 6 ps over 0.5 ns at
+# sign-off.
+export SLEW_MARGIN        = 20
 
 # Global route
-# Layer adjustments are set in the hook, since the placer would read them too.
+# Only met1 and met2 keep tracks in reserve for pin access. The channel
+# mouths between the SRAM columns overflowed with 0.35 on met2 and with 0.05
+# on met3, and met1 at 0.45 left two edges over after the repairs.
+export GLOBAL_ROUTE_ADJUSTMENTS = met1 0.3 met2 0.05 met3 0.0 met4 0.0
 export PRE_GLOBAL_ROUTE_TCL  = $(BLOCK_ROOT)/flow/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(BLOCK_ROOT)/flow/antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_ROOT)/flow/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 
 # Detailed route
-export PRE_DETAIL_ROUTE_TCL         = $(BLOCK_ROOT)/flow/padding.tcl
+export PRE_DETAIL_ROUTE_TCL         = $(BLOCK_ROOT)/flow/pre_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL        = $(BLOCK_ROOT)/flow/route_antennas.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Timing ECO on the routed block, on the kit's extraction rules
+export EXTRACTION_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export EXTRACTION_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # Reports
 # The stock metrics time paths from inputs that select a clock ahead of the

@@ -67,3 +67,6 @@ export GPL_TIMING_DRIVEN      = 1
 
 # Scan chains are stitched by location once cells have a place.
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_ROOT)/flow/scan_stitch.tcl
+
+# Clock tree, repair, routing and GDS
+include $(BLOCK_ROOT)/flow/backend.mk

@@ -1,8 +1,8 @@
 # Clock trees of core_clk and reg_clk
+# core_clk runs through the lane and bank clock gates to the registers and to
+# the SRAM clock pins, which hang behind their bank's gate on the same tree.
+# reg_clk reaches the register port through the test clock mux.
 
-# Tree cells
 set_cts_config -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) -apply_ndr none
 
-# conb_1 beside some cells breaks npc.2, so it keeps a site free on each side
-# in every legalization.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source $::env(BLOCK_ROOT)/flow/padding.tcl

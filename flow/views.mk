@@ -1,0 +1,106 @@
+# Clock checks, hand-off views and the timing ECO of the routed block
+
+include tools/views.mk
+
+FINAL_DB      := $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
+TYPICAL_LIB   := $(CELL_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+CLOCK_DIR     := $(BUILD)/clocks
+VIEWS_DIR     := $(BUILD)/views
+MODES         := func shift
+CHECK_CORNERS := slow typical fast
+
+# Scripts on the final database, one corner and mode a session
+LAYOUT_ENV = $(FLOW_SCRIPT_ENV) TYPICAL_LIB=$(TYPICAL_LIB) PDK_ROOT=$(PDK_ROOT) \
+	LAYOUT_DB=$(FINAL_DB) PARASITICS=extraction
+
+mode_of = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
+
+.PHONY: gds_pins clock_report clock_slew views eco
+
+# Block pins on drawing metal
+# The stamp marks the GDS as done, since the copy is made in place.
+gds_pins: $(FLOW_RESULTS)/6_final.pins
+
+$(FLOW_RESULTS)/6_final.pins: $(FINAL_GDS) flow/gds_pins.py
+	$(PYTHON_EXE) flow/gds_pins.py $(FINAL_GDS) $(FLOW_RESULTS)/6_final_pins.gds
+	mv $(FLOW_RESULTS)/6_final_pins.gds $(FINAL_GDS)
+	touch $@
+
+# Skew and insertion delay of each clock, by mode and corner
+CLOCK_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),$(CLOCK_DIR)/latency_$(mode)_$(corner).rpt))
+
+clock_report: $(CLOCK_REPORTS)
+
+$(CLOCK_DIR)/latency_%.rpt: $(FINAL_DB) scripts/clock_report.tcl scripts/load_corner.tcl
+	mkdir -p $(CLOCK_DIR)
+	MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) SPEF=$(CLOCK_DIR)/latency_$*.spef CLOCK_REPORT=$@ \
+	  $(LAYOUT_ENV) $(LAYOUT_SCRIPT) scripts/clock_report.tcl
+	rm -f $(CLOCK_DIR)/latency_$*.spef
+
+# Slew at every clock network pin against the constraints' limit
+# A pass file is kept apart from the report, so that a failing report stays.
+CLOCK_SLEWS := $(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),$(CLOCK_DIR)/slew_$(mode)_$(corner).pass))
+
+clock_slew: $(CLOCK_SLEWS)
+
+$(CLOCK_DIR)/slew_%.pass: $(FINAL_DB) scripts/clock_slew.tcl scripts/load_corner.tcl constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(CLOCK_DIR)
+	rm -f $@
+	MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) SPEF=$(CLOCK_DIR)/slew_$*.spef SLEW_REPORT=$(CLOCK_DIR)/slew_$*.rpt \
+	  $(LAYOUT_ENV) $(LAYOUT_SCRIPT) scripts/clock_slew.tcl
+	rm -f $(CLOCK_DIR)/slew_$*.spef
+	touch $@
+
+# Hand-off views
+# Liberty and SPEF come for each corner from a session with that corner alone.
+# The timing views are written without the ports' driving cells, which would
+# otherwise enter every arc. The top brings its own drivers.
+VIEW_CORNERS := slow typical fast
+
+VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
+	$(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+
+views: $(VIEWS)
+
+$(VIEWS_DIR)/$(TOP).gds: $(FLOW_RESULTS)/6_final.pins
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_GDS) $@
+
+$(VIEWS_DIR)/$(TOP).v: $(FLOW_RESULTS)/6_final.v
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DB) scripts/view_lef.tcl
+	mkdir -p $(VIEWS_DIR)
+	LEF_VIEW=$@ $(LAYOUT_ENV) $(LAYOUT_SCRIPT) scripts/view_lef.tcl
+
+$(VIEWS_DIR)/func_no_drivers.sdc: constraints/func.sdc
+	mkdir -p $(VIEWS_DIR)
+	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
+	! grep -q set_driving_cell $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(FINAL_DB) $(VIEWS_DIR)/func_no_drivers.sdc \
+		scripts/view_timing.tcl scripts/load_corner.tcl
+	MODE=func MODE_SDC=$(VIEWS_DIR)/func_no_drivers.sdc CORNER=$* SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef \
+	  TIMING_MODEL=$(VIEWS_DIR)/$(TOP)_$*.lib TIMING_MODEL_NAME=$(TOP)_$* \
+	  $(LAYOUT_ENV) $(LAYOUT_SCRIPT) scripts/view_timing.tcl
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DB) constraints/%.sdc scripts/view_sdc.tcl scripts/load_corner.tcl
+	mkdir -p $(VIEWS_DIR)
+	MODE=$* CORNER=slow SPEF=$(VIEWS_DIR)/$*_sdc.spef SDC_VIEW=$@ \
+	  $(LAYOUT_ENV) $(LAYOUT_SCRIPT) scripts/view_sdc.tcl
+	rm -f $(VIEWS_DIR)/$*_sdc.spef
+
+# Timing ECO on the routed block
+# It runs in a results folder of its own (flow variant eco) on a copy of the
+# routed database, then the flow's final report and GDS follow there.
+ECO_RESULTS := $(FLOW_DIR)/results/$(PLATFORM)/$(TOP)/eco
+
+eco: $(FLOW_RESULTS)/5_route.odb
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	$(FLOW_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
