@@ -182,6 +182,27 @@ check_gates: $(SYNTH_NETLIST)
 lanes:
 	scripts/check_lanes.sh
 
+# Own checks on the final layout
+FINAL_DEF     := $(FLOW_RESULTS)/6_final.def
+FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+
+.PHONY: check_final signoff
+
+check_final: route
+	$(PYTHON) scripts/check_cells.py $(FINAL_NETLIST)
+	$(PYTHON) scripts/check_cells.py $(FINAL_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config $(FLOW_CONFIG) \
+	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEF)
+	$(PYTHON) scripts/check_scan.py $(FINAL_NETLIST) --liberty $(SLOW_LIB) --liberty $(SRAM_LIB)
+	tools/scan_shift.sh $(FINAL_NETLIST) $(BUILD)/scan_shift_final
+	$(PYTHON) scripts/check_clock_gates.py $(FINAL_NETLIST)
+	tools/fourstate.sh -n $(FINAL_NETLIST) -w $(BUILD)/fourstate_final
+
+# Everything from the sources to GDS, the hand-off views, the sign-off
+# command and the project's own checks. Run with -k to see every miss.
+signoff: route views clock_report clock_slew check_final lanes fourstate
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
 # What CI runs on every landing
 # Scan chains in the placed netlist: count, balance, ends, and a shift
 check_scan_placed: $(PLACED_NETLIST)

@@ -249,15 +249,20 @@ class Netlist:
         raise NetlistError(f"buffer loop at {net}")
 
     def sinks(self, net):
-        """Pins that a net reaches through buffers."""
+        """Pins that a net reaches through buffers and inverter pairs. A pin
+        behind an odd number of inverters is reported with the name
+        'inverted'."""
         result = []
-        pending = [net]
+        pending = [(net, False)]
         while pending:
-            for name, pin in self.loads.get(pending.pop(), []):
+            current, inverted = pending.pop()
+            for name, pin in self.loads.get(current, []):
                 if BUFFER_CELL.match(self.cells[name]):
-                    pending.append(self.net(name, "X"))
+                    pending.append((self.net(name, "X"), inverted))
+                elif INVERTER_CELL.match(self.cells[name]):
+                    pending.append((self.net(name, "Y"), not inverted))
                 else:
-                    result.append((name, pin))
+                    result.append((name, "inverted" if inverted else pin))
         return result
 
     def is_flop(self, name):
