@@ -122,7 +122,7 @@ placed_equivalence: $(PLACED_EQUIVALENCE_RESULT)
 # Clock tree, repair, routing, fill and GDS
 # The flow's finish step writes the final DEF, netlist and SPEF from the
 # router, and the pin shapes are then copied to drawing metal in the GDS.
-.PHONY: route
+.PHONY: route final_picture
 
 BACKEND_HOOKS := flow/cts.tcl flow/post_cts.tcl flow/modes.tcl flow/layers.tcl flow/padding.tcl \
 	flow/global_route.tcl flow/post_global_route.tcl flow/pre_detail_route.tcl flow/route_antennas.tcl
@@ -137,6 +137,10 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/backend.stamp
 
 route: $(FLOW_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory gds_pins
+
+# Picture of the routed design, for the run records
+final_picture: route
+	$(FLOW_SCRIPT_ENV) QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -exit flow/final_picture.tcl
 
 include flow/views.mk
 

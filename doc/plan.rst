@@ -608,3 +608,47 @@ six channels need a width of at least 2,230 um, so that core is about
 2,051 um wide and leave 63 um for all six channels. No arrangement that keeps
 two rows of five macros meets both targets. The choice is made at RTL freeze
 and recorded there.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9e06540, the last commit that changed a file in
+rtl/. The first pass to GDS and the whole sign-off run on it (runs route-1
+and signoff-1) called for no RTL change: their misses were in the testbench
+and the sign-off configuration. From here on every RTL change names its
+reason in the commit message, which is a report, a review finding or a
+failing test.
+
+The first routed layout (route-1) has 322,902 um2 of standard cells, taps
+and antenna diodes included, without fill and decap. That is 27.1% of the
+trial core left by the macros. At 48% the core would be
+1,907,125 + 322,902 / 0.48 = 2,579,838 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - core (um)
+     - die (um)
+     - aspect
+     - fits the plan's columns
+   * - 48% at the plan's width
+     - 2,230 x 1,157
+     - 2,239 x 1,168
+     - 1.93
+     - yes
+   * - 48% at 1.6:1
+     - 2,031 x 1,270
+     - 2,040 x 1,281
+     - 1.60
+     - no, 199 um short for the five columns and six channels
+   * - trial
+     - 2,230 x 1,390
+     - 2,239 x 1,401
+     - 1.60
+     - yes, at 27.1%
+
+The outline at 48% and 1.6:1 does not exist for this design with ten macros
+in two rows of five, so the outline is not fixed yet. Both targets stay open
+until a layout shows which outline routes and meets timing. The trial outline
+stays in use meanwhile.

@@ -47,3 +47,30 @@ capacity.
      - 3
      -
      - 313,940
+   * - `route-1 <route-1.rst>`_
+     - 09bb14a
+     - GDS
+     - +0.46 (flow, extracted)
+     - 0
+     - +0.056
+     - 3, cleared by the detailed router
+     - 0
+     - 322,902
+   * - `signoff-1 <signoff-1.rst>`_
+     - 09bb14a
+     - whole sign-off on route-1, FAIL
+     - +1.141
+     - 0
+     - +0.057
+     -
+     - 0
+     - 322,902
+   * - `signoff-2 <signoff-2.rst>`_
+     - 395b7f6
+     - whole sign-off on route-1, PASS
+     - +1.141
+     - 0
+     - +0.057
+     -
+     - 0
+     - 322,902

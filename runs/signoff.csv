@@ -1,0 +1,26 @@
+name,figure,value
+marabou_pcc,bench_frame_cycles,67082
+marabou_pcc,bench_gap_stall,255
+marabou_pcc,bench_gap_stall_adjacent_ascending,263
+marabou_pcc,bench_gap_stall_adjacent_descending,263
+marabou_pcc,bench_queue_depth,240
+marabou_pcc,bench_queue_depth_adjacent_ascending,478
+marabou_pcc,bench_queue_depth_adjacent_descending,479
+marabou_pcc,bench_row_latency,15
+marabou_pcc,bench_row_latency_late_coefficients,15
+marabou_pcc,bench_row_latency_malformed,15
+marabou_pcc,bench_row_latency_queue,15
+marabou_pcc,bench_row_latency_resets,15
+marabou_pcc,cell_area_um2,304786
+marabou_pcc,core_area_um2,3.09963e+06
+marabou_pcc,die_area_um2,3.13678e+06
+marabou_pcc,excepted_endpoints,588
+marabou_pcc,exceptions,13
+marabou_pcc,hold_slack_ns,0.056926
+marabou_pcc,max_delays_ns,43.75
+marabou_pcc,period_ns,12.5
+marabou_pcc,power_mw,123.142
+marabou_pcc,setup_slack_ns,1.14065
+marabou_pcc,synth_cells,18245
+marabou_pcc,timed_endpoints,22396
+marabou_pcc,wire_length_um,1.59635e+06
