@@ -609,6 +609,38 @@ six channels need a width of at least 2,230 um, so that core is about
 two rows of five macros meets both targets. The choice is made at RTL freeze
 and recorded there.
 
+Sign-off and own checks
+-----------------------
+
+The installed sign-off command with signoff/marabou_pcc.toml judges the
+block. The project's own scripts cover what it does not measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - script
+   * - no cell outside the approved list, in the final netlist and the
+       routed database
+     - scripts/check_cells.py
+   * - utilization as defined above, outline aspect, macro orientation and
+       pin faces, pin sides, routing layers
+     - scripts/check_floorplan.py
+   * - eight chains, their balance and ends, and a shift through each
+     - scripts/check_scan.py, tools/scan_shift.sh
+   * - a clock gate on every lane and every memory
+     - scripts/check_clock_gates.py
+   * - no control output unknown after reset, from an unknown start
+     - tools/fourstate.sh
+   * - slew at every clock tree pin at each corner and mode
+     - scripts/clock_slew.tcl
+   * - the lane counts that are not signed off
+     - scripts/check_lanes.sh
+
+``make signoff`` runs them all with the sign-off command. The block is flat,
+with no hardened partition, so there is no flat timing across a hierarchy to
+check.
+
 RTL freeze
 ----------
 
