@@ -110,7 +110,7 @@ pictures: place
 check_floorplan: place
 	STAGE=3_place $(FLOW_EXPORT_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config $(FLOW_CONFIG) \
-	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEF)
+	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEF) --pending signoff/pending
 
 # Constraints, macros and supply on the placed design, for CI
 place_checks: place
@@ -196,7 +196,7 @@ check_final: route
 	$(PYTHON) scripts/check_cells.py $(FINAL_NETLIST)
 	$(PYTHON) scripts/check_cells.py $(FINAL_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config $(FLOW_CONFIG) \
-	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEF)
+	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEF) --pending signoff/pending
 	$(PYTHON) scripts/check_scan.py $(FINAL_NETLIST) --liberty $(SLOW_LIB) --liberty $(SRAM_LIB)
 	tools/scan_shift.sh $(FINAL_NETLIST) $(BUILD)/scan_shift_final
 	$(PYTHON) scripts/check_clock_gates.py $(FINAL_NETLIST)

@@ -32,11 +32,13 @@ export TIEHI_CELL_AND_PORT = sky130_fd_sc_hd__conb_1 HI
 export TIELO_CELL_AND_PORT = sky130_fd_sc_hd__conb_1 LO
 
 # Floorplan
-# Trial outline: five SRAM columns of 397.5 um and six channels across, two
-# rows of 479.78 um with their edge strips and the logic band up the middle.
-export DIE_AREA  = 0 0 2239.28 1400.8
-export CORE_AREA = 4.6 5.44 2234.68 1395.36
-export OUTLINE_FROZEN = 0
+# Frozen outline: five SRAM columns of 397.5 um and six channels across, two
+# rows of 479.78 um with their edge strips and a logic band of 265 um up the
+# middle. Lower bands overflowed the band's met1 at global route, and 48%
+# missed setup after routing (run record outline-1).
+export DIE_AREA  = 0 0 2239.28 1259.36
+export CORE_AREA = 4.6 5.44 2234.68 1253.92
+export OUTLINE_FROZEN = 1
 
 # Channels are sized so that their nets take at most this share of the met2
 # and met4 tracks that the router keeps. The adjustment is the platform's

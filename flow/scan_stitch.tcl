@@ -57,12 +57,19 @@ proc scan_center {inst} {
 # Buffers, inverters and clock gates are passed. The test clock mux is passed
 # through its A1 input, because test_mode selects clk there.
 proc scan_from_test_mode {net} {
+  set inverted 0
   for {set step 0} {$step < 8 && $net ne "NULL"} {incr step} {
     lassign [scan_driver $net] kind object
     if {$kind eq "port"} {
-      return [expr {[$object getName] eq "test_mode"}]
+      return [expr {[$object getName] eq "test_mode" && !$inverted}]
     }
-    if {$kind ne "pin" || ![scan_is_buffer [[$object getInst] getMaster]]} {
+    if {$kind ne "pin"} {
+      return 0
+    }
+    set master [[$object getInst] getMaster]
+    if {[scan_is_inverter $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![scan_is_buffer $master]} {
       return 0
     }
     set net [scan_input_net [$object getInst] A]

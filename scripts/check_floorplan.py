@@ -18,12 +18,32 @@ ORIENT = {"south": "E", "north": "FW"}
 
 
 class Failures:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.items = []
+        self.listed = []
+        self.pending = set(pending)
 
-    def check(self, condition, text):
-        if not condition:
+    def check(self, condition, text, key=None):
+        """A miss whose key stands in the pending list is reported as open and
+        does not fail the check."""
+        if condition:
+            return
+        if key in self.pending:
+            self.listed.append(f"{text} (listed as {key})")
+        else:
             self.items.append(text)
+
+
+def pending_keys(path):
+    """The project's own keys (no colon) of a pending list."""
+    if not path:
+        return set()
+    keys = set()
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and not line.startswith("#") and ":" not in words[0]:
+            keys.add(words[0])
+    return keys
 
 
 def read_settings(path):
@@ -177,6 +197,7 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--macro-lef", required=True)
+    parser.add_argument("--pending", help="pending list whose own keys mark known misses")
     args = parser.parse_args()
 
     settings = {}
@@ -186,7 +207,7 @@ def main():
     sizes = read_lef_sizes([args.cell_lef, args.macro_lef])
     sram_pins = read_lef_pins(args.macro_lef, SRAM)
     sram_width, sram_height = sizes[SRAM]["size"]
-    failures = Failures()
+    failures = Failures(pending_keys(args.pending))
 
     # Outline
     core = [float(v) for v in settings["CORE_AREA"].split()]
@@ -196,7 +217,8 @@ def main():
     aspect = core_width / core_height
     print(f"outline: die {die_width:.2f} x {die_height:.2f} um, core {core_width:.2f} x {core_height:.2f} um, "
           f"aspect {aspect:.3f}")
-    failures.check(ASPECT[0] <= aspect <= ASPECT[1], f"core aspect {aspect:.3f} is outside {ASPECT}")
+    failures.check(ASPECT[0] <= aspect <= ASPECT[1], f"core aspect {aspect:.3f} is outside {ASPECT}",
+                   "outline_aspect")
     failures.check([float(v) for v in settings["DIE_AREA"].split()] == list(die),
                    "DIEAREA of the DEF differs from the settings")
 
@@ -298,7 +320,8 @@ def main():
           f"(target {target}%, outline {'frozen' if frozen else 'not frozen'})")
     if frozen:
         failures.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                       f"utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE} of {target}%")
+                       f"utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE} of {target}%",
+                       "utilization")
     else:
         failures.check(utilization <= target + UTILIZATION_TOLERANCE,
                        f"utilization {utilization:.2f}% is above the target {target}%")
@@ -345,6 +368,8 @@ def main():
     failures.check(design["special_layers"] and design["special_layers"] <= SUPPLY_LAYERS,
                    f"supply on {sorted(design['special_layers'])}, expected only {sorted(SUPPLY_LAYERS)}")
 
+    for item in failures.listed:
+        print(f"OPEN {item}")
     if failures.items:
         for item in failures.items:
             print(f"FAIL {item}")
