@@ -448,20 +448,21 @@ along the north and south core edges with the logic in a band between them.
      - plan
    * - core (trial)
      - about 2,230 x 1,390 um, aspect 1.6
-   * - core at 48%
-     - about 2,230 x 1,325 um
+   * - core (frozen, see RTL freeze)
+     - 2,230 x 1,248 um, aspect 1.79
    * - macro columns, west to east
      - T0/T2, T1/T3, R0/R2, R1/R3, G0/G1 (south/north)
    * - macro orientation
      - R270 in the south row, R270 mirrored north to south (MXR90) in the
        north row
    * - channels, west to east
-     - about 55, 65, 30, 30, 40 and 20 um
+     - 54.3, 66.2, 32.6, 31.7, 42.7 and 15.1 um as built, from the plan's
+       estimate of about 55, 65, 30, 30, 40 and 20 um
    * - strips at the core edge
      - about 10 um between each macro row and the core edge
    * - logic band
-     - the rest of the height, about 345 um at 48%, west to east: input and
-       lanes, reorder control, gap fill, remap and output
+     - the rest of the height, 265 um in the frozen outline, west to east:
+       input and lanes, reorder control, gap fill, remap and output
    * - signal layers
      - met1 to met4
 
@@ -514,6 +515,14 @@ macro face, at no more than 80% of the vertical tracks. A channel of width
 A reorder bank's port 0 only writes, so its 32 read data pins stay
 unconnected and its port 0 face needs 42 nets. The read data registers stand
 in the channels beside the macro faces that they serve.
+
+The layout sizes the channels from the nets it counts on the macro pins and
+at the channel mouths, and also counts the router's layer adjustment of 0.2
+and exactly one met4 strap pair per channel (run place-2). Counted that way
+the plan's width gives each channel its nets at about 105% of the router's
+adjusted tracks, above the 80% aimed at. The routed layouts show that the
+estimate is cautious: the frozen outline routes with no overflow at global
+route and no violation after detailed route (run route-2).
 
 Pins follow the neighbours: the pixel input on the west edge of the band in
 the link receivers' lane order, the output on the east edge of the band, the
@@ -681,6 +690,31 @@ trial core left by the macros. At 48% the core would be
      - yes, at 27.1%
 
 The outline at 48% and 1.6:1 does not exist for this design with ten macros
-in two rows of five, so the outline is not fixed yet. Both targets stay open
-until a layout shows which outline routes and meets timing. The trial outline
-stays in use meanwhile.
+in two rows of five. The outline study (run outline-1) then tried 48% at the
+plan's width three ways, and each failed. The logic band of 169 um was packed
+to 0.8 to 1.0 and its met1 overflowed at global route, and setup missed by
+0.31 ns after routing. Opening the channels to cells overflowed the channels
+instead, and routability-driven placement changed nothing. Smaller bands
+than 265 um still overflowed.
+
+The outline is therefore frozen at the smallest one that routed clean and met
+timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - frozen value
+   * - core
+     - 2,230.08 x 1,248.48 um (4.6, 5.44 to 2,234.68, 1,253.92)
+   * - die
+     - 2,239.28 x 1,259.36 um
+   * - logic band
+     - 265.4 um
+   * - utilization
+     - 36.9% (run route-2), against the target of 48%
+   * - aspect
+     - 1.79, against about 1.6
+
+It takes 10% less die area than the trial outline. Both misses stand in
+signoff/pending with their cause.

@@ -74,3 +74,30 @@ capacity.
      -
      - 0
      - 322,902
+   * - `outline-1 <outline-1.rst>`_
+     - 7da486c
+     - eight outlines to GDS, one passing
+     - see record
+     -
+     -
+     - 1,597 at 48%
+     - 0
+     -
+   * - `route-2 <route-2.rst>`_
+     - dc14f40
+     - GDS, frozen outline
+     - +0.728 (placed)
+     - 0
+     - +0.129 (placed)
+     - 0
+     - 0
+     - 323,866
+   * - `signoff-3 <signoff-3.rst>`_
+     - dc14f40
+     - whole sign-off on route-2, PASS
+     - +1.458
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 323,866
