@@ -65,7 +65,45 @@ idle:
 
 ``HOLD`` is 1 after reset because the table memories have no reset value.
 Both resets must be held low for at least 200 ns with both clocks running.
-After ``reg_rst_n`` the bus master must start with ``reg_req`` low.
+After ``reg_rst_n`` the bus master must start with ``reg_req`` low. The
+constraints give the chip's reset network half a period to reach the block's
+reset synchronizer: 6.25 ns for ``rst_n`` and 25 ns for ``reg_rst_n``.
+
+Neighbours as the constraints assume them
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - driver into the block
+     - load on the block's outputs
+   * - ``clk``, ``reg_clk``
+     - clkbuf_8, clkbuf_4
+     -
+   * - ``rst_n``, ``reg_rst_n``
+     - buf_4
+     -
+   * - pixel input (west)
+     - buf_4
+     - 30 fF on ``pix_ready``
+   * - coefficients (south)
+     - buf_8, a repeater of the bus that crosses the die
+     - 50 fF on ``coef_ready``
+   * - output (east)
+     - buf_4 on ``out_ready``
+     - 20 fF, the framer's registers
+   * - register port (north)
+     - buf_2
+     - 40 fF
+   * - ``scan_en``, ``scan_in``, ``test_mode``
+     - buf_8, buf_4, buf_2
+     - 20 fF on ``scan_out``
+
+The input and output budgets are those of the specification: 5.0 ns for the
+pixel input, 6.25 ns for the coefficients, 5.6 ns for the output and 20 ns
+each way for the register port, counted from the mean clock arrival at the
+block's registers.
 
 Power
 -----

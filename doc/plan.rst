@@ -513,8 +513,13 @@ macro face, at no more than 80% of the vertical tracks. A channel of width
      - 20
 
 A reorder bank's port 0 only writes, so its 32 read data pins stay
-unconnected and its port 0 face needs 42 nets. The read data registers stand
-in the channels beside the macro faces that they serve.
+unconnected and its port 0 face needs 42 nets. The plan first put the read
+data registers in the channels beside the macro faces that they serve. With
+placement regions for them the channels overflowed at global route (about
+1,000 gcell edges), so the placer puts them at the band's edge instead, and
+repair buffers their wires from the macro pins. The half-cycle read path
+still meets setup with the block's worst slack of +1.46 ns or more
+(run signoff-3).
 
 The layout sizes the channels from the nets it counts on the macro pins and
 at the channel mouths, and also counts the router's layer adjustment of 0.2
