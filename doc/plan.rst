@@ -596,10 +596,12 @@ Area
 
 Utilization is the standard-cell area (logic, registers, clock tree, buffers
 and taps, no fill or decap) over the core area left by the macros. The ten
-macros take 10 x 479.78 x 397.5 um = 1.907 mm2. With the planned 38,000 cells
-at about 11 um2 and 20% for scan, tree and repair, the cells take about
-0.5 mm2, and a core near 1.907 + 0.5 / 0.48 = 2.95 mm2 gives 48%. The outline
-is fixed at RTL freeze from the cell area of the first routed layout.
+macros take 10 x 479.78 x 397.5 um = 1.907 mm2. The first estimate was
+38,000 cells at about 11 um2 and 20% for scan, tree and repair, about
+0.5 mm2 of cells, which at 48% would have given a core near
+1.907 + 0.5 / 0.48 = 2.95 mm2. The real count corrected that estimate (below),
+and the outline was fixed at RTL freeze from the cell area of the first
+routed layout (see RTL freeze).
 
 Size and lane count
 ~~~~~~~~~~~~~~~~~~~
