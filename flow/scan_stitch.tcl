@@ -423,7 +423,7 @@ foreach flop $flops {
 }
 set order [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
 
-set chains {}
+set cuts {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set end [expr {($chain + 1) * $flop_count / $chain_count}]
@@ -432,16 +432,70 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend members [lindex $entry 2]
   }
   set start $end
+  lappend cuts $members
+}
 
-  # The chain ends on the nearest flop with a reset that is no synchronizer's
-  # first stage.
-  set last [expr {[llength $members] - 1}]
-  while {$last >= 0 && ([lindex $members $last] in $last_excluded
-                        || ![info exists with_reset([lindex $members $last])])} {
-    incr last -1
+# Every chain ends on a flop with a reset that is no synchronizer's first
+# stage, so that its scan output is known after reset. A chain without one
+# swaps its last flop for the nearest such flop of a chain that has more.
+set ::scan_end_flops [dict create]
+foreach flop $flops {
+  if {[info exists with_reset($flop)] && $flop ni $last_excluded} {
+    dict set ::scan_end_flops $flop 1
   }
-  if {$last < 0} {
+}
+proc scan_can_end {flop} {
+  return [dict exists $::scan_end_flops $flop]
+}
+proc scan_end_count {members} {
+  set count 0
+  foreach flop $members {
+    incr count [scan_can_end $flop]
+  }
+  return $count
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lindex $cuts $chain]
+  if {[scan_end_count $members] > 0} {
+    continue
+  }
+  lassign [scan_center [lindex $members end]] x y
+  set best {}
+  for {set other 0} {$other < $chain_count} {incr other} {
+    if {$other == $chain} {
+      continue
+    }
+    set others [lindex $cuts $other]
+    if {[scan_end_count $others] < 2} {
+      continue
+    }
+    foreach flop $others {
+      if {![scan_can_end $flop]} {
+        continue
+      }
+      lassign [scan_center $flop] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $other $flop]
+      }
+    }
+  }
+  if {$best eq {}} {
     error "Scan: chain $chain holds no flop with a reset to end it"
+  }
+  lassign $best - other flop
+  set others [lindex $cuts $other]
+  set index [lsearch -exact $others $flop]
+  lset cuts $other [lreplace $others $index $index [lindex $members end]]
+  lset cuts $chain [lreplace $members end end $flop]
+  puts "Scan: chain $chain takes [$flop getName] from chain $other to end on"
+}
+
+set chains {}
+foreach members $cuts {
+  set last [expr {[llength $members] - 1}]
+  while {![scan_can_end [lindex $members $last]]} {
+    incr last -1
   }
   set tail [lindex $members $last]
   set members [lreplace $members $last $last]
