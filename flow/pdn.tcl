@@ -71,27 +71,60 @@ puts [format "Power: met4 strap pairs at a pitch of %.2f um from offset %.2f um,
 
 # Met5 over the SRAM supply stripes
 # Turned a quarter, each macro's met4 supply stripes run west to east, 1.74 um
-# wide and 1.66 um apart, ground outside and power inside, along its north and
-# south faces. The met5 straps are pairs of the same size and spacing, so one
-# pair lies exactly over the stripes of the south face in both rows. Their
-# pitch is the one near 27.2 um that divides the distance between the rows.
-# The straps run the whole width, over the macros and the channels alike.
-# Offsets count to the first strap's centre line.
+# wide and 1.66 um apart, along its south and north faces. Ground is outside
+# and power inside at both faces, so going north a pair reads ground, power at
+# the lower face and power, ground at the upper one. Two sets of met5 pairs of
+# the same size and spacing, one starting with ground and one with power, lie
+# exactly over the lower and the upper faces of both rows, and every macro is
+# fed at both faces. Their common pitch is the one near 27.2 um that divides
+# the distance between the rows. The straps run the whole width, over the
+# macros and the channels alike. Offsets count to the first strap's centre
+# line.
 set stripe_width 1.74
 set stripe_spacing 1.66
 lassign $plan(core) - core_y1
 lassign $plan(row_y) south_y north_y
+lassign $plan(sram_size) - sram_height
 set row_pitch [expr {$north_y - $south_y}]
-set met5_pitch [expr {$row_pitch / round($row_pitch / 27.2)}]
-set met5_offset [expr {fmod($south_y + 1.36 + $stripe_width / 2 - $core_y1, $met5_pitch)}]
-puts [format "Power: met5 strap pairs at a pitch of %.3f um from offset %.3f um" $met5_pitch $met5_offset]
+set lower_face [expr {1.36 + $stripe_width / 2}]
+set upper_face [expr {$sram_height - 1.36 - $stripe_width - $stripe_spacing - $stripe_width / 2}]
+set pair_span [expr {2 * $stripe_width + $stripe_spacing}]
+
+# The pitch must lie on the manufacturing grid, and the two sets must keep a
+# strap spacing apart.
+set grid_step 0.005
+set row_steps [expr {round($row_pitch / $grid_step)}]
+set nearest [expr {round($row_pitch / 27.2)}]
+set met5_pitch {}
+for {set step 0} {$step < 10 && $met5_pitch eq {}} {incr step} {
+  foreach count [list [expr {$nearest + $step}] [expr {$nearest - $step}]] {
+    if {$count < 1 || $row_steps % $count != 0} {
+      continue
+    }
+    set pitch [expr {$row_steps / $count * $grid_step}]
+    set gap [expr {fmod($upper_face - $lower_face, $pitch)}]
+    if {$gap >= $pair_span + $stripe_spacing && $pitch - $gap >= $pair_span + $stripe_spacing} {
+      set met5_pitch $pitch
+      break
+    }
+  }
+}
+if {$met5_pitch eq {}} {
+  error [format "no met5 pitch near 27.2 um divides the row distance of %.3f um" $row_pitch]
+}
+set lower_offset [expr {fmod($south_y + $lower_face - $core_y1, $met5_pitch)}]
+set upper_offset [expr {fmod($south_y + $upper_face - $core_y1, $met5_pitch)}]
+puts [format "Power: met5 strap pairs at a pitch of %.3f um, ground first from %.3f um, power first from %.3f um" \
+  $met5_pitch $lower_offset $upper_offset]
 
 define_pdn_grid -name core -voltage_domains CORE -pins met5 -starts_with GROUND
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width $strap_width -spacing $strap_spacing -pitch $met4_pitch \
   -offset $met4_offset
 add_pdn_stripe -grid core -layer met5 -width $stripe_width -spacing $stripe_spacing -pitch $met5_pitch \
-  -offset $met5_offset
+  -offset $lower_offset -starts_with GROUND
+add_pdn_stripe -grid core -layer met5 -width $stripe_width -spacing $stripe_spacing -pitch $met5_pitch \
+  -offset $upper_offset -starts_with POWER
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
