@@ -32,12 +32,12 @@ export TIEHI_CELL_AND_PORT = sky130_fd_sc_hd__conb_1 HI
 export TIELO_CELL_AND_PORT = sky130_fd_sc_hd__conb_1 LO
 
 # Floorplan
-# Frozen outline: five SRAM columns of 397.5 um and six channels across, two
-# rows of 479.78 um with their edge strips and a logic band of 265 um up the
-# middle. Lower bands overflowed the band's met1 at global route, and 48%
-# missed setup after routing (run record outline-1).
-export DIE_AREA  = 0 0 2239.28 1259.36
-export CORE_AREA = 4.6 5.44 2234.68 1253.92
+# Five SRAM columns of 397.5 um and six channels across, two rows of 479.78 um
+# with 5.5 um strips to the core edge, and a logic band of 182.6 um up the
+# middle: 48.6% utilization of the core that the macros leave, from the first
+# routed layout's cell area (runs outline-1 and outline-2).
+export DIE_AREA  = 0 0 2239.28 1164.16
+export CORE_AREA = 4.6 5.44 2234.68 1158.72
 export OUTLINE_FROZEN = 1
 
 # Channels are sized so that their nets take at most this share of the met2
@@ -46,6 +46,9 @@ export OUTLINE_FROZEN = 1
 export CHANNEL_TRACK_SHARE      = 0.8
 export ROUTING_LAYER_ADJUSTMENT = 0.2
 export UTILIZATION_TARGET = 48
+# Standard-cell area of the first routed layout (run route-1), which fixed the
+# outline at RTL freeze
+export FREEZE_CELL_AREA   = 322902
 
 export FOOTPRINT_TCL       = $(BLOCK_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_ROOT)/flow/macros.tcl

@@ -24,14 +24,25 @@ proc place_row {ports edge from to layer} {
   set origin [expr {$origin / double($dbu)}]
   set step [expr {$step / double($dbu)}]
   set count [llength $ports]
-  set pitch [expr {max(1, int(($to - $from) / $count / $step)) * $step}]
-  if {$count * $step > $to - $from} {
-    error "$count pins do not fit on $layer between $from and $to um"
+
+  # Pins are twice the layer's width, and neighbours keep the layer's spacing,
+  # which takes two tracks on met3. A bus longer than its stretch is centred
+  # on it and runs past both ends.
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set width [expr {2.0 * [$tech_layer getWidth] / $dbu}]
+  set tracks [expr {int(ceil(($width + [$tech_layer getSpacing] / double($dbu)) / $step - 1e-6))}]
+  set least [expr {$count * $tracks * $step}]
+  if {$least > $to - $from} {
+    set middle [expr {($from + $to) / 2}]
+    puts [format "Pins: %d pins on the %s edge take %.2f um, %.2f um more than %.2f to %.2f um" \
+      $count $edge $least [expr {$least - ($to - $from)}] $from $to]
+    set from [expr {$middle - $least / 2}]
+    set to [expr {$middle + $least / 2}]
   }
+  set pitch [expr {max($tracks, int(($to - $from) / $count / $step)) * $step}]
   set first [expr {($from + $to - ($count - 1) * $pitch) / 2}]
   set first [expr {$origin + round(($first - $origin) / $step) * $step}]
 
-  set width [expr {2.0 * [[[ord::get_db_tech] findLayer $layer] getWidth] / $dbu}]
   set length 1.0
   foreach port $ports {
     switch $edge {

@@ -208,10 +208,12 @@ foreach column $plan(column_x) {
 }
 lappend plan(channels) [list $west $core_x2]
 # Rows
-# Each row keeps a strip of at least 10 um to the core edge for the pins on
-# the macros' core-edge face. Macro top edges sit 0.8 um above a multiple of
-# 6.9 um, where columns of these SRAMs routed; 2.5 and 3.6 um overflowed.
-set plan(strip) 10.0
+# Each row keeps a strip of at least 4 um to the core edge for the four pins
+# on each macro's core-edge face. Every other micron goes to the band, whose
+# height sets the horizontal tracks past each macro column. Macro top edges
+# sit 0.8 um above a multiple of 6.9 um, where columns of these SRAMs routed;
+# 2.5 and 3.6 um overflowed.
+set plan(strip) 4.0
 set grid 6.9
 set grid_offset 0.8
 set south_top [expr {ceil(($core_y1 + $plan(strip) + $lef_width - $grid_offset) / $grid) * $grid + $grid_offset}]

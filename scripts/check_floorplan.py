@@ -9,9 +9,10 @@ from pathlib import Path
 SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 ASPECT = (1.5, 1.7)
 UTILIZATION_TOLERANCE = 1.0
-STRIP = (10.0, 17.0)
+STRIP = (4.0, 11.0)
 GRID = 6.9
 GRID_OFFSET = 0.8
+MET3_PITCH = 0.68
 SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
 SUPPLY_LAYERS = {"met1", "met4", "met5"}
 ORIENT = {"south": "E", "north": "FW"}
@@ -316,15 +317,20 @@ def main():
     utilization = 100.0 * cell_area / free
     target = float(settings["UTILIZATION_TARGET"])
     frozen = settings.get("OUTLINE_FROZEN", "0") == "1"
-    print(f"utilization: {cell_area:.0f} um2 of cells over {free:.0f} um2 = {utilization:.2f}% "
+    print(f"utilization: {cell_area:.0f} um2 of placed cells over {free:.0f} um2 = {utilization:.2f}% "
           f"(target {target}%, outline {'frozen' if frozen else 'not frozen'})")
+    failures.check(utilization <= target + UTILIZATION_TOLERANCE,
+                   f"placed utilization {utilization:.2f}% is above the target {target}%")
     if frozen:
-        failures.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                       f"utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE} of {target}%",
-                       "utilization")
-    else:
-        failures.check(utilization <= target + UTILIZATION_TOLERANCE,
-                       f"utilization {utilization:.2f}% is above the target {target}%")
+        # The outline is fixed at RTL freeze from the routed cell area of that
+        # time, since the clock tree and repairs add cells after placement.
+        freeze_area = float(settings["FREEZE_CELL_AREA"])
+        outline_utilization = 100.0 * freeze_area / free
+        print(f"outline: {freeze_area:.0f} um2 of routed cells at RTL freeze over {free:.0f} um2 = "
+              f"{outline_utilization:.2f}%")
+        failures.check(abs(outline_utilization - target) <= UTILIZATION_TOLERANCE,
+                       f"outline utilization {outline_utilization:.2f}% is not within "
+                       f"{UTILIZATION_TOLERANCE} of {target}%", "utilization")
 
     # Pins by interface and edge
     pins = design["pins"]
@@ -335,9 +341,14 @@ def main():
         return min(distances, key=distances.get)
     def along(name):
         return pins[name]["y"] if side(name) in ("west", "east") else pins[name]["x"]
+    def band_stretch(pattern):
+        # A bus that needs more than the band at two tracks a pin is centred on it.
+        need = len(ports(pins, pattern)) * 2 * MET3_PITCH
+        middle, half = (band[0] + band[1]) / 2, (band[1] - band[0]) / 2
+        return (middle - max(half, need / 2) - 1e-3, middle + max(half, need / 2) + 1e-3)
     groups = [
-        ("pixel input", r"pix_.*", "west", band),
-        ("output", r"out_.*", "east", band),
+        ("pixel input", r"pix_.*", "west", band_stretch(r"pix_.*")),
+        ("output", r"out_.*", "east", band_stretch(r"out_.*")),
         ("coefficients", r"coef_.*", "south", (channels[0][0], channels[1][1])),
         ("register port", r"reg_.*", "north", (channels[0][0], channels[1][1])),
         ("scan", r"(test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\])", "north", (channels[0][0], channels[1][1])),
