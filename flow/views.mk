@@ -17,7 +17,7 @@ LAYOUT_ENV = $(FLOW_SCRIPT_ENV) TYPICAL_LIB=$(TYPICAL_LIB) PDK_ROOT=$(PDK_ROOT) 
 mode_of = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
 
-.PHONY: gds_pins clock_report clock_slew views eco
+.PHONY: gds_pins clock_report clock_slew views abstract_check eco
 
 # Block pins on drawing metal
 # The stamp marks the GDS as done, since the copy is made in place.
@@ -93,6 +93,37 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DB) constraints/%.sdc scripts/view_sdc.tcl sc
 	MODE=$* CORNER=slow SPEF=$(VIEWS_DIR)/$*_sdc.spef SDC_VIEW=$@ \
 	  $(LAYOUT_ENV) $(LAYOUT_SCRIPT) scripts/view_sdc.tcl
 	rm -f $(VIEWS_DIR)/$*_sdc.spef
+
+# Abstract against the block
+# The slow abstract sits in a top generated from the netlist view, under the
+# block's clocks, port delays, loads and derates, and its port paths are
+# compared with the same paths on the routed database. A pass file is kept
+# apart from the report, so that a failing report stays.
+ABSTRACT_CORNER := slow
+ABSTRACT_LIB    := $(VIEWS_DIR)/$(TOP)_$(ABSTRACT_CORNER).lib
+ABSTRACT_TOP    := $(VIEWS_DIR)/abstract_check_top.v
+ABSTRACT_BLOCK  := $(VIEWS_DIR)/abstract_check_block.txt
+
+abstract_check: $(VIEWS_DIR)/abstract_check.pass
+
+$(ABSTRACT_TOP): $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).lef $(ABSTRACT_LIB) scripts/abstract_top.py
+	$(PYTHON) scripts/abstract_top.py --netlist $(VIEWS_DIR)/$(TOP).v --lef $(VIEWS_DIR)/$(TOP).lef \
+	  --liberty $(ABSTRACT_LIB) --block $(TOP) --output $@
+
+$(ABSTRACT_BLOCK): $(FINAL_DB) $(VIEWS_DIR)/func_no_drivers.sdc scripts/abstract_check.tcl scripts/load_corner.tcl
+	ABSTRACT_SIDE=block MODE=func MODE_SDC=$(VIEWS_DIR)/func_no_drivers.sdc CORNER=$(ABSTRACT_CORNER) \
+	  SPEF=$(VIEWS_DIR)/abstract_check_block.spef ABSTRACT_FIGURES=$@ \
+	  $(LAYOUT_ENV) $(LAYOUT_SCRIPT) scripts/abstract_check.tcl
+	rm -f $(VIEWS_DIR)/abstract_check_block.spef
+
+$(VIEWS_DIR)/abstract_check.pass: $(ABSTRACT_TOP) $(ABSTRACT_BLOCK) $(ABSTRACT_LIB) $(VIEWS_DIR)/$(TOP).lef \
+		$(VIEWS_DIR)/func_no_drivers.sdc scripts/abstract_check.tcl
+	rm -f $@
+	ABSTRACT_SIDE=abstract MODE=func MODE_SDC=$(VIEWS_DIR)/func_no_drivers.sdc CORNER=$(ABSTRACT_CORNER) \
+	  ABSTRACT_LEF=$(VIEWS_DIR)/$(TOP).lef ABSTRACT_LIB=$(ABSTRACT_LIB) ABSTRACT_TOP=$(ABSTRACT_TOP) \
+	  ABSTRACT_FIGURES=$(ABSTRACT_BLOCK) ABSTRACT_REPORT=$(VIEWS_DIR)/abstract_check.rpt \
+	  $(LAYOUT_ENV) $(LAYOUT_SCRIPT) scripts/abstract_check.tcl
+	touch $@
 
 # Timing ECO on the routed block
 # It runs in a results folder of its own (flow variant eco) on a copy of the
