@@ -192,7 +192,7 @@ FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 
 .PHONY: check_final signoff
 
-check_final: route
+check_final: route macro_feeds
 	$(PYTHON) scripts/check_cells.py $(FINAL_NETLIST)
 	$(PYTHON) scripts/check_cells.py $(FINAL_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config $(FLOW_CONFIG) \

@@ -17,7 +17,7 @@ LAYOUT_ENV = $(FLOW_SCRIPT_ENV) TYPICAL_LIB=$(TYPICAL_LIB) PDK_ROOT=$(PDK_ROOT) 
 mode_of = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
 
-.PHONY: gds_pins clock_report clock_slew views abstract_check eco
+.PHONY: gds_pins clock_report clock_slew macro_feeds views abstract_check eco
 
 # Block pins on drawing metal
 # The stamp marks the GDS as done, since the copy is made in place.
@@ -52,6 +52,16 @@ $(CLOCK_DIR)/slew_%.pass: $(FINAL_DB) scripts/clock_slew.tcl scripts/load_corner
 	  $(LAYOUT_ENV) $(LAYOUT_SCRIPT) scripts/clock_slew.tcl
 	rm -f $(CLOCK_DIR)/slew_$*.spef
 	touch $@
+
+# Supply vias at both faces of every macro
+FEEDS_REPORT := $(BUILD)/power/macro_feeds.rpt
+
+macro_feeds: $(FEEDS_REPORT)
+
+$(FEEDS_REPORT): $(FINAL_DB) scripts/macro_feeds.tcl
+	mkdir -p $(@D)
+	LAYOUT_DB=$(FINAL_DB) FEEDS_REPORT=$@.new $(LAYOUT_SCRIPT) scripts/macro_feeds.tcl
+	mv $@.new $@
 
 # Hand-off views
 # Liberty and SPEF come for each corner from a session with that corner alone.
