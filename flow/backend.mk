@@ -6,8 +6,14 @@ export PRE_CTS_TCL   = $(BLOCK_ROOT)/flow/cts.tcl
 export POST_CTS_TCL  = $(BLOCK_ROOT)/flow/post_cts.tcl
 export CTS_BUF_LIST  = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 export CTS_ROOT_BUF  = sky130_fd_sc_hd__clkbuf_8
+# Clock gate of the SRAM clock branches
+export SRAM_CLOCK_GATE = sky130_fd_sc_hd__sdlclkp_4
 # Skew bound of each tree, in ns
 export CTS_MAX_SKEW   = 0.25
+# Largest span of a leaf buffer's sinks, in um, about the height of the
+# logic band. Clusters of 50 um doubled the tree's buffers and made it 0.2 ns
+# later.
+export CTS_CLUSTER_DIAMETER = 150
 
 # The port budgets count from the tree's mean arrival, so timing is repaired
 # only once the constraints have been read again behind the tree. The flow

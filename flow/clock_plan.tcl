@@ -1,0 +1,103 @@
+# Clock cells beside their sinks, and the tree builder's settings
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+
+# Logic band between the macro rows
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set band_low [$core yMin]
+set band_high [$core yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] < $middle} {
+    set band_low [expr {max($band_low, [$box yMax])}]
+  } else {
+    set band_high [expr {min($band_high, [$box yMin])}]
+  }
+}
+
+proc clock_pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc clock_cell_loads {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+# Clock cells: the clock gates and the test clock mux on reg_clk
+set clock_cells {}
+foreach inst [$block getInsts] {
+  if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+    lappend clock_cells $inst
+  }
+}
+foreach iterm [[[$block findBTerm reg_clk] getNet] getITerms] {
+  lappend clock_cells [$iterm getInst]
+}
+
+# Places
+# A memory's gate stands at the band edge above the clock pin that lies
+# farthest from the band, which is clk1 at the core edge. Its other pin is
+# then about as far away along the band, so both branches are alike. Every
+# other clock cell stands at the centre of its registers, inside the band.
+foreach inst $clock_cells {
+  set loads [clock_cell_loads $inst]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set reach -1
+  foreach load $loads {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      lassign [clock_pin_center $load] pin_x pin_y
+      set depth [expr {max($band_low - $pin_y, $pin_y - $band_high)}]
+      if {$depth > $reach} {
+        set reach $depth
+        set x $pin_x
+        set y [expr {$pin_y < $band_low ? $band_low : $band_high - $height}]
+      }
+    }
+  }
+  if {$reach < 0} {
+    set x 0
+    set y 0
+    foreach load $loads {
+      lassign [clock_pin_center $load] pin_x pin_y
+      set x [expr {$x + $pin_x / double([llength $loads])}]
+      set y [expr {$y + $pin_y / double([llength $loads])}]
+    }
+    set y [expr {min(max($y, $band_low), $band_high - $height)}]
+  }
+  set x [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  set target([$inst getName]) [list $x $y]
+}
+
+# Legal sites near the planned places
+detailed_placement
+foreach inst $clock_cells {
+  lassign $target([$inst getName]) x y
+  lassign [$inst getLocation] placed_x placed_y
+  puts [format "Clock cell %s at %.1f %.1f, %.1f um from its planned place, %d loads" \
+    [$inst getName] [expr {$placed_x / double($dbu)}] [expr {$placed_y / double($dbu)}] \
+    [expr {(abs($placed_x - $x) + abs($placed_y - $y)) / double($dbu)}] \
+    [llength [clock_cell_loads $inst]]]
+}
+
+# Tree builder
+set_cts_config -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) -apply_ndr none \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
