@@ -1,14 +1,76 @@
-# Insertion delay and skew of each clock, at one corner and mode
+# Insertion delay and skew of each clock by group of sinks, at one corner and mode
 
 source [file join [file dirname [info script]] load_corner.tcl]
 
-# Sinks by kind
-# Registers and SRAM clock pins are the leaves of the trees. Clock gates sit
-# inside them and are listed apart, since they are meant to be early.
-proc latency_row {label pins} {
-  if {$pins eq {}} {
-    return [format "  %-10s %5d" $label 0]
+# Cell that a clock pin hangs from
+# The walk goes up through the tree's buffers and inverters and stops at the
+# first other cell: a clock gate, the test clock mux, or none at the port.
+proc clock_owner {pin} {
+  while 1 {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq {}} {
+      error "clock pin [get_full_name $pin] is not connected"
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq {}} {
+      if {[get_ports -quiet -of_objects $net] eq {}} {
+        error "net [get_full_name $net] of clock pin [get_full_name $pin] has no driver"
+      }
+      return {}
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_lib_cells -of_objects $cell]
+    if {![get_property $master is_buffer] && ![get_property $master is_inverter]} {
+      return [get_full_name $cell]
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
   }
+}
+
+proc parent {name} {
+  set cut [string last . $name]
+  if {$cut < 0} {
+    return ""
+  }
+  string range $name 0 [expr {$cut - 1}]
+}
+
+# Modules that hold a memory
+# Registers behind a gate in such a module take the memory's read data.
+set memory_modules {}
+foreach macro [get_cells -hierarchical * -filter "is_memory"] {
+  lappend memory_modules [parent [get_full_name $macro]]
+}
+
+# Group of a clock pin
+# Gates and the mux are kit cells inside a wrapper module, so the wrapper
+# names the group, and the module around it names a memory.
+proc clock_group {pin} {
+  global memory_modules
+  set owner [clock_owner $pin]
+  if {$owner eq {}} {
+    return "free-running registers"
+  }
+  set wrapper [parent $owner]
+  set module [parent $wrapper]
+  if {[get_property [get_cells -of_objects $pin] is_memory]} {
+    return "$module clock pins"
+  }
+  if {$module in $memory_modules} {
+    return "$module read data"
+  }
+  return $wrapper
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / (2 * [llength $pins])}
+}
+
+proc latency_row {label pins} {
   set early {}
   set late {}
   set slews {}
@@ -17,39 +79,66 @@ proc latency_row {label pins} {
     lappend late [get_property $pin arrival_max_rise]
     lappend slews [get_property $pin slew_max]
   }
-  set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $pins])}]
-  return [format "  %-10s %5d %8.3f %8.3f %8.3f %8.3f %8.3f" $label [llength $pins] \
-    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] $mean \
-    [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}] \
-    [tcl::mathfunc::max {*}$slews]]
+  format "  %-40s %5d %8.3f %8.3f %8.3f %8.3f %8.3f" $label [llength $pins] \
+    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] [mean_arrival $pins] \
+    [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] \
+    [tcl::mathfunc::max {*}$slews]
 }
 
 set report [open $::env(CLOCK_REPORT) w]
-puts $report "Clock latency at $corner, mode $mode, [file tail $::env(LAYOUT_DB)], $::env(PARASITICS) parasitics"
-puts $report "Latency of the rising edge and worst slew in ns, early and late derates included.\n"
-puts $report [format "  %-10s %5s %8s %8s %8s %8s %8s" sinks count earliest latest mean spread slew]
-foreach clock [all_clocks] {
+puts $report "Clock insertion at $corner, mode $mode, [file tail $::env(LAYOUT_DB)], $::env(PARASITICS) parasitics"
+puts $report "Rising edge in ns. Earliest takes the early derate and latest the late one, mean is the"
+puts $report "average of both, skew is the spread of the late arrivals and slew the worst in the group.\n"
+puts $report [format "  %-40s %5s %8s %8s %8s %8s %8s" group count earliest latest mean skew slew]
+
+set clocks [all_clocks]
+if {$clocks eq {}} {
+  error "no clocks in mode $mode"
+}
+foreach clock $clocks {
   set name [get_name $clock]
-  set registers {}
-  set macros {}
-  foreach pin [all_registers -clock $name -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] is_memory]} {
-      lappend macros $pin
-    } else {
-      lappend registers $pin
-    }
+  set pins [all_registers -clock $name -clock_pins]
+  if {$pins eq {}} {
+    error "clock $name reaches no register"
+  }
+  set groups {}
+  foreach pin $pins {
+    dict lappend groups [clock_group $pin] $pin
   }
   set gates {}
   foreach cell [get_cells -hierarchical * -filter "ref_name =~ *sdlclkp*"] {
-    set pin [get_pins [get_full_name $cell]/CLK]
+    set pin [get_pins -of_objects $cell -filter "is_clock"]
     if {$name in [get_name [get_property $pin clocks]]} {
       lappend gates $pin
     }
   }
-  puts $report "$name"
-  puts $report [latency_row registers $registers]
-  puts $report [latency_row SRAMs $macros]
-  puts $report [latency_row gates $gates]
+
+  puts $report $name
+  set labels [lsort -dictionary [dict keys $groups]]
+  set free [lsearch -exact $labels "free-running registers"]
+  if {$free > 0} {
+    set labels [linsert [lreplace $labels $free $free] 0 "free-running registers"]
+  }
+  foreach label $labels {
+    puts $report [latency_row $label [dict get $groups $label]]
+  }
+  if {$gates ne {}} {
+    puts $report [latency_row "clock gates (CLK)" $gates]
+  }
+
+  # Memory clock pins against their read data registers
+  set offsets {}
+  foreach label $labels {
+    if {[regexp {^(.*) clock pins$} $label -> module] && [dict exists $groups "$module read data"]} {
+      lappend offsets [format "  %-40s %8.3f" $module \
+        [expr {[mean_arrival [dict get $groups $label]] - [mean_arrival [dict get $groups "$module read data"]]}]]
+    }
+  }
+  if {$offsets ne {}} {
+    puts $report "\n  Mean arrival of the SRAM clock pins less that of their read data registers"
+    puts $report [join $offsets \n]
+  }
+  puts $report ""
 }
 close $report
 
