@@ -204,7 +204,7 @@ check_final: route macro_feeds
 
 # Everything from the sources to GDS, the hand-off views, the sign-off
 # command and the project's own checks. Run with -k to see every miss.
-signoff: route views abstract_check clock_report clock_slew check_final lanes fourstate
+signoff: route views abstract_check clock_report port_report clock_slew check_final lanes fourstate
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 # What CI runs on every landing

@@ -17,7 +17,7 @@ LAYOUT_ENV = $(FLOW_SCRIPT_ENV) TYPICAL_LIB=$(TYPICAL_LIB) PDK_ROOT=$(PDK_ROOT) 
 mode_of = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
 
-.PHONY: gds_pins clock_report clock_slew macro_feeds views abstract_check eco
+.PHONY: gds_pins clock_report clock_slew macro_feeds port_report views abstract_check eco
 
 # Block pins on drawing metal
 # The stamp marks the GDS as done, since the copy is made in place.
@@ -52,6 +52,18 @@ $(CLOCK_DIR)/slew_%.pass: $(FINAL_DB) scripts/clock_slew.tcl scripts/load_corner
 	  $(LAYOUT_ENV) $(LAYOUT_SCRIPT) scripts/clock_slew.tcl
 	rm -f $(CLOCK_DIR)/slew_$*.spef
 	touch $@
+
+# Worst slack of each interface's port paths, for the integration notes
+PORT_REPORTS := $(foreach corner,slow fast,$(CLOCK_DIR)/ports_func_$(corner).rpt)
+
+port_report: $(PORT_REPORTS)
+
+$(CLOCK_DIR)/ports_%.rpt: $(FINAL_DB) scripts/port_report.tcl scripts/load_corner.tcl constraints/func.sdc
+	mkdir -p $(CLOCK_DIR)
+	MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) SPEF=$(CLOCK_DIR)/ports_$*.spef PORT_REPORT=$@.new \
+	  $(LAYOUT_ENV) $(LAYOUT_SCRIPT) scripts/port_report.tcl
+	rm -f $(CLOCK_DIR)/ports_$*.spef
+	mv $@.new $@
 
 # Supply vias at both faces of every macro
 FEEDS_REPORT := $(BUILD)/power/macro_feeds.rpt
