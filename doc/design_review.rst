@@ -3,10 +3,12 @@ Marabou-PCC design review
 
 The plan was reviewed before any design work by reviewers who saw only the
 requirements and the plan, and a second set of cases was worked through the
-plan later. Each finding below was a failing case that could be shown on
-the plan. The table gives the fix that the plan or the specification now
-carries, and the test or run that covers it. Test names are the testbench's
-runs (``test=NAME``) and the project's own scripts.
+plan later. A third set was worked through the layouts and their sign-off
+once the block had been routed. Each finding below was a failing case that
+could be shown on the plan or in a run record. The table gives the fix that
+the plan, the specification or the layout scripts now carry, and the test or
+run that covers it. Test names are the testbench's runs (``test=NAME``) and
+the project's own scripts.
 
 First review
 ------------
@@ -181,3 +183,89 @@ Second review
        the queue run in that geometry, including adjacency across a frame
        boundary.
      - ``test=adjacent`` (479 words, against 240 apart)
+
+Implementation review
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - I1
+     - serious
+     - The outline study judged each outline by its global-route overflow
+       alone. The bands of 182.6 and 210.2 um (46.7% and 43.8%) ended
+       detailed routing with no violation and met the extracted timing (WNS
+       +0.901 and +0.873 ns, hold +0.081 and +0.109 ns), yet were rejected
+       for 514 and 23 tracks of overflow, and the outline was frozen at 36.9%
+       (run outline-1).
+     - An outline is judged by its routed result (router violations, DRC,
+       LVS, antennas) and its extracted timing, and global-route overflow
+       is only a forecast. The outline moves to 48%: die 2,239.28 x
+       1,164.16 um with a band of 182.6 um.
+     - runs outline-2 and signoff-5 (routed at 48.6%, no violation, setup
+       +0.978 ns and hold +0.097 ns at sign-off)
+   * - I2
+     - minor
+     - The plan showed that 48% and about 1.6:1 cannot both hold only for
+       two rows of five macros, so another arrangement seemed open, and it
+       gave no reason for keeping utilization over the aspect.
+     - The plan works every arrangement. A 1.6:1 core of 2.58 mm2 is about
+       2,031 x 1,270 um, five turned macros across leave 43.5 um for six
+       channels, and unturned only four fit across, so ten need three rows
+       and leave about 77 um for the logic. Utilization carries the
+       specification's reason (die cost, 32 modules to a detector), so the
+       aspect stays a listed miss.
+     - plan, section RTL freeze; the floorplan check lists the aspect of
+       1.93 as open (run signoff-5)
+   * - I3
+     - serious
+     - The clock tree was built with the tree builder's defaults apart from
+       its cell list and skew bound. At ss its insertion delay is 3.62 ns,
+       29% of the period, with 0.31 ns of skew (run signoff-3). The port
+       budgets count from the mean clock arrival at the block's registers,
+       so the chip must deliver ``clk`` 3.62 ns ahead of the neighbours'
+       registers, and 5% OCV on the two unshared trees of that length takes
+       about 0.36 ns from every interface path.
+     - The clock tree script sets the block's own targets for insertion
+       delay and skew in place of the builder's defaults, and the
+       integration notes give the insertion delay of ``clk`` and ``reg_clk``
+       at each corner for balancing at the top.
+     - clock reports at each corner and mode (run signoff-5: mean arrival
+       3.60 ns at ss against 3.85 ns with the stock tree in signoff-4)
+   * - I4
+     - serious
+     - Each macro has a ground and a power stripe along both its south and
+       its north face, but the met5 pairs lay over the south faces only. In
+       the final layout of route-2 the vias from met5 to the macros sit
+       only at their south faces, so every macro is fed through one face.
+     - Two sets of met5 pairs at one pitch, one starting with ground over
+       the lower faces and one starting with power over the upper faces,
+       feed both faces of every macro. The pitch is 28.8 um at the 48%
+       outline. The vias are checked in the final layout, not in the
+       script.
+     - macro feeds check on the final layout (run signoff-5: a via of each
+       net at both faces of all ten macros; the frozen outline's layout
+       fails it at every upper face)
+   * - I5
+     - minor
+     - The plan and the IR-drop check take the memories at the
+       specification's 5 mW each, while sign-off reported 124.6 mW at the
+       workload with 73.6 mW of it in the memories, 7.4 mW a macro (run
+       signoff-3). By that figure the block draws about 69 mA, not the
+       plan's 50 mA, so a chip grid sized from the plan is short.
+     - The figure is found: the specification's 5 mW per macro, which the
+       limits give as each macro's power, is added by the sign-off power
+       check to what the macro's typical Liberty view draws at the
+       workload's activity (about 2.9 mW for each table and reorder memory,
+       mostly its clock pins, and 0.04 mW for each clock-gated gap memory).
+       The IR-drop analysis loads every instance with these figures, so it
+       is cautious by 23.6 mW. The plan, README and integration notes give
+       the figure with this cause, and the current of about 70 mA.
+     - sign-off power and IR drop (run signoff-5: 126.3 mW, 73.6 mW in
+       the memories, 0.56 mV of drop)

@@ -1,40 +1,326 @@
 Marabou-PCC integration notes
 =============================
 
-These notes are for the chip team that places Marabou-PCC and connects its
-neighbours. The ports and registers are specified in the interface
-specification; this page lists what the neighbours must do.
+Marabou-PCC is one flat hard block, ``marabou_pcc``, in sky130hd with ten
+SRAM macros (``sky130_sram_1kbyte_1rw1r_32x256_8``) in two rows and the logic
+in a band between them. The link receivers feed it on the west edge, the
+output framer takes its words on the east edge, the DRAM reader's
+coefficient stream comes in on the south edge, and the control bus and scan
+come in on the north edge. These notes give what the chip team needs to place
+and connect the block. Ports and registers are specified in the interface
+specification.
 
-Link receivers
---------------
+The figures on this page come from the routed layout at the 48% outline (run
+signoff-5) and from the floorplan, pin and power grid scripts that made it.
 
-The pixel input accepts a word on every cycle while rows stream normally. A
-gap-edge row is read out three times, and the input is held meanwhile, so the
-link receivers must buffer the words that arrive during the hold and then
-present a word on every cycle until their buffer is empty. The output's spare
-capacity of about 4% then works the backlog off within about 40 rows. The
-depth each receiver needs is the worst queue depth of the testbench's runs at
-15 valid cycles in 16 (table below), plus a margin for the receiver's own
-latency.
+Outline and pins
+----------------
 
-.. list-table:: Measured receiver buffer depth
+.. list-table::
    :header-rows: 1
 
-   * - geometry
-     - worst depth (words)
-     - run
-   * - reset geometry (gap-edge rows apart)
-     - 240
-     - testbench run ``test=queue``
-   * - both halves in one row direction (adjacent gap-edge rows)
-     - 479
-     - testbench run ``test=adjacent``
+   * - item
+     - value
+   * - die
+     - 2,239.28 x 1,164.16 um
+   * - core
+     - (4.6, 5.44) to (2,234.68, 1,158.72) um
+   * - LEF origin
+     - the die's lower-left corner (``FOREIGN marabou_pcc 0 0``, no
+       ``ORIGIN`` offset), the frame of every coordinate on this page
+   * - orientation at the top
+     - N, because the pin edges follow the neighbours
+   * - macro rows
+     - lower edges at y = 10.92 and 673.32 um, about 5.5 um from the core's
+       lower and upper edges
+   * - logic band
+     - y = 490.70 to 673.32 um
+   * - signal layers inside the block
+     - met1 to met4
+   * - blockages in the abstract LEF
+     - li1 to met5 over the whole die, apart from the met5 supply pins
 
-The same runs measured the longest hold of the input after a gap-edge row
-as 255 cycles, and 263 with adjacent gap-edge rows. The figures come from
-the testbench on the RTL of commit 9e06540. A geometry with both halves in
-one row direction is legal but needs the larger depth. A chip that cannot buffer that much must keep the reset
-geometry's row directions.
+Each signal pin is a rectangle at the die edge, 1 um deep and twice the
+layer's minimum width wide (0.28 um on met2, 0.6 um on met3). The pins of a
+group are spread evenly over the layer's tracks and centred in their stretch.
+The LEF gives their exact places.
+
+.. list-table:: Pins in order, south to north on the west and east edges and
+   west to east on the south and north edges
+   :header-rows: 1
+
+   * - edge
+     - stretch (um)
+     - layer
+     - pins
+   * - west
+     - y = 514.4 to 649.1, pitch 1.36
+     - met3
+     - ``pix_valid``, ``pix_ready``, ``pix_sof``, ``pix_eor``,
+       ``pix_data[0]`` to ``pix_data[95]``
+   * - east
+     - y = 534.1 to 630.0, pitch 0.68
+     - met3
+     - ``out_valid``, ``out_ready``, ``out_sof``, ``out_last``, ``out_row[0]``
+       to ``out_row[9]``, ``out_data[0]`` to ``out_data[127]``
+   * - south
+     - x = 16.8 to 46.7, pitch 0.46
+     - met2
+     - ``coef_valid``, ``coef_ready``, ``coef_data[0]`` to ``coef_data[63]``
+   * - south
+     - x = 460.7 to 518.7, pitch 0.92
+     - met2
+     - ``coef_data[64]`` to ``coef_data[127]``
+   * - north
+     - x = 8.1 to 55.9, pitch 0.92
+     - met2
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_ack``, ``reg_write``,
+       ``reg_addr[0]`` to ``reg_addr[15]``, ``reg_wdata[0]`` to
+       ``reg_wdata[31]``
+   * - north
+     - x = 467.1 to 512.2, pitch 0.92
+     - met2
+     - ``reg_rdata[0]`` to ``reg_rdata[31]``, ``test_mode``, ``scan_en``,
+       ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
+   * - north
+     - x = 929.4 and 943.7
+     - met2
+     - ``clk``, ``rst_n``
+
+Lane ``i`` of the pixel input is ``pix_data[12*i+11:12*i]``, so lane 0 is the
+southmost, in the link receivers' lane order. The south and north groups sit
+at the mouths of the channels beside the macro columns, which keep their
+widths because the core width is unchanged. The west and east stretches
+follow the logic band, 20 um inside each of its edges.
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS`` at 1.8 V, which also feeds the
+memories. Its pins are horizontal met5 straps across the core width
+(x = 4.6 to 2,234.68 um), in pairs 1.74 um wide and 1.66 um apart, so the
+centre lines of a pair are 3.4 um apart. The met1 rails and met4 straps
+inside are the block's own.
+
+Every macro has a ground and a power stripe along each of its two horizontal
+faces, ground outside. Two sets of strap pairs at one pitch lie exactly over
+them, one starting with ground over the lower faces of both rows and one
+starting with power over the upper faces. The pitch is the one nearest
+27.2 um that divides the 662.4 um between the two macro rows into whole
+pitches on the 5 nm grid and keeps the two sets a strap spacing apart. Here
+that is 23 pitches of 28.8 um, because 24 pitches of 27.6 um would put the
+second set only 2.72 um above the first. The offsets follow from the rows, so
+another outline gives other figures.
+
+.. list-table:: met5 supply straps for the die of 2,239.28 x 1,164.16 um
+   :header-rows: 1
+
+   * - set
+     - offset from the core's lower edge
+     - first pair, centre lines
+     - pitch
+     - lies over
+   * - ground first
+     - 7.71 um
+     - ``VSS`` at y = 13.15, ``VDD`` at 16.55 um
+     - 28.8 um
+     - the lower face of every macro
+   * - power first
+     - 18.83 um
+     - ``VDD`` at y = 24.27, ``VSS`` at 27.67 um
+     - 28.8 um
+     - the upper face of every macro
+
+Going north the straps therefore read ``VSS``, ``VDD``, ``VDD``, ``VSS`` in
+every pitch, with the power-first pair 11.12 um above the ground-first pair.
+The chip grid must land on these straps with its own met5 of the same width
+and centre lines, so the block is placed at a y where the chip grid's pattern
+meets them. The pins stop 4.6 um inside the west and east die edges, and the
+abstract blocks met5 there, so a chip strap that ends at the die edge does not
+reach a pin.
+
+The specification allows a static IR drop of 2% per rail, 36 mV at 1.8 V,
+and the block's drop adds to that of the chip grid. The block's share is its
+own drop from its met5 pins to the cells, 0.56 mV on the worst rail at the
+workload, taken with each memory at the specification's 5 mW on top of the
+power of its typical Liberty view (run signoff-5). The chip grid may use the
+rest of the 36 mV up to the block's pins. At the workload the block takes
+126.3 mW at tt, 73.6 mW of it in the memories counted that way, and draws
+about 70 mA.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - clock
+     - period
+     - use
+   * - ``clk``
+     - ``core_clk``
+     - 12.5 ns (80 MHz)
+     - functional operation
+   * - ``clk``
+     - ``shift_clk``
+     - 50 ns (20 MHz)
+     - scan shift
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 50 ns (20 MHz), asynchronous to ``clk``
+     - register port
+
+Inside the block ``clk`` reaches the registers directly and through the
+clock gates of the lanes and memories, and the memories' clock pins behind
+their gates. ``reg_clk`` reaches the
+register port's flops through a test clock mux, which puts them on ``clk``
+while ``test_mode`` is 1. The crossing between the two clocks is inside the
+block.
+
+The port budgets below count from the mean clock arrival at the block's
+registers. For balancing, the chip's tree must therefore reach the block's
+``clk`` and ``reg_clk`` pins earlier than the neighbours' registers by the
+insertion delay in this table.
+
+.. list-table:: Mean insertion delay of the rising edge at the registers (ns),
+   run signoff-5
+   :header-rows: 1
+
+   * - clock
+     - ss, 1.60 V, 100 C
+     - tt, 1.80 V, 25 C
+     - ff, 1.95 V, -40 C
+   * - ``clk`` (``core_clk``)
+     - 3.60
+     - 1.96
+     - 1.27
+   * - ``reg_clk``
+     - 1.73
+     - 0.95
+     - 0.61
+   * - ``clk`` in shift mode
+     - 3.60
+     - 1.96
+     - 1.27
+
+The block was closed to the specification's budgets, with 5% OCV, 375 ps
+setup and 50 ps hold uncertainty, setup at ss and hold at ff. A budget is the
+time left outside the block, and its minimum is 0 ns in every case. The
+drivers and loads are those that the constraints assume for the neighbours.
+The Liberty views model the block's side of these paths at its pins, with
+the clock tree inside them, so the top times them with propagated clocks.
+Their clock-to-output arcs carry no OCV derate while their setup and hold
+arcs do, so the top applies its 0.95 and 1.05 cell delay derates to the block
+as to any cell, and no derate to the checks. Timed so, at a generated top with
+the slow view, 19 ports of the four interfaces read within 10 ps of the same
+paths on the routed block (``make abstract_check``, run signoff-5). At the
+top a port's slack differs from the block's figure above by the block's mean
+clock arrival, since the budgets count from it.
+
+.. list-table:: Functional port budgets
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside (ns)
+     - driver and load assumed
+     - worst setup slack at ss (ns)
+   * - ``pix_valid``, ``pix_sof``, ``pix_eor``, ``pix_data``, ``pix_ready``
+     - ``clk``
+     - 5.0
+     - buf_4, 30 fF on ``pix_ready``
+     - 1.03
+   * - ``coef_valid``, ``coef_data``, ``coef_ready``
+     - ``clk``
+     - 6.25
+     - buf_8 (a repeater of the bus across the die), 50 fF on
+       ``coef_ready``
+     - 1.59
+   * - ``out_ready``, ``out_valid``, ``out_data``, ``out_row``, ``out_sof``,
+       ``out_last``
+     - ``clk``
+     - 5.6
+     - buf_4 on ``out_ready``, 20 fF (the framer's registers)
+     - 1.18
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - ``reg_clk``
+     - 20
+     - buf_2, 40 fF
+     - 25.28
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 6.25
+     - buf_4, 20 fF on ``scan_out``
+     -
+   * - ``test_mode``, ``scan_en``
+     -
+     - held at 0
+     - buf_2, buf_8
+     -
+   * - ``clk``, ``reg_clk``
+     -
+     -
+     - clkbuf_8, clkbuf_4
+     -
+
+Resets
+------
+
+``rst_n`` resets the core and ``reg_rst_n`` the ``reg_clk`` side of the
+register port. Both are active low and may be asserted and released at any
+time, because each is synchronized in its own domain on assertion and on
+release. A domain enters and leaves reset on the third rising edge of its
+clock after the pin changes. Both resets must be held low for at least
+200 ns (16 ``clk`` and 4 ``reg_clk`` cycles) with both clocks running. The
+constraints leave the chip's reset network 6.25 ns for ``rst_n`` and 25 ns for
+``reg_rst_n`` from the pin to the synchronizer's first flop, driven by a
+buf_4.
+
+.. list-table:: One reset alone
+   :header-rows: 1
+
+   * - reset
+     - what it does
+   * - ``rst_n``
+     - ``pix_ready``, ``coef_ready`` and ``out_valid`` are 0 while the core
+       is in reset, and words in flight are lost. The buffered coefficient
+       words are dropped. ``CONTROL`` (so ``HOLD`` is 1 again), ``STATUS``,
+       ``FRAME_COUNT`` and the geometry return to their reset values, and the
+       table keeps its contents. The register port keeps running, and an
+       access waits for the core and then completes exactly once.
+   * - ``reg_rst_n``
+     - ``reg_ack`` is 0 while the port is in reset. An access in flight is
+       carried out whole in the core or not at all, and is not
+       acknowledged. The port takes a new request only once it has seen
+       ``reg_req`` at 0 after leaving reset. The core keeps running and
+       frames are not disturbed.
+
+After ``reg_rst_n`` the bus master must start with ``reg_req`` low. After
+``rst_n`` the controller must clear ``HOLD`` again, and write the geometry
+again if it differs from the reset geometry, before frames can flow.
+
+Register port and table load
+----------------------------
+
+The control bus talks to the block with a four-phase handshake on
+``reg_clk``. It sets ``reg_write``, ``reg_addr`` and ``reg_wdata``, raises
+``reg_req``, waits for ``reg_ack``, takes ``reg_rdata`` for a read, drops
+``reg_req`` and waits for ``reg_ack`` to drop. An access takes about eight
+``reg_clk`` cycles, so the 256 table words take about 100 us.
+
+The table memories have no reset, so ``HOLD`` is 1 after reset and the table
+must be loaded after power-up and after every scan test. The table and the
+geometry can only be written while the block is idle:
+
+#. write ``CONTROL.HOLD`` = 1 (address 0x0001),
+#. read ``STATUS`` (0x0002) until ``IDLE`` is 1, which waits for the current
+   frame and all its virtual rows to leave,
+#. write the table (0x0100 to 0x01FF) and the geometry (0x0010 and 0x0011),
+   then read ``STATUS.REJECTED`` (bit 8, cleared by writing 1) to check that
+   every write took effect,
+#. write ``CONTROL.HOLD`` = 0.
 
 DRAM reader
 -----------
@@ -42,73 +328,129 @@ DRAM reader
 The coefficient stream carries no frame marker and is matched to the pixel
 stream by counting. Whenever ``rst_n`` is asserted the DRAM reader must
 restart at the first coefficient word of a frame, and must not send words
-from the middle of a frame after the reset. The block drops the words it had
-buffered when it enters reset. Malformed pixel rows and frames are padded or
-cut at the input so that the count stays aligned, and the reader needs no
-other recovery.
+from the middle of a frame after the reset, because the block drops the
+words it had buffered when it enters reset. Coefficient words may arrive
+while the block is idle and are kept for the next frame. Malformed pixel rows
+and frames are padded or cut at the input so that the count stays aligned,
+and the reader needs no other recovery.
 
-Register port
--------------
+Link receivers
+--------------
 
-The control bus talks to the block with a four-phase handshake on ``reg_clk``
-(20 MHz, asynchronous to ``clk``). Set ``reg_write``, ``reg_addr`` and
-``reg_wdata``, raise ``reg_req``, wait for ``reg_ack``, take ``reg_rdata`` for a
-read, drop ``reg_req`` and wait for ``reg_ack`` to drop. One access takes about
-eight ``reg_clk`` cycles, so a full table load of 256 words takes about
-100 us. The table and the geometry can only be written while the block is
-idle:
+The pixel input takes a word on every cycle while rows stream normally. A
+gap-edge row leaves three times, and the input is held meanwhile, so the link
+receivers must buffer the words that arrive during the hold and then present
+a word on every cycle until their buffer is empty. The output's spare
+capacity of about 4% works the backlog off within about 40 rows. Each
+receiver needs the depth below plus a margin for its own latency.
 
-#. write ``CONTROL.HOLD`` = 1,
-#. read ``STATUS`` until ``IDLE`` is 1 (the current frame finishes first),
-#. write the table and the geometry, and check ``STATUS.REJECTED``,
-#. write ``CONTROL.HOLD`` = 0.
-
-``HOLD`` is 1 after reset because the table memories have no reset value.
-Both resets must be held low for at least 200 ns with both clocks running.
-After ``reg_rst_n`` the bus master must start with ``reg_req`` low. The
-constraints give the chip's reset network half a period to reach the block's
-reset synchronizer: 6.25 ns for ``rst_n`` and 25 ns for ``reg_rst_n``.
-
-Neighbours as the constraints assume them
------------------------------------------
-
-.. list-table::
+.. list-table:: Receiver buffer depth at 15 valid cycles in 16, testbench on
+   the RTL of commit 9e06540, run signoff-3
    :header-rows: 1
 
-   * - interface
-     - driver into the block
-     - load on the block's outputs
-   * - ``clk``, ``reg_clk``
-     - clkbuf_8, clkbuf_4
-     -
-   * - ``rst_n``, ``reg_rst_n``
-     - buf_4
-     -
-   * - pixel input (west)
-     - buf_4
-     - 30 fF on ``pix_ready``
-   * - coefficients (south)
-     - buf_8, a repeater of the bus that crosses the die
-     - 50 fF on ``coef_ready``
-   * - output (east)
-     - buf_4 on ``out_ready``
-     - 20 fF, the framer's registers
-   * - register port (north)
-     - buf_2
-     - 40 fF
-   * - ``scan_en``, ``scan_in``, ``test_mode``
-     - buf_8, buf_4, buf_2
-     - 20 fF on ``scan_out``
+   * - geometry
+     - worst depth (words)
+     - longest input hold (cycles)
+     - testbench run
+   * - gap-edge rows apart (reset geometry)
+     - 240
+     - 255
+     - ``test=queue``
+   * - adjacent gap-edge rows (both halves in one row direction)
+     - 479
+     - 263
+     - ``test=adjacent``
 
-The input and output budgets are those of the specification: 5.0 ns for the
-pixel input, 6.25 ns for the coefficients, 5.6 ns for the output and 20 ns
-each way for the register port, counted from the mean clock arrival at the
-block's registers.
+A geometry with both halves in one row direction is legal but needs the
+larger depth. A chip that cannot buffer 479 words must keep the reset
+geometry's row directions.
 
-Power
------
+Scan
+----
 
-The block's supply pins are its met5 horizontal straps (``VDD`` and ``VSS``)
-at the chip grid's pitch, and the chip grid connects to them on met5 over the
-whole block. Signals use met1 to met4 only, and met4 also carries the block's
-vertical straps. The block needs no other supply.
+``test_mode`` is 1 for the whole scan test and 0 in operation. ``scan_en`` is
+1 while the chains shift. With ``test_mode`` at 1 every flop, the register
+port's included, is clocked from ``clk``, every clock gate is open while
+``scan_en`` is 1, and the reset synchronizers pass ``rst_n`` and
+``reg_rst_n`` straight through, so the tester drives the resets in step with
+``clk``. The shift simulation holds both resets at 1. The chains shift on
+``clk`` as ``shift_clk``. There is no lockup latch, and hold between chains
+is met with buffers inside the block. The memories are not on the chains and
+lose their contents in test mode.
+
+The flops are stitched by location after placement into eight chains, which
+the stitch makes equal to within one flop.
+
+.. list-table:: Scan chains, run signoff-5
+   :header-rows: 1
+
+   * - chain
+     - from
+     - to
+     - flops
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 548
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 548
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 548
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 548
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - 548
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 548
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 548
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 548
+
+The block is timed in two modes, functional and shift. The capture cycle
+between shifts (``test_mode`` 1, ``scan_en`` 0) is not a mode of its own.
+
+Scan shift at the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty views are written in functional mode, with ``test_mode`` and
+``scan_en`` at 0, and hold no shift path. Scan shift is timed at the top with
+the block's netlist and its SPEF for each corner in place of the Liberty
+view, ``test_mode`` and ``scan_en`` set to 1, and ``shift_clk`` on ``clk``.
+The block's SDC view of shift mode gives its port constraints.
+
+In shift mode the block was closed with 20 ns of the 50 ns period left
+outside on every input and output, the scan ends, resets and ``reg_clk``
+included, and 0 ns minimum. Like the functional budgets these count from the
+mean arrival of ``clk`` at the block's registers, here the shift-mode row of
+the insertion table. Referred to the ``clk`` pin, and for chip flops that see
+the clock when the pin does, a path into ``scan_in`` may take up to 20 ns
+plus that insertion at ss and must take at least the insertion at ff, and a
+path from ``scan_out`` may take up to 20 ns less the insertion at ss.
+
+Estimates
+---------
+
+- The memories have a typical-only Liberty (tt, 1.8 V, 25 C), which stands
+  in at ss and ff with a 10% derate on their delays. Timing into and out of
+  the memories is an estimate at those corners.
+- The memory's Liberty ends at 0.04 ns of input slew on the address and mask
+  pins. The layout holds those pins to 0.5 ns, so their timing there is taken
+  beyond the model's tables.
+- The memories' power comes from the same typical model at the workload's
+  activity, and the IR drop takes the specification's 5 mW per macro in its
+  place. The block's current and its IR drop are estimates in that part.

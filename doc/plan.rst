@@ -435,6 +435,165 @@ chains balanced within 10%, stitched by location after global placement.
 The cell list has no latch, so there is no lockup latch. Hold between chains
 is met with buffers.
 
+Clock tree
+~~~~~~~~~~
+
+The clock port ``clk`` enters on the north edge at x = 929 um, at the mouth
+of the channel between T3 and R2. Its wire runs about 490 um down that
+channel to the band, where the tree spreads west (930 um) and east
+(1,300 um) along the band. ``reg_clk`` enters at the north-west corner
+(x = 8 um) and runs down the west channel. The tree builder places the root
+buffer at the port and builds the rest from the approved clock buffers
+(clkbuf_2, clkbuf_4 and clkbuf_8, with clkbuf_8 at the root and no wider
+wires).
+
+.. list-table:: Clock sinks
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - where they stand
+   * - free-running registers
+     - 2,647
+     - across the whole band, and the core reset synchronizer at the port
+   * - lane registers, behind each lane's ``u_gate``
+     - 8 x 136
+     - each lane over up to 870 um of the band's west half
+   * - reorder write registers, behind ``u_write_gate``
+     - 49
+     - the middle of the band (x = 950 to 1,490 um)
+   * - SRAM clock pins, behind each memory's ``u_macro_gate``
+     - 10 x 2
+     - ``clk0`` on the memory's west face 30 um from the band, ``clk1`` on its
+       east face at the core edge, 450 um from the band
+   * - read data registers, behind ``u_data0_gate`` and ``u_data1_gate``
+     - 16 x 32
+     - port 0 at the band edge by the west face, port 1 at the band edge and
+       partly down the channel by the east face
+   * - register port, behind the test clock mux ``u_reg_clock``
+     - 88
+     - the band's west end, and ten up the west channel by the pins
+
+The flow finds the clock cells by query before the tree is built and places
+each one by a fixed rule. A lane, write or read data gate stands at the
+centre of its registers, kept inside the band, so its subtree is as short as
+its registers allow. A memory's gate stands at the band edge above ``clk1``,
+at the mouth of the channel on the memory's port 1 side. From there ``clk1``
+is 450 um down the channel and ``clk0`` is about 430 um away along the band,
+so the two branches are alike. The test clock mux stands among its registers
+at the band's west end. Only the ``reg_clk`` wire then runs down the west
+channel, and ``core_clk`` reaches the mux's test input from the band.
+
+A leaf buffer of the tree drives sinks within a span of at most 150 um, about
+the band's height, and the builder keeps the skew of each tree within
+0.25 ns. Once the tree is built, every buffer between a memory's gate and its
+clock pins is made a clkbuf_8 and the gate a sdlclkp_4. The builder balances
+these long branches last and leaves the pins up to 0.4 ns behind their read
+data registers. The stronger cells bring them about 0.1 ns earlier without
+touching the rest of the tree, and keep the slew low on the wires to pins
+far from the rows.
+
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+The farthest sinks are the ``clk1`` pins of G0 and G1 at the east corners,
+about 2.2 mm of wire from the port (490 um down the first channel, 1,280 um
+along the band, 450 um down the east channel). At ss a clkbuf_8 costs about
+0.25 ns a stage and 0.40 ns per mm of met3 wire that it drives (1.9 ns/pF,
+0.215 fF/um). With stages of about 450 um, which keep the slew near 0.2 ns,
+the way to those pins takes five buffers, the gate and one more buffer,
+about 2.8 ns. Every other sink is balanced against them, so no tree for this
+floorplan can be much shorter. We aim at a mean insertion of at most 3.3 ns
+for every register group, which leaves the builder two stages for the
+balancing.
+
+.. list-table:: Targets at ss, in the clock report's terms
+   :header-rows: 1
+
+   * - quantity
+     - target
+   * - mean insertion of each register group
+     - 3.3 ns or less (26% of the period)
+   * - skew (spread of the late arrivals) in each group, and between the
+       means of the register groups
+     - 0.25 ns or less
+   * - SRAM clock pins less their read data registers (mean)
+     - 0.25 ns or less
+
+The SRAM clock pins are ordinary leaves of the tree, neither early nor late
+on purpose. The half-cycle read path leaves 6.25 - 0.53 (derated
+clock-to-output) - 0.375 (uncertainty) - 0.44 (setup) = 4.9 ns for the wire
+and for any lateness of the pins, and the worst read wire takes 0.9 ns, so
+read setup needs no early pins. The write and address registers launch into
+the memory's rising edge with more than 4.5 ns of setup to spare. Their hold at ff is
+the check that late pins hurt, and the repair pads the few inputs that fail
+it. The pins in the far corners are already the latest sinks, so early pins
+delay everything else. Asking the builder for pins 0.3 ns early brought them
+level with their read data but made the whole tree 1.2 ns later, so we only
+make their own branches fast.
+
+The clock gates are early by the depth of their own subtrees (up to 1.8 ns at
+ss). Their enable paths keep more than 3.8 ns of setup slack, so they need no
+target. ``reg_clk`` is asynchronous, its port budgets count from its own mean
+arrival and the crossings are bounded without latency, so its insertion
+needs no target either. In ``shift`` mode its registers hang from
+``core_clk`` through the mux, and they must then be balanced with the core.
+
+Clock tree results
+~~~~~~~~~~~~~~~~~~
+
+On the routed layout at the 48% outline (run signoff-5) the clock report
+gives these figures in functional mode, on extracted wires. Each cell holds
+the mean arrival and, in parentheses, the skew, both in ns. With the stock
+tree on the same placement (run signoff-4), sign-off read a mean arrival of
+3.85 ns at ss and 0.31 ns of skew, against 3.60 ns and 0.37 ns here. Setup at
+ss went from +0.537 to +0.978 ns and the port skew from 0.165 to 0.101 ns.
+
+.. list-table:: Insertion by group, run signoff-5
+   :header-rows: 1
+
+   * - group
+     - ss
+     - tt
+     - ff
+   * - free-running registers
+     - 3.55 (0.14)
+     - 1.92 (0.08)
+     - 1.24 (0.05)
+   * - lanes, each
+     - 3.45 to 3.51 (0.09)
+     - 1.85 to 1.89 (0.06)
+     - 1.20 to 1.23 (0.04)
+   * - reorder write registers
+     - 3.54 (0.04)
+     - 1.89 (0.02)
+     - 1.21 (0.02)
+   * - SRAM clock pins, each memory
+     - 3.52 to 3.81 (0.06)
+     - 1.88 to 2.04 (0.03)
+     - 1.21 to 1.30 (0.02)
+   * - read data registers, each memory
+     - 3.46 to 3.68 (0.10)
+     - 1.85 to 1.99 (0.07)
+     - 1.20 to 1.28 (0.04)
+   * - SRAM pins less their read data
+     - 0.04 to 0.26
+     - 0.02 to 0.14
+     - 0.01 to 0.08
+   * - ``reg_clk`` registers
+     - 1.64 (0.01)
+     - 0.88 (0.01)
+     - 0.57 (0.01)
+
+The skew targets hold in every group. The insertion target of 3.3 ns, set on
+placement wires, is missed on the routed layout by up to 0.25 ns, because the
+routed clock wires come out longer and slower than the estimates. The clock
+pins of T0 arrive 0.26 ns after its read data registers, 0.01 ns over the
+target. The
+half-cycle read path and the memory input hold both pass sign-off, so these
+misses are recorded here and carry no fix.
+
+
 Floorplan
 ---------
 
@@ -448,8 +607,8 @@ along the north and south core edges with the logic in a band between them.
      - plan
    * - core (trial)
      - about 2,230 x 1,390 um, aspect 1.6
-   * - core (frozen, see RTL freeze)
-     - 2,230 x 1,248 um, aspect 1.79
+   * - core (fixed at RTL freeze)
+     - 2,230.08 x 1,153.28 um, aspect 1.93, die 2,239.28 x 1,164.16 um
    * - macro columns, west to east
      - T0/T2, T1/T3, R0/R2, R1/R3, G0/G1 (south/north)
    * - macro orientation
@@ -459,9 +618,10 @@ along the north and south core edges with the logic in a band between them.
      - 54.3, 66.2, 32.6, 31.7, 42.7 and 15.1 um as built, from the plan's
        estimate of about 55, 65, 30, 30, 40 and 20 um
    * - strips at the core edge
-     - about 10 um between each macro row and the core edge
+     - at least 4 um between each macro row and the core edge, 5.5 um once
+       the rows sit on the 6.9 um grid
    * - logic band
-     - the rest of the height, 265 um in the frozen outline, west to east:
+     - the rest of the height, 182.6 um, west to east:
        input and lanes, reorder control, gap fill, remap and output
    * - signal layers
      - met1 to met4
@@ -518,19 +678,22 @@ data registers in the channels beside the macro faces that they serve. With
 placement regions for them the channels overflowed at global route (about
 1,000 gcell edges), so the placer puts them at the band's edge instead, and
 repair buffers their wires from the macro pins. The half-cycle read path
-still meets setup with the block's worst slack of +1.46 ns or more
-(run signoff-3).
+still meets setup with the block's worst slack of +0.98 ns or more
+(run signoff-5).
 
 The layout sizes the channels from the nets it counts on the macro pins and
 at the channel mouths, and also counts the router's layer adjustment of 0.2
 and exactly one met4 strap pair per channel (run place-2). Counted that way
 the plan's width gives each channel its nets at about 105% of the router's
 adjusted tracks, above the 80% aimed at. The routed layouts show that the
-estimate is cautious: the frozen outline routes with no overflow at global
-route and no violation after detailed route (run route-2).
+estimate is cautious: the channels carry no overflow at global route and
+the layout has no violation after detailed route (runs outline-2 and
+signoff-5).
 
 Pins follow the neighbours: the pixel input on the west edge of the band in
-the link receivers' lane order, the output on the east edge of the band, the
+the link receivers' lane order, the output on the east edge centred on the
+band (its 142 met3 pins at two tracks each take 193 um, 10 um more than the
+band, so they run 5 um past it at each end beside the east channel), the
 coefficient stream at the mouths of the two westmost south channels, the
 register port and scan at the mouths of the two westmost north channels, and
 ``clk`` and ``rst_n`` near the middle of the north edge.
@@ -539,19 +702,27 @@ Power
 -----
 
 The grid has met1 rails on the cell rows, met4 vertical straps, and met5
-horizontal straps at the chip grid's pitch that are also the block's supply
-pins, since met5 is shared with the chip grid. Met5 straps cross each macro's
-rotated met4 supply stripes (1.74 um wide, 1.66 um apart) and connect to
-them.
+horizontal straps that are also the block's supply pins, since met5 is shared
+with the chip grid. Turned, each macro has a ground and a power stripe on
+met4 (1.74 um wide, 1.66 um apart) along its lower and its upper face, ground
+outside. The met5 straps come in two sets of pairs of the same size and
+spacing at one pitch: one set starts with ground and lies over the lower
+faces of both rows, the other starts with power and lies over the upper
+faces. The pitch is the one near 27.2 um that divides the distance between
+the rows and keeps the sets apart, 28.8 um at the 48% outline. Every macro is
+then fed at both faces (the final layout's check lists a via of each net at
+each face of all ten).
 
 The supply is 1.8 V, so the static IR-drop target of 2% is 36 mV per rail.
-The ten macros draw 5 mW each at 80 MHz (50 mW). The logic of about 40,000
-cells is estimated at 20 to 40 mW at the workload's activity, so the block
-draws about 50 mA. Spread over the core of about 3 mm2, that is about
-17 nA/um2. A met1 rail between two met4 straps 27 um apart then drops well
-under 1 mV, and the met4 and met5 straps, fed from every met5 strap at the
-block's edge, stay far below the 36 mV limit. The sign-off run measures the
-drop with the workload's power.
+The specification takes 5 mW per macro at 80 MHz. The sign-off power check
+adds these 5 mW to what each macro's typical Liberty view gives at the
+workload's activity, which is about 2.9 mW for each table and reorder
+memory (mostly their clock pins, charged on every edge) and 0.04 mW for the
+clock-gated gap memories. The memories thus count 73.6 mW and the whole block
+126.3 mW at the workload (run signoff-5), about 70 mA. The IR-drop analysis
+loads every instance with these figures, so it is cautious by the 23.6 mW of
+Liberty power on top of the specification's 50 mW, and it reads 0.56 mV
+(0.03%) on the worst rail.
 
 Timing budgets
 --------------
@@ -696,16 +867,51 @@ trial core left by the macros. At 48% the core would be
      - 1.60
      - yes, at 27.1%
 
-The outline at 48% and 1.6:1 does not exist for this design with ten macros
-in two rows of five. The outline study (run outline-1) then tried 48% at the
-plan's width three ways, and each failed. The logic band of 169 um was packed
-to 0.8 to 1.0 and its met1 overflowed at global route, and setup missed by
-0.31 ns after routing. Opening the channels to cells overflowed the channels
-instead, and routability-driven placement changed nothing. Smaller bands
-than 265 um still overflowed.
+The outline at 48% and 1.6:1 does not exist with these ten macros, in two
+rows of five or in any other arrangement. A 1.6:1 core of 2.58 mm2 is about
+2,031 x 1,270 um. A macro is 479.78 x 397.5 um in the kit's LEF, so turned by
+90 degrees it takes 397.5 um across and 479.78 um up, and unturned the other
+way round. The 1,270 um side then holds two turned macros or three unturned
+ones, and the 2,031 um side five turned or four unturned ones:
 
-The outline is therefore frozen at the smallest one that routed clean and met
-timing:
+.. list-table:: Ten macros in a 1.6:1 core of 2,031 x 1,270 um
+   :header-rows: 1
+
+   * - macros
+     - across (um)
+     - up (um)
+     - what is left
+   * - turned, two rows of five
+     - 5 x 397.5 = 1,987.5
+     - 2 x 479.78 = 959.6
+     - 43.5 um across for the six channels, which take 242.6 um as built
+   * - unturned, three rows of four, four and two
+     - 4 x 479.78 = 1,919.1
+     - 3 x 397.5 = 1,192.5
+     - about 77 um up for the logic band and the channels between the rows,
+       where a band of 168.8 um already held the logic at a placement density
+       of 0.81 to 0.99 (run outline-1)
+   * - one row of each
+     - 1,987.5 or 1,919.1
+     - 479.78 + 397.5 = 877.3
+     - 392.7 um up, too little for a third row, so nine macros at most
+
+Of the two targets we keep utilization, because it is the one that the
+specification gives a reason for. Each detector module carries one of these
+dies and a detector has 32 modules, so every square millimetre of die is paid
+32 times in each detector. The aspect comes without a reason, so it stays a
+listed miss in signoff/pending with this arithmetic as its cause.
+
+The outline study (run outline-1) tried 48% at the plan's width three ways
+and larger bands after that, and judged each outline by its global-route
+overflow. Every outline of the study that reached detailed routing ended
+it with no violation. The bands of 182.6 and 210.2 um (46.7% and 43.8%) also met the
+flow's extracted timing, with a WNS of +0.901 and +0.873 ns. Only the 168.8 um
+band at 48% missed setup, by 0.31 ns in three deadtime paths of lane 4, whose
+clock and data wires detoured round the full band. Global-route overflow is
+a forecast, and an outline is judged by its routed result (router
+violations, DRC, LVS, antennas) and its extracted timing. The outline was
+nonetheless frozen at the smallest band without overflow:
 
 .. list-table::
    :header-rows: 1
@@ -723,5 +929,38 @@ timing:
    * - aspect
      - 1.79, against about 1.6
 
-It takes 10% less die area than the trial outline. Both misses stand in
-signoff/pending with their cause.
+It takes 10% less die area than the trial outline, but misses 48% and the
+die goal of 2,615,000 um2.
+
+The outline now moves to 48%. The core height is a whole number of 2.72 um
+cell rows, and the floorplan script puts the top edge of each macro row
+0.8 um above a multiple of 6.9 um. With the strips between the macro rows and
+the core edge cut from at least 10 um to at least 4 um, the core of 424 rows
+below leaves a logic band of 182.6 um. That is the band that routed with no
+violation and met timing in outline-1, there in a die 13.6 um taller with
+strips of about 12.4 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 48% outline
+   * - core
+     - 2,230.08 x 1,153.28 um (4.6, 5.44 to 2,234.68, 1,158.72), 424 rows
+   * - die
+     - 2,239.28 x 1,164.16 um, 2,606,880 um2 against the goal of
+       2,615,000 um2
+   * - macro rows
+     - lower edges at y = 10.92 and 673.32 um, strips of 5.5 um
+   * - logic band
+     - 182.6 um (490.70 to 673.32 um)
+   * - utilization
+     - 48.6% with the cell area of route-1, 48.6% with the 323,097 um2 of
+       the routed layout (run signoff-5)
+   * - aspect
+     - 1.93, against about 1.6
+
+The narrower strips carry the macros' core-edge pins to the channels, and
+the band routes with no violation and meets timing in both modes at both
+corners (runs outline-2 and signoff-5). The 48% outline replaces the frozen
+one, which is kept above for its figures.
