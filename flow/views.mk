@@ -83,9 +83,19 @@ VIEW_CORNERS := slow typical fast
 
 VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
-	$(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+	$(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
+	$(VIEWS_DIR)/approved_cells.txt $(VIEWS_DIR)/cell_list.py
 
 views: $(VIEWS)
+
+# The approved cell list goes with the script that builds it from the kit.
+$(VIEWS_DIR)/approved_cells.txt: $(DONT_USE)
+	mkdir -p $(VIEWS_DIR)
+	cp $(BUILD)/cells/approved.txt $@
+
+$(VIEWS_DIR)/cell_list.py: scripts/cell_list.py
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 $(VIEWS_DIR)/$(TOP).gds: $(FLOW_RESULTS)/6_final.pins
 	mkdir -p $(VIEWS_DIR)
