@@ -38,7 +38,8 @@ Outline and pins
    * - signal layers inside the block
      - met1 to met4
    * - blockages in the abstract LEF
-     - li1 to met5 over the whole die, apart from the met5 supply pins
+     - li1 to met4 over the whole die; met5 holds only the supply pins and
+       is otherwise free
 
 Each signal pin is a rectangle at the die edge, 1 um deep and twice the
 layer's minimum width wide (0.28 um on met2, 0.6 um on met3). The pins of a
@@ -135,9 +136,9 @@ Going north the straps therefore read ``VSS``, ``VDD``, ``VDD``, ``VSS`` in
 every pitch, with the power-first pair 11.12 um above the ground-first pair.
 The chip grid must land on these straps with its own met5 of the same width
 and centre lines, so the block is placed at a y where the chip grid's pattern
-meets them. The pins stop 4.6 um inside the west and east die edges, and the
-abstract blocks met5 there, so a chip strap that ends at the die edge does not
-reach a pin.
+meets them. The pins stop 4.6 um inside the west and east die edges, so a chip
+strap that ends at the die edge does not reach a pin; it must run over the
+block. The abstract leaves met5 free between the pins.
 
 The specification allows a static IR drop of 2% per rail, 36 mV at 1.8 V,
 and the block's drop adds to that of the chip grid. The block's share is its
