@@ -101,3 +101,30 @@ capacity.
      - 0
      - 0
      - 323,866
+   * - `outline-2 <outline-2.rst>`_
+     - 05ab637, b248a5f
+     - three outlines at 48% to GDS, one passing
+     - +0.949 (flow, extracted)
+     - 0
+     - +0.043
+     - 420, cleared by the detailed router
+     - 0
+     - 323,572
+   * - `signoff-4 <signoff-4.rst>`_
+     - b248a5f
+     - whole sign-off at 48%, stock tree; FAIL on the record alone
+     - +0.537
+     - 0
+     - +0.105
+     -
+     - 0
+     - not measured (sign-off reports 313,005 without taps)
+   * - `signoff-5 <signoff-5.rst>`_
+     - d5fa874
+     - whole sign-off at 48%, designed clock tree, PASS
+     - +0.978
+     - 0
+     - +0.097
+     -
+     - 0
+     - 323,097

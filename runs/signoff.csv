@@ -11,16 +11,16 @@ marabou_pcc,bench_row_latency_late_coefficients,15
 marabou_pcc,bench_row_latency_malformed,15
 marabou_pcc,bench_row_latency_queue,15
 marabou_pcc,bench_row_latency_resets,15
-marabou_pcc,cell_area_um2,310898
-marabou_pcc,core_area_um2,2.78421e+06
-marabou_pcc,die_area_um2,2.82006e+06
-marabou_pcc,excepted_endpoints,572
+marabou_pcc,cell_area_um2,313284
+marabou_pcc,core_area_um2,2.57191e+06
+marabou_pcc,die_area_um2,2.60688e+06
+marabou_pcc,excepted_endpoints,612
 marabou_pcc,exceptions,13
-marabou_pcc,hold_slack_ns,0.088951
+marabou_pcc,hold_slack_ns,0.096971
 marabou_pcc,max_delays_ns,43.75
 marabou_pcc,period_ns,12.5
-marabou_pcc,power_mw,124.6
-marabou_pcc,setup_slack_ns,1.45808
+marabou_pcc,power_mw,126.301
+marabou_pcc,setup_slack_ns,0.977845
 marabou_pcc,synth_cells,18245
 marabou_pcc,timed_endpoints,22396
-marabou_pcc,wire_length_um,1.59074e+06
+marabou_pcc,wire_length_um,1.64699e+06
