@@ -346,7 +346,7 @@ capacity of about 4% works the backlog off within about 40 rows. Each
 receiver needs the depth below plus a margin for its own latency.
 
 .. list-table:: Receiver buffer depth at 15 valid cycles in 16, testbench on
-   the RTL of commit 9e06540, run signoff-3
+   the RTL of commit 9e06540, run signoff-5
    :header-rows: 1
 
    * - geometry

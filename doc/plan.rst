@@ -823,6 +823,11 @@ block. The project's own scripts cover what it does not measure:
      - scripts/clock_slew.tcl
    * - the lane counts that are not signed off
      - scripts/check_lanes.sh
+   * - a supply via of each net at both faces of every macro
+     - scripts/macro_feeds.tcl
+   * - the slow timing abstract against the routed block, port by port at a
+       generated top
+     - scripts/abstract_top.py, scripts/abstract_check.tcl
 
 ``make signoff`` runs them all with the sign-off command. The block is flat,
 with no hardened partition, so there is no flat timing across a hierarchy to
