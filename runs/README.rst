@@ -128,3 +128,12 @@ capacity.
      -
      - 0
      - 323,097
+   * - `release-1.0 <release-1.0.rst>`_
+     - 719cd82
+     - ``make signoff`` from a clean checkout, PASS
+     - +0.978
+     - 0
+     - +0.097
+     -
+     - 0
+     - 323,097
