@@ -219,6 +219,52 @@ paths on the routed block (``make abstract_check``, run signoff-5). At the
 top a port's slack differs from the block's figure above by the block's mean
 clock arrival, since the budgets count from it.
 
+.. list-table:: Port timing at ss relative to the block's clock pins, from the
+   slow abstract at a generated top and from the routed block (ns, run
+   release-1.0)
+   :header-rows: 1
+
+   * - port
+     - figure
+     - abstract
+     - block
+   * - ``pix_data[0]``
+     - setup, hold
+     - -1.035, 2.211
+     - -1.035, 2.211
+   * - ``pix_ready``
+     - clock-to-output, late and early
+     - 5.666, 5.017
+     - 5.665, 5.019
+   * - ``coef_data[0]``
+     - setup, hold
+     - -1.107, 2.369
+     - -1.107, 2.369
+   * - ``coef_ready``
+     - clock-to-output, late and early
+     - 5.958, 5.200
+     - 5.955, 5.201
+   * - ``out_ready``
+     - setup, hold
+     - 2.032, 2.136
+     - 2.032, 2.136
+   * - ``out_data[0]``
+     - clock-to-output, late and early
+     - 5.392, 4.571
+     - 5.393, 4.575
+   * - ``reg_addr[0]``
+     - setup, hold (``reg_clk``)
+     - 0.955, 0.038
+     - 0.955, 0.038
+   * - ``reg_rdata[31]``
+     - clock-to-output, late and early (``reg_clk``)
+     - 3.938, 3.366
+     - 3.938, 3.368
+
+A negative setup means that the data may reach the pin after the clock edge
+reaches ``clk``, because the block's own tree delays the edge at its
+registers. The largest difference over the 38 figures of the check is 3.9 ps.
+
 .. list-table:: Functional port budgets
    :header-rows: 1
 

@@ -77,8 +77,9 @@ $(FEEDS_REPORT): $(FINAL_DB) scripts/macro_feeds.tcl
 
 # Hand-off views
 # Liberty and SPEF come for each corner from a session with that corner alone.
-# The timing views are written without the ports' driving cells, which would
-# otherwise enter every arc. The top brings its own drivers.
+# The timing views are written without the ports' driving cells, since the
+# top brings its own drivers. With this timer the slow view came out the same
+# with them, but other timers count them into every arc.
 VIEW_CORNERS := slow typical fast
 
 VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
