@@ -25,6 +25,8 @@ export SHIFT_SDC_FILE = $(BLOCK_ROOT)/constraints/shift.sdc
 # Timing repair, in both modes at both corners
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN  = 0.1
+# Hold margin of the timing ECO, which repairs on extracted wires
+export ECO_HOLD_SLACK_MARGIN = 0.02
 export TNS_END_PERCENT    = 100
 # Slew is held 20% inside the limit for the step from estimated to extracted
 # wires. With 10%, a hold buffer's 314 um net came out 6 ps over 0.5 ns at

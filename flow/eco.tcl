@@ -43,6 +43,11 @@ foreach net [$block getNets] {
   }
 }
 
+# The flow's hold margin covers the step from estimated to extracted wires.
+# Here the wires are extracted already, so only the smaller margin of the
+# ECO is kept, and a met hold end gets no padding.
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
+
 remove_fillers
 global_route -start_incremental
 repair_timing_helper

@@ -137,3 +137,12 @@ capacity.
      -
      - 0
      - 323,097
+   * - `eco-1 <eco-1.rst>`_
+     - signoff-5 database
+     - timing ECO on the routed block, not taken
+     - +0.720 (flow, extracted)
+     - 0
+     - +0.121
+     -
+     - 0
+     -
