@@ -60,7 +60,7 @@ The LEF gives their exact places.
      - ``pix_valid``, ``pix_ready``, ``pix_sof``, ``pix_eor``,
        ``pix_data[0]`` to ``pix_data[95]``
    * - east
-     - y = 534.1 to 630.0, pitch 0.68
+     - y = 485.9 to 677.6, pitch 1.36
      - met3
      - ``out_valid``, ``out_ready``, ``out_sof``, ``out_last``, ``out_row[0]``
        to ``out_row[9]``, ``out_data[0]`` to ``out_data[127]``
@@ -91,8 +91,10 @@ The LEF gives their exact places.
 Lane ``i`` of the pixel input is ``pix_data[12*i+11:12*i]``, so lane 0 is the
 southmost, in the link receivers' lane order. The south and north groups sit
 at the mouths of the channels beside the macro columns, which keep their
-widths because the core width is unchanged. The west and east stretches
-follow the logic band, 20 um inside each of its edges.
+widths because the core width is unchanged. The west stretch lies in the
+logic band, 20 um inside each of its edges. The east group needs two met3
+tracks a pin, 193 um, more than the band's 182.6 um, so it is centred on the
+band and runs about 5 um past each of its edges beside the east channel.
 
 Supply
 ------
