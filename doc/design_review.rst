@@ -4,7 +4,8 @@ Marabou-PCC design review
 The plan was reviewed before any design work by reviewers who saw only the
 requirements and the plan, and a second set of cases was worked through the
 plan later. A third set was worked through the layouts and their sign-off
-once the block had been routed. Each finding below was a failing case that
+once the block had been routed, and a fourth through the plan's outline
+arithmetic after release 1.0. Each finding below was a failing case that
 could be shown on the plan or in a run record. The table gives the fix that
 the plan, the specification or the layout scripts now carry, and the test or
 run that covers it. Test names are the testbench's runs (``test=NAME``) and
@@ -269,3 +270,73 @@ Implementation review
        the figure with this cause, and the current of about 70 mA.
      - sign-off power and IR drop (run signoff-5: 126.3 mW, 73.6 mW in
        the memories, 0.56 mV of drop)
+
+Outline review
+--------------
+
+The plan's outline arithmetic (I2) ruled out three rows of unturned macros
+on the 77 um left between the rows, but the middle row of two leaves about
+1,070 x 397 um of logic beside it. This review worked that arrangement, two
+rows of four unturned macros with G0 and G1 in the band, against the budgets
+at 48.6% and 1.6:1 and found it infeasible. No fix is made, because the
+arrangement is not taken up, so the fourth column gives what each case
+would need instead. The aspect stays a listed miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - O1
+     - infeasible
+     - At 48.6% and 1.6:1 the core is about 2,029 x 1,268 um and the band
+       about 443 um. G0 and G1 leave two slots of about 22.75 um past them,
+       198 met1 and met3 tracks in all. A cut at G0's west end carries about
+       409 nets before G0's own 74-pin face: the port 0 faces of T1 and T3,
+       the reorder write faces, and half each of the coefficient bus and of
+       the register port and scan.
+     - None in this arrangement. Slots wide enough need a band of about
+       514 um, and the core is then 1,921 um wide for 1,919 um of macros.
+       Moving G0 and G1 east brings the mouth of channel C into the slots.
+     - plan, section RTL freeze, with this arrangement worked through; the
+       aspect row of the pending list
+   * - O2
+     - serious
+     - The south row's channels get about 110 um for 318 crossing nets (four
+       port 1 faces, four west and four east faces, the coefficient bus).
+       That is 89% of the raw met2 and met4 tracks before any supply strap,
+       and the plan's 2.6 nets per um asks for 122 um.
+     - Channels A and C would need about 58 um each, which narrows the slots
+       of O1 further.
+     - plan, section RTL freeze, with this arrangement worked through; the
+       aspect row of the pending list
+   * - O3
+     - serious
+     - Unturned, every macro has its ``dout1`` pins on the core edge, 141 to
+       335 um from the nearest channel. The macro's output limit of
+       27.56 fF reaches about 128 um of met3 or 160 um of met1.
+     - The port 1 read data registers would need powered cell rows in the
+       edge strips.
+     - plan, section RTL freeze, with this arrangement worked through; the
+       aspect row of the pending list
+   * - O4
+     - minor
+     - Mirrored in pairs, the outer columns' east faces (``addr1[3:1]``,
+       ``csb1``) lie on the core's west and east edges, with no channel to
+       reach them.
+     - Gaps of about 3 um at the core edges would be needed.
+     - plan, section RTL freeze, with this arrangement worked through; the
+       aspect row of the pending list
+   * - O5
+     - minor
+     - The 130 coefficient pins get about 80 um of south channel mouths,
+       0.62 um a pin, and the 103 register port and scan pins go into the
+       north mouths.
+     - The pins would need met2 at single pitch, or the mouths would need
+       to be wider.
+     - plan, section RTL freeze, with this arrangement worked through; the
+       aspect row of the pending list

@@ -893,13 +893,93 @@ ones, and the 2,031 um side five turned or four unturned ones:
    * - unturned, three rows of four, four and two
      - 4 x 479.78 = 1,919.1
      - 3 x 397.5 = 1,192.5
-     - about 77 um up for the logic band and the channels between the rows,
-       where a band of 168.8 um already held the logic at a placement density
-       of 0.81 to 0.99 (run outline-1)
+     - about 77 um up between the rows, where a band of 168.8 um already
+       held the logic at a placement density of 0.81 to 0.99 (run
+       outline-1), but the middle row of two leaves about 1,070 x 397 um
+       beside it (see below)
    * - one row of each
      - 1,987.5 or 1,919.1
      - 479.78 + 397.5 = 877.3
      - 392.7 um up, too little for a third row, so nine macros at most
+
+The three-row case does not end the question by itself, because the 77 um are
+only the height between the rows. The middle row of two takes 2 x 479.78 =
+959.6 um across and leaves about 1,070 x 397 um beside it, more area than the
+182.6 um band of release 1.0 (about 407,000 um2). The same macros can
+therefore stand as two rows of four unturned macros (the table and reorder
+memories) along the north and south core edges, with G0 and G1 in the logic
+band. That arrangement has to be worked against the routing budgets.
+
+We take it at the 48.6% of the routed layout (run signoff-5). Its
+323,097 um2 of cells ask for a core of 1,907,125 + 323,097 / 0.486 =
+2,571,934 um2, about 2,029 x 1,268 um at 1.6:1. Four unturned macros take
+1,919.1 um of the width and leave about 110 um for the three channels of
+each row, A to C from west to east. The two rows take 795 um of the height.
+The band is taken as about 443 um, the figure of the outline review (design
+review, section Outline review), which leaves about 15 um for each edge
+strip. With the plan's strips of 5.5 um it would be about 462 um. G0 and G1
+stand in the band unturned and 397.5 um high, so every wire that runs along
+the band past them must use the two slots above and below them. With port 0
+toward the band, each macro's port 1 data face (the LEF's north edge) lies on
+the core edge, and the memories are mirrored in pairs, which puts the outer
+columns' LEF east faces on the core's west and east edges.
+
+.. list-table:: Two rows of four unturned macros with G0 and G1 in the band,
+   core 2,029 x 1,268 um
+   :header-rows: 1
+
+   * - budget
+     - needed
+     - available
+   * - slots past G0 and G1 (met1 and met3, at most 80% of the tracks)
+     - about 409 nets at G0's west end before G0's own 74 pins (T1 and T3
+       port 0 faces, the reorder write faces, half of the coefficient bus
+       and half of the register port and scan), 511 tracks, so two slots of
+       about 58 um and a band of about 514 um
+     - two slots of (443 - 397.5) / 2 = 22.75 um with 66 met1 and 33 met3
+       tracks each, 198 in all (32.2 um and 282 tracks with 5.5 um strips)
+   * - channels of the south row (met2 and met4)
+     - 318 crossing nets (four port 1 faces, four LEF west and four LEF east
+       faces, the coefficient bus), 122 um at the plan's 2.6 nets per um
+     - about 110 um, 239 met2 and 119 met4 tracks before the supply straps,
+       so 89% of the raw tracks
+   * - wire on each ``dout1`` pin
+     - at most 27.56 fF (the macro's Liberty), about 128 um of met3 at
+       0.215 fF/um, or about 160 um of met1
+     - pins on the core edge, 140.8 to 334.6 um from the LEF's west edge,
+       so 141 to 335 um from the only channel of an outer column (at its
+       LEF west face) and 141 to 240 um from the nearer one of an inner
+       column
+   * - the outer columns' LEF east faces (``addr1[3:1]``, ``csb1``)
+     - a gap of about 3 um at each core edge
+     - none, the faces lie on the core edge
+   * - pin mouths
+     - 130 coefficient pins in the south mouths and 103 register port and
+       scan pins in the north mouths
+     - about 80 um of south channel mouths, 0.62 um a pin, where release
+       1.0 gives 66 of these pins 0.46 um and the rest 0.92 um
+
+The slots decide it. They offer 198 tracks to about 409 nets. A band of about
+514 um makes the core about 1,339 um high and so about 1,921 um wide, within
+3 um of the 1,919.1 um of macros across (with 5.5 um strips it is 1,949 um,
+which leaves 30 um for a row's three channels). Moving G0 and G1 east along
+the band does not help either, because the mouth of channel C then opens into
+the slots. The south row's channels are short as well. Their 318 nets take 89%
+of the raw tracks before any supply strap, and channels A and C of about 58 um
+would narrow the slots further. Besides, the unturned ``dout1`` pins would
+need powered cell rows in the edge strips for the port 1 read data registers,
+the core edges would need gaps for the outer faces, and the coefficient pins
+would need met2 pins at single pitch or wider mouths. This arrangement fails
+too, so the ten macros give no outline at 48% and 1.6:1.
+
+The net counts (409 at G0's west end, 318 across the south row's channels, 103
+in the north mouths), the band of 443 um, the 160 um of met1, the 80 um of
+south mouths, the channels of 58 um, the gaps of 3 um and the effect of moving
+G0 and G1 are taken from the outline review and were not worked again on the
+netlist or a floorplan. The core, the widths, the slots, the track counts
+(met1 0.34 um, met2 0.46 um, met3 0.68 um and met4 0.92 um pitch) and the pin
+distances are recomputed here from the kit's macro LEF and Liberty and the
+plan's own figures.
 
 Of the two targets we keep utilization, because it is the one that the
 specification gives a reason for. Each detector module carries one of these
