@@ -10,8 +10,19 @@ come in on the north edge. These notes give what the chip team needs to place
 and connect the block. Ports and registers are specified in the interface
 specification.
 
-The figures on this page come from the routed layout at the 48% outline (run
-signoff-5) and from the floorplan, pin and power grid scripts that made it.
+The figures on this page come from the routed layout of release 1.0 at the 48%
+outline (run signoff-5) and from the floorplan, pin and power grid scripts
+that made it.
+
+The notes cover release 1.0 and ECO 1, a functional ECO on the routed layout
+of release 1.0 that adds a frame marker to the coefficient stream and a flag
+for a stream that has slipped. What ECO 1 changes is marked "ECO 1", and
+everything else holds for both. ECO 1 keeps the ports, pins, pin order,
+outline, supply straps and the placement of every cell of release 1.0, and
+adds a handful of cells near their pins. In functional mode, from reset and
+as long as ``CONTROL.MARKER`` has not been set since, it behaves cycle for
+cycle as release 1.0 at every port and register. In scan mode it differs,
+because its new flops lengthen the chains (see Scan).
 
 Outline and pins
 ----------------
@@ -338,17 +349,33 @@ buf_4.
        words are dropped. ``CONTROL`` (so ``HOLD`` is 1 again), ``STATUS``,
        ``FRAME_COUNT`` and the geometry return to their reset values, and the
        table keeps its contents. The register port keeps running, and an
-       access waits for the core and then completes exactly once.
+       access waits for the core and then completes exactly once. ECO 1:
+       ``MARKER`` and ``COEF_ALIGN`` are cleared with the rest.
    * - ``reg_rst_n``
      - ``reg_ack`` is 0 while the port is in reset. An access in flight is
        carried out whole in the core or not at all, and is not
        acknowledged. The port takes a new request only once it has seen
        ``reg_req`` at 0 after leaving reset. The core keeps running and
-       frames are not disturbed.
+       frames are not disturbed. ECO 1: ``MARKER`` and ``COEF_ALIGN`` keep
+       their values.
 
 After ``reg_rst_n`` the bus master must start with ``reg_req`` low. After
-``rst_n`` the controller must clear ``HOLD`` again, and write the geometry
-again if it differs from the reset geometry, before frames can flow.
+``rst_n`` alone the block needs this sequence before frames can flow:
+
+#. The DRAM reader restarts at the first coefficient word of a frame and
+   offers that word only once ``rst_n`` has risen (see DRAM reader).
+#. The controller waits until the core has left reset, on the third rising
+   edge of ``clk`` after ``rst_n`` rises. A register access made earlier
+   waits for the core anyway.
+#. It writes the geometry again if it differs from the reset geometry.
+#. It clears ``HOLD`` by writing ``CONTROL`` = 0x0 in release 1.0. ECO 1: it
+   writes 0x2 instead, which clears ``HOLD`` and turns ``MARKER`` on again.
+
+ECO 1: every ``CONTROL`` write sets both ``HOLD`` and ``MARKER``, so every
+one of them must carry ``MARKER`` (bit 1) for as long as the check is
+wanted. That includes the write after a reset and both writes of the table
+load. A write of 0x0 after ``rst_n`` would leave the check off just when a
+reader that did not restart has shifted every later frame.
 
 Register port and table load
 ----------------------------
@@ -363,25 +390,47 @@ The table memories have no reset, so ``HOLD`` is 1 after reset and the table
 must be loaded after power-up and after every scan test. The table and the
 geometry can only be written while the block is idle:
 
-#. write ``CONTROL.HOLD`` = 1 (address 0x0001),
+#. write ``CONTROL.HOLD`` = 1 (address 0x0001, the value 0x1; ECO 1: 0x3),
 #. read ``STATUS`` (0x0002) until ``IDLE`` is 1, which waits for the current
    frame and all its virtual rows to leave,
 #. write the table (0x0100 to 0x01FF) and the geometry (0x0010 and 0x0011),
    then read ``STATUS.REJECTED`` (bit 8, cleared by writing 1) to check that
    every write took effect,
-#. write ``CONTROL.HOLD`` = 0.
+#. write ``CONTROL.HOLD`` = 0 (the value 0x0; ECO 1: 0x2).
+
+ECO 1: both ``CONTROL`` writes keep the check on. Coefficient words that
+arrive while the block is held are checked when the next frame consumes
+them.
 
 DRAM reader
 -----------
 
-The coefficient stream carries no frame marker and is matched to the pixel
-stream by counting. Whenever ``rst_n`` is asserted the DRAM reader must
-restart at the first coefficient word of a frame, and must not send words
-from the middle of a frame after the reset, because the block drops the
-words it had buffered when it enters reset. Coefficient words may arrive
-while the block is idle and are kept for the next frame. Malformed pixel rows
-and frames are padded or cut at the input so that the count stays aligned,
-and the reader needs no other recovery.
+In release 1.0 the coefficient stream carries no frame marker, and with or
+without ECO 1 it is matched to the pixel stream by counting. Whenever
+``rst_n`` is asserted the DRAM reader must restart at the first coefficient
+word of a frame, and must not send words from the middle of a frame after the
+reset, because the block drops the words it had buffered when it enters reset.
+Coefficient words may arrive while the block is idle and are kept for the next
+frame. Malformed pixel rows and frames are padded or cut at the input so that
+the count stays aligned, and the reader needs no other recovery.
+
+The reader offers the new frame's first word only once ``rst_n`` has risen,
+not at its fall. The core enters reset only on the third rising edge of
+``clk`` after ``rst_n`` falls, and until then it still accepts coefficient
+words, so a reader that restarts at the fall loses up to three words of the
+new frame with the buffer and shifts every later frame. This rule is stated
+with ECO 1 and holds for release 1.0 as well.
+
+ECO 1: the reader sets bit 13 of coefficient 0 (``coef_data[13]``) to 1 on
+the first coefficient word of every frame and to 0 on every other word. The
+block still ignores bits 15:14 of coefficient 0 and bits 15:13 of the other
+coefficients. While ``CONTROL.MARKER`` is 1, every coefficient word that the
+block consumes is checked, and ``STATUS.COEF_ALIGN`` (bit 13) is set when the
+marker disagrees with the word's place in the frame. The flag stays set until
+it is cleared by writing 1, also when ``MARKER`` is cleared. A set flag means
+that the two streams have slipped, and the way back to alignment is the
+sequence after ``rst_n`` alone (see Resets). The interface specification
+gives the exact timing of the check.
 
 Link receivers
 --------------
@@ -428,9 +477,9 @@ is met with buffers inside the block. The memories are not on the chains and
 lose their contents in test mode.
 
 The flops are stitched by location after placement into eight chains, which
-the stitch makes equal to within one flop.
+in release 1.0 the stitch makes equal to within one flop.
 
-.. list-table:: Scan chains, run signoff-5
+.. list-table:: Scan chains of release 1.0, run signoff-5
    :header-rows: 1
 
    * - chain
@@ -469,6 +518,13 @@ the stitch makes equal to within one flop.
      - ``scan_in[7]``
      - ``scan_out[7]``
      - 548
+
+ECO 1 adds five scan flops: the two marker bits of the coefficient buffer,
+the check's set request, ``MARKER`` and ``COEF_ALIGN``. Each is placed near
+its pins and joined to the nearest chain, so the chains are no longer equal.
+They must stay within 10% of each other in length, and the chain table and
+the shift patterns are handed over anew. The chain table of ECO 1 is in the
+ECO's run record. With ECO 1 the chains hold ECO1-CHAIN-LENGTHS flops.
 
 The block is timed in two modes, functional and shift. The capture cycle
 between shifts (``test_mode`` 1, ``scan_en`` 0) is not a mode of its own.

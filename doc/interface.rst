@@ -8,6 +8,12 @@ registers. ``LANES`` is the number of correction lanes (8 in the signed-off
 block, 6 and 7 also legal). ``W`` is the number of words in a raw row,
 ``ceil(1024 / LANES)``: 128, 147 and 171 for 8, 7 and 6 lanes.
 
+The page describes release 1.0 and ECO 1, a functional ECO on its layout that
+adds a coefficient frame marker and a flag for a misaligned coefficient
+stream. Whatever ECO 1 adds or changes is marked "ECO 1" and is absent from
+release 1.0. Everything else holds for both. The ECO's behaviour is given in
+full in section ECO 1: coefficient frame marker.
+
 Ports
 -----
 
@@ -169,6 +175,12 @@ partly filled last word. It has no frame marker, so it is matched to the
 pixel stream by counting. A coefficient holds the flat-field gain in bits
 11:0 (unsigned Q2.10, so 1024 is a gain of 1.0) and the mask in bit 12. Bits
 15:13 are ignored.
+
+ECO 1: bit 13 of coefficient 0 (``coef_data[13]``) is the frame marker. It
+is 1 on the first coefficient word of every frame and 0 on every other word.
+Bits 15:14 of coefficient 0 and bits 15:13 of the other coefficients stay
+ignored. The stream is still matched to the pixels by counting, and the
+marker is only checked (see section ECO 1: coefficient frame marker).
 
 Module geometry
 ~~~~~~~~~~~~~~~
@@ -349,6 +361,16 @@ new request may start once ``reg_ack`` is 0. ``reg_rdata`` keeps its value
 until the next read completes. ``reg_ack`` and ``reg_rdata`` change only just
 after a rising edge of ``reg_clk``.
 
+The block takes a request at the first rising edge of ``reg_clk`` with
+``reg_req`` at 1 once the port is ready: ``reg_ack`` is 0, any earlier access
+has finished and, after ``reg_rst_n``, the port has seen ``reg_req`` at 0.
+The request then passes a two-flop synchronizer into ``clk``, and the access
+is carried out at the third rising edge of ``clk`` after that ``reg_clk``
+edge. A register write takes effect at that edge, and a register read
+returns the value held just before it. Because the clocks are asynchronous,
+a testbench that counts edges must keep the edges of ``clk`` and
+``reg_clk`` apart.
+
 Addresses are 32-bit word addresses. An address that is not listed reads as
 0 and ignores writes. Every access is acknowledged.
 
@@ -369,12 +391,13 @@ Addresses are 32-bit word addresses. An address that is not listed reads as
      - ``CONTROL``
      - RW
      - 0x00000001
-     - bit 0 ``HOLD``
+     - bit 0 ``HOLD``; ECO 1: bit 1 ``MARKER``
    * - 0x0002
      - ``STATUS``
      - R, W1C
      - 0x00000000
-     - bit 0 ``IDLE``, bit 1 ``IN_FRAME``, bits 8 to 12 sticky flags
+     - bit 0 ``IDLE``, bit 1 ``IN_FRAME``, bits 8 to 12 sticky flags; ECO 1:
+       bit 13 sticky flag
    * - 0x0003
      - ``FRAME_COUNT``
      - R
@@ -406,6 +429,14 @@ outside a frame are accepted, and one with ``pix_sof`` starts a frame.
 words may still be received while the block is idle and are kept for the
 next frame.
 
+ECO 1: ``MARKER`` switches the frame marker check on. ``rst_n`` resets it to
+0, ``reg_rst_n`` leaves it alone, and ``CONTROL`` still resets to
+0x00000001. A ``CONTROL`` write sets ``HOLD`` and ``MARKER`` together from
+``reg_wdata[1:0]``, and a read returns them in bits 1:0. Every ``CONTROL``
+write must therefore carry ``MARKER`` (0x2 to release, 0x3 to hold) for as
+long as the check is wanted, the write that clears ``HOLD`` after a reset
+included. In release 1.0 bit 1 reads 0 and writes to it are ignored.
+
 .. list-table:: ``STATUS``
    :header-rows: 1
 
@@ -436,9 +467,17 @@ next frame.
    * - 12
      - ``NO_SOF``
      - a word outside a frame was dropped
+   * - 13
+     - ``COEF_ALIGN``
+     - ECO 1: with ``MARKER`` at 1, a coefficient word was consumed whose
+       marker disagreed with its position in the frame
 
-Bits 8 to 12 stay 1 until a write with 1 in that bit. If a flag is set in the
-same cycle as it is cleared, it stays 1.
+Bits 8 to 12 (ECO 1: bits 8 to 13) stay 1 until a write with 1 in that bit,
+and ``rst_n`` clears them. If a flag is set in the same cycle as it is
+cleared, it stays 1. ECO 1: clearing ``MARKER`` does not clear
+``COEF_ALIGN``. With the flag set and ``MARKER`` written 0, ``STATUS`` still
+reads bit 13 at 1 (0x2002 inside a frame, where release 1.0 reads 0x0002)
+until a write of 1 in bit 13. In release 1.0 bit 13 reads 0.
 
 .. list-table:: ``GEOMETRY_BOTTOM`` and ``GEOMETRY_TOP``
    :header-rows: 1
@@ -484,7 +523,15 @@ Accesses that meet
    * - ``HOLD`` cleared while a word with ``pix_sof`` waits
      - the word is accepted from the next cycle on
    * - a flag set while its clear is written
-     - the flag stays 1
+     - the flag stays 1 (ECO 1: ``COEF_ALIGN`` too)
+   * - ECO 1: ``MARKER`` set in mid-frame
+     - the coefficient words consumed from the edge after the write takes
+       effect are checked, and those before are not; with correct markers
+       ``COEF_ALIGN`` stays 0
+   * - ECO 1: a ``CONTROL`` write with bit 1 at 0 (0x0 or 0x1)
+     - ``MARKER`` is cleared, and the words consumed from the edge after the
+       write takes effect are no longer checked; ``COEF_ALIGN`` keeps its
+       value until a write of 1 in bit 13
    * - a row written into a row slot that is still being read
      - the writer waits for each address until it has been read, however
        long ``out_ready`` is 0
@@ -513,6 +560,14 @@ through the synchronizer, so the core enters reset on the third rising edge of
 clock gate's enable is reset through its data input, so a falling ``rst_n``
 never cuts a memory access or a clock pulse short.
 
+Until the core enters reset, ``coef_ready`` can still be 1, so coefficient
+words offered in the three cycles after ``rst_n`` falls can be accepted, and
+they are then dropped with the buffer. A source that restarts at the fall of
+``rst_n`` therefore loses up to three words of the new frame, and every later
+pixel takes a shifted coefficient (ECO 1: ``COEF_ALIGN`` then sets once
+``MARKER`` is on again). The source must wait until ``rst_n`` has risen. The
+core takes the new frame's words once it has left reset.
+
 .. list-table:: ``rst_n`` alone
    :header-rows: 1
 
@@ -525,10 +580,14 @@ never cuts a memory access or a clock pulse short.
      - outside a frame; the next frame starts at a word with ``pix_sof``
    * - coefficient stream
      - the buffered words are dropped; the coefficient source must restart
-       at the start of a frame whenever ``rst_n`` is asserted
+       at the start of a frame whenever ``rst_n`` is asserted, and must
+       offer that frame's first word only once ``rst_n`` has risen (this
+       rule is stated with ECO 1 and holds for release 1.0 as well)
    * - registers
      - ``CONTROL``, ``STATUS``, ``FRAME_COUNT`` and the geometry return to
-       their reset values; the table keeps its contents
+       their reset values; the table keeps its contents. ECO 1: ``MARKER``
+       and ``COEF_ALIGN`` are 0 again, so the ``CONTROL`` write that
+       clears ``HOLD`` after the reset must be 0x2 to keep the check on
    * - register port
      - keeps running; a request waits until the core has left reset and is
        then carried out, so every access completes exactly once
@@ -548,7 +607,8 @@ never cuts a memory access or a clock pulse short.
        leaving reset, and the core has finished any access that was in
        flight
    * - core
-     - keeps running, frames are not disturbed
+     - keeps running, frames are not disturbed (ECO 1: ``MARKER`` and
+       ``COEF_ALIGN`` keep their values)
 
 ``reg_rdata`` has no reset. The address, data and write flag of an access
 cross to the core in registers without reset, and so does the read data on its
@@ -563,3 +623,84 @@ With ``test_mode`` at 1 the register port's flip-flops are clocked from
 through, and every clock gate is open while ``scan_en`` is 1. All flip-flops
 then shift on ``clk`` in eight chains from ``scan_in[i]`` to ``scan_out[i]``.
 The memories' contents are not kept in test mode.
+
+ECO 1: coefficient frame marker
+-------------------------------
+
+ECO 1 lets the chip's controller see a coefficient stream that has slipped
+against the pixel stream, for example after ``rst_n`` alone with a DRAM
+reader that did not restart at a frame start. Release 1.0 pairs such a
+stream with the wrong pixels and nothing at its ports shows it. The ECO adds
+no port and changes no timing budget.
+
+The marker check
+~~~~~~~~~~~~~~~~
+
+The frame marker is ``coef_data[13]`` (see Raw frame). While ``MARKER`` is
+1, every coefficient word that the join consumes is checked, whether it is
+joined with a pixel word or with a pad word. Its marker must be 1 exactly
+when the join position is row 0, word 0 of a frame. If it is not,
+``COEF_ALIGN`` is set.
+
+A word consumed at rising edge ``k`` of ``clk`` that fails the check sets an
+internal request at edge ``k``, and ``COEF_ALIGN`` is 1 from edge ``k+1``. The
+``MARKER`` value that counts is the one held in the cycle that ends at edge
+``k``. With the register timing given under Registers, a ``STATUS`` read
+carried out at edge ``k+2`` or later returns bit 13 at 1, and one carried out
+at edge ``k+1`` or earlier returns the flag's old value. A ``STATUS`` write
+with bit 13 at 1 that takes effect at edge ``k+1`` leaves the flag at 1. One
+that takes effect at a later edge ``m`` clears it, unless a word consumed at
+edge ``m-1`` failed the check as well.
+
+The join consumes the oldest buffered coefficient word one edge after both
+it and its pixel word (or its pad turn) are buffered, provided that the words
+ahead of it have been taken and the row slot has room. For example, with
+``HOLD`` at 0, no frame open and both queues empty, a pixel word with
+``pix_sof`` accepted at edge ``p`` and a coefficient word accepted at edge
+``c`` are consumed at edge ``max(p, c) + 1``. A wrong marker on that word
+makes ``COEF_ALIGN`` 1 from edge ``max(p, c) + 2``.
+
+.. list-table:: Words and the check
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - dropped pixel words (outside a frame, the tail of a long row)
+     - use no coefficient word, so nothing is checked
+   * - pad words of a short row or a short frame
+     - each consumes a coefficient word, which is checked and must carry 0,
+       since a pad word is never row 0, word 0
+   * - coefficient words received while idle or under ``HOLD``
+     - stay buffered and are checked when the next frame consumes them; an
+       aligned reader's first word there carries 1, so the flag stays 0
+   * - a missing or an extra marker
+     - ``COEF_ALIGN`` is 1 from the edge after the word is consumed
+
+Resets and register writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` clears ``MARKER`` and ``COEF_ALIGN``, and ``reg_rst_n`` touches
+neither. Because every ``CONTROL`` write sets ``MARKER`` from bit 1, the
+controller writes 0x2 to clear ``HOLD`` after ``rst_n`` alone, and 0x3 and
+then 0x2 in the table load. A write of 0x0, as the release 1.0 sequence
+after a reset has it, would switch the check off exactly when a reader that
+did not restart needs it.
+
+After ``rst_n`` alone the documented sequence is: the reader restarts at a
+frame's first word once ``rst_n`` has risen (see Resets), the controller
+waits until the core has left reset, writes the geometry again if it differs
+from the reset geometry, and writes ``CONTROL`` = 0x2. With a reader that
+restarts, ``COEF_ALIGN`` stays 0. With one that does not, the first word
+that the join consumes after the reset is taken as row 0, word 0 and carries
+no marker, so that word sets it.
+
+Equivalence with release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In functional mode, from reset and as long as ``MARKER`` has not been set
+since (every ``CONTROL`` write with bit 1 at 0), the block of ECO 1 behaves
+cycle for cycle as release 1.0 at every output port and in every register.
+``CONTROL`` bit 1 and ``STATUS`` bit 13 then read 0, as in release 1.0. The
+claim is limited to ``MARKER`` never set because a flag set while the check
+was on is kept after ``MARKER`` is cleared. Scan mode differs: the ECO's five
+new flops are on the scan chains, which are longer than in release 1.0.
