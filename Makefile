@@ -143,6 +143,9 @@ final_picture: route
 	$(FLOW_SCRIPT_ENV) QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -exit flow/final_picture.tcl
 
 include flow/views.mk
+include eco/eco.mk
+include eco/bench.mk
+include eco/model.mk
 
 # Sign-off and the project's own checks
 
