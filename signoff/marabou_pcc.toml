@@ -1,4 +1,4 @@
-include = "signoff/marabou_pcc.limits.toml"
+include = ["signoff/marabou_pcc.limits.toml", "signoff/marabou_pcc_block.toml"]
 design = "design.json"
 
 [files]
@@ -6,116 +6,8 @@ synth = "build/synth/marabou_pcc.v"
 def = "build/flow/results/sky130hd/marabou_pcc/base/6_final.def"
 gds = "build/flow/results/sky130hd/marabou_pcc/base/6_final.gds"
 
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # Spare input bits
 [[allow]]
 what = "unread_input"
 names = ["coef_data[13]", "coef_data[14]", "coef_data[15]", "coef_data[29]", "coef_data[30]", "coef_data[31]", "coef_data[45]", "coef_data[46]", "coef_data[47]", "coef_data[61]", "coef_data[62]", "coef_data[63]", "coef_data[77]", "coef_data[78]", "coef_data[79]", "coef_data[93]", "coef_data[94]", "coef_data[95]", "coef_data[109]", "coef_data[110]", "coef_data[111]", "coef_data[125]", "coef_data[126]", "coef_data[127]"]
 reason = "Bits 15:13 of every coefficient are specified as ignored, so the block reads only the gain and the mask bit."
-
-# Memory
-# The layout reads a copy of the kit's LEF with a gate area on every input
-# pin, so that antenna repair and the antenna check see the nets into it.
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-
-[[timing.macro_pin]]
-name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
-reason = "The memory's Liberty limits these pins to 0.04 ns, the end of its tables, which no cell reaches at the slow corner. They are held to the SDC's 0.5 ns, the memory's own limit on its other inputs."
-
-# Drivers and loads of the neighbours
-[[timing.port]]
-name = ["clk"]
-driver = "sky130_fd_sc_hd__clkbuf_8"
-
-[[timing.port]]
-name = ["reg_clk"]
-driver = "sky130_fd_sc_hd__clkbuf_4"
-
-[[timing.port]]
-name = ["rst_n", "reg_rst_n"]
-driver = "sky130_fd_sc_hd__buf_4"
-
-[[timing.port]]
-name = ["pix_*"]
-driver = "sky130_fd_sc_hd__buf_4"
-load_ff = 30
-
-[[timing.port]]
-name = ["coef_*"]
-driver = "sky130_fd_sc_hd__buf_8"
-load_ff = 50
-
-[[timing.port]]
-name = ["out_*"]
-driver = "sky130_fd_sc_hd__buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = ["reg_req", "reg_write", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
-driver = "sky130_fd_sc_hd__buf_2"
-load_ff = 40
-
-[[timing.port]]
-name = ["test_mode"]
-driver = "sky130_fd_sc_hd__buf_2"
-
-[[timing.port]]
-name = ["scan_en"]
-driver = "sky130_fd_sc_hd__buf_8"
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-driver = "sky130_fd_sc_hd__buf_4"
-load_ff = 20
-
-# Scan budgets
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 6.25]
-output_ns = [0.0, 6.25]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-
-# Crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "Asynchronous resets, each taken through its own two-flop synchronizer before it reaches any other register."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.request", "u_regs.acknowledge"]
-reason = "Request and acknowledge levels of the register port's four-phase handshake, each through a two-flop synchronizer in the receiving domain."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.access_write", "u_regs.access_addr", "u_regs.access_wdata"]
-reason = "The captured access is held from before the request level rises until the acknowledge level has fallen, and the core acts on it only once the synchronized request is high."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.read_data"]
-reason = "Read data is held while the acknowledge level is high, and reg_rdata loads it only on the synchronized acknowledge."
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "Scan flops are swapped in after the floorplan and stitched into eight chains after global placement, so the synthesized netlist has the scan ports unconnected."
