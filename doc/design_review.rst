@@ -4,8 +4,9 @@ Marabou-PCC design review
 The plan was reviewed before any design work by reviewers who saw only the
 requirements and the plan, and a second set of cases was worked through the
 plan later. A third set was worked through the layouts and their sign-off
-once the block had been routed, and a fourth through the plan's outline
-arithmetic after release 1.0. Each finding below was a failing case that
+once the block had been routed, a fourth through the plan's outline
+arithmetic after release 1.0, and a fifth through the plan of ECO 1. Each
+finding below was a failing case that
 could be shown on the plan or in a run record. The table gives the fix that
 the plan, the specification or the layout scripts now carry, and the test or
 run that covers it. Test names are the testbench's runs (``test=NAME``) and
@@ -340,3 +341,69 @@ would need instead. The aspect stays a listed miss.
        to be wider.
      - plan, section RTL freeze, with this arrangement worked through; the
        aspect row of the pending list
+
+ECO 1 review
+------------
+
+The plan of ECO 1 (the coefficient frame marker, see the interface
+specification, section ECO 1) was worked through ordinary frames, malformed
+input, resets and mode changes before the RTL patch was written. Ordinary
+operation held: with correct markers the flag stays 0 at row ends, for pad
+words, long rows, dropped words, words taken while idle and ``MARKER`` set in
+mid-frame. The marker runs are those of the ECO's testbench copy
+(``eco/tb.patch``), which the sign-off configuration of ECO 1 runs as its
+extra bench and ``make eco_marker_runs`` runs on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - serious
+     - ``rst_n`` alone at row 200 with a reader that does not restart. The
+       reset clears ``MARKER``, the release 1.0 sequence then writes
+       ``CONTROL`` = 0 to clear ``HOLD``, and every later frame is shifted
+       while ``COEF_ALIGN`` stays 0. The table-load sequence clears
+       ``MARKER`` too.
+     - Every ``CONTROL`` write carries ``MARKER`` (0x2 to release, 0x3 to
+       hold). The interface specification's register and reset tables and
+       the integration notes' sequences say that ``rst_n`` clears it.
+     - ``test=marker_reset``: the documented sequence after ``rst_n``
+       alone at row 200, flag expected 1; the same with ``CONTROL`` = 0,
+       flag expected 0
+   * - E2
+     - serious
+     - ``rst_n`` falls mid-row with ``coef_ready`` at 1 and the reader
+       restarts at once. The core enters reset only at the third edge, so
+       up to three words of the new frame are accepted and lost, and the
+       flag sets for a reader that obeys release 1.0's rule.
+     - The reader offers a new frame's first word only once ``rst_n`` has
+       risen, and the interface specification says why.
+     - ``test=marker_restart``: ``rst_n`` falling so that the word is taken
+       at the first, second and third edge after the fall, with the reader
+       restarting at the fall (flag 1) and after the rise (flag 0)
+   * - E3
+     - serious
+     - "Exactly as release 1.0 at every port" fails in shift mode, since the
+       chains grow by five flops, and the released testbench checks bounds,
+       so a patch that moved ``coef_ready`` by one cycle would pass it.
+     - The claim holds in functional mode from reset with ``MARKER`` never
+       set. The chain table and patterns of ECO 1 are handed over anew.
+     - ``make lockstep`` (release 1.0 and ECO 1 on the same random stimulus,
+       every output compared every cycle, ``MARKER`` at 0), which
+       ``make lockstep_bad`` shows failing on a late ``coef_ready``; the scan
+       check and shift run on the ECO's layout in ``make eco_checks``
+   * - E4
+     - minor
+     - With the flag set, clearing ``MARKER`` leaves ``STATUS`` at 0x2002
+       where release 1.0 reads 0x0002, so sticky and masked designs
+       disagree.
+     - The flag is kept until a write of 1 clears it, and the release 1.0
+       claim is stated for ``MARKER`` never set since reset.
+     - ``test=marker_clear``: ``MARKER`` cleared with the flag set, then
+       the flag cleared; a clear at the edge of a set leaves it 1

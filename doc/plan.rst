@@ -828,8 +828,16 @@ block. The project's own scripts cover what it does not measure:
    * - the slow timing abstract against the routed block, port by port at a
        generated top
      - scripts/abstract_top.py, scripts/abstract_check.tcl
+   * - ECO 1: the next state of every register that the netlist change adds
+       or changes, against the new synthesis
+     - scripts/eco_patch.py
+   * - ECO 1: release 1.0 and ECO 1 cycle for cycle at every output, with
+       ``MARKER`` at 0
+     - tests/lockstep_tb.sv, tools/lockstep.sh
 
-``make signoff`` runs them all with the sign-off command. The block is flat,
+``make signoff`` runs them all with the sign-off command, on release 1.0 and
+then on ECO 1 (signoff/marabou_pcc_eco1.toml), whose layout gets every
+check of the list. The block is flat,
 with no hardened partition, so there is no flat timing across a hierarchy to
 check.
 
@@ -1049,3 +1057,74 @@ The narrower strips carry the macros' core-edge pins to the channels, and
 the band routes with no violation and meets timing in both modes at both
 corners (runs outline-2 and signoff-5). The 48% outline replaces the frozen
 one, which is kept above for its figures.
+
+ECO 1
+-----
+
+After release 1.0 the coefficient stream gets a frame marker (interface
+specification, section ECO 1). We build it as a functional ECO on release
+1.0's routed database, the way a chip team changes a signed-off block: the
+released RTL, testbench and scripts stay as they are, so that ``make`` still
+rebuilds release 1.0, and everything of the ECO is either a patch or a stage
+of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - where
+   * - RTL, testbench and model changes, as patches that make applies to a
+       copy of the released sources in build/eco/src
+     - eco/rtl.patch, eco/tb.patch, eco/model.patch
+   * - the netlist change: five flops, 14 gates and an input buffer, joined
+       to the routed netlist's own nets
+     - eco/netlist.toml
+   * - proof of the next state of every added and changed register against
+       the synthesis of the patched RTL, before the layout is touched
+     - scripts/eco_patch.py
+   * - placement next to the cells named in the change with every start cell
+       locked, clock leaf and scan chain of the nearest flop, repeaters on
+       the new nets, hold repair of the new paths
+     - flow/eco1.tcl
+   * - route of the nets whose pins changed, with every other net held as
+       special wiring, then the start wiring put back
+     - scripts/eco_route_def.py, flow/eco1_route.tcl, flow/eco1_finish.tcl
+   * - sign-off of the ECO, with ``[frozen]`` against release 1.0's routed
+       layout and goals of its own
+     - signoff/marabou_pcc_eco1.toml
+
+The RTL change touches pcc_input (bit 13 of coefficient word 0 kept beside
+each entry of the coefficient queue, and the check request at the join) and
+pcc_regs (``MARKER`` and ``COEF_ALIGN``), and the top joins the two. The new
+synthesis has the same registers as release 1.0 plus the five new ones, and
+only two registers change their next state: bits 1 and 13 of the read data.
+
+No tool computes a functional patch, so the change is written by hand as
+cells on the released netlist. Most of it reuses logic that is already
+there: the release decodes zero on parts of the join position, has the
+coefficient pop, the ``CONTROL`` and ``STATUS`` write strobes and the read
+selects, so the marker check costs a multiplexer, four gates for row 0 and
+word 0, an XOR and an AND, and each register bit two or three gates.
+scripts/eco_patch.py proves each added and changed register's next state
+against the new synthesis with an SMT solver, over every value of the
+registers and inputs that feed it. The sign-off command's equiv and rtl
+checks then compare the whole routed netlist with the new synthesis and with
+the patched RTL.
+
+The layout stage works on a copy of the final database. Fill cells make way
+for the new cells and return under their own names where they stay clear.
+The marker flops stand at the coefficient queue's entries at the south
+channel mouth, where route-1 had its only met2 overflow, and the clock wires
+there are kept clear as placement blockages, since the route holds every
+clock net. The nets whose pins changed are routed in a design read from DEF,
+in which every other signal net is special wiring: the router keeps it and
+routes around it, where in the full database it moved about 340 neighbours
+to make way. A net whose wire lies over a new cell's pins is routed again as
+well, and so are the neighbours of any violation that a try leaves.
+
+The marker bit enters at the block's south-west corner, about 500 um below
+the queue, and ``MARKER`` and the flag cross the 800 um between the register
+file and the join. These nets get repeaters, which make up most of the cells
+added. Five new clock sinks load five leaves and shift the ports' reference
+arrival by a few ps, so the goals allow setup and hold to move by 20 ps
+against release 1.0.
