@@ -192,6 +192,8 @@ lanes:
 # Own checks on the final layout
 FINAL_DEF     := $(FLOW_RESULTS)/6_final.def
 FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+SCAN_SHIFT_FINAL ?= $(BUILD)/scan_shift_final
+FOURSTATE_FINAL  ?= $(BUILD)/fourstate_final
 
 .PHONY: check_final signoff
 
@@ -201,14 +203,20 @@ check_final: route macro_feeds
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config $(FLOW_CONFIG) \
 	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEF) --pending signoff/pending
 	$(PYTHON) scripts/check_scan.py $(FINAL_NETLIST) --liberty $(SLOW_LIB) --liberty $(SRAM_LIB)
-	tools/scan_shift.sh $(FINAL_NETLIST) $(BUILD)/scan_shift_final
+	tools/scan_shift.sh $(FINAL_NETLIST) $(SCAN_SHIFT_FINAL)
 	$(PYTHON) scripts/check_clock_gates.py $(FINAL_NETLIST)
-	tools/fourstate.sh -n $(FINAL_NETLIST) -w $(BUILD)/fourstate_final
+	tools/fourstate.sh -n $(FINAL_NETLIST) -w $(FOURSTATE_FINAL)
 
 # Everything from the sources to GDS, the hand-off views, the sign-off
-# command and the project's own checks. Run with -k to see every miss.
-signoff: route views abstract_check clock_report port_report clock_slew check_final lanes fourstate
+# command and the project's own checks, for release 1.0 and then for ECO 1
+# on its layout. Run with -k to see every miss.
+ECO_OWN_CHECKS := eco_patch_bad eco_checks eco_marker_runs eco_marker_release lockstep lockstep_bad \
+	eco_model_test eco_model_bad
+
+signoff: route views abstract_check clock_report port_report clock_slew check_final lanes fourstate \
+		$(ECO_OWN_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/marabou_pcc_eco1.toml -j $(SIGNOFF_CORES)
 
 # What CI runs on every landing
 # Scan chains in the placed netlist: count, balance, ends, and a shift
@@ -221,7 +229,8 @@ fourstate:
 	tools/fourstate.sh -w $(BUILD)/fourstate
 
 CI_STEPS := cells model_test function lanes check_cells_synth check_gates equivalence placed_timing \
-	place_checks check_floorplan check_cells_placed placed_equivalence check_scan_placed fourstate early
+	place_checks check_floorplan check_cells_placed placed_equivalence check_scan_placed fourstate early \
+	eco_bench lockstep eco_model_test
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -30,10 +30,16 @@ $(ECO_STAMP): $(STAMPS)/eco_src.stamp
 	done
 	touch $@
 
-.PHONY: eco_src eco_synth
+.PHONY: eco_src eco_synth eco_bench
 eco_src: $(ECO_STAMP)
 
 $(ECO_RTL): $(ECO_STAMP)
+
+# The ECO's sign-off configuration on its sources: the lock, the design and
+# the released testbench on the ECO's RTL
+eco_bench: $(ECO_STAMP)
+	$(SIGNOFF) run signoff/marabou_pcc_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff_eco_bench
 
 # Synthesis of the ECO's RTL, with release 1.0's script and settings
 ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/$(TOP).v
@@ -47,11 +53,33 @@ eco_synth: $(ECO_SYNTH_NETLIST)
 # Netlist change, proved register by register against the new synthesis
 ECO_PATCH_TCL := $(ECO_DIR)/patch.tcl
 
-$(ECO_PATCH_TCL): eco/netlist.toml scripts/eco_patch.py $(ECO_SYNTH_NETLIST) $(FLOW_RESULTS)/6_final.v
+$(STAMPS)/eco_patch.stamp: $(sort eco/netlist.toml scripts/eco_patch.py $(ECO_SYNTH_NETLIST) $(FLOW_RESULTS)/6_final.v) FORCE
+	$(content_stamp)
+
+$(ECO_PATCH_TCL): $(STAMPS)/eco_patch.stamp
 	$(PYTHON) scripts/eco_patch.py --routed $(FLOW_RESULTS)/6_final.v --synth $(ECO_SYNTH_NETLIST) \
 	  --patch eco/netlist.toml --liberty $(SLOW_LIB) --liberty $(SRAM_LIB) \
 	  --hold scan_en=0 --hold test_mode=0 --tcl $@.new
 	mv $@.new $@
+
+# The proof is seen to fail on a change with one wrong gate (bit 13 of the
+# read data built with an OR-AND in place of an AND-OR).
+ECO_PATCH_BAD := $(ECO_DIR)/patch_bad
+
+eco_patch_bad: $(ECO_SYNTH_NETLIST) $(FLOW_RESULTS)/6_final.v scripts/eco_patch.py
+	rm -rf $(ECO_PATCH_BAD)
+	mkdir -p $(ECO_PATCH_BAD)/eco
+	cp eco/netlist.toml $(ECO_PATCH_BAD)/eco/
+	patch --batch --no-backup-if-mismatch -p1 -d $(ECO_PATCH_BAD) -i $(CURDIR)/tests/cases/eco_netlist_wrong_gate.patch
+	status=0; \
+	$(PYTHON) scripts/eco_patch.py --routed $(FLOW_RESULTS)/6_final.v --synth $(ECO_SYNTH_NETLIST) \
+	  --patch $(ECO_PATCH_BAD)/eco/netlist.toml --liberty $(SLOW_LIB) --liberty $(SRAM_LIB) \
+	  --hold scan_en=0 --hold test_mode=0 --tcl $(ECO_PATCH_BAD)/patch.tcl > $(ECO_PATCH_BAD)/run.log 2>&1 || status=$$?; \
+	cat $(ECO_PATCH_BAD)/run.log; \
+	test $$status -eq 1 || { echo "the proof ended with status $$status, not 1"; exit 1; }; \
+	grep -q 'register u_regs.read_data\[13\]$$_DFFE_PP_: next state differs' $(ECO_PATCH_BAD)/run.log \
+	  || { echo "the wrong gate was not found"; exit 1; }
+	@echo "wrong netlist change rejected as expected"
 
 # Layout
 # The change runs on a copy of release 1.0's final database in a results
@@ -63,7 +91,10 @@ ECO_RESULTS1 := $(FLOW_DIR)/results/$(PLATFORM)/$(TOP)/eco1
 ECO_REPORTS1 := $(FLOW_DIR)/reports/$(PLATFORM)/$(TOP)/eco1
 ECO_SCRIPTS  := flow/eco1.tcl flow/eco1_route.tcl flow/eco1_finish.tcl scripts/eco_route_def.py
 
-$(ECO_RESULTS1)/6_final.odb: $(ECO_PATCH_TCL) $(ECO_SCRIPTS) $(FLOW_RESULTS)/6_final.odb
+$(STAMPS)/eco_layout.stamp: $(sort $(ECO_PATCH_TCL) $(ECO_SCRIPTS) $(FLOW_RESULTS)/6_final.odb) FORCE
+	$(content_stamp)
+
+$(ECO_RESULTS1)/6_final.odb: $(STAMPS)/eco_layout.stamp
 	rm -rf $(ECO_RESULTS1)
 	mkdir -p $(ECO_RESULTS1)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS1)/6_0_start.odb
@@ -91,7 +122,22 @@ $(ECO_RESULTS1)/6_final.odb: $(ECO_PATCH_TCL) $(ECO_SCRIPTS) $(FLOW_RESULTS)/6_f
 	cp $(ECO_RESULTS1)/6_0_start.sdc $(ECO_RESULTS1)/6_1_fill.sdc
 	$(FLOW_MAKE) FLOW_VARIANT=eco1 do-6_report do-gds
 
-.PHONY: eco_patch eco_layout
+# Own checks on the ECO's layout
+# The release's rules run again on the ECO's results folder, with folders of
+# their own for what they write. The ECO's final files are taken as they
+# are, so that nothing of the release's flow runs there.
+ECO_FINAL_FILES := $(addprefix $(ECO_RESULTS1)/6_final.,odb def v gds spef sdc)
+ECO_CHECK_VARS  := ECO_SUBMAKE=1 FLOW_RESULTS=$(ECO_RESULTS1) FLOW_REPORTS=$(ECO_REPORTS1) \
+	VIEWS_DIR=$(ECO_DIR)/views CLOCK_DIR=$(ECO_DIR)/clocks FEEDS_REPORT=$(ECO_DIR)/power/macro_feeds.rpt \
+	SCAN_SHIFT_FINAL=$(ECO_DIR)/scan_shift_final FOURSTATE_FINAL=$(ECO_DIR)/fourstate_final
+ECO_CHANGED_RTL := $(addprefix $(ECO_SRC)/rtl/,marabou_pcc.sv pcc_input.sv pcc_regs.sv)
+
+eco_checks: $(ECO_RESULTS1)/6_final.odb
+	$(MAKE) --no-print-directory $(addprefix -o ,$(ECO_FINAL_FILES)) $(ECO_CHECK_VARS) \
+	  gds_pins views abstract_check clock_report port_report clock_slew check_final
+	tools/fourstate.sh -w $(ECO_DIR)/fourstate $(ECO_CHANGED_RTL)
+
+.PHONY: eco_patch eco_patch_bad eco_layout eco_checks
 eco_patch: $(ECO_PATCH_TCL)
 
 eco_layout: $(ECO_RESULTS1)/6_final.odb
