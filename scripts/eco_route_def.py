@@ -5,8 +5,8 @@ hold: every signal net that is not to be routed again goes to SPECIALNETS with
 its wires as special wiring, which the router keeps and routes around. A net
 with wire over a new cell is routed again, since it shuts in the cell's pins,
 but for a clock net, whose wires set the tree's delays.
-splice: the routed scratch DEF gets the held nets back as they were, so that
-their NETS entries are the start layout's own text.
+splice: the routed scratch DEF gets the held nets and the pins back as they
+were, so that their entries are the start layout's own text.
 """
 
 import argparse
@@ -265,6 +265,14 @@ def splice(arguments):
         raise SystemExit("nets of the start DEF lost in the route: %s" % sorted(missing)[:10])
     before = (before[:special.start()] + "SPECIALNETS %d ;\n" % len(supplies) + "\n".join(supplies) + "\n"
               + before[end_special.start():])
+
+    # Pins as they were: in the scratch design the held nets' pins were
+    # written as special.
+    pins = re.compile(r"^PINS \d+ ;\n.*?^END PINS\n", re.M | re.S)
+    start_pins = pins.search(start_text)
+    if not start_pins or not pins.search(before):
+        raise SystemExit("no PINS section")
+    before = pins.sub(lambda match: start_pins.group(0), before, count=1)
     entries = restored + routed_entries
     with open(arguments.output, "w") as handle:
         handle.write(before + "NETS %d ;\n" % len(entries) + "\n".join(entries) + "\nEND NETS\n" + after)
