@@ -124,8 +124,8 @@ $(ECO_RESULTS1)/6_final.odb: $(STAMPS)/eco_layout.stamp
 
 # Own checks on the ECO's layout
 # The release's rules run again on the ECO's results folder, with folders of
-# their own for what they write. The ECO's final files are taken as they
-# are, so that nothing of the release's flow runs there.
+# their own for what they write, emptied first. The ECO's final files are
+# taken as they are, so that nothing of the release's flow runs there.
 ECO_FINAL_FILES := $(addprefix $(ECO_RESULTS1)/6_final.,odb def v gds spef sdc)
 ECO_CHECK_VARS  := ECO_SUBMAKE=1 FLOW_RESULTS=$(ECO_RESULTS1) FLOW_REPORTS=$(ECO_REPORTS1) \
 	VIEWS_DIR=$(ECO_DIR)/views CLOCK_DIR=$(ECO_DIR)/clocks FEEDS_REPORT=$(ECO_DIR)/power/macro_feeds.rpt \
@@ -133,6 +133,7 @@ ECO_CHECK_VARS  := ECO_SUBMAKE=1 FLOW_RESULTS=$(ECO_RESULTS1) FLOW_REPORTS=$(ECO
 ECO_CHANGED_RTL := $(addprefix $(ECO_SRC)/rtl/,marabou_pcc.sv pcc_input.sv pcc_regs.sv)
 
 eco_checks: $(ECO_RESULTS1)/6_final.odb
+	rm -rf $(ECO_DIR)/views $(ECO_DIR)/clocks $(ECO_DIR)/power $(ECO_DIR)/scan_shift_final $(ECO_DIR)/fourstate_final
 	$(MAKE) --no-print-directory $(addprefix -o ,$(ECO_FINAL_FILES)) $(ECO_CHECK_VARS) \
 	  gds_pins views abstract_check clock_report port_report clock_slew check_final
 	tools/fourstate.sh -w $(ECO_DIR)/fourstate $(ECO_CHANGED_RTL)
