@@ -138,7 +138,16 @@ eco_checks: $(ECO_RESULTS1)/6_final.odb
 	  gds_pins views abstract_check clock_report port_report clock_slew check_final
 	tools/fourstate.sh -w $(ECO_DIR)/fourstate $(ECO_CHANGED_RTL)
 
-.PHONY: eco_patch eco_patch_bad eco_layout eco_checks
+# Picture of the cells that the ECO added and their wires, for the run record
+eco_picture: $(ECO_RESULTS1)/6_final.odb flow/eco1_picture.tcl
+	mkdir -p $(ECO_DIR)/pictures
+	sed -n 's/^cell: \([^ ]*\) .*/\1/p' $(ECO_REPORTS1)/6_eco1_fill.rpt > $(ECO_DIR)/pictures/cells.txt
+	test -s $(ECO_DIR)/pictures/cells.txt
+	$(FLOW_SCRIPT_ENV) ECO_DEF=$(ECO_RESULTS1)/6_final.def ECO_CELLS=$(ECO_DIR)/pictures/cells.txt \
+	  ECO_PICTURE=$(ECO_DIR)/pictures/eco1_cells.png \
+	  QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -exit flow/eco1_picture.tcl
+
+.PHONY: eco_patch eco_patch_bad eco_layout eco_checks eco_picture
 eco_patch: $(ECO_PATCH_TCL)
 
 eco_layout: $(ECO_RESULTS1)/6_final.odb
