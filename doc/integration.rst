@@ -524,7 +524,9 @@ the check's set request, ``MARKER`` and ``COEF_ALIGN``. Each is placed near
 its pins and joined to the nearest chain, so the chains are no longer equal.
 They must stay within 10% of each other in length, and the chain table and
 the shift patterns are handed over anew. The chain table of ECO 1 is in the
-ECO's run record. With ECO 1 the chains hold ECO1-CHAIN-LENGTHS flops.
+ECO's run record. With ECO 1 the chains hold 549, 551, 548, 548, 549, 548,
+548 and 548 flops (``scan_out[0]`` to ``scan_out[7]``), 4,389 in all, within
+0.5% of each other (run eco1-signoff-1).
 
 The block is timed in two modes, functional and shift. The capture cycle
 between shifts (``test_mode`` 1, ``scan_en`` 0) is not a mode of its own.
