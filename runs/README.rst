@@ -146,3 +146,12 @@ capacity.
      -
      - 0
      -
+   * - `eco1-signoff-1 <eco1-signoff-1.rst>`_
+     - 21ef4f4, release 1.0's database
+     - ECO 1 on the routed layout, whole sign-off of the ECO, PASS
+     - +0.978
+     - 0
+     - +0.086
+     -
+     - 0
+     - 323,582
