@@ -155,3 +155,13 @@ capacity.
      -
      - 0
      - 323,582
+   * - `release-1.1 <release-1.1.rst>`_
+     - 18dccab
+     - ``make signoff`` from a clean checkout, release 1.0 and ECO 1, PASS
+       both; ``--release`` PASS both
+     - +0.978
+     - 0
+     - +0.097, +0.086 (ECO 1)
+     -
+     - 0
+     - 323,097, 323,582 (ECO 1)
