@@ -1125,6 +1125,7 @@ well, and so are the neighbours of any violation that a try leaves.
 The marker bit enters at the block's south-west corner, about 500 um below
 the queue, and ``MARKER`` and the flag cross the 800 um between the register
 file and the join. These nets get repeaters, which make up most of the cells
-added. Five new clock sinks load five leaves and shift the ports' reference
-arrival by a few ps, so the goals allow setup and hold to move by 20 ps
+added. The clock tree's wires stay as they are, but nets routed again beside
+them add coupling to its nets, and five new sinks move the ports' reference
+arrival, so setup and hold can move by a few ps. The goals allow 20 ps
 against release 1.0.

@@ -105,9 +105,12 @@ From the sign-off report::
      -
 
 The hold path is the same in both, from ``coef_data[73]`` to
-``u_input.coef_entry[1][61]``. Its capture clock arrives 12 ps later, since
-the new sinks load leaves of the same clock buffer, and the ports' reference
-arrival moves 4.6 ps. The abstract check on the ECO's views passes (38 rows
+``u_input.coef_entry[1][61]``. Its capture clock arrives 13.9 ps later,
+although no net of that clock path has a new sink or a new wire: nets that
+the ECO routed beside those clock wires add coupling, most on
+``clkbuf_leaf_7_clk``'s output (55.9 fF in release 1.0, 61.9 fF in ECO 1).
+The data arrives 3.4 ps later, since the ports' reference arrival moves with
+the new sinks. The abstract check on the ECO's views passes (38 rows
 within 10 ps), and so do the clock slew, macro feed, cell list, floorplan and
 four-state checks on its layout.
 

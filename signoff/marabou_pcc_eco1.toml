@@ -27,9 +27,9 @@ reason = "The five flops of ECO 1 are new sinks of the core clock, each on the l
 # nets: the marker bit from its pin, MARKER and the flag between the
 # register file and the join, about 800 um apart. Routed again are the
 # nets whose pins changed and the nets whose wires lay over the new cells'
-# pins. Five new clock sinks load five leaves and move the ports' reference
-# arrival, so setup and hold may move by a few ps; 20 ps is allowed against
-# release 1.0's 0.978 ns and 0.097 ns.
+# pins. Nets routed again beside the clock wires add coupling to them, and
+# the new sinks move the ports' reference arrival, so setup and hold may move
+# by a few ps; 20 ps is allowed against release 1.0's 0.978 ns and 0.097 ns.
 [[goal]]
 figure = "cells_added"
 max = 60
