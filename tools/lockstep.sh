@@ -1,6 +1,6 @@
 #!/bin/sh
-# Lockstep of release 1.0 and the ECO in Verilator
-# Usage: tools/lockstep.sh -w WORK_DIR [-c CYCLES] -r 'RELEASE.sv...' -e 'ECO.sv...' SEED...
+# Lockstep of release 1.0 and the RTL of this checkout in Verilator
+# Usage: tools/lockstep.sh -w WORK_DIR [-c CYCLES] -r 'RELEASE.sv...' -e 'HEAD.sv...' SEED...
 # The release files must carry prefixed module names (scripts/prefix_modules.py).
 # Exit 0 when every seed passes, 1 when a seed reports a mismatch or error,
 # 2 when the build or a run breaks down without a verdict.
@@ -10,19 +10,19 @@ set -eu
 work=
 cycles=
 release=
-eco=
+head=
 while getopts w:c:r:e: option; do
   case $option in
     w) work=$OPTARG ;;
     c) cycles=+cycles=$OPTARG ;;
     r) release=$OPTARG ;;
-    e) eco=$OPTARG ;;
+    e) head=$OPTARG ;;
     *) exit 2 ;;
   esac
 done
 shift $((OPTIND - 1))
-if [ -z "$work" ] || [ -z "$release" ] || [ -z "$eco" ] || [ $# -eq 0 ]; then
-  echo "usage: $0 -w WORK_DIR [-c CYCLES] -r 'RELEASE.sv...' -e 'ECO.sv...' SEED..." >&2
+if [ -z "$work" ] || [ -z "$release" ] || [ -z "$head" ] || [ $# -eq 0 ]; then
+  echo "usage: $0 -w WORK_DIR [-c CYCLES] -r 'RELEASE.sv...' -e 'HEAD.sv...' SEED..." >&2
   exit 2
 fi
 
@@ -42,7 +42,7 @@ if ! taskset -c "${LOCKSTEP_CPUS:-0-3}" verilator --binary --timing --timescale 
     -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     --Mdir "$work/obj" --top-module lockstep_tb -o lockstep \
-    "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$work/sram.v" $release $eco "$root/tests/lockstep_tb.sv" \
+    "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$work/sram.v" $release $head "$root/tests/lockstep_tb.sv" \
     > "$work/build.log" 2>&1 || [ ! -x "$work/obj/lockstep" ]; then
   tail -20 "$work/build.log"
   echo "lockstep: build failed" >&2

@@ -1,6 +1,6 @@
 #!/bin/sh
-# Testbench runs in Verilator, built on a given RTL
-# Usage: tools/eco_bench.sh [-k] -w WORK_DIR -b BENCH.sv RTL.sv... -- 'PLUSARGS' ...
+# Testbench runs in Verilator, built on a given RTL (the marker runs)
+# Usage: tools/marker_bench.sh [-k] -w WORK_DIR -b BENCH.sv RTL.sv... -- 'PLUSARGS' ...
 # Exit 0 when every run ends with BENCH PASS, 1 when a run fails, 2 when the
 # build or a run breaks down without a verdict. -k lets a run go on past its
 # first error, to see every miss.
@@ -44,10 +44,13 @@ sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' "$sram" > "$work/sram.v
 grep -q 'parameter VERBOSE = 0 ;' "$work/sram.v" || { echo "memory model: no VERBOSE parameter" >&2; exit 2; }
 
 # Build
+# The bench becomes one C++ file of about 8 MB that Verilator does not split.
+# It compiles in five minutes at -O1 and in half a minute at -O0, and the runs
+# take seconds either way, so the build is not optimized.
 if ! taskset -c "${BENCH_CPUS:-0-3}" verilator --binary --timing --timescale 1ns/1ps -j 4 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
     -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     --Mdir "$work/obj" --top-module marabou_pcc_tb -o bench \
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$work/sram.v" $rtl "$bench" > "$work/build.log" 2>&1 \
     || [ ! -x "$work/obj/bench" ]; then
