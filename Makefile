@@ -112,6 +112,24 @@ check_floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config $(FLOW_CONFIG) \
 	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEF) --pending signoff/pending
 
+# The floorplan check seen to fail, on a budget under the placed cell area
+FLOORPLAN_BAD_DIR ?= $(BUILD)/check_floorplan_bad
+.PHONY: check_floorplan_bad
+check_floorplan_bad: check_floorplan
+	rm -rf $(FLOORPLAN_BAD_DIR)
+	mkdir -p $(FLOORPLAN_BAD_DIR)
+	status=0; \
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG) --config tests/cases/floorplan_over_budget.mk \
+	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEF) --pending signoff/pending \
+	  > $(FLOORPLAN_BAD_DIR)/check.log || status=$$?; \
+	cat $(FLOORPLAN_BAD_DIR)/check.log; \
+	test $$status -eq 1 || { echo "floorplan check on the low budget: exit $$status, expected 1"; exit 1; }
+	grep '^FAIL ' $(FLOORPLAN_BAD_DIR)/check.log > $(FLOORPLAN_BAD_DIR)/failures.txt
+	grep -qx 'FAIL cell area [0-9]* um2 ([0-9.]*%) is above the budget of 265900 um2' $(FLOORPLAN_BAD_DIR)/failures.txt \
+	  || { echo "no failure on the budget"; exit 1; }
+	test $$(wc -l < $(FLOORPLAN_BAD_DIR)/failures.txt) -eq 1 || { echo "failures other than the budget"; exit 1; }
+	@echo "floorplan check fails on the low budget as expected"
+
 # Constraints, macros and supply on the placed design, for CI
 place_checks: place
 	$(FLOW_PLACE_CHECKS)
@@ -124,9 +142,10 @@ placed_equivalence: $(PLACED_EQUIVALENCE_RESULT)
 # router, and the pin shapes are then copied to drawing metal in the GDS.
 .PHONY: route final_picture
 
-BACKEND_HOOKS := flow/cts.tcl flow/post_cts.tcl flow/modes.tcl flow/layers.tcl flow/padding.tcl \
+BACKEND_HOOKS := flow/cts.tcl flow/post_cts.tcl flow/modes.tcl flow/layers.tcl flow/padding.tcl flow/post_detail_route.tcl flow/clock_trim.tcl \
 	flow/global_route.tcl flow/post_global_route.tcl flow/pre_detail_route.tcl flow/route_antennas.tcl
-BACKEND_INPUTS := $(BACKEND_HOOKS) flow/backend.mk tools/backend.mk constraints/shift.sdc
+BACKEND_INPUTS := $(BACKEND_HOOKS) flow/backend.mk tools/backend.mk constraints/shift.sdc \
+	flow/clock_insertion_release11.txt scripts/clock_report.tcl scripts/load_corner.tcl
 
 $(STAMPS)/backend.stamp: $(sort $(BACKEND_INPUTS)) FORCE
 	$(content_stamp)
@@ -143,18 +162,17 @@ final_picture: route
 	$(FLOW_SCRIPT_ENV) QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -exit flow/final_picture.tcl
 
 include flow/views.mk
-include eco/eco.mk
-include eco/bench.mk
-include eco/model.mk
+include tests/tests.mk
 
 # Sign-off and the project's own checks
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/marabou_pcc.toml
+SIGNOFF_90MHZ  := signoff/marabou_pcc_90mhz.toml
 SIGNOFF_CORES  ?= 8
 PLACED_DEF     := $(FLOW_RESULTS)/3_place.def
 
-.PHONY: cells model_test bench function early check_cells_synth check_cells_placed check_gates lanes \
+.PHONY: cells model_test bench function bench_90mhz early early_90mhz check_cells_synth check_cells_placed check_gates lanes \
 	check_scan_placed fourstate ci
 
 cells: $(DONT_USE)
@@ -163,16 +181,23 @@ cells: $(DONT_USE)
 model_test:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
-# Testbench on the RTL, then coverage and mutants
-bench:
+# Testbench and marker runs on the RTL, then coverage and mutants, at 80 MHz;
+# the lock, design and bench at 90 MHz
+bench: $(MARKER_BENCH)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_bench
 
-function:
+function: $(MARKER_BENCH)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_function
 
-# Constraints and taps on the placed design
+bench_90mhz: $(MARKER_BENCH)
+	$(SIGNOFF) run $(SIGNOFF_90MHZ) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_bench_90mhz
+
+# Constraints and taps on the placed design, in both configurations
 early: check_floorplan
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early
+
+early_90mhz: check_floorplan
+	$(SIGNOFF) run $(SIGNOFF_90MHZ) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early_90mhz
 
 # Approved cells in the synthesized netlist and the placed design
 check_cells_synth: $(SYNTH_NETLIST) $(DONT_USE)
@@ -207,16 +232,15 @@ check_final: route macro_feeds
 	$(PYTHON) scripts/check_clock_gates.py $(FINAL_NETLIST)
 	tools/fourstate.sh -n $(FINAL_NETLIST) -w $(FOURSTATE_FINAL)
 
-# Everything from the sources to GDS, the hand-off views, the sign-off
-# command and the project's own checks, for release 1.0 and then for ECO 1
-# on its layout. Run with -k to see every miss.
-ECO_OWN_CHECKS := eco_patch_bad eco_checks eco_marker_runs eco_marker_release lockstep lockstep_bad \
-	eco_model_test eco_model_bad
+# Everything from the sources to GDS, the hand-off views, the project's own
+# checks, and the sign-off command at the specification's 80 MHz and at the
+# grade's 90 MHz on the one layout. Run with -k to see every miss.
+MARKER_CHECKS := marker_runs marker_release lockstep lockstep_bad model_marker_test model_marker_bad
 
-signoff: route views abstract_check clock_report port_report clock_slew check_final lanes fourstate \
-		$(ECO_OWN_CHECKS)
+signoff: route views abstract_check clock_report clock_report_bad port_report path_groups clock_slew check_final \
+		check_floorplan_bad lanes fourstate $(MARKER_CHECKS) $(MARKER_BENCH)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/marabou_pcc_eco1.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(SIGNOFF_90MHZ) -j $(SIGNOFF_CORES)
 
 # What CI runs on every landing
 # Scan chains in the placed netlist: count, balance, ends, and a shift
@@ -229,8 +253,8 @@ fourstate:
 	tools/fourstate.sh -w $(BUILD)/fourstate
 
 CI_STEPS := cells model_test function lanes check_cells_synth check_gates equivalence placed_timing \
-	place_checks check_floorplan check_cells_placed placed_equivalence check_scan_placed fourstate early \
-	eco_bench lockstep eco_model_test
+	place_checks check_floorplan check_floorplan_bad check_cells_placed placed_equivalence check_scan_placed fourstate early \
+	bench_90mhz early_90mhz lockstep model_marker_test
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -1,4 +1,4 @@
-// Release 1.0 and the ECO side by side on one random stimulus, with MARKER at 0
+// Release 1.0 and the RTL of this checkout (head) side by side on one random stimulus, with MARKER at 0
 `timescale 1ns/1ps
 
 module lockstep_tb;
@@ -33,7 +33,7 @@ module lockstep_tb;
   logic scan_en = 1'b0;
   logic [7:0] scan_in = '0;
 
-  // Outputs of release 1.0 (old_) and of the ECO (new_)
+  // Outputs of release 1.0 (old_) and of head (new_)
   logic old_pix_ready, new_pix_ready;
   logic old_coef_ready, new_coef_ready;
   logic old_out_valid, new_out_valid;
@@ -56,7 +56,7 @@ module lockstep_tb;
     .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(old_scan_out)
   );
 
-  marabou_pcc u_eco (
+  marabou_pcc u_head (
     .clk(clk), .rst_n(rst_n),
     .pix_valid(pix_valid), .pix_ready(new_pix_ready), .pix_sof(pix_sof), .pix_eor(pix_eor), .pix_data(pix_data),
     .coef_valid(coef_valid), .coef_ready(new_coef_ready), .coef_data(coef_data),
@@ -118,7 +118,7 @@ module lockstep_tb;
   task automatic mismatch(input string port, input logic [127:0] old_value, input logic [127:0] new_value);
     mismatches++;
     if (mismatches <= 20)
-      $display("MISMATCH at %0.3f ns, cycle %0d: %s release 1.0 %h, ECO %h", $realtime, cycle, port, old_value,
+      $display("MISMATCH at %0.3f ns, cycle %0d: %s release 1.0 %h, head %h", $realtime, cycle, port, old_value,
                new_value);
   endtask
 
@@ -338,7 +338,7 @@ module lockstep_tb;
   end
 
   // Register master
-  // It drives both blocks and follows the ECO's acknowledge; the release's is
+  // It drives both blocks and follows head's acknowledge; the release's is
   // compared with it every cycle. A port reset cuts the access in flight.
   longint accesses = 0;
   longint reads = 0;

@@ -1,4 +1,4 @@
-"""Checks the coefficient frame marker of the patched reference model against tests/cases/marker_*.json."""
+"""Checks the coefficient frame marker of the reference model against tests/cases/marker_*.json."""
 
 import hashlib
 import importlib.util
@@ -13,17 +13,19 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 CASES = sorted((ROOT / "tests" / "cases").glob("marker_*.json"))
 ALL_CASES = sorted((ROOT / "tests" / "cases").glob("*.json"))
-RELEASED_MODEL = ROOT / "model" / "pcc_model.py"
+# Release 1.0's model, taken from its commit by make (model_marker_test);
+# PCC_RELEASE_MODEL names another copy
+RELEASED_MODEL = Path(os.environ.get("PCC_RELEASE_MODEL", ROOT / "build" / "release_1.0" / "model" / "pcc_model.py"))
 
 # PCC_MODEL names the model under test, as for the released model's tests
-MODEL_PATH = Path(os.environ.get("PCC_MODEL", ROOT / "build" / "eco" / "src" / "model" / "pcc_model.py"))
+MODEL_PATH = Path(os.environ.get("PCC_MODEL", ROOT / "model" / "pcc_model.py"))
 
 RUNS = {}
 
 
 def load_module(path, name):
     if not path.is_file():
-        pytest.fail("model %s not found; make eco_src builds the patched copy" % path, pytrace=False)
+        pytest.fail("model %s not found; make model_marker_test takes release 1.0's from git" % path, pytrace=False)
     spec = importlib.util.spec_from_file_location(name, path)
     module = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(module)
@@ -32,7 +34,7 @@ def load_module(path, name):
 
 @pytest.fixture(scope="session")
 def model():
-    return load_module(MODEL_PATH, "pcc_model_eco")
+    return load_module(MODEL_PATH, "pcc_model_marker")
 
 
 @pytest.fixture(scope="session")
@@ -111,19 +113,19 @@ def test_marker_leaves_data_alone(model, path):
     assert (on["frames"], on["used"], on["output"]) == (off["frames"], off["used"], off["output"])
 
 
-# With MARKER off the patched model gives the released model's words and status
+# With MARKER off the model gives release 1.0's words and status
 
 @pytest.mark.parametrize("path", ALL_CASES, ids=[p.stem for p in ALL_CASES])
 def test_same_as_release(model, released, path):
-    patched = run(model, path, None)
+    current = run(model, path, None)
     reference = summary(released.run_case(load_case(path)))
     for key in ("frames", "status", "status_word", "used", "output"):
-        assert patched[key] == reference[key], key
+        assert current[key] == reference[key], key
 
 
 def test_command_line():
     if not MODEL_PATH.is_file():
-        pytest.fail("model %s not found; make eco_src builds the patched copy" % MODEL_PATH, pytrace=False)
+        pytest.fail("model %s not found; the model is model/pcc_model.py" % MODEL_PATH, pytrace=False)
     case = ROOT / "tests" / "cases" / "marker_short_row_pad_marker.json"
     headers = []
     for extra in ([], ["--marker-from", "0"], ["--marker-from", "485"]):
