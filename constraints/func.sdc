@@ -1,7 +1,19 @@
 # Marabou-PCC functional mode
 
+# Core clock period
+# The one place where it stands. The layout is built and closed at 11.111 ns
+# (90 MHz). The sign-off configuration at the specification's 80 MHz sets
+# CORE_PERIOD_NS to 12.5 and times the same layout there. Every bound below
+# that follows the core clock is written from this figure.
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period $::env(CORE_PERIOD_NS)
+} else {
+    set core_period 11.111
+}
+set core_half_period [expr {$core_period / 2.0}]
+
 # Clocks
-create_clock -name core_clk -period 12.5 [get_ports clk]
+create_clock -name core_clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 50.0 [get_ports reg_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -96,9 +108,9 @@ set_output_delay {*}$register -min 0.0 $register_outputs
 
 # The scan ends carry nothing in functional operation, but the first and last
 # flop of each chain still run on clk, so they get half a period each way.
-set_input_delay {*}$core -max 6.25 [get_ports scan_in*]
+set_input_delay {*}$core -max $core_half_period [get_ports scan_in*]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max 6.25 [get_ports scan_out*]
+set_output_delay {*}$core -max $core_half_period [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
 # Register port crossing
@@ -107,9 +119,9 @@ set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 # them has passed both flops. Every path between the two clocks is bounded to
 # one core period, so the held data settles first. The clocks have no fixed
 # phase, so their hold checks mean nothing and are dropped.
-set_max_delay -ignore_clock_latency 12.5 -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # Same bound and reason in the other direction.
-set_max_delay -ignore_clock_latency 12.5 -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # No hold check between clocks without a fixed phase.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # No hold check between clocks without a fixed phase.
@@ -123,7 +135,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # replace them.
 set_input_delay 0.0 -clock core_clk [get_ports rst_n]
 set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
-set_max_delay -ignore_clock_latency 6.25 -from [get_ports rst_n] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_half_period -from [get_ports rst_n] -to [get_clocks core_clk]
 # No hold check on an asynchronous input.
 set_false_path -hold -from [get_ports rst_n]
 # reg_rst_n likewise reaches only the register port's reset synchronizer, and

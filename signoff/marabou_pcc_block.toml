@@ -1,14 +1,7 @@
-# Constraints, views and exceptions of the block, common to release 1.0 and
-# ECO 1
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Constraints, views and exceptions of the block, common to the sign-off at
+# the specification's 80 MHz and at the grade's 90 MHz. The modes, with the
+# core period that each configuration gives the functional SDC, stand in the
+# configurations.
 
 # Memory
 # The layout reads a copy of the kit's LEF with a gate area on every input
@@ -67,12 +60,12 @@ name = ["scan_in*", "scan_out*"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
-# Scan budgets
+# Scan budgets: half the core period each way in functional mode
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 6.25]
-output_ns = [0.0, 6.25]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 
 [[timing.port]]
 name = ["*"]

@@ -1,0 +1,40 @@
+# Sign-off of the 90 MHz grade (11.111 ns), on the same layout as the
+# sign-off at the specification's 80 MHz. The limits are the same locked
+# file, and the grade's period is a goal of this configuration.
+include = ["signoff/marabou_pcc.limits.toml", "signoff/marabou_pcc_block.toml"]
+# The design at the grade's clock: the bench and the workload run clk at
+# 11.111 ns
+design = "design_90mhz.json"
+
+[files]
+synth = "build/synth/marabou_pcc.v"
+def = "build/flow/results/sky130hd/marabou_pcc/base/6_final.def"
+gds = "build/flow/results/sky130hd/marabou_pcc/base/6_final.gds"
+
+# Modes: the functional SDC at its own period, 11.111 ns
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The grade: core clock period at most 11.111 ns (90 MHz)
+[[goal]]
+figure = "period_clk_ns"
+max = 11.111
+
+# Spare input bits
+[[allow]]
+what = "unread_input"
+names = ["coef_data[14]", "coef_data[15]", "coef_data[29]", "coef_data[30]", "coef_data[31]", "coef_data[45]", "coef_data[46]", "coef_data[47]", "coef_data[61]", "coef_data[62]", "coef_data[63]", "coef_data[77]", "coef_data[78]", "coef_data[79]", "coef_data[93]", "coef_data[94]", "coef_data[95]", "coef_data[109]", "coef_data[110]", "coef_data[111]", "coef_data[125]", "coef_data[126]", "coef_data[127]"]
+reason = "Bits 15:13 of every coefficient but the frame marker (bit 13 of coefficient 0) are specified as ignored, so the block reads only the gain, the mask bit and the marker."
+
+# Marker runs: the frame marker and STATUS.COEF_ALIGN, which the released
+# testbench does not drive. The bench is the released one with the marker
+# tests added, written by make from tests/marker_tb.patch.
+[[extra_bench]]
+top = "marabou_pcc_tb"
+files = ["build/marker/marabou_pcc_tb.sv"]
+plusargs = ["+test=marker_aligned +seed=21", "+test=marker_reset +seed=22", "+test=marker_restart +seed=23", "+test=marker_errors +seed=24", "+test=marker_clear +seed=25"]
