@@ -10,10 +10,23 @@ export CTS_ROOT_BUF  = sky130_fd_sc_hd__clkbuf_8
 export SRAM_CLOCK_GATE = sky130_fd_sc_hd__sdlclkp_4
 # Skew bound of each tree, in ns
 export CTS_MAX_SKEW   = 0.25
-# Largest span of a leaf buffer's sinks, in um, about the height of the
-# logic band. Clusters of 50 um doubled the tree's buffers and made it 0.2 ns
-# later.
-export CTS_CLUSTER_DIAMETER = 150
+# Largest span of a leaf buffer's sinks, in um. Clusters of 50 um doubled the
+# tree's buffers and made it 0.2 ns later. On the 90 MHz placement, 150, 175,
+# 200 and 250 um were each taken to GDS (run grade-1): 250 um came nearest to
+# release 1.1's insertion with the cell area inside its budget.
+export CTS_CLUSTER_DIAMETER = 250
+# Clock cells that may stand between the clk port and the tree's root, and
+# the buffers that may drive from the reg_clk port. flow/clock_trim.tcl picks
+# those that bring each clock's mean insertion nearest to release 1.1's, which
+# the clock report then holds to 3% at every corner.
+export CLOCK_ROOT_DELAY_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 \
+	sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 \
+	sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
+export CLOCK_PORT_BUFFERS = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 \
+	sky130_fd_sc_hd__clkbuf_8
+export CLOCK_REFERENCE = $(BLOCK_ROOT)/flow/clock_insertion_release11.txt
+export CLOCK_INSERTION_TOLERANCE = 3
+export PDK_ROOT
 
 # The port budgets count from the tree's mean arrival, so timing is repaired
 # only once the constraints have been read again behind the tree. The flow
@@ -44,7 +57,7 @@ export SKIP_ANTENNA_REPAIR   = 1
 
 # Detailed route
 export PRE_DETAIL_ROUTE_TCL         = $(BLOCK_ROOT)/flow/pre_detail_route.tcl
-export POST_DETAIL_ROUTE_TCL        = $(BLOCK_ROOT)/flow/route_antennas.tcl
+export POST_DETAIL_ROUTE_TCL        = $(BLOCK_ROOT)/flow/post_detail_route.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

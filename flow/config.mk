@@ -49,6 +49,8 @@ export UTILIZATION_TARGET = 48
 # Standard-cell area of the first routed layout (run route-1), which fixed the
 # outline at RTL freeze
 export FREEZE_CELL_AREA   = 322902
+# Release 1.1's 323,582 um2 of standard cells plus 5%, 51.1% of the core the macros leave
+export CELL_AREA_BUDGET   = 339800
 
 export FOOTPRINT_TCL       = $(BLOCK_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_ROOT)/flow/macros.tcl

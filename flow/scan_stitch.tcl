@@ -286,7 +286,9 @@ puts "Scan: [llength $last_excluded] flops kept off the chain ends"
 # scan_out follows the last flop of its chain in functional operation too, so
 # every chain ends on a flop that the reset sets, to keep scan_out known from
 # reset on. A reset net is driven by the cell that takes both a reset port and
-# the second stage of that port's synchronizer (the test bypass).
+# the second stage of that port's synchronizer (the test bypass). Synthesis
+# may split that mux into two gates, so the second stage is followed through
+# one more gate.
 proc scan_port_behind {net} {
   while {$net ne "NULL"} {
     lassign [scan_driver $net] kind object
@@ -338,7 +340,18 @@ foreach flop $last_excluded {
     continue
   }
   set second [scan_single_load $flop]
-  foreach inst [scan_logic_loads [[$second findITerm Q] getNet]] {
+  set candidates [scan_logic_loads [[$second findITerm Q] getNet]]
+  foreach inst $candidates {
+    if {![scan_is_logic $inst]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend candidates {*}[scan_logic_loads [$output getNet]]
+      }
+    }
+  }
+  foreach inst [lsort -unique $candidates] {
     if {![scan_is_logic $inst]} {
       continue
     }
@@ -361,9 +374,11 @@ foreach flop $last_excluded {
 }
 puts "Scan: [dict size $::scan_reset_nets] reset nets"
 
+# Only the data cone counts: a reset that reaches the enable alone, as on the
+# register port's held address and data, leaves the value unknown.
 proc scan_has_reset {flop} {
   set nets {}
-  foreach pin {D DE} {
+  foreach pin {D} {
     set net [scan_input_net $flop $pin]
     if {$net ne "NULL"} {
       lappend nets [list $net 0]

@@ -305,7 +305,8 @@ def main():
                           and b["rect"][1] < edge < b["rect"][3] for b in design["blockages"])
             failures.check(covered, f"no soft blockage over the mouth of channel {lo:.2f} to {hi:.2f} um at {edge:.2f} um")
 
-    # Utilization: cells, registers, tree, buffers and taps over the core left by the macros
+    # Cell area: logic, registers, tree, buffers, diodes and taps, without fill
+    # and decap, against the budget and the core left by the macros
     cell_area = 0.0
     for cell in standard.values():
         kind = sizes[cell["master"]]["class"]
@@ -315,12 +316,15 @@ def main():
         cell_area += width * height
     free = core_width * core_height - len(macros) * sram_width * sram_height
     utilization = 100.0 * cell_area / free
+    if "CELL_AREA_BUDGET" not in settings:
+        raise ValueError("no CELL_AREA_BUDGET in the settings")
+    budget = float(settings["CELL_AREA_BUDGET"])
     target = float(settings["UTILIZATION_TARGET"])
     frozen = settings.get("OUTLINE_FROZEN", "0") == "1"
-    print(f"utilization: {cell_area:.0f} um2 of placed cells over {free:.0f} um2 = {utilization:.2f}% "
-          f"(target {target}%, outline {'frozen' if frozen else 'not frozen'})")
-    failures.check(utilization <= target + UTILIZATION_TOLERANCE,
-                   f"placed utilization {utilization:.2f}% is above the target {target}%")
+    print(f"cell area: {cell_area:.0f} um2 of placed cells over {free:.0f} um2 = {utilization:.2f}% "
+          f"(budget {budget:.0f} um2 = {100.0 * budget / free:.2f}%, outline {'frozen' if frozen else 'not frozen'})")
+    failures.check(cell_area <= budget,
+                   f"cell area {cell_area:.0f} um2 ({utilization:.2f}%) is above the budget of {budget:.0f} um2")
     if frozen:
         # The outline is fixed at RTL freeze from the routed cell area of that
         # time, since the clock tree and repairs add cells after placement.

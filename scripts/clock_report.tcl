@@ -1,4 +1,41 @@
-# Insertion delay and skew of each clock by group of sinks, at one corner and mode
+# Insertion delay and skew of each clock by group of sinks, and its mean against
+# release 1.1, at one corner and mode
+
+# Reference means of release 1.1
+# CLOCK_REFERENCE names the table of release 1.1's means, or is none where
+# there is nothing to compare (the shift mode and the table's own run).
+if {![info exists ::env(CLOCK_REFERENCE)] || $::env(CLOCK_REFERENCE) eq ""} {
+  error "CLOCK_REFERENCE is not set: give the reference table or none"
+}
+set reference_file $::env(CLOCK_REFERENCE)
+set reference {}
+if {$reference_file ne "none"} {
+  if {![file readable $reference_file]} {
+    error "no reference table $reference_file"
+  }
+  set tolerance $::env(CLOCK_INSERTION_TOLERANCE)
+  if {![string is double -strict $tolerance] || $tolerance <= 0} {
+    error "tolerance '$tolerance' is not a positive percentage"
+  }
+  set input [open $reference_file]
+  set number 0
+  while {[gets $input line] >= 0} {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 3]] || [lindex $fields 3] <= 0} {
+      error "$reference_file:$number: expected mode, corner, clock and mean in ns: $line"
+    }
+    lassign $fields row_mode row_corner row_clock row_mean
+    if {[dict exists $reference $row_mode $row_corner $row_clock]} {
+      error "$reference_file:$number: second row for $row_clock at $row_corner in mode $row_mode"
+    }
+    dict set reference $row_mode $row_corner $row_clock $row_mean
+  }
+  close $input
+}
 
 source [file join [file dirname [info script]] load_corner.tcl]
 
@@ -95,12 +132,28 @@ set clocks [all_clocks]
 if {$clocks eq {}} {
   error "no clocks in mode $mode"
 }
+set means {}
 foreach clock $clocks {
   set name [get_name $clock]
   set pins [all_registers -clock $name -clock_pins]
   if {$pins eq {}} {
     error "clock $name reaches no register"
   }
+
+  # Mean insertion at the flops
+  # The SRAM clock pins are left out, because the chip balances its tree to
+  # the register clock pins. The macros' offset is listed in the groups.
+  set flops {}
+  foreach pin $pins {
+    if {![get_property [get_cells -of_objects $pin] is_memory]} {
+      lappend flops $pin
+    }
+  }
+  if {$flops eq {}} {
+    error "clock $name reaches no flop"
+  }
+  dict set means $name [list [llength $flops] [mean_arrival $flops]]
+
   set groups {}
   foreach pin $pins {
     dict lappend groups [clock_group $pin] $pin
@@ -145,3 +198,59 @@ close $report
 report_clock_latency -digits 3 >> $::env(CLOCK_REPORT)
 report_clock_skew -setup -digits 3 >> $::env(CLOCK_REPORT)
 report_clock_skew -hold -digits 3 >> $::env(CLOCK_REPORT)
+
+# Mean insertion of each clock against release 1.1
+set report [open $::env(CLOCK_REPORT) a]
+puts $report "\nMean insertion at the register clock pins, SRAM clock pins left out (rising edge, ns)"
+set failures {}
+if {$reference_file eq "none"} {
+  puts $report [format "  %-10s %5s %8s" clock pins mean]
+  dict for {name figures} $means {
+    puts $report [format "  %-10s %5d %8.3f" $name {*}$figures]
+  }
+  puts $report "Not compared with a reference."
+} else {
+  puts $report "Reference [file tail $reference_file], allowed change ${tolerance}%"
+  puts $report [format "  %-10s %5s %8s %9s %8s" clock pins mean reference change]
+  set rows {}
+  if {[dict exists $reference $mode $corner]} {
+    set rows [dict get $reference $mode $corner]
+  }
+  dict for {name figures} $means {
+    lassign $figures count mean
+    if {![dict exists $rows $name]} {
+      puts $report [format "  %-10s %5d %8.3f %9s %8s" $name $count $mean - -]
+      lappend failures "$name: no reference mean at $corner in mode $mode"
+      continue
+    }
+    set expected [dict get $rows $name]
+    set change [expr {100.0 * ($mean - $expected) / $expected}]
+    puts $report [format "  %-10s %5d %8.3f %9.3f %+7.2f%%" $name $count $mean $expected $change]
+    if {abs($change) > $tolerance} {
+      lappend failures [format "%s: mean %.3f ns is %+.2f%% from the reference %.3f ns, outside %s%%" \
+        $name $mean $change $expected $tolerance]
+    }
+  }
+  dict for {name expected} $rows {
+    if {![dict exists $means $name]} {
+      lappend failures "$name: in the reference at $corner in mode $mode, but not a clock of the layout"
+    }
+  }
+}
+foreach failure $failures {
+  puts $report "FAIL $failure"
+  puts "FAIL $failure"
+}
+close $report
+
+if {[info exists ::env(CLOCK_MEANS)] && $::env(CLOCK_MEANS) ne ""} {
+  set output [open $::env(CLOCK_MEANS) w]
+  dict for {name figures} $means {
+    puts $output [format "%s %s %s %.4f" $mode $corner $name [lindex $figures 1]]
+  }
+  close $output
+}
+
+if {$failures ne {}} {
+  error "[llength $failures] clock insertion means missing or outside ${tolerance}% of [file tail $reference_file]"
+}
