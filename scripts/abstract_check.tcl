@@ -35,9 +35,11 @@ if {$side eq "block"} {
   # uncertainty, port delays, loads and design-wide derates are applied here.
   # Every other command is named, so that a new kind of constraint stops the
   # check rather than slipping past it.
-  set applied {set source create_clock set_clock_uncertainty set_input_delay set_output_delay set_load \
+  # The core period is chosen by an if, and the propagated clock sits in one
+  # that does nothing here, so both ifs are applied.
+  set applied {set source if create_clock set_clock_uncertainty set_input_delay set_output_delay set_load \
     set_timing_derate}
-  set left_out {if set_propagated_clock set_case_analysis set_disable_timing set_driving_cell set_max_delay \
+  set left_out {set_propagated_clock set_case_analysis set_disable_timing set_driving_cell set_max_delay \
     set_false_path set_max_transition}
   # The top has no tree of its own, so its budgets take no reference pin.
   set ::clock_tree_built 0
