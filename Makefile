@@ -232,13 +232,34 @@ check_final: route macro_feeds
 	$(PYTHON) scripts/check_clock_gates.py $(FINAL_NETLIST)
 	tools/fourstate.sh -n $(FINAL_NETLIST) -w $(FOURSTATE_FINAL)
 
+# Abstract against release 1.1's, rebuilt from its commit: outline, pins,
+# pin directions and pin shapes. RELEASE11_LEF names release 1.1's LEF.
+.PHONY: lef_compare lef_compare_bad
+lef_compare: $(VIEWS_DIR)/$(TOP).lef scripts/compare_lef.py
+	test -n "$(RELEASE11_LEF)" || { echo "RELEASE11_LEF must name release 1.1's LEF"; exit 1; }
+	$(PYTHON) scripts/compare_lef.py $(RELEASE11_LEF) $(VIEWS_DIR)/$(TOP).lef
+
+# The comparison seen to fail, on the abstract with the clk pin on met3
+LEF_BAD_DIR ?= $(BUILD)/lef_compare_bad
+lef_compare_bad: $(VIEWS_DIR)/$(TOP).lef scripts/compare_lef.py tests/cases/lef_clk_layer.sed
+	rm -rf $(LEF_BAD_DIR)
+	mkdir -p $(LEF_BAD_DIR)
+	sed -f tests/cases/lef_clk_layer.sed $(VIEWS_DIR)/$(TOP).lef > $(LEF_BAD_DIR)/bad.lef
+	status=0; $(PYTHON) scripts/compare_lef.py $(VIEWS_DIR)/$(TOP).lef $(LEF_BAD_DIR)/bad.lef \
+	  > $(LEF_BAD_DIR)/compare.log || status=$$?; \
+	cat $(LEF_BAD_DIR)/compare.log; \
+	test $$status -eq 1 || { echo "comparison on the moved pin: exit $$status, expected 1"; exit 1; }
+	test "$$(grep -c '^DIFF ' $(LEF_BAD_DIR)/compare.log)" -eq 1
+	grep -q '^DIFF pin clk: shapes differ' $(LEF_BAD_DIR)/compare.log
+	@echo "abstract comparison fails on the moved pin as expected"
+
 # Everything from the sources to GDS, the hand-off views, the project's own
 # checks, and the sign-off command at the specification's 80 MHz and at the
 # grade's 90 MHz on the one layout. Run with -k to see every miss.
 MARKER_CHECKS := marker_runs marker_release lockstep lockstep_bad model_marker_test model_marker_bad
 
 signoff: route views abstract_check clock_report clock_report_bad port_report path_groups clock_slew check_final \
-		check_floorplan_bad lanes fourstate $(MARKER_CHECKS) $(MARKER_BENCH)
+		check_floorplan_bad lef_compare_bad lanes fourstate $(MARKER_CHECKS) $(MARKER_BENCH)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run $(SIGNOFF_90MHZ) -j $(SIGNOFF_CORES)
 
