@@ -132,9 +132,12 @@ $(CLOCK_DIR)/ports_%.rpt: $(FINAL_DB) scripts/port_report.tcl scripts/load_corne
 
 # Worst setup path of each group at ss, at the grade's period and at the
 # specification's. GROUP_RESULTS names another final layout, such as release
-# 1.1's, for the figures before a change.
+# 1.1's, for the figures before a change. GROUP_SPEF gives parasitics
+# extracted elsewhere, such as sign-off's, in place of the layout tool's own.
 GROUP_RESULTS ?= $(FLOW_RESULTS)
 GROUP_DIR     ?= $(CLOCK_DIR)
+GROUP_SPEF    ?=
+group_parasitics = $(if $(GROUP_SPEF),PARASITICS=spef SPEF_IN=$(GROUP_SPEF),PARASITICS=extraction)
 GROUP_REPORTS := $(GROUP_DIR)/groups_90mhz.rpt $(GROUP_DIR)/groups_80mhz.rpt
 group_period_90mhz := 11.111
 group_period_80mhz := 12.5
@@ -144,7 +147,7 @@ path_groups: $(GROUP_REPORTS)
 $(GROUP_DIR)/groups_%.rpt: $(GROUP_RESULTS)/6_final.odb scripts/path_groups.tcl scripts/load_corner.tcl constraints/func.sdc
 	mkdir -p $(GROUP_DIR)
 	MODE=func CORNER=slow CORE_PERIOD_NS=$(group_period_$*) SPEF=$(GROUP_DIR)/groups_$*.spef GROUP_REPORT=$@.new \
-	  $(LAYOUT_ENV) LAYOUT_DB=$(GROUP_RESULTS)/6_final.odb $(LAYOUT_SCRIPT) scripts/path_groups.tcl
+	  $(LAYOUT_ENV) LAYOUT_DB=$(GROUP_RESULTS)/6_final.odb $(group_parasitics) $(LAYOUT_SCRIPT) scripts/path_groups.tcl
 	rm -f $(GROUP_DIR)/groups_$*.spef
 	mv $@.new $@
 

@@ -1,7 +1,7 @@
 # One corner and one mode of a saved layout, with clocks propagated
 # Sign-off times each corner in a session of its own, so the scripts that
 # source this file do too. Inputs come from the environment: LAYOUT_DB, MODE,
-# CORNER (slow, typical or fast), PARASITICS (placement, global_route or extraction)
+# CORNER (slow, typical or fast), PARASITICS (placement, global_route, extraction or spef)
 # and the Liberty files. MODE_SDC replaces constraints/MODE.sdc.
 
 set corner $::env(CORNER)
@@ -43,6 +43,10 @@ switch $::env(PARASITICS) {
     }
     write_spef $spef
     read_spef $spef
+  }
+  spef {
+    # Parasitics extracted elsewhere, such as by sign-off, named by SPEF_IN
+    read_spef $::env(SPEF_IN)
   }
   default {
     error "unknown parasitics $::env(PARASITICS)"
