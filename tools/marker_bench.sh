@@ -33,7 +33,9 @@ fi
 
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
-period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+# The core period of the design file named by MARKER_DESIGN, design.json by default
+period=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" \
+  "${MARKER_DESIGN:-design.json}")
 mkdir -p "$work"
 rm -f "$work"/*.log
 
