@@ -31,6 +31,7 @@ RELEASE10_RTL      = $(addprefix $(RELEASE10_DIR)/,$(RELEASE10_FILES))
 RELEASE10_PREFIXED = $(addprefix $(RELEASE10_DIR)/prefixed/release_,$(notdir $(RELEASE10_FILES)))
 
 # Marker bench
+# The marker runs go at both core periods, 12.5 and 11.111 ns.
 # The released testbench is locked, so the marker runs stand in a copy of it
 # with the marker tests added, written here from tests/marker_tb.patch. The
 # sign-off configurations run it as their extra bench with the same plusargs.
@@ -55,6 +56,8 @@ marker_bench: $(MARKER_BENCH)
 
 marker_runs: $(MARKER_BENCH)
 	tools/marker_bench.sh -w $(MARKER_DIR)/head -b $(MARKER_BENCH) $(RTL_FILES) -- $(MARKER_RUNS)
+	MARKER_DESIGN=design_90mhz.json tools/marker_bench.sh -w $(MARKER_DIR)/head_90mhz -b $(MARKER_BENCH) \
+	  $(RTL_FILES) -- $(MARKER_RUNS)
 
 # On release 1.0's RTL COEF_ALIGN never sets and CONTROL bit 1 reads 0, so
 # every marker run must fail, and only on those two bits. A build that
