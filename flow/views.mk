@@ -170,7 +170,7 @@ VIEW_CORNERS := slow typical fast
 
 VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
-	$(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
+	$(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(VIEWS_DIR)/$(TOP)_func_80mhz.sdc \
 	$(VIEWS_DIR)/approved_cells.txt $(VIEWS_DIR)/cell_list.py
 
 views: $(VIEWS)
@@ -212,6 +212,14 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DB) constraints/%.sdc scripts/view_sdc.tcl sc
 	MODE=$* CORNER=slow SPEF=$(VIEWS_DIR)/$*_sdc.spef SDC_VIEW=$@ \
 	  $(LAYOUT_ENV) $(LAYOUT_SCRIPT) scripts/view_sdc.tcl
 	rm -f $(VIEWS_DIR)/$*_sdc.spef
+
+# The functional constraints at the specification's 80 MHz as well
+$(VIEWS_DIR)/$(TOP)_func_80mhz.sdc: $(FINAL_DB) constraints/func.sdc scripts/view_sdc.tcl scripts/load_corner.tcl
+	mkdir -p $(VIEWS_DIR)
+	MODE=func CORNER=slow CORE_PERIOD_NS=12.5 SPEF=$(VIEWS_DIR)/func_80mhz_sdc.spef SDC_VIEW=$@ \
+	  $(LAYOUT_ENV) $(LAYOUT_SCRIPT) scripts/view_sdc.tcl
+	rm -f $(VIEWS_DIR)/func_80mhz_sdc.spef
+	grep -Eq 'create_clock -name core_clk -period 12\.50* ' $@
 
 # Abstract against the block
 # The slow abstract sits in a top generated from the netlist view, under the
