@@ -5,12 +5,12 @@ The plan was reviewed before any design work by reviewers who saw only the
 requirements and the plan, and a second set of cases was worked through the
 plan later. A third set was worked through the layouts and their sign-off
 once the block had been routed, a fourth through the plan's outline
-arithmetic after release 1.0, and a fifth through the plan of ECO 1. Each
-finding below was a failing case that
-could be shown on the plan or in a run record. The table gives the fix that
-the plan, the specification or the layout scripts now carry, and the test or
-run that covers it. Test names are the testbench's runs (``test=NAME``) and
-the project's own scripts.
+arithmetic after release 1.0, a fifth through the plan of ECO 1, and a sixth
+through the plan of release 2.0, the 90 MHz grade. Each finding below was a
+failing case that could be shown on the plan or in a run record. The table
+gives the fix that the plan, the specification or the layout scripts now
+carry, and the test or run that covers it. Test names are the testbench's
+runs (``test=NAME``) and the project's own scripts.
 
 First review
 ------------
@@ -346,13 +346,15 @@ ECO 1 review
 ------------
 
 The plan of ECO 1 (the coefficient frame marker, see the interface
-specification, section ECO 1) was worked through ordinary frames, malformed
-input, resets and mode changes before the RTL patch was written. Ordinary
-operation held: with correct markers the flag stays 0 at row ends, for pad
-words, long rows, dropped words, words taken while idle and ``MARKER`` set in
-mid-frame. The marker runs are those of the ECO's testbench copy
-(``eco/tb.patch``), which the sign-off configuration of ECO 1 runs as its
-extra bench and ``make eco_marker_runs`` runs on its own.
+specification, section Coefficient frame marker) was worked through ordinary
+frames, malformed input, resets and mode changes before the RTL patch was
+written. Ordinary operation held: with correct markers the flag stays 0 at
+row ends, for pad words, long rows, dropped words, words taken while idle and
+``MARKER`` set in mid-frame. The marker is part of the RTL since release 2.0,
+and the fixes and runs below stand for it. The marker runs are those of the
+testbench copy that make writes from tests/marker_tb.patch, which both
+sign-off configurations run as their extra bench and ``make marker_runs``
+runs on its own.
 
 .. list-table::
    :header-rows: 1
@@ -394,10 +396,10 @@ extra bench and ``make eco_marker_runs`` runs on its own.
        so a patch that moved ``coef_ready`` by one cycle would pass it.
      - The claim holds in functional mode from reset with ``MARKER`` never
        set. The chain table and patterns of ECO 1 are handed over anew.
-     - ``make lockstep`` (release 1.0 and ECO 1 on the same random stimulus,
-       every output compared every cycle, ``MARKER`` at 0), which
+     - ``make lockstep`` (release 1.0's RTL and this RTL on the same random
+       stimulus, every output compared every cycle, ``MARKER`` at 0), which
        ``make lockstep_bad`` shows failing on a late ``coef_ready``; the scan
-       check and shift run on the ECO's layout in ``make eco_checks``
+       check and shift run on the final layout in ``make signoff``
    * - E4
      - minor
      - With the flag set, clearing ``MARKER`` leaves ``STATUS`` at 0x2002
@@ -407,3 +409,81 @@ extra bench and ``make eco_marker_runs`` runs on its own.
        claim is stated for ``MARKER`` never set since reset.
      - ``test=marker_clear``: ``MARKER`` cleared with the flag set, then
        the flag cleared; a clear at the edge of a set leaves it 1
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0, the 90 MHz grade, was worked through its timing at
+11.111 ns, the chip's view of the block, its tests and its two sign-off
+configurations. The port figures at 11.111 ns as the 80 MHz slack less
+1.389 ns held, and so did the register port on ``reg_clk``, the crossing's
+bound of one core period, hold independent of the period, the clock gate
+enables (about 2.4 ns left) and the memory address and write paths (about
+3.1 ns), shift mode at 50 ns and the 200 ns minimum reset (18 cycles at
+90 MHz). The findings below are the four that the plan did not carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - serious
+     - The plan made the 3.3 ns insertion target binding for the grade. The
+       chip balances its tree to the block's 3.60 ns at ss (1.96 ns at tt,
+       1.27 ns at ff), so with a 3.3 ns tree the block's registers clock
+       0.30 ns before the neighbours', every input path loses 0.30 ns at the
+       chip, and the ready and output paths reach the neighbours' registers
+       early, against their hold. The port budgets count from the block's own
+       mean arrival, so neither sign-off configuration sees it. The gain is
+       about 0.03 ns, 10% OCV on the two unshared branches.
+     - The mean insertion of ``core_clk`` and ``reg_clk`` at the registers
+       stays within 3% of release 1.1's at ss, tt and ff in functional mode.
+       The 3.3 ns aim stays with release 1.0.
+     - the clock report (``make clock_report``) at ss, tt and ff on the
+       final layout against release 1.1's means, in ``make signoff``; its
+       figures in runs grade-1 and release-2.0
+   * - G2
+     - serious
+     - The die is fixed, and the floorplan check fails above 49.0% placed
+       utilization (325,743 um2). Release 1.1 has 323,582 um2, so 0.67% is
+       left, about 82 scan flops, while a resynthesis at a 12.5% shorter
+       period and the repair of three failing groups need more. The grade
+       could never pass its own checks.
+     - The grade's final standard-cell area is budgeted at 339,800 um2 or
+       less, 5% over release 1.1 and 51.1% of the 664,781 um2 that the
+       macros leave. The outline stays release 1.1's, and the die goal
+       holds.
+     - the floorplan check with the grade's budget in CI and ``make
+       signoff``, and the floorplan check's bad case, which fails above it;
+       the area of each run in the run table (runs grade-1 and release-2.0)
+   * - G3
+     - minor
+     - The plan gave about 4.6 ns for the half-cycle read at 90 MHz. With
+       the derated clock-to-output (0.53 ns), the uncertainty and the
+       register's setup it is 5.556 - 0.53 - 0.375 - 0.44 = 4.2 ns. Moving
+       the read data registers into the channels to win time had overflowed
+       global route.
+     - Figure corrected. The path loses half of 1.389 ns and keeps at least
+       +0.28 ns, so the read data registers stay at the band edge.
+     - the half-cycle read paths named with their slack in runs grade-1 and
+       release-2.0
+   * - G4
+     - minor
+     - The limits carry 5 mW per memory, and an included file cannot
+       override them, so the 90 MHz configuration's power and IR checks
+       count 50 mW for the memories, not the 56.25 mW that 90 MHz implies.
+       A second IR analysis at the scaled figure would repeat a sign-off
+       check. The grade's period is not in the limits.
+     - The sign-off's figures are reported as they are, and the scaled
+       memory power (5.625 mW each) is given in the plan and the integration
+       notes as an estimate, with the sign-off's IR drop scaled with the
+       power (about 0.48 mV against 36 mV, run grade-1). The period stands
+       as a goal of the grade's own sign-off configuration, and the README
+       says so.
+     - the power and IR rows of run release-2.0, with the sign-off figure
+       and the estimate both named

@@ -10,19 +10,23 @@ come in on the north edge. These notes give what the chip team needs to place
 and connect the block. Ports and registers are specified in the interface
 specification.
 
-The figures on this page come from the routed layout of release 1.0 at the 48%
-outline (run signoff-5) and from the floorplan, pin and power grid scripts
-that made it.
+The notes describe release 2.0, which runs ``clk`` at 90 MHz and replaces
+release 1.1 in the chip as it stands. It keeps release 1.1's ports, pins and
+pin order, outline, macro places and supply straps, behaves as release 1.1
+in every cycle at every port and register, and meets the same budgets
+outside, in ns. The same layout also meets the specification's 80 MHz. The
+block is synthesized and laid out anew, so its netlist, timing views and
+scan chains are new, and its insertion delay is held within 3% of release
+1.1's (see Clocks).
 
-The notes cover release 1.0 and ECO 1, a functional ECO on the routed layout
-of release 1.0 that adds a frame marker to the coefficient stream and a flag
-for a stream that has slipped. What ECO 1 changes is marked "ECO 1", and
-everything else holds for both. ECO 1 keeps the ports, pins, pin order,
-outline, supply straps and the placement of every cell of release 1.0, and
-adds a handful of cells near their pins. In functional mode, from reset and
-as long as ``CONTROL.MARKER`` has not been set since, it behaves cycle for
-cycle as release 1.0 at every port and register. In scan mode it differs,
-because its new flops lengthen the chains (see Scan).
+The coefficient frame marker (``CONTROL.MARKER``, ``STATUS.COEF_ALIGN``)
+came with release 1.1, as ECO 1 on release 1.0's layout. In functional mode,
+from reset and as long as ``MARKER`` has not been set since, the block
+behaves cycle for cycle as release 1.0 at every port and register.
+
+The outline, pin and supply figures come from the floorplan, pin and power
+grid scripts, which are the same as release 1.0's. The timing, clock, power
+and scan figures come from release 2.0's routed layout (run grade-1).
 
 Outline and pins
 ----------------
@@ -155,12 +159,31 @@ block. The abstract leaves met5 free between the pins.
 
 The specification allows a static IR drop of 2% per rail, 36 mV at 1.8 V,
 and the block's drop adds to that of the chip grid. The block's share is its
-own drop from its met5 pins to the cells, 0.56 mV on the worst rail at the
-workload, taken with each memory at the specification's 5 mW on top of the
-power of its typical Liberty view (run signoff-5). The chip grid may use the
-rest of the 36 mV up to the block's pins. At the workload the block takes
-126.3 mW at tt, 73.6 mW of it in the memories counted that way, and draws
-about 70 mA.
+own drop from its met5 pins to the cells. The sign-off takes each memory at
+the specification's 5 mW, given for 80 MHz, on top of the power of its
+typical Liberty view at the workload. Scaled to 90 MHz those 5 mW become
+5.625 mW, which adds 6.25 mW for the ten memories. That column is an
+estimate, with no IR analysis of its own.
+
+.. list-table:: Power at the workload (tt) and static IR drop on the worst
+   rail, run grade-1
+   :header-rows: 1
+
+   * - figure
+     - 80 MHz, memories at 5 mW
+     - 90 MHz, memories at 5 mW
+     - 90 MHz, memories at 5.625 mW (estimate)
+   * - power
+     - 127.7 mW
+     - 136.9 mW
+     - 143.2 mW, 6.25 mW more
+   * - IR drop
+     - 0.41 mV
+     - 0.46 mV
+     - about 0.48 mV, the sign-off's 0.46 mV scaled with the power
+
+With the estimate the block draws about 80 mA at 90 MHz. The chip grid may
+use the rest of the 36 mV up to the block's pins.
 
 Clocks
 ------
@@ -174,8 +197,13 @@ Clocks
      - use
    * - ``clk``
      - ``core_clk``
-     - 12.5 ns (80 MHz)
+     - 11.111 ns (90 MHz)
      - functional operation
+   * - ``clk``
+     - ``core_clk``
+     - 12.5 ns (80 MHz)
+     - functional operation at the specification's clock, met by the same
+       layout
    * - ``clk``
      - ``shift_clk``
      - 50 ns (20 MHz)
@@ -195,10 +223,13 @@ block.
 The port budgets below count from the mean clock arrival at the block's
 registers. For balancing, the chip's tree must therefore reach the block's
 ``clk`` and ``reg_clk`` pins earlier than the neighbours' registers by the
-insertion delay in this table.
+insertion delay in this table. The block holds it within 3% of release
+1.1's figures at every corner (``clk`` 3.60, 1.96 and 1.27 ns, ``reg_clk``
+1.73, 0.95 and 0.61 ns at ss, tt and ff), so a chip tree balanced for release
+1.1 serves release 2.0 as it is.
 
 .. list-table:: Mean insertion delay of the rising edge at the registers (ns),
-   run signoff-5
+   run grade-1
    :header-rows: 1
 
    * - clock
@@ -206,35 +237,38 @@ insertion delay in this table.
      - tt, 1.80 V, 25 C
      - ff, 1.95 V, -40 C
    * - ``clk`` (``core_clk``)
-     - 3.60
-     - 1.96
-     - 1.27
+     - 3.576
+     - 1.939
+     - 1.254
    * - ``reg_clk``
-     - 1.73
-     - 0.95
-     - 0.61
+     - 1.707
+     - 0.927
+     - 0.599
    * - ``clk`` in shift mode
-     - 3.60
-     - 1.96
-     - 1.27
+     - 3.574
+     - 1.938
+     - 1.254
 
-The block was closed to the specification's budgets, with 5% OCV, 375 ps
-setup and 50 ps hold uncertainty, setup at ss and hold at ff. A budget is the
-time left outside the block, and its minimum is 0 ns in every case. The
-drivers and loads are those that the constraints assume for the neighbours.
+The block was closed to the specification's budgets at a core period of
+11.111 ns, with 5% OCV, 375 ps setup and 50 ps hold uncertainty, setup at ss
+and hold at ff, and it meets them at 12.5 ns as well. The budgets outside are
+the same in ns at both clocks, so the 1.389 ns of the shorter period all come
+from the block's side. A budget is the time left outside the block, and its
+minimum is 0 ns in every case. The drivers and loads are those that the
+constraints assume for the neighbours.
 The Liberty views model the block's side of these paths at its pins, with
 the clock tree inside them, so the top times them with propagated clocks.
 Their clock-to-output arcs carry no OCV derate while their setup and hold
 arcs do, so the top applies its 0.95 and 1.05 cell delay derates to the block
 as to any cell, and no derate to the checks. Timed so, at a generated top with
 the slow view, 19 ports of the four interfaces read within 10 ps of the same
-paths on the routed block (``make abstract_check``, run signoff-5). At the
+paths on the routed block (``make abstract_check``, run grade-1). At the
 top a port's slack differs from the block's figure above by the block's mean
 clock arrival, since the budgets count from it.
 
 .. list-table:: Port timing at ss relative to the block's clock pins, from the
    slow abstract at a generated top and from the routed block (ns, run
-   release-1.0)
+   grade-1)
    :header-rows: 1
 
    * - port
@@ -243,86 +277,97 @@ clock arrival, since the budgets count from it.
      - block
    * - ``pix_data[0]``
      - setup, hold
-     - -1.035, 2.211
-     - -1.035, 2.211
+     - -1.196, 2.580
+     - -1.196, 2.580
    * - ``pix_ready``
      - clock-to-output, late and early
-     - 5.666, 5.017
-     - 5.665, 5.019
+     - 5.436, 4.813
+     - 5.433, 4.814
    * - ``coef_data[0]``
      - setup, hold
-     - -1.107, 2.369
-     - -1.107, 2.369
+     - -1.477, 2.704
+     - -1.477, 2.704
    * - ``coef_ready``
      - clock-to-output, late and early
-     - 5.958, 5.200
-     - 5.955, 5.201
+     - 5.844, 5.136
+     - 5.841, 5.137
    * - ``out_ready``
      - setup, hold
-     - 2.032, 2.136
-     - 2.032, 2.136
+     - 1.728, 2.214
+     - 1.728, 2.214
    * - ``out_data[0]``
      - clock-to-output, late and early
-     - 5.392, 4.571
-     - 5.393, 4.575
+     - 5.314, 4.608
+     - 5.309, 4.609
    * - ``reg_addr[0]``
      - setup, hold (``reg_clk``)
-     - 0.955, 0.038
-     - 0.955, 0.038
+     - 0.941, 0.241
+     - 0.941, 0.241
    * - ``reg_rdata[31]``
      - clock-to-output, late and early (``reg_clk``)
-     - 3.938, 3.366
-     - 3.938, 3.368
+     - 3.834, 3.426
+     - 3.834, 3.428
 
-A negative setup means that the data may reach the pin after the clock edge
+These figures belong to the block and do not depend on the clock period. A
+negative setup means that the data may reach the pin after the clock edge
 reaches ``clk``, because the block's own tree delays the edge at its
-registers. The largest difference over the 38 figures of the check is 3.9 ps.
+registers. The largest difference over the 38 figures of the check is
+4.8 ps.
 
-.. list-table:: Functional port budgets
+.. list-table:: Functional port budgets, worst setup slack at ss from run
+   grade-1
    :header-rows: 1
 
    * - ports
      - clock
      - outside (ns)
      - driver and load assumed
-     - worst setup slack at ss (ns)
+     - slack at 90 MHz (ns)
+     - slack at 80 MHz (ns)
    * - ``pix_valid``, ``pix_sof``, ``pix_eor``, ``pix_data``, ``pix_ready``
      - ``clk``
      - 5.0
      - buf_4, 30 fF on ``pix_ready``
-     - 1.03
+     - +0.240
+     - +1.629
    * - ``coef_valid``, ``coef_data``, ``coef_ready``
      - ``clk``
      - 6.25
      - buf_8 (a repeater of the bus across the die), 50 fF on
        ``coef_ready``
-     - 1.59
+     - +0.340
+     - +1.729
    * - ``out_ready``, ``out_valid``, ``out_data``, ``out_row``, ``out_sof``,
        ``out_last``
      - ``clk``
      - 5.6
      - buf_4 on ``out_ready``, 20 fF (the framer's registers)
-     - 1.18
+     - +0.227
+     - +1.616
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
        ``reg_rdata``
      - ``reg_clk``
      - 20
      - buf_2, 40 fF
-     - 25.28
+     - +26.144
+     - +26.144
    * - ``scan_in``, ``scan_out``
      - ``clk``
-     - 6.25
+     - half the period, 5.556 (6.25 at 80 MHz)
      - buf_4, 20 fF on ``scan_out``
+     -
      -
    * - ``test_mode``, ``scan_en``
      -
      - held at 0
      - buf_2, buf_8
      -
+     -
    * - ``clk``, ``reg_clk``
      -
      -
      - clkbuf_8, clkbuf_4
+     -
      -
 
 Resets
@@ -333,10 +378,11 @@ register port. Both are active low and may be asserted and released at any
 time, because each is synchronized in its own domain on assertion and on
 release. A domain enters and leaves reset on the third rising edge of its
 clock after the pin changes. Both resets must be held low for at least
-200 ns (16 ``clk`` and 4 ``reg_clk`` cycles) with both clocks running. The
-constraints leave the chip's reset network 6.25 ns for ``rst_n`` and 25 ns for
-``reg_rst_n`` from the pin to the synchronizer's first flop, driven by a
-buf_4.
+200 ns with both clocks running, which is 18 ``clk`` cycles at 90 MHz (16 at
+80 MHz) and 4 ``reg_clk`` cycles. The constraints leave the chip's reset
+network half a period of each clock from the pin to the synchronizer's first
+flop, driven by a buf_4: 5.556 ns for ``rst_n`` at 90 MHz (6.25 ns at
+80 MHz) and 25 ns for ``reg_rst_n``.
 
 .. list-table:: One reset alone
    :header-rows: 1
@@ -349,14 +395,14 @@ buf_4.
        words are dropped. ``CONTROL`` (so ``HOLD`` is 1 again), ``STATUS``,
        ``FRAME_COUNT`` and the geometry return to their reset values, and the
        table keeps its contents. The register port keeps running, and an
-       access waits for the core and then completes exactly once. ECO 1:
+       access waits for the core and then completes exactly once.
        ``MARKER`` and ``COEF_ALIGN`` are cleared with the rest.
    * - ``reg_rst_n``
      - ``reg_ack`` is 0 while the port is in reset. An access in flight is
        carried out whole in the core or not at all, and is not
        acknowledged. The port takes a new request only once it has seen
        ``reg_req`` at 0 after leaving reset. The core keeps running and
-       frames are not disturbed. ECO 1: ``MARKER`` and ``COEF_ALIGN`` keep
+       frames are not disturbed, and ``MARKER`` and ``COEF_ALIGN`` keep
        their values.
 
 After ``reg_rst_n`` the bus master must start with ``reg_req`` low. After
@@ -368,14 +414,14 @@ After ``reg_rst_n`` the bus master must start with ``reg_req`` low. After
    edge of ``clk`` after ``rst_n`` rises. A register access made earlier
    waits for the core anyway.
 #. It writes the geometry again if it differs from the reset geometry.
-#. It clears ``HOLD`` by writing ``CONTROL`` = 0x0 in release 1.0. ECO 1: it
-   writes 0x2 instead, which clears ``HOLD`` and turns ``MARKER`` on again.
+#. It writes ``CONTROL`` = 0x2, which clears ``HOLD`` and turns ``MARKER``
+   on again.
 
-ECO 1: every ``CONTROL`` write sets both ``HOLD`` and ``MARKER``, so every
-one of them must carry ``MARKER`` (bit 1) for as long as the check is
-wanted. That includes the write after a reset and both writes of the table
-load. A write of 0x0 after ``rst_n`` would leave the check off just when a
-reader that did not restart has shifted every later frame.
+Every ``CONTROL`` write sets both ``HOLD`` and ``MARKER``, so every one of
+them must carry ``MARKER`` (bit 1) for as long as the check is wanted. That
+includes the write after a reset and both writes of the table load. A write
+of 0x0 after ``rst_n``, as in release 1.0's sequence, would leave the check
+off just when a reader that did not restart has shifted every later frame.
 
 Register port and table load
 ----------------------------
@@ -390,43 +436,45 @@ The table memories have no reset, so ``HOLD`` is 1 after reset and the table
 must be loaded after power-up and after every scan test. The table and the
 geometry can only be written while the block is idle:
 
-#. write ``CONTROL.HOLD`` = 1 (address 0x0001, the value 0x1; ECO 1: 0x3),
+#. write ``CONTROL`` = 0x3 (address 0x0001, ``HOLD`` and ``MARKER``),
 #. read ``STATUS`` (0x0002) until ``IDLE`` is 1, which waits for the current
    frame and all its virtual rows to leave,
 #. write the table (0x0100 to 0x01FF) and the geometry (0x0010 and 0x0011),
    then read ``STATUS.REJECTED`` (bit 8, cleared by writing 1) to check that
    every write took effect,
-#. write ``CONTROL.HOLD`` = 0 (the value 0x0; ECO 1: 0x2).
+#. write ``CONTROL`` = 0x2, which clears ``HOLD`` and keeps ``MARKER``.
 
-ECO 1: both ``CONTROL`` writes keep the check on. Coefficient words that
-arrive while the block is held are checked when the next frame consumes
-them.
+Both ``CONTROL`` writes keep the check on. Coefficient words that arrive
+while the block is held are checked when the next frame consumes them. A
+chip whose DRAM reader sets no marker writes 0x1 and 0x0 instead and leaves
+the check off.
 
 DRAM reader
 -----------
 
-In release 1.0 the coefficient stream carries no frame marker, and with or
-without ECO 1 it is matched to the pixel stream by counting. Whenever
-``rst_n`` is asserted the DRAM reader must restart at the first coefficient
-word of a frame, and must not send words from the middle of a frame after the
-reset, because the block drops the words it had buffered when it enters reset.
-Coefficient words may arrive while the block is idle and are kept for the next
-frame. Malformed pixel rows and frames are padded or cut at the input so that
-the count stays aligned, and the reader needs no other recovery.
+The coefficient stream is matched to the pixel stream by counting, and the
+frame marker is only checked. Whenever ``rst_n`` is asserted the DRAM reader
+must restart at the first coefficient word of a frame, and must not send
+words from the middle of a frame after the reset, because the block drops
+the words it had buffered when it enters reset. Coefficient words may arrive
+while the block is idle and are kept for the next frame. Malformed pixel
+rows and frames are padded or cut at the input so that the count stays
+aligned, and the reader needs no other recovery.
 
 The reader offers the new frame's first word only once ``rst_n`` has risen,
 not at its fall. The core enters reset only on the third rising edge of
 ``clk`` after ``rst_n`` falls, and until then it still accepts coefficient
 words, so a reader that restarts at the fall loses up to three words of the
-new frame with the buffer and shifts every later frame. This rule is stated
-with ECO 1 and holds for release 1.0 as well.
+new frame with the buffer and shifts every later frame. The rule holds for
+release 1.0 as well.
 
-ECO 1: the reader sets bit 13 of coefficient 0 (``coef_data[13]``) to 1 on
-the first coefficient word of every frame and to 0 on every other word. The
-block still ignores bits 15:14 of coefficient 0 and bits 15:13 of the other
-coefficients. While ``CONTROL.MARKER`` is 1, every coefficient word that the
-block consumes is checked, and ``STATUS.COEF_ALIGN`` (bit 13) is set when the
-marker disagrees with the word's place in the frame. The flag stays set until
+The reader sets bit 13 of coefficient 0 (``coef_data[13]``) to 1 on the first
+coefficient word of every frame and to 0 on every other word. The marker
+came with release 1.1, and release 1.0 ignores the bit. The block ignores
+bits 15:14 of coefficient 0 and bits 15:13 of the other coefficients. While
+``CONTROL.MARKER`` is 1, every coefficient word that the block consumes is
+checked, and ``STATUS.COEF_ALIGN`` (bit 13) is set when the marker disagrees
+with the word's place in the frame. The flag stays set until
 it is cleared by writing 1, also when ``MARKER`` is cleared. A set flag means
 that the two streams have slipped, and the way back to alignment is the
 sequence after ``rst_n`` alone (see Resets). The interface specification
@@ -461,7 +509,9 @@ receiver needs the depth below plus a margin for its own latency.
 
 A geometry with both halves in one row direction is legal but needs the
 larger depth. A chip that cannot buffer 479 words must keep the reset
-geometry's row directions.
+geometry's row directions. The depths are counted in words and cycles, and
+release 2.0 keeps release 1.0's cycle timing at every port (the lockstep
+run), so they hold at 90 MHz as well.
 
 Scan
 ----
@@ -476,10 +526,14 @@ port's included, is clocked from ``clk``, every clock gate is open while
 is met with buffers inside the block. The memories are not on the chains and
 lose their contents in test mode.
 
-The flops are stitched by location after placement into eight chains, which
-in release 1.0 the stitch makes equal to within one flop.
+The flops are stitched by location after placement into eight chains. The
+marker's five flops (the two marker bits of the coefficient buffer, the
+check's set request, ``MARKER`` and ``COEF_ALIGN``) are stitched like every
+other flop. The chains must stay within 10% of each other in length. The
+layout is new, so the chain table and the shift patterns differ from
+release 1.1's and are handed over anew.
 
-.. list-table:: Scan chains of release 1.0, run signoff-5
+.. list-table:: Scan chains of release 2.0, run grade-1
    :header-rows: 1
 
    * - chain
@@ -493,7 +547,7 @@ in release 1.0 the stitch makes equal to within one flop.
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 548
+     - 549
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
@@ -501,11 +555,11 @@ in release 1.0 the stitch makes equal to within one flop.
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 548
+     - 549
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 548
+     - 549
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
@@ -513,20 +567,13 @@ in release 1.0 the stitch makes equal to within one flop.
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 548
+     - 549
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 548
+     - 549
 
-ECO 1 adds five scan flops: the two marker bits of the coefficient buffer,
-the check's set request, ``MARKER`` and ``COEF_ALIGN``. Each is placed near
-its pins and joined to the nearest chain, so the chains are no longer equal.
-They must stay within 10% of each other in length, and the chain table and
-the shift patterns are handed over anew. The chain table of ECO 1 is in the
-ECO's run record. With ECO 1 the chains hold 549, 551, 548, 548, 549, 548,
-548 and 548 flops (``scan_out[0]`` to ``scan_out[7]``), 4,389 in all, within
-0.5% of each other (run eco1-signoff-1).
+The chains hold 4,389 flops in all.
 
 The block is timed in two modes, functional and shift. The capture cycle
 between shifts (``test_mode`` 1, ``scan_en`` 0) is not a mode of its own.
@@ -561,3 +608,6 @@ Estimates
 - The memories' power comes from the same typical model at the workload's
   activity, and the IR drop takes the specification's 5 mW per macro in its
   place. The block's current and its IR drop are estimates in that part.
+- The specification's 5 mW per macro is given for 80 MHz. The 5.625 mW per
+  macro at 90 MHz, and the power and IR drop figures that use it, are scaled
+  from it with the clock and were not analysed on their own.

@@ -8,11 +8,13 @@ registers. ``LANES`` is the number of correction lanes (8 in the signed-off
 block, 6 and 7 also legal). ``W`` is the number of words in a raw row,
 ``ceil(1024 / LANES)``: 128, 147 and 171 for 8, 7 and 6 lanes.
 
-The page describes release 1.0 and ECO 1, a functional ECO on its layout that
-adds a coefficient frame marker and a flag for a misaligned coefficient
-stream. Whatever ECO 1 adds or changes is marked "ECO 1" and is absent from
-release 1.0. Everything else holds for both. The ECO's behaviour is given in
-full in section ECO 1: coefficient frame marker.
+The page describes release 2.0, which runs ``clk`` at 90 MHz and also meets
+the specification's 80 MHz. Its behaviour at the ports and registers is that
+of release 1.1 in every cycle. The coefficient frame marker, with
+``CONTROL.MARKER`` and ``STATUS.COEF_ALIGN``, came with release 1.1 (ECO 1)
+and is absent from release 1.0, which otherwise behaves the same (see
+section Coefficient frame marker). Port timing in ns is given in the
+integration notes.
 
 Ports
 -----
@@ -31,7 +33,8 @@ Widths are given for ``LANES = 8``.
      - in
      - 1
      -
-     - core clock ``core_clk``, 80 MHz in ``func``; ``shift_clk``, 20 MHz, in ``shift``
+     - core clock ``core_clk``, 90 MHz in ``func`` (80 MHz also met);
+       ``shift_clk``, 20 MHz, in ``shift``
    * - ``rst_n``
      - in
      - 1
@@ -171,16 +174,15 @@ come from the bottom half of the module and 256 to 511 from the top half.
 
 The coefficient stream carries one 16-bit word for each raw pixel in the same
 order and packing: ``W`` words per row, 512 rows per frame, with the same
-partly filled last word. It has no frame marker, so it is matched to the
-pixel stream by counting. A coefficient holds the flat-field gain in bits
-11:0 (unsigned Q2.10, so 1024 is a gain of 1.0) and the mask in bit 12. Bits
-15:13 are ignored.
+partly filled last word. It is matched to the pixel stream by counting. A
+coefficient holds the flat-field gain in bits 11:0 (unsigned Q2.10, so 1024
+is a gain of 1.0) and the mask in bit 12.
 
-ECO 1: bit 13 of coefficient 0 (``coef_data[13]``) is the frame marker. It
-is 1 on the first coefficient word of every frame and 0 on every other word.
-Bits 15:14 of coefficient 0 and bits 15:13 of the other coefficients stay
-ignored. The stream is still matched to the pixels by counting, and the
-marker is only checked (see section ECO 1: coefficient frame marker).
+Bit 13 of coefficient 0 (``coef_data[13]``) is the frame marker. It is 1 on
+the first coefficient word of every frame and 0 on every other word. Bits
+15:14 of coefficient 0 and bits 15:13 of the other coefficients are ignored.
+The marker does not take part in the matching and is only checked (see
+section Coefficient frame marker).
 
 Module geometry
 ~~~~~~~~~~~~~~~
@@ -303,7 +305,8 @@ rule, because ``pix_ready`` cannot depend on ``pix_eor``.
 With a pixel word and a coefficient word offered on every cycle and
 ``out_ready`` held at 1, the first output words of two consecutive frames are
 at most ``floor(512 * W * 16 / 15)`` cycles apart (69905 at ``LANES = 8``,
-80281 at 7, 93388 at 6), in every legal geometry.
+80281 at 7, 93388 at 6), in every legal geometry. At ``LANES = 8`` that is
+776.7 us at 90 MHz and 873.8 us at 80 MHz.
 
 A gap-edge row is read three times, so the rows after it are held back at the
 input. The pixel source must buffer the words that arrive meanwhile. The
@@ -391,13 +394,12 @@ Addresses are 32-bit word addresses. An address that is not listed reads as
      - ``CONTROL``
      - RW
      - 0x00000001
-     - bit 0 ``HOLD``; ECO 1: bit 1 ``MARKER``
+     - bit 0 ``HOLD``, bit 1 ``MARKER``
    * - 0x0002
      - ``STATUS``
      - R, W1C
      - 0x00000000
-     - bit 0 ``IDLE``, bit 1 ``IN_FRAME``, bits 8 to 12 sticky flags; ECO 1:
-       bit 13 sticky flag
+     - bit 0 ``IDLE``, bit 1 ``IN_FRAME``, bits 8 to 13 sticky flags
    * - 0x0003
      - ``FRAME_COUNT``
      - R
@@ -429,13 +431,13 @@ outside a frame are accepted, and one with ``pix_sof`` starts a frame.
 words may still be received while the block is idle and are kept for the
 next frame.
 
-ECO 1: ``MARKER`` switches the frame marker check on. ``rst_n`` resets it to
-0, ``reg_rst_n`` leaves it alone, and ``CONTROL`` still resets to
-0x00000001. A ``CONTROL`` write sets ``HOLD`` and ``MARKER`` together from
+``MARKER`` switches the frame marker check on. ``rst_n`` resets it to 0,
+``reg_rst_n`` leaves it alone, and ``CONTROL`` resets to 0x00000001. A
+``CONTROL`` write sets ``HOLD`` and ``MARKER`` together from
 ``reg_wdata[1:0]``, and a read returns them in bits 1:0. Every ``CONTROL``
 write must therefore carry ``MARKER`` (0x2 to release, 0x3 to hold) for as
 long as the check is wanted, the write that clears ``HOLD`` after a reset
-included. In release 1.0 bit 1 reads 0 and writes to it are ignored.
+included.
 
 .. list-table:: ``STATUS``
    :header-rows: 1
@@ -469,15 +471,14 @@ included. In release 1.0 bit 1 reads 0 and writes to it are ignored.
      - a word outside a frame was dropped
    * - 13
      - ``COEF_ALIGN``
-     - ECO 1: with ``MARKER`` at 1, a coefficient word was consumed whose
-       marker disagreed with its position in the frame
+     - with ``MARKER`` at 1, a coefficient word was consumed whose marker
+       disagreed with its position in the frame
 
-Bits 8 to 12 (ECO 1: bits 8 to 13) stay 1 until a write with 1 in that bit,
-and ``rst_n`` clears them. If a flag is set in the same cycle as it is
-cleared, it stays 1. ECO 1: clearing ``MARKER`` does not clear
-``COEF_ALIGN``. With the flag set and ``MARKER`` written 0, ``STATUS`` still
-reads bit 13 at 1 (0x2002 inside a frame, where release 1.0 reads 0x0002)
-until a write of 1 in bit 13. In release 1.0 bit 13 reads 0.
+Bits 8 to 13 stay 1 until a write with 1 in that bit, and ``rst_n`` clears
+them. If a flag is set in the same cycle as it is cleared, it stays 1.
+Clearing ``MARKER`` does not clear ``COEF_ALIGN``. With the flag set and
+``MARKER`` written 0, ``STATUS`` still reads bit 13 at 1 (0x2002 inside a
+frame) until a write of 1 in bit 13.
 
 .. list-table:: ``GEOMETRY_BOTTOM`` and ``GEOMETRY_TOP``
    :header-rows: 1
@@ -523,12 +524,12 @@ Accesses that meet
    * - ``HOLD`` cleared while a word with ``pix_sof`` waits
      - the word is accepted from the next cycle on
    * - a flag set while its clear is written
-     - the flag stays 1 (ECO 1: ``COEF_ALIGN`` too)
-   * - ECO 1: ``MARKER`` set in mid-frame
+     - the flag stays 1, ``COEF_ALIGN`` included
+   * - ``MARKER`` set in mid-frame
      - the coefficient words consumed from the edge after the write takes
        effect are checked, and those before are not; with correct markers
        ``COEF_ALIGN`` stays 0
-   * - ECO 1: a ``CONTROL`` write with bit 1 at 0 (0x0 or 0x1)
+   * - a ``CONTROL`` write with bit 1 at 0 (0x0 or 0x1)
      - ``MARKER`` is cleared, and the words consumed from the edge after the
        write takes effect are no longer checked; ``COEF_ALIGN`` keeps its
        value until a write of 1 in bit 13
@@ -551,10 +552,11 @@ Resets
 
 Each reset is synchronized to its own clock. ``rst_n`` resets the core and
 ``reg_rst_n`` the register port's ``reg_clk`` side. Both must be held at 0
-for at least 200 ns (16 ``clk`` cycles and 4 ``reg_clk`` cycles) with both
-clocks running. After ``rst_n`` rises the core leaves reset on the third rising
-edge of ``clk``, and after ``reg_rst_n`` rises the register port leaves reset
-on the third rising edge of ``reg_clk``. The reset's assertion is also taken
+for at least 200 ns with both clocks running, which is 18 ``clk`` cycles at
+90 MHz (16 at 80 MHz) and 4 ``reg_clk`` cycles. After ``rst_n`` rises the
+core leaves reset on the third rising edge of ``clk``, and after
+``reg_rst_n`` rises the register port leaves reset on the third rising edge
+of ``reg_clk``. The reset's assertion is also taken
 through the synchronizer, so the core enters reset on the third rising edge of
 ``clk`` after ``rst_n`` falls. Every register that drives a memory pin or a
 clock gate's enable is reset through its data input, so a falling ``rst_n``
@@ -564,8 +566,8 @@ Until the core enters reset, ``coef_ready`` can still be 1, so coefficient
 words offered in the three cycles after ``rst_n`` falls can be accepted, and
 they are then dropped with the buffer. A source that restarts at the fall of
 ``rst_n`` therefore loses up to three words of the new frame, and every later
-pixel takes a shifted coefficient (ECO 1: ``COEF_ALIGN`` then sets once
-``MARKER`` is on again). The source must wait until ``rst_n`` has risen. The
+pixel takes a shifted coefficient (``COEF_ALIGN`` then sets once ``MARKER``
+is on again). The source must wait until ``rst_n`` has risen. The
 core takes the new frame's words once it has left reset.
 
 .. list-table:: ``rst_n`` alone
@@ -581,11 +583,11 @@ core takes the new frame's words once it has left reset.
    * - coefficient stream
      - the buffered words are dropped; the coefficient source must restart
        at the start of a frame whenever ``rst_n`` is asserted, and must
-       offer that frame's first word only once ``rst_n`` has risen (this
-       rule is stated with ECO 1 and holds for release 1.0 as well)
+       offer that frame's first word only once ``rst_n`` has risen (a rule
+       that holds for release 1.0 as well)
    * - registers
      - ``CONTROL``, ``STATUS``, ``FRAME_COUNT`` and the geometry return to
-       their reset values; the table keeps its contents. ECO 1: ``MARKER``
+       their reset values, and the table keeps its contents. ``MARKER``
        and ``COEF_ALIGN`` are 0 again, so the ``CONTROL`` write that
        clears ``HOLD`` after the reset must be 0x2 to keep the check on
    * - register port
@@ -607,8 +609,8 @@ core takes the new frame's words once it has left reset.
        leaving reset, and the core has finished any access that was in
        flight
    * - core
-     - keeps running, frames are not disturbed (ECO 1: ``MARKER`` and
-       ``COEF_ALIGN`` keep their values)
+     - keeps running, frames are not disturbed, and ``MARKER`` and
+       ``COEF_ALIGN`` keep their values
 
 ``reg_rdata`` has no reset. The address, data and write flag of an access
 cross to the core in registers without reset, and so does the read data on its
@@ -624,14 +626,15 @@ through, and every clock gate is open while ``scan_en`` is 1. All flip-flops
 then shift on ``clk`` in eight chains from ``scan_in[i]`` to ``scan_out[i]``.
 The memories' contents are not kept in test mode.
 
-ECO 1: coefficient frame marker
--------------------------------
+Coefficient frame marker
+------------------------
 
-ECO 1 lets the chip's controller see a coefficient stream that has slipped
-against the pixel stream, for example after ``rst_n`` alone with a DRAM
-reader that did not restart at a frame start. Release 1.0 pairs such a
-stream with the wrong pixels and nothing at its ports shows it. The ECO adds
-no port and changes no timing budget.
+The frame marker lets the chip's controller see a coefficient stream that
+has slipped against the pixel stream, for example after ``rst_n`` alone with
+a DRAM reader that did not restart at a frame start. Without the check such
+a stream is paired with the wrong pixels and nothing at the ports shows it.
+The marker came with release 1.1 as ECO 1 on release 1.0's layout. It adds no
+port and changes no timing budget.
 
 The marker check
 ~~~~~~~~~~~~~~~~
@@ -682,9 +685,9 @@ Resets and register writes
 ``rst_n`` clears ``MARKER`` and ``COEF_ALIGN``, and ``reg_rst_n`` touches
 neither. Because every ``CONTROL`` write sets ``MARKER`` from bit 1, the
 controller writes 0x2 to clear ``HOLD`` after ``rst_n`` alone, and 0x3 and
-then 0x2 in the table load. A write of 0x0, as the release 1.0 sequence
-after a reset has it, would switch the check off exactly when a reader that
-did not restart needs it.
+then 0x2 in the table load. A write of 0x0, as release 1.0's sequence after
+a reset has it, would switch the check off just when a reader that did not
+restart needs it.
 
 After ``rst_n`` alone the documented sequence is: the reader restarts at a
 frame's first word once ``rst_n`` has risen (see Resets), the controller
@@ -698,9 +701,10 @@ Equivalence with release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In functional mode, from reset and as long as ``MARKER`` has not been set
-since (every ``CONTROL`` write with bit 1 at 0), the block of ECO 1 behaves
-cycle for cycle as release 1.0 at every output port and in every register.
-``CONTROL`` bit 1 and ``STATUS`` bit 13 then read 0, as in release 1.0. The
-claim is limited to ``MARKER`` never set because a flag set while the check
-was on is kept after ``MARKER`` is cleared. Scan mode differs: the ECO's five
-new flops are on the scan chains, which are longer than in release 1.0.
+since (every ``CONTROL`` write with bit 1 at 0), the block behaves cycle for
+cycle as release 1.0 at every output port and in every register. ``CONTROL``
+bit 1 and ``STATUS`` bit 13 then read 0, as in release 1.0, where bit 1
+ignores writes and neither bit is ever 1. The claim is limited to ``MARKER``
+never set because a flag set while the check was on is kept after
+``MARKER`` is cleared. Scan mode differs: the marker's five flops are on the
+scan chains, which are longer than in release 1.0.

@@ -8,8 +8,10 @@ every raw count (mask, deadtime table, flat-field gain), puts each chip's rows
 back into module order, fills the gaps between the chips with virtual pixels
 and hands the output framer a 1036 x 516 virtual frame. It is one flat block,
 ``marabou_pcc``, in sky130hd with ten 256 x 32 dual-port SRAMs
-(``sky130_sram_1kbyte_1rw1r_32x256_8``), signed off at 80 MHz on the fab's
-approved cell list.
+(``sky130_sram_1kbyte_1rw1r_32x256_8``), on the fab's approved cell list.
+Release 2.0 is built and closed at 90 MHz and signed off on the same layout
+both at 90 MHz and at the specification's 80 MHz (see Release 2.0, the 90 MHz
+grade).
 
 The ports, registers and every outcome that can be seen from outside are in
 the interface specification (doc/interface.rst). This document gives the
@@ -373,24 +375,28 @@ The measured frame spans are in the testbench's run records.
      - frame (cycles, estimate)
      - frame bound (cycles)
      - pixel rate at 80 MHz, 15 in 16
+     - pixel rate at 90 MHz, 15 in 16
    * - 8
      - 128
      - 128
      - 67,082 (output)
      - 69,905
      - 600 Mpixel/s
+     - 675 Mpixel/s
    * - 7
      - 147
      - 150
      - about 77,300
      - 80,281
      - 525 Mpixel/s
+     - 591 Mpixel/s
    * - 6
      - 171
      - 173
      - about 89,000
      - 93,388
      - 450 Mpixel/s
+     - 506 Mpixel/s
 
 At the link's long-run rate of 15 words in 16 cycles a row of 128 words
 arrives in about 137 cycles, so at ``LANES = 8`` the input sets the pace as
@@ -406,9 +412,11 @@ integration notes.
 Clocks, resets and test
 -----------------------
 
-``core_clk`` (port ``clk``, 12.5 ns) clocks everything but the ``reg_clk``
-side of the register port, which is a few dozen flip-flops on ``reg_clk``
-(50 ns, asynchronous). The register port crosses to the core with a
+``core_clk`` (port ``clk``) clocks everything but the ``reg_clk`` side of the
+register port, which is a few dozen flip-flops on ``reg_clk`` (50 ns,
+asynchronous). Release 2.0 closes ``core_clk`` at 11.111 ns (90 MHz), and the
+same layout is also timed at the specification's 12.5 ns (80 MHz). Releases
+1.0 and 1.1 were closed at 12.5 ns. The register port crosses to the core with a
 four-phase handshake. The request and acknowledge levels pass through
 ``pcc_sync``, and the address, write data, write flag and read data are held
 stable in registers without reset while they cross.
@@ -425,7 +433,8 @@ register that drives a memory pin or a clock gate enable is reset through its
 data input, and the path is timed like any other. The minimum reset length
 of 200 ns covers the two synchronizer stages of both clocks and lets the
 register port see a dropped acknowledge before the core can answer the same
-request again.
+request again. In core cycles 200 ns is 16 at 80 MHz and 18 at 90 MHz, so
+the faster clock only adds margin.
 
 In ``shift`` mode ``test_mode`` is 1: ``pcc_clock_mux`` puts the ``reg_clk``
 flip-flops on ``clk``, the reset synchronizers pass ``rst_n`` and
@@ -503,17 +512,19 @@ along the band, 450 um down the east channel). At ss a clkbuf_8 costs about
 0.215 fF/um). With stages of about 450 um, which keep the slew near 0.2 ns,
 the way to those pins takes five buffers, the gate and one more buffer,
 about 2.8 ns. Every other sink is balanced against them, so no tree for this
-floorplan can be much shorter. We aim at a mean insertion of at most 3.3 ns
-for every register group, which leaves the builder two stages for the
-balancing.
+floorplan can be much shorter. For release 1.0 we aimed at a mean insertion
+of at most 3.3 ns for every register group, which leaves the builder two
+stages for the balancing. Release 2.0 keeps release 1.1's insertion instead,
+within 3% at each corner, because the chip balances its tree to it (see
+Release 2.0, the 90 MHz grade). The skew targets below hold for both.
 
-.. list-table:: Targets at ss, in the clock report's terms
+.. list-table:: Targets at ss for release 1.0, in the clock report's terms
    :header-rows: 1
 
    * - quantity
      - target
    * - mean insertion of each register group
-     - 3.3 ns or less (26% of the period)
+     - 3.3 ns or less (26% of 12.5 ns)
    * - skew (spread of the late arrivals) in each group, and between the
        means of the register groups
      - 0.25 ns or less
@@ -521,30 +532,33 @@ balancing.
      - 0.25 ns or less
 
 The SRAM clock pins are ordinary leaves of the tree, neither early nor late
-on purpose. The half-cycle read path leaves 6.25 - 0.53 (derated
+on purpose. At 80 MHz the half-cycle read path leaves 6.25 - 0.53 (derated
 clock-to-output) - 0.375 (uncertainty) - 0.44 (setup) = 4.9 ns for the wire
-and for any lateness of the pins, and the worst read wire takes 0.9 ns, so
-read setup needs no early pins. The write and address registers launch into
-the memory's rising edge with more than 4.5 ns of setup to spare. Their hold at ff is
-the check that late pins hurt, and the repair pads the few inputs that fail
-it. The pins in the far corners are already the latest sinks, so early pins
-delay everything else. Asking the builder for pins 0.3 ns early brought them
-level with their read data but made the whole tree 1.2 ns later, so we only
-make their own branches fast.
+and for any lateness of the pins (4.2 ns at 90 MHz), and the worst read wire
+takes 0.9 ns, so read setup needs no early pins. In release 1.0 the write
+and address registers launch into the memory's rising edge with more than
+4.5 ns of setup to spare. Their hold at ff is the check that late pins
+hurt, and the repair pads the few inputs that fail it. The pins in the far
+corners are already the latest sinks, so early pins delay everything else.
+Asking the builder for pins 0.3 ns early brought them level with their read
+data but made the whole tree 1.2 ns later, so we only make their own branches
+fast.
 
 The clock gates are early by the depth of their own subtrees (up to 1.8 ns at
-ss). Their enable paths keep more than 3.8 ns of setup slack, so they need no
-target. ``reg_clk`` is asynchronous, its port budgets count from its own mean
-arrival and the crossings are bounded without latency, so its insertion
-needs no target either. In ``shift`` mode its registers hang from
+ss). Their enable paths keep more than 3.8 ns of setup slack in release 1.0,
+so they need no target. ``reg_clk`` is asynchronous, its port budgets count
+from its own mean arrival and the crossings are bounded without latency, so
+its timing sets no insertion target either (release 2.0 holds it to release
+1.1's for the chip's balancing). In ``shift`` mode its registers hang from
 ``core_clk`` through the mux, and they must then be balanced with the core.
 
 Clock tree results
 ~~~~~~~~~~~~~~~~~~
 
-On the routed layout at the 48% outline (run signoff-5) the clock report
-gives these figures in functional mode, on extracted wires. Each cell holds
-the mean arrival and, in parentheses, the skew, both in ns. With the stock
+On the routed layout of release 1.0 at the 48% outline (run signoff-5) the
+clock report gives these figures in functional mode, on extracted wires.
+Release 2.0's figures are in section Release 2.0, the 90 MHz grade. Each cell
+holds the mean arrival and, in parentheses, the skew, both in ns. With the stock
 tree on the same placement (run signoff-4), sign-off read a mean arrival of
 3.85 ns at ss and 0.31 ns of skew, against 3.60 ns and 0.37 ns here. Setup at
 ss went from +0.537 to +0.978 ns and the port skew from 0.165 to 0.101 ns.
@@ -678,8 +692,9 @@ data registers in the channels beside the macro faces that they serve. With
 placement regions for them the channels overflowed at global route (about
 1,000 gcell edges), so the placer puts them at the band's edge instead, and
 repair buffers their wires from the macro pins. The half-cycle read path
-still meets setup with the block's worst slack of +0.98 ns or more
-(run signoff-5).
+still meets setup at 80 MHz with the block's worst slack of +0.98 ns or more
+(run signoff-5), and keeps at least +0.28 ns at 90 MHz (see Release 2.0, the
+90 MHz grade).
 
 The layout sizes the channels from the nets it counts on the macro pins and
 at the channel mouths, and also counts the router's layer adjustment of 0.2
@@ -718,17 +733,26 @@ The specification takes 5 mW per macro at 80 MHz. The sign-off power check
 adds these 5 mW to what each macro's typical Liberty view gives at the
 workload's activity, which is about 2.9 mW for each table and reorder
 memory (mostly their clock pins, charged on every edge) and 0.04 mW for the
-clock-gated gap memories. The memories thus count 73.6 mW and the whole block
-126.3 mW at the workload (run signoff-5), about 70 mA. The IR-drop analysis
-loads every instance with these figures, so it is cautious by the 23.6 mW of
-Liberty power on top of the specification's 50 mW, and it reads 0.56 mV
-(0.03%) on the worst rail.
+clock-gated gap memories. In release 1.0 at 80 MHz the memories thus count
+73.6 mW and the whole block 126.3 mW at the workload (run signoff-5), about
+70 mA. The IR-drop analysis loads every instance with these figures, so it is
+cautious by the 23.6 mW of Liberty power on top of the specification's 50 mW,
+and it reads 0.56 mV (0.03%) on the worst rail. Release 2.0's power at
+90 MHz is worked out in its section.
 
 Timing budgets
 --------------
 
+The layout is closed at a core period of 11.111 ns (90 MHz), and the
+budgets below are taken at that period. The block keeps the specification's
+outside delays in ns, so each budget inside is the period less the outside
+delay and the setup uncertainty. The sign-off at the specification's 80 MHz
+times the same layout at 12.5 ns, where every full-cycle budget is 1.389 ns
+longer and every half-cycle budget 0.694 ns longer. Releases 1.0 and 1.1 were
+closed to those longer budgets.
+
 .. list-table:: Budgets at ss, 1.60 V, 100 C, with 5% OCV and 375 ps setup
-   uncertainty
+   uncertainty, core period 11.111 ns
    :header-rows: 1
 
    * - path
@@ -737,30 +761,35 @@ Timing budgets
        fanout to 128 bits)
      - one cycle, with no loop since the offsets follow from the module word
    * - ``out_ready`` (5.6 ns outside) to the output queue's shift enables
-     - 6.5 ns, buffered to about 1,000 flops
+     - 5.1 ns, buffered to about 1,000 flops
    * - memory read data to its first flop
-     - half a cycle, 6.25 ns less the macro's clock-to-output (0.34 to
-       0.48 ns typical, plus the 10% derate) and the uncertainty, which
-       leaves about 5 ns for the wire
+     - half a cycle, 5.556 ns less the macro's clock-to-output (0.34 to
+       0.48 ns typical, 0.53 ns with the 10% derate), the uncertainty and the
+       register's setup (0.44 ns), which leaves about 4.2 ns for the wire
    * - flat-field multiply 17 x 12
      - two stages
    * - coefficient inputs (6.25 ns outside)
-     - 5.9 ns from the pin to a flop at the pin cluster, with no logic before
+     - 4.5 ns from the pin to a flop at the pin cluster, with no logic before
        it
    * - pixel inputs (5.0 ns outside)
-     - 7.1 ns from the pin to the skid buffer
+     - 5.7 ns from the pin to the skid buffer
    * - outputs (5.6 ns outside)
-     - 6.5 ns from the clock to the pin, straight from flops
-   * - register port (20 ns each way of 50 ns)
+     - 5.1 ns from the clock to the pin, straight from flops
+   * - register port (20 ns each way of 50 ns on ``reg_clk``)
      - relaxed
    * - crossing between ``core_clk`` and ``reg_clk``
-     - bounded by a maximum delay of one ``core_clk`` period on the levels,
-       with the qualified data held for at least two cycles of the
-       receiving clock
+     - bounded by a maximum delay of one ``core_clk`` period (11.111 ns) on
+       the levels, with the qualified data held for at least two cycles of
+       the receiving clock
+   * - ``rst_n`` to the first flop of the core reset synchronizer, and the
+       scan ends in functional mode
+     - half a ``core_clk`` period (5.556 ns)
 
-Every mode is timed at the slow and fast corners. Placed timing at the slow
-corner, with scan flops, clock gates, OCV and uncertainty in, must have a WNS
-no worse than -0.625 ns (5% of the period) before routing starts.
+The core period stands in one place, the functional constraints, and every
+bound that follows the core clock is written from it. Every mode is timed at
+the slow and fast corners. Placed timing at the slow corner, with scan
+flops, clock gates, OCV and uncertainty in, must have a WNS no worse than
+-0.556 ns (5% of 11.111 ns) before routing starts.
 
 Area
 ----
@@ -799,8 +828,12 @@ and recorded there.
 Sign-off and own checks
 -----------------------
 
-The installed sign-off command with signoff/marabou_pcc.toml judges the
-block. The project's own scripts cover what it does not measure:
+The installed sign-off command judges the block in two configurations on
+the one layout, with the same limits. signoff/marabou_pcc_90mhz.toml times
+it at the grade's 11.111 ns and carries a goal of ``period_clk_ns`` at most
+11.111. signoff/marabou_pcc.toml sets ``CORE_PERIOD_NS`` to 12.5 and times it
+at the specification's 80 MHz. Both must pass. The project's own scripts
+cover what the command does not measure:
 
 .. list-table::
    :header-rows: 1
@@ -810,8 +843,9 @@ block. The project's own scripts cover what it does not measure:
    * - no cell outside the approved list, in the final netlist and the
        routed database
      - scripts/check_cells.py
-   * - utilization as defined above, outline aspect, macro orientation and
-       pin faces, pin sides, routing layers
+   * - utilization as defined above against the grade's cell-area budget
+       (see Release 2.0, the 90 MHz grade), outline aspect, macro
+       orientation and pin faces, pin sides, routing layers
      - scripts/check_floorplan.py
    * - eight chains, their balance and ends, and a shift through each
      - scripts/check_scan.py, tools/scan_shift.sh
@@ -828,18 +862,20 @@ block. The project's own scripts cover what it does not measure:
    * - the slow timing abstract against the routed block, port by port at a
        generated top
      - scripts/abstract_top.py, scripts/abstract_check.tcl
-   * - ECO 1: the next state of every register that the netlist change adds
-       or changes, against the new synthesis
-     - scripts/eco_patch.py
-   * - ECO 1: release 1.0 and ECO 1 cycle for cycle at every output, with
+   * - mean insertion of ``core_clk`` and ``reg_clk`` at ss, tt and ff
+       against release 1.1's
+     - scripts/clock_report.tcl
+   * - release 1.0's RTL and this RTL cycle for cycle at every output, with
        ``MARKER`` at 0
      - tests/lockstep_tb.sv, tools/lockstep.sh
+   * - the marker runs, which must fail on release 1.0's RTL
+     - tests/marker_tb.patch, tools/marker_bench.sh
 
-``make signoff`` runs them all with the sign-off command, on release 1.0 and
-then on ECO 1 (signoff/marabou_pcc_eco1.toml), whose layout gets every
-check of the list. The block is flat,
-with no hardened partition, so there is no flat timing across a hierarchy to
-check.
+``make signoff`` builds the layout from the sources, runs them all, and
+then runs the sign-off command in both configurations. Releases 1.0 and 1.1
+are rebuilt from their commits (719cd82 and 18dccab) by checking the commit
+out and running ``make signoff`` there. The block is flat, with no hardened
+partition, so there is no flat timing across a hierarchy to check.
 
 RTL freeze
 ----------
@@ -1058,74 +1094,288 @@ the band routes with no violation and meets timing in both modes at both
 corners (runs outline-2 and signoff-5). The 48% outline replaces the frozen
 one, which is kept above for its figures.
 
-ECO 1
------
+ECO 1 (release 1.1)
+-------------------
 
-After release 1.0 the coefficient stream gets a frame marker (interface
-specification, section ECO 1). We build it as a functional ECO on release
-1.0's routed database, the way a chip team changes a signed-off block: the
-released RTL, testbench and scripts stay as they are, so that ``make`` still
-rebuilds release 1.0, and everything of the ECO is either a patch or a stage
-of its own.
+After release 1.0 the coefficient stream got a frame marker (interface
+specification, section Coefficient frame marker). Release 1.1 built it as a
+functional ECO on release 1.0's routed database, the way a chip team changes
+a signed-off block. The released RTL, testbench and scripts stayed as they
+were, and the ECO consisted of patches to a copy of the sources, a netlist
+change, a layout stage of its own and a sign-off configuration with a
+``[frozen]`` table against release 1.0's layout (run eco1-signoff-1). Since
+release 2.0 the marker is part of the RTL, the reference model and the
+testbench runs, and the ECO's patches, stage and configuration are no longer
+in the sources. Release 1.1 is rebuilt from its commit, 18dccab.
 
-.. list-table::
+The marker touches pcc_input (bit 13 of coefficient word 0 kept beside each
+entry of the coefficient queue, and the check request at the join) and
+pcc_regs (``MARKER`` and ``COEF_ALIGN``), and the top joins the two. It adds
+five registers to release 1.0's 4,384, and only two registers change their
+next state: bits 1 and 13 of the read data.
+
+No tool computes a functional patch, so for release 1.1 the change was
+written by hand as cells on the released netlist: five flops, 14 gates and
+an input buffer, most of them reusing the release's own decodes, strobes and
+read selects. Each added and changed register was proved against the
+synthesis of the patched RTL with an SMT solver before the layout was
+touched. The layout stage placed the new cells next to the cells named in
+the change with every start cell locked, put repeaters on the new nets (35
+of the 55 cells added), and routed only the nets whose pins changed while
+every other net was held as special wiring. That cut the nets routed again
+from 399 to 279. Setup stayed at +0.978 ns, and hold went from +0.097 to
++0.086 ns because the nets routed again added coupling to clock wires that
+the ECO had not touched (run eco1-signoff-1).
+
+Release 2.0 synthesizes and lays out the whole block with the marker in it,
+so its cells are placed and its flops stitched like any other. The interface
+specification's claim of equivalence with release 1.0 (``MARKER`` never set)
+still holds, and the lockstep run checks it.
+
+Release 2.0, the 90 MHz grade
+-----------------------------
+
+Release 1.1 closes at 80 MHz with +0.978 ns of setup slack (run
+release-1.1). Release 2.0 is a faster grade of the same block, with
+``core_clk`` at 11.111 ns (90 MHz). At 15 valid cycles in 16 that is
+675 Mpixel/s, and the frame bound of 69,905 cycles takes 776.7 us instead of
+873.8 us. The grade replaces release 1.1 in the chip with no change around
+it. Function and cycle timing are the same at every port, and so are the die
+(2,239.28 x 1,164.16 um), the pins and their order, the macro places and
+orientations, the channels and the power grid. The neighbours keep the
+budgets they were closed to, in ns: pixel 5.0, coefficients 6.25, output 5.6
+and the register port 20 against ``reg_clk``. The block therefore absorbs
+the whole 1.389 ns. ``reg_clk`` and ``shift_clk`` stay at 50 ns, and the
+uncertainty and OCV are unchanged.
+
+The lockstep run against release 1.0's RTL with ``MARKER`` at 0 and the
+marker runs stay, so the row latency stays at 15 cycles and the frame time in
+cycles is unchanged. The core period stands once, in the functional
+constraints. The crossing between ``core_clk`` and ``reg_clk`` is bounded by
+one core period, now 11.111 ns, and its qualified data is still held for at
+least two periods of the receiving clock, so the bound stays sound as it
+tightens. The half-period bounds (``rst_n`` to the core reset synchronizer,
+the scan ends in functional mode) become 5.556 ns. The same layout is signed
+off at 11.111 ns and at the specification's 12.5 ns (see Sign-off and own
+checks).
+
+The first layout at 11.111 ns is run grade-1, and the release is run
+release-2.0.
+
+Budgets at 11.111 ns
+~~~~~~~~~~~~~~~~~~~~
+
+We take release 1.0's slacks at 80 MHz (run signoff-5, with the same setup
+slack in release 1.1, run eco1-signoff-1) to 11.111 ns on the same layout. A
+full-cycle path loses the whole 1.389 ns and a half-cycle path half of it,
+0.694 ns.
+
+.. list-table:: Release 1.0's layout timed at 11.111 ns, setup at ss
    :header-rows: 1
 
-   * - part
-     - where
-   * - RTL, testbench and model changes, as patches that make applies to a
-       copy of the released sources in build/eco/src
-     - eco/rtl.patch, eco/tb.patch, eco/model.patch
-   * - the netlist change: five flops, 14 gates and an input buffer, joined
-       to the routed netlist's own nets
-     - eco/netlist.toml
-   * - proof of the next state of every added and changed register against
-       the synthesis of the patched RTL, before the layout is touched
-     - scripts/eco_patch.py
-   * - placement next to the cells named in the change with every start cell
-       locked, clock leaf and scan chain of the nearest flop, repeaters on
-       the new nets, hold repair of the new paths
-     - flow/eco1.tcl
-   * - route of the nets whose pins changed, with every other net held as
-       special wiring, then the start wiring put back
-     - scripts/eco_route_def.py, flow/eco1_route.tcl, flow/eco1_finish.tcl
-   * - sign-off of the ECO, with ``[frozen]`` against release 1.0's routed
-       layout and goals of its own
-     - signoff/marabou_pcc_eco1.toml
+   * - path
+     - at 12.5 ns (ns)
+     - at 11.111 ns (ns)
+   * - worst internal path
+     - +0.978
+     - about -0.41
+   * - pixel interface
+     - +1.03
+     - about -0.36
+   * - ``out_ready`` to about 1,000 output queue flops
+     - +1.18
+     - about -0.21
+   * - coefficient inputs
+     - +1.59
+     - about +0.20
+   * - register port, on ``reg_clk``
+     - +25.28
+     - +25.28
+   * - half-cycle SRAM reads
+     - +0.978 or more
+     - +0.28 or more
+   * - clock gate enables
+     - more than +3.8
+     - about +2.4
+   * - memory address, write and mask inputs
+     - more than +4.5
+     - about +3.1
+   * - hold at ff
+     - +0.097
+     - +0.097
 
-The RTL change touches pcc_input (bit 13 of coefficient word 0 kept beside
-each entry of the coefficient queue, and the check request at the join) and
-pcc_regs (``MARKER`` and ``COEF_ALIGN``), and the top joins the two. The new
-synthesis has the same registers as release 1.0 plus the five new ones, and
-only two registers change their next state: bits 1 and 13 of the read data.
+Three of the first four paths fail and the coefficient inputs keep only
+0.20 ns, so release 1.1's layout cannot simply be timed at 90 MHz. The grade
+is synthesized, placed, given its clock tree and routed again at 11.111 ns on
+the unchanged floorplan. The RTL changes only where a report shows a path
+that placement, sizing and the tree cannot close, and only in ways that keep
+every port's cycle timing (logic moved across a register boundary that
+already exists, precomputation, duplicated registers). Each such change names
+the path and the run that called for it.
 
-No tool computes a functional patch, so the change is written by hand as
-cells on the released netlist. Most of it reuses logic that is already
-there: the release decodes zero on parts of the join position, has the
-coefficient pop, the ``CONTROL`` and ``STATUS`` write strobes and the read
-selects, so the marker check costs a multiplexer, four gates for row 0 and
-word 0, an XOR and an AND, and each register bit two or three gates.
-scripts/eco_patch.py proves each added and changed register's next state
-against the new synthesis with an SMT solver, over every value of the
-registers and inputs that feed it. The sign-off command's equiv and rtl
-checks then compare the whole routed netlist with the new synthesis and with
-the patched RTL.
+Hold does not depend on the period, because launch and capture use the same
+edge. Hold at ff, the memories' input hold included, is therefore no harder
+at 90 MHz, but the layout is new, so it is measured again. Shift mode keeps
+its 50 ns.
 
-The layout stage works on a copy of the final database. Fill cells make way
-for the new cells and return under their own names where they stay clear.
-The marker flops stand at the coefficient queue's entries at the south
-channel mouth, where route-1 had its only met2 overflow, and the clock wires
-there are kept clear as placement blockages, since the route holds every
-clock net. The nets whose pins changed are routed in a design read from DEF,
-in which every other signal net is special wiring: the router keeps it and
-routes around it, where in the full database it moved about 340 neighbours
-to make way. A net whose wire lies over a new cell's pins is routed again as
-well, and so are the neighbours of any violation that a try leaves.
+Memory paths
+~~~~~~~~~~~~
 
-The marker bit enters at the block's south-west corner, about 500 um below
-the queue, and ``MARKER`` and the flag cross the 800 um between the register
-file and the join. These nets get repeaters, which make up most of the cells
-added. The clock tree's wires stay as they are, but nets routed again beside
-them add coupling to its nets, and five new sinks move the ports' reference
-arrival, so setup and hold can move by a few ps. The goals allow 20 ps
-against release 1.0.
+SRAM read data leaves after the falling edge and is registered at the next
+rising edge, so the read path has half a period. At 11.111 ns that leaves
+5.556 - 0.53 (derated clock-to-output) - 0.375 (uncertainty) - 0.44 (setup) =
+4.2 ns for the wire and for any lateness of the memory's clock pins. The
+path loses only 0.694 ns, and at 80 MHz no read path was below the block's
+worst slack of +0.978 ns (run signoff-5), so each keeps at least +0.28 ns.
+The read data registers stay at the band edge, since placing them in the
+channels beside the macro faces overflowed global route (see Floorplan). The
+grade's run records name the worst half-cycle read paths with their slack.
+
+The clock gates' enables kept more than 3.8 ns at 80 MHz and keep about
+2.4 ns at 90 MHz. The address, write and mask registers launch into the
+memory's rising edge with more than 4.5 ns to spare at 80 MHz, and about
+3.1 ns at 90 MHz. Neither needs a target of its own.
+
+Clock tree
+~~~~~~~~~~
+
+The chip balances its clock tree to the block's insertion delay as the
+integration notes give it, and for release 1.1 they give 3.60, 1.96 and
+1.27 ns for ``core_clk`` and 1.73, 0.95 and 0.61 ns for ``reg_clk`` at ss, tt
+and ff (run signoff-5). A drop-in replacement must keep them, so in
+functional mode the mean insertion of both clocks at the registers must stay
+within 3% of release 1.1's at every corner, about 0.11, 0.06 and 0.04 ns for
+``core_clk``. The clock report takes release 1.1's means from release 1.1's
+final layout, measured with the same script at 12.5 ns. That layout is ECO
+1's, whose ``core_clk`` read 3.62 ns at ss in the sign-off (run
+eco1-signoff-1).
+
+.. list-table:: Mean insertion at the registers in functional mode (ns)
+   :header-rows: 1
+
+   * - clock
+     - ss
+     - tt
+     - ff
+   * - ``core_clk``, release 1.1 as published (run signoff-5)
+     - 3.60
+     - 1.96
+     - 1.27
+   * - ``core_clk``, release 1.1's final layout (the clock report's
+       reference)
+     - 3.551
+     - 1.920
+     - 1.241
+   * - ``reg_clk``, release 1.1 as published (run signoff-5)
+     - 1.73
+     - 0.95
+     - 0.61
+   * - ``reg_clk``, release 1.1's final layout (the clock report's
+       reference)
+     - 1.702
+     - 0.920
+     - 0.595
+
+A shorter tree is not wanted. The port budgets count from the block's own
+mean clock arrival, so neither sign-off configuration sees a change of
+insertion. With a tree 0.3 ns shorter the block's registers would clock
+0.3 ns before the neighbours', every input path would lose 0.3 ns at the
+chip, and the ready and output paths would reach the neighbours' registers
+0.3 ns early, against their hold. The gain would be small, because OCV on
+the two unshared branches costs 10% of their length, about 0.03 ns for
+0.3 ns of tree. The release 1.0 aim of 3.3 ns (see Clock tree targets)
+therefore does not apply to the grade, while the skew targets do. The same
+script builds the tree for the new placement, and the clock report (``make
+clock_report``) checks the insertion at ss, tt and ff on the final layout.
+Shift mode is reported but not held to release 1.1's figures.
+
+The tree builder's insertion moves with the placement, by several tenths of a
+nanosecond between layouts with the same settings. We take leaf clusters of
+250 um, which gave the grade's placement a tree within 1.1% of release 1.1's
+at every corner (run grade-1). After detailed routing a trim step
+(flow/clock_trim.tcl) times the block with the clock report. A clock that
+lies more than a third of the tolerance early gets a clock cell ahead of the
+core root, and ``reg_clk`` may get another size or place of its port buffer,
+whichever comes nearest to release 1.1's mean. A late ``core_clk`` cannot be
+mended there, and the clock report then fails. On the released layout both
+clocks lay within a third of the tolerance, so the trim changed nothing.
+
+Cell area
+~~~~~~~~~
+
+The die is fixed, so the grade gets a budget of standard-cell area. The
+floorplan check held release 1.1 to 49.0% (the 48% target and its 1%
+tolerance), which is 325,743 um2 of cells in the 664,781 um2 that the macros
+leave in the core. Release 1.1 has 323,582 um2 (run eco1-signoff-1), so only
+0.67% was left, about 82 scan flops, for a resynthesis at a 12.5% shorter
+period and the repair of three failing groups. The grade's final
+standard-cell area is therefore allowed up to 339,800 um2, 5% over release
+1.1 and 51.1% of 664,781 um2. The floorplan check holds the grade to that
+budget, and the floorplan check's bad case shows it failing above. The die
+stays at 2,606,880 um2, within the goal of 2,615,000 um2. The specification's
+48% remains the rule by which the outline was fixed at RTL freeze, and the
+outline does not move.
+
+Power
+~~~~~
+
+Power rises with the clock. Release 1.0 takes 126.3 mW at the workload at
+80 MHz, 73.6 mW of it in the memories counted as in section Power (run
+signoff-5). The logic and the Liberty part of the memories scale with the
+clock, and so would the specification's 5 mW per memory, to 5.625 mW. That
+gives roughly 140 mW at 90 MHz, about 80 mA. The limits fix 5 mW per memory,
+and the power and IR checks of both sign-off configurations use it. With the
+scaled figure the ten memories add 6.25 mW to the sign-off figure at 90 MHz,
+and the static IR drop goes from 0.56 mV to about 0.63 mV, against 36 mV.
+Run grade-1 measured 136.9 mW and 0.46 mV with the locked 5 mW, so the
+scaled figures come to about 143.2 mW and 0.48 mV. These scaled figures are
+estimates. We run no second IR analysis with them,
+since it would repeat the sign-off command's own check for a drop about 57
+times inside the limit.
+
+Results
+~~~~~~~
+
+.. list-table:: Release 2.0 against its budgets (run grade-1)
+   :header-rows: 1
+
+   * - figure
+     - budget
+     - release 2.0
+   * - setup, func, ss, at 11.111 ns
+     - 0 or more
+     - +0.019 ns
+   * - setup, func, ss, at 12.5 ns
+     - 0 or more
+     - +1.408 ns
+   * - setup, shift, ss
+     - 0 or more
+     - +21.538 ns
+   * - worst setup of the pixel, coefficient and output interfaces at
+       11.111 ns
+     - 0 or more
+     - +0.240, +0.340,
+       +0.227
+   * - worst half-cycle read at 11.111 ns
+     - +0.28 or more
+     - +3.253 ns (``u_reorder.banks[1]``, ``dout1[25]`` to ``rdata1[25]``)
+   * - hold, ff
+     - 0 or more
+     - +0.120 ns
+   * - mean insertion of ``core_clk`` at ss, tt, ff
+     - within 3% of release 1.1's
+     - 3.576, 1.939,
+       1.254
+   * - mean insertion of ``reg_clk`` at ss, tt, ff
+     - within 3% of release 1.1's
+     - 1.707, 0.927,
+       0.599
+   * - standard-cell area
+     - 339,800 um2 or less
+     - 331,540 um2 (49.87%)
+   * - power at the workload, 90 MHz, memories at 5 mW
+     -
+     - 136.9 mW
+   * - static IR drop, 90 MHz, memories at 5 mW
+     - 36 mV
+     - 0.46 mV

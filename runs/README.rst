@@ -165,3 +165,12 @@ capacity.
      -
      - 0
      - 323,097, 323,582 (ECO 1)
+   * - `grade-1 <grade-1.rst>`_
+     - 5001d67 to 1e81c69
+     - the 90 MHz grade to GDS, whole sign-off at 90 and 80 MHz, PASS both
+     - +0.019 (90 MHz), +1.408 (80 MHz)
+     - 0
+     - +0.120
+     - 357 over the adjusted capacity (576 tracks), none short of tracks
+     - 0
+     - 331,540
