@@ -174,3 +174,13 @@ capacity.
      - 357 over the adjusted capacity (576 tracks), none short of tracks
      - 0
      - 331,540
+   * - `release-2.0 <release-2.0.rst>`_
+     - 135ad5e
+     - ``make signoff`` from a clean checkout, PASS at 90 and 80 MHz;
+       ``--release`` PASS both
+     - +0.019 (90 MHz), +1.408 (80 MHz)
+     - 0
+     - +0.120
+     - as grade-1
+     - 0
+     - 331,540
