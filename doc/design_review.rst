@@ -470,8 +470,8 @@ enables (about 2.4 ns left) and the memory address and write paths (about
        global route.
      - Figure corrected. The path loses half of 1.389 ns and keeps at least
        +0.28 ns, so the read data registers stay at the band edge.
-     - the half-cycle read paths named with their slack in runs grade-1 and
-       release-2.0
+     - the half-cycle read paths named with their slack in run grade-1
+       (``make path_groups``)
    * - G4
      - minor
      - The limits carry 5 mW per memory, and an included file cannot
