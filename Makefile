@@ -79,7 +79,7 @@ lanes_synth: $(LANES_NETLISTS)
 # and every setting or hook up to placement can move the floorplan. A change
 # in any of them clears every layout stage.
 PLACE_HOOKS := flow/plan.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl \
-	flow/scan_replace.tcl $(wildcard flow/scan_stitch.tcl)
+	flow/scan_replace.tcl flow/scan_stitch.tcl flow/spares.tcl flow/post_global_place.tcl
 LAYOUT_INPUTS := $(SYNTH_NETLIST) $(SYNTH_SDC) $(FUNC_SDC) $(FLOW_CONFIG) flow/config.mk $(PLACE_HOOKS) \
 	$(SRAM_LIB) $(SRAM_LEF) $(DONT_USE)
 
@@ -112,23 +112,31 @@ check_floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config $(FLOW_CONFIG) \
 	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEF) --pending signoff/pending
 
-# The floorplan check seen to fail, on a budget under the placed cell area
+# The floorplan check seen to fail on each cell-area budget: the logic's, the
+# spares' and the whole's, each set under the placed area with the others
+# left as they are
 FLOORPLAN_BAD_DIR ?= $(BUILD)/check_floorplan_bad
+FLOORPLAN_BAD_CASES := logic:floorplan_over_budget:'logic cell area [0-9]* um2 is above the budget of 265900 um2' \
+	spares:floorplan_spares_over_budget:'spare cell area [0-9]* um2 is above the budget of 5000 um2' \
+	whole:floorplan_total_over_budget:'cell area [0-9]* um2 ([0-9.]*%) is above the budget of 300000 um2'
+
 .PHONY: check_floorplan_bad
 check_floorplan_bad: check_floorplan
 	rm -rf $(FLOORPLAN_BAD_DIR)
 	mkdir -p $(FLOORPLAN_BAD_DIR)
-	status=0; \
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG) --config tests/cases/floorplan_over_budget.mk \
-	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEF) --pending signoff/pending \
-	  > $(FLOORPLAN_BAD_DIR)/check.log || status=$$?; \
-	cat $(FLOORPLAN_BAD_DIR)/check.log; \
-	test $$status -eq 1 || { echo "floorplan check on the low budget: exit $$status, expected 1"; exit 1; }
-	grep '^FAIL ' $(FLOORPLAN_BAD_DIR)/check.log > $(FLOORPLAN_BAD_DIR)/failures.txt
-	grep -qx 'FAIL cell area [0-9]* um2 ([0-9.]*%) is above the budget of 265900 um2' $(FLOORPLAN_BAD_DIR)/failures.txt \
-	  || { echo "no failure on the budget"; exit 1; }
-	test $$(wc -l < $(FLOORPLAN_BAD_DIR)/failures.txt) -eq 1 || { echo "failures other than the budget"; exit 1; }
-	@echo "floorplan check fails on the low budget as expected"
+	for entry in $(FLOORPLAN_BAD_CASES); do \
+	  label=$${entry%%:*}; rest=$${entry#*:}; case=$${rest%%:*}; expected=$${rest#*:}; \
+	  status=0; \
+	  $(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG) --config tests/cases/$$case.mk \
+	    --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEF) --pending signoff/pending \
+	    > $(FLOORPLAN_BAD_DIR)/$$label.log || status=$$?; \
+	  cat $(FLOORPLAN_BAD_DIR)/$$label.log; \
+	  test $$status -eq 1 || { echo "floorplan check on the low $$label budget: exit $$status, expected 1"; exit 1; }; \
+	  grep '^FAIL ' $(FLOORPLAN_BAD_DIR)/$$label.log > $(FLOORPLAN_BAD_DIR)/$$label.failures; \
+	  grep -qx "FAIL $$expected" $(FLOORPLAN_BAD_DIR)/$$label.failures || { echo "no failure on the $$label budget"; exit 1; }; \
+	  test $$(wc -l < $(FLOORPLAN_BAD_DIR)/$$label.failures) -eq 1 || { echo "failures other than the $$label budget"; exit 1; }; \
+	  echo "floorplan check fails on the low $$label budget as expected"; \
+	done
 
 # Constraints, macros and supply on the placed design, for CI
 place_checks: place
@@ -142,7 +150,7 @@ placed_equivalence: $(PLACED_EQUIVALENCE_RESULT)
 # router, and the pin shapes are then copied to drawing metal in the GDS.
 .PHONY: route final_picture
 
-BACKEND_HOOKS := flow/cts.tcl flow/post_cts.tcl flow/modes.tcl flow/layers.tcl flow/padding.tcl flow/post_detail_route.tcl flow/clock_trim.tcl flow/timing_eco.tcl \
+BACKEND_HOOKS := flow/cts.tcl flow/clock_plan.tcl flow/post_cts.tcl flow/modes.tcl flow/layers.tcl flow/padding.tcl flow/post_detail_route.tcl flow/clock_trim.tcl flow/timing_eco.tcl \
 	flow/global_route.tcl flow/post_global_route.tcl flow/pre_detail_route.tcl flow/route_antennas.tcl
 BACKEND_INPUTS := $(BACKEND_HOOKS) flow/backend.mk tools/backend.mk constraints/shift.sdc \
 	flow/clock_insertion_release11.txt scripts/clock_report.tcl scripts/load_corner.tcl
@@ -223,6 +231,7 @@ FOURSTATE_FINAL  ?= $(BUILD)/fourstate_final
 .PHONY: check_final signoff
 
 check_final: route macro_feeds
+	$(SPARE_CHECK) --def $(FINAL_DEF) --routed
 	$(PYTHON) scripts/check_cells.py $(FINAL_NETLIST)
 	$(PYTHON) scripts/check_cells.py $(FINAL_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config $(FLOW_CONFIG) \
@@ -259,7 +268,8 @@ lef_compare_bad: $(VIEWS_DIR)/$(TOP).lef scripts/compare_lef.py tests/cases/lef_
 MARKER_CHECKS := marker_runs marker_release lockstep lockstep_bad model_marker_test model_marker_bad
 
 signoff: route views abstract_check clock_report clock_report_bad port_report path_groups clock_slew check_final \
-		check_floorplan_bad lef_compare_bad lanes fourstate $(MARKER_CHECKS) $(MARKER_BENCH)
+		check_floorplan_bad check_spares_bad spare_reach spare_reach_bad lef_compare_bad lanes fourstate \
+		$(MARKER_CHECKS) $(MARKER_BENCH)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run $(SIGNOFF_90MHZ) -j $(SIGNOFF_CORES)
 
@@ -274,7 +284,7 @@ fourstate:
 	tools/fourstate.sh -w $(BUILD)/fourstate
 
 CI_STEPS := cells model_test function lanes check_cells_synth check_gates equivalence placed_timing \
-	place_checks check_floorplan check_floorplan_bad check_cells_placed placed_equivalence check_scan_placed fourstate early \
+	place_checks check_floorplan check_floorplan_bad check_spares check_spares_bad check_cells_placed placed_equivalence check_scan_placed fourstate early \
 	bench_90mhz early_90mhz lockstep model_marker_test
 
 ci:

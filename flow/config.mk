@@ -49,8 +49,12 @@ export UTILIZATION_TARGET = 48
 # Standard-cell area of the first routed layout (run route-1), which fixed the
 # outline at RTL freeze
 export FREEZE_CELL_AREA   = 322902
-# Release 1.1's 323,582 um2 of standard cells plus 5%, 51.1% of the core the macros leave
+# Release 1.1's 323,582 um2 of standard cells plus 5%, 51.1% of the core the
+# macros leave, for every cell but the spares
 export CELL_AREA_BUDGET   = 339800
+# 36 spare groups of 171 um2, and the whole at 52.0% of the core the macros leave
+export SPARE_AREA_BUDGET  = 6200
+export TOTAL_CELL_AREA_BUDGET = 346000
 
 export FOOTPRINT_TCL       = $(BLOCK_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_ROOT)/flow/macros.tcl
@@ -72,8 +76,9 @@ export PLACE_DENSITY          = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN      = 1
 
-# Scan chains are stitched by location once cells have a place.
-export POST_GLOBAL_PLACE_TCL = $(BLOCK_ROOT)/flow/scan_stitch.tcl
+# Spare cells go onto free sites once the logic has a place, and the scan
+# chains are then stitched by location, spare flops included.
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_ROOT)/flow/post_global_place.tcl
 
 # Clock tree, repair, routing and GDS
 include $(BLOCK_ROOT)/flow/backend.mk

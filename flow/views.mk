@@ -171,7 +171,7 @@ VIEW_CORNERS := slow typical fast
 VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
 	$(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(VIEWS_DIR)/$(TOP)_func_80mhz.sdc \
-	$(VIEWS_DIR)/approved_cells.txt $(VIEWS_DIR)/cell_list.py
+	$(VIEWS_DIR)/approved_cells.txt $(VIEWS_DIR)/cell_list.py $(VIEWS_DIR)/$(TOP)_spares.csv
 
 views: $(VIEWS)
 
@@ -262,3 +262,88 @@ eco: $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	$(FLOW_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+
+# Reach of a spare
+# Setup detour of a change routed through a spare 115 um away, at ss, and the
+# groups whose 90 MHz slack is below it. The list is for the release notes
+# and fails nothing.
+SPARE_RC       := $(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl
+SPARE_BAD_DIR  ?= $(BUILD)/spare_reach_bad
+SPARE_BAD_CASE := tests/cases/groups_unparsed.rpt
+
+.PHONY: spare_reach spare_reach_bad
+
+spare_reach: $(CLOCK_DIR)/spare_reach.rpt
+
+$(CLOCK_DIR)/spare_reach.rpt: $(CLOCK_DIR)/groups_90mhz.rpt scripts/spare_reach.py
+	$(PYTHON) scripts/spare_reach.py --liberty $(SLOW_LIB) --rc $(SPARE_RC) --groups $< --output $@
+
+# The report seen to fail on a slack that is not a number
+spare_reach_bad: scripts/spare_reach.py $(SPARE_BAD_CASE)
+	rm -rf $(SPARE_BAD_DIR)
+	mkdir -p $(SPARE_BAD_DIR)
+	status=0; \
+	$(PYTHON) scripts/spare_reach.py --liberty $(SLOW_LIB) --rc $(SPARE_RC) --groups $(SPARE_BAD_CASE) \
+	  --output $(SPARE_BAD_DIR)/spare_reach.rpt > $(SPARE_BAD_DIR)/run.log 2>&1 || status=$$?; \
+	test $$status -eq 1 || { echo "spare reach on $(SPARE_BAD_CASE): exit $$status, expected 1"; exit 1; }
+	grep -Fxq "spare reach: $(SPARE_BAD_CASE) line 4: slack 'n/a' of group reorder to gap is not a number" \
+	  $(SPARE_BAD_DIR)/run.log || { cat $(SPARE_BAD_DIR)/run.log; echo "not the expected message"; exit 1; }
+	test ! -e $(SPARE_BAD_DIR)/spare_reach.rpt || { echo "a report was written"; exit 1; }
+	@echo "spare reach fails on the unparsed slack as expected"
+
+# Spare cells
+# Both checks compare every spare with the record that the spare stage
+# writes, and the final check adds the wiring of the tie nets.
+SPARE_RECORD := $(FLOW_RESULTS)/spares_stage.txt
+SPARE_CHECK = $(PYTHON) scripts/check_spares.py --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEF) --stage $(SPARE_RECORD)
+
+.PHONY: check_spares check_spares_final check_spares_bad spare_list
+
+check_spares: check_floorplan scripts/check_spares.py
+	$(SPARE_CHECK) --def $(PLACED_DEF)
+
+check_spares_final: route scripts/check_spares.py
+	$(SPARE_CHECK) --def $(FINAL_DEF) --routed
+
+# The spare check seen to fail on the placed DEF with one spare taken out of
+# COMPONENTS and with one spare on a stronger cell. Each case must fail on
+# its change, and only in the kinds that the change implies: the removed
+# spare leaves the cell count short, its group off the mix, the record
+# unmatched and its tie net naming a missing component; the resized spare
+# leaves its name, its group's mix and the record unmatched.
+SPARE_CHECK_BAD_DIR ?= $(BUILD)/check_spares_bad
+
+check_spares_bad: check_floorplan scripts/check_spares.py tests/cases/spare_removed.sed tests/cases/spare_resized.sed
+	rm -rf $(SPARE_CHECK_BAD_DIR)
+	mkdir -p $(SPARE_CHECK_BAD_DIR)
+	for case in removed resized; do \
+	  sed -f tests/cases/spare_$$case.sed $(PLACED_DEF) > $(SPARE_CHECK_BAD_DIR)/$$case.def; \
+	  test "$$(diff $(PLACED_DEF) $(SPARE_CHECK_BAD_DIR)/$$case.def | grep -c '^<')" -eq 1 \
+	    || { echo "spare_$$case.sed did not change exactly one line of the DEF"; exit 1; }; \
+	  status=0; \
+	  $(SPARE_CHECK) --def $(SPARE_CHECK_BAD_DIR)/$$case.def > $(SPARE_CHECK_BAD_DIR)/$$case.log || status=$$?; \
+	  cat $(SPARE_CHECK_BAD_DIR)/$$case.log; \
+	  test $$status -eq 1 || { echo "spare check on the $$case spare: exit $$status, expected 1"; exit 1; }; \
+	  grep '^FAIL ' $(SPARE_CHECK_BAD_DIR)/$$case.log > $(SPARE_CHECK_BAD_DIR)/$$case.failures; \
+	  sed 's/^FAIL \([a-z]*\): .*/\1/' $(SPARE_CHECK_BAD_DIR)/$$case.failures | sort -u | xargs > $(SPARE_CHECK_BAD_DIR)/$$case.kinds; \
+	done
+	grep -qx 'FAIL record: spare_5_1_nand2_2_0 sky130_fd_sc_hd__nand2_2 of the stage record is missing from the DEF' \
+	  $(SPARE_CHECK_BAD_DIR)/removed.failures || { echo "the removed spare is not reported missing"; exit 1; }
+	echo "count mix netlist record" | diff - $(SPARE_CHECK_BAD_DIR)/removed.kinds \
+	  || { echo "the removed spare failed in other kinds than expected"; exit 1; }
+	! grep -v 'spare_5_1_nand2_2_0\|group 5_1 \|^FAIL count: 611 spare cells, 612 expected$$' $(SPARE_CHECK_BAD_DIR)/removed.failures \
+	  || { echo "failures beyond the removed spare"; exit 1; }
+	grep -qx 'FAIL record: spare_5_1_xor2_2_0 is sky130_fd_sc_hd__xor2_4, the stage placed sky130_fd_sc_hd__xor2_2' \
+	  $(SPARE_CHECK_BAD_DIR)/resized.failures || { echo "the resized spare is not reported with its new cell"; exit 1; }
+	echo "mix names record" | diff - $(SPARE_CHECK_BAD_DIR)/resized.kinds \
+	  || { echo "the resized spare failed in other kinds than expected"; exit 1; }
+	! grep -v 'spare_5_1_xor2_2_0 \|group 5_1 ' $(SPARE_CHECK_BAD_DIR)/resized.failures \
+	  || { echo "failures beyond the resized spare"; exit 1; }
+	@echo "spare check fails on the removed and the resized spare as expected"
+
+# Spare cell list for the hand-off
+spare_list: $(VIEWS_DIR)/$(TOP)_spares.csv
+
+$(VIEWS_DIR)/$(TOP)_spares.csv: $(FINAL_DB) scripts/spare_list.py scripts/check_spares.py
+	mkdir -p $(VIEWS_DIR)
+	$(PYTHON) scripts/spare_list.py --def $(FINAL_DEF) --output $@

@@ -306,25 +306,41 @@ def main():
             failures.check(covered, f"no soft blockage over the mouth of channel {lo:.2f} to {hi:.2f} um at {edge:.2f} um")
 
     # Cell area: logic, registers, tree, buffers, diodes and taps, without fill
-    # and decap, against the budget and the core left by the macros
-    cell_area = 0.0
-    for cell in standard.values():
+    # and decap, against the budget and the core left by the macros. The spare
+    # cells have a budget of their own on top of the logic's.
+    logic_area = 0.0
+    spare_area = 0.0
+    for name, cell in standard.items():
         kind = sizes[cell["master"]]["class"]
         if "SPACER" in kind or "decap" in cell["master"]:
             continue
         width, height = sizes[cell["master"]]["size"]
-        cell_area += width * height
+        if name.startswith("spare_"):
+            spare_area += width * height
+        else:
+            logic_area += width * height
+    cell_area = logic_area + spare_area
     free = core_width * core_height - len(macros) * sram_width * sram_height
     utilization = 100.0 * cell_area / free
-    if "CELL_AREA_BUDGET" not in settings:
-        raise ValueError("no CELL_AREA_BUDGET in the settings")
-    budget = float(settings["CELL_AREA_BUDGET"])
+    budgets = {}
+    for key in ("CELL_AREA_BUDGET", "SPARE_AREA_BUDGET", "TOTAL_CELL_AREA_BUDGET"):
+        if key not in settings:
+            raise ValueError(f"no {key} in the settings")
+        budgets[key] = float(settings[key])
     target = float(settings["UTILIZATION_TARGET"])
     frozen = settings.get("OUTLINE_FROZEN", "0") == "1"
     print(f"cell area: {cell_area:.0f} um2 of placed cells over {free:.0f} um2 = {utilization:.2f}% "
-          f"(budget {budget:.0f} um2 = {100.0 * budget / free:.2f}%, outline {'frozen' if frozen else 'not frozen'})")
-    failures.check(cell_area <= budget,
-                   f"cell area {cell_area:.0f} um2 ({utilization:.2f}%) is above the budget of {budget:.0f} um2")
+          f"(budget {budgets['TOTAL_CELL_AREA_BUDGET']:.0f} um2 = {100.0 * budgets['TOTAL_CELL_AREA_BUDGET'] / free:.2f}%, "
+          f"outline {'frozen' if frozen else 'not frozen'})")
+    print(f"cell area: logic {logic_area:.0f} um2 (budget {budgets['CELL_AREA_BUDGET']:.0f}), "
+          f"spares {spare_area:.0f} um2 (budget {budgets['SPARE_AREA_BUDGET']:.0f})")
+    failures.check(logic_area <= budgets["CELL_AREA_BUDGET"],
+                   f"logic cell area {logic_area:.0f} um2 is above the budget of {budgets['CELL_AREA_BUDGET']:.0f} um2")
+    failures.check(spare_area <= budgets["SPARE_AREA_BUDGET"],
+                   f"spare cell area {spare_area:.0f} um2 is above the budget of {budgets['SPARE_AREA_BUDGET']:.0f} um2")
+    failures.check(cell_area <= budgets["TOTAL_CELL_AREA_BUDGET"],
+                   f"cell area {cell_area:.0f} um2 ({utilization:.2f}%) is above the budget of "
+                   f"{budgets['TOTAL_CELL_AREA_BUDGET']:.0f} um2")
     if frozen:
         # The outline is fixed at RTL freeze from the routed cell area of that
         # time, since the clock tree and repairs add cells after placement.
