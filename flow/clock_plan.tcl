@@ -50,6 +50,18 @@ foreach iterm [[[$block findBTerm reg_clk] getNet] getITerms] {
   lappend clock_cells [$iterm getInst]
 }
 
+# Test clock mux at full strength
+# The mux drives the register port's subtree. At its RTL size the tree
+# builder gave that subtree a root buffer of its own in some layouts, a level
+# of 0.45 ns at ss that left reg_clk 6 to 13% late of release 1.1, and the
+# trim can only add delay. Repair sized the mux up to mux2_8 afterwards in
+# every layout, so it gets that size before the tree is built.
+foreach inst $clock_cells {
+  if {[string match *__mux2_* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
+  }
+}
+
 # Places
 # A memory's gate stands at the band edge above the clock pin that lies
 # farthest from the band, which is clk1 at the core edge. Its other pin is
@@ -99,5 +111,9 @@ foreach inst $clock_cells {
 }
 
 # Tree builder
-set_cts_config -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) -apply_ndr none \
+# Every clock net gets the builder's non-default rule of double width and
+# spacing. On one placement the routed core_clk tree then came 0.15 ns
+# earlier at ss than on plain wires (3.666 against 3.814 ns), and the trim
+# after routing can only add delay to it.
+set_cts_config -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) -apply_ndr full \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)

@@ -5,3 +5,10 @@
 
 source $::env(BLOCK_ROOT)/flow/padding.tcl
 source $::env(BLOCK_ROOT)/flow/clock_plan.tcl
+
+# The spare flops join the finished tree (flow/post_cts.tcl).
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    [$inst findITerm CLK] disconnect
+  }
+}

@@ -47,6 +47,9 @@ set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 
 remove_fillers
 global_route -start_incremental
+if {[info exists ::env(ECO_OPT_CONFIG_ARGS)]} {
+  set_opt_config {*}$::env(ECO_OPT_CONFIG_ARGS)
+}
 repair_timing_helper
 
 # Only new and resized cells move in legalization.
