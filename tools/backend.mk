@@ -9,3 +9,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX
 # spare gates as well as diodes. -bridge_antennas keeps it to metal bridges,
 # and flow/route_antennas.tcl adds diodes where a bridge is not enough.
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -bridge_antennas
+
+# laypnr's repair weighs area against period. On extracted wires, at its
+# default price, it took back every step on misses of 0.25 to 0.6 ns ("further
+# steps gained less than they cost"), with about 8,600 um2 left in the logic's
+# budget. The timing ECO stage gives it the price that its message names for
+# a core with room.
+export ECO_OPT_CONFIG_ARGS = -area_per_period 10
