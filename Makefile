@@ -152,7 +152,7 @@ placed_equivalence: $(PLACED_EQUIVALENCE_RESULT)
 
 BACKEND_HOOKS := flow/cts.tcl flow/clock_plan.tcl flow/post_cts.tcl flow/modes.tcl flow/layers.tcl flow/padding.tcl flow/post_detail_route.tcl flow/clock_trim.tcl flow/timing_eco.tcl \
 	flow/global_route.tcl flow/post_global_route.tcl flow/pre_detail_route.tcl flow/route_antennas.tcl
-BACKEND_INPUTS := $(BACKEND_HOOKS) flow/backend.mk tools/backend.mk constraints/shift.sdc \
+BACKEND_INPUTS := $(BACKEND_HOOKS) flow/backend.mk tools/backend.mk tools/routed_repair.tcl constraints/shift.sdc \
 	flow/clock_insertion_release11.txt scripts/clock_report.tcl scripts/load_corner.tcl
 
 $(STAMPS)/backend.stamp: $(sort $(BACKEND_INPUTS)) FORCE

@@ -15,6 +15,8 @@ export CTS_MAX_SKEW   = 0.25
 # 200 and 250 um were each taken to GDS (run grade-1): 250 um came nearest to
 # release 1.1's insertion with the cell area inside its budget.
 export CTS_CLUSTER_DIAMETER = 250
+# Leaf buffer of each spare group's two flops, added once the tree is built
+export SPARE_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_2
 # Clock cells that may stand between the clk port and the tree's root, and
 # the buffers that may drive from the reg_clk port. flow/clock_trim.tcl picks
 # those that bring each clock's mean insertion nearest to release 1.1's, which
@@ -24,6 +26,8 @@ export CLOCK_ROOT_DELAY_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbu
 	sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
 export CLOCK_PORT_BUFFERS = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 \
 	sky130_fd_sc_hd__clkbuf_8
+export CLOCK_MUX_CELLS = sky130_fd_sc_hd__mux2_8 sky130_fd_sc_hd__mux2_4 sky130_fd_sc_hd__mux2_2 \
+	sky130_fd_sc_hd__mux2_1
 export CLOCK_REFERENCE = $(BLOCK_ROOT)/flow/clock_insertion_release11.txt
 export CLOCK_INSERTION_TOLERANCE = 3
 export PDK_ROOT
@@ -37,6 +41,8 @@ export SHIFT_SDC_FILE = $(BLOCK_ROOT)/constraints/shift.sdc
 
 # Timing repair, in both modes at both corners
 export SETUP_SLACK_MARGIN = 0.0
+# Setup margin of the repair behind the tree, the last before routing
+export CTS_SETUP_SLACK_MARGIN = 0.15
 export HOLD_SLACK_MARGIN  = 0.1
 # Hold margin of the timing ECO, which repairs on extracted wires
 export ECO_HOLD_SLACK_MARGIN = 0.02
@@ -45,11 +51,19 @@ export TNS_END_PERCENT    = 100
 # wires. With 10%, a hold buffer's 314 um net came out 6 ps over 0.5 ns at
 # sign-off.
 export SLEW_MARGIN        = 20
+# The constraints' slew limit, which the timing ECO holds clock nets to
+export CLOCK_NET_SLEW_LIMIT = 0.5
 
 # Global route
 # Only met1 and met2 keep tracks in reserve for pin access. The channel
 # mouths between the SRAM columns overflowed with 0.35 on met2 and with 0.05
 # on met3, and met1 at 0.45 left two edges over after the repairs.
+# The repair on global routes is left out. In the band it rebuilt logic
+# wherever the global routes came out slower than the tree's estimates, which
+# raised the overflow by 10 to 70% and twice stopped global routing
+# (GRT-0232). The repair behind the tree keeps a margin instead, and the
+# timing ECO repairs on the extracted wires.
+export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ADJUSTMENTS = met1 0.3 met2 0.05 met3 0.0 met4 0.0
 export PRE_GLOBAL_ROUTE_TCL  = $(BLOCK_ROOT)/flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_ROOT)/flow/post_global_route.tcl

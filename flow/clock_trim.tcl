@@ -2,10 +2,10 @@
 # The chip balances its own tree to release 1.1's insertion delay, and the
 # tree builder lands the grade's trees off it by amounts that move with every
 # change of placement. A clock cell between the clk port and the tree's root
-# delays every core_clk sink alike, and the size of the buffer at the reg_clk
-# port moves every reg_clk sink alike, so paths between registers keep their
-# slack and the port budgets, which count from the mean arrival, move with
-# them. Both go in after routing, as an ECO of a cell or two and their nets,
+# delays every core_clk sink alike, and the size of the test clock mux or of
+# the buffer at the reg_clk port every reg_clk sink, so paths between
+# registers keep their slack and the port budgets, which count from the mean
+# arrival, move with them. Both go in after routing, as an ECO of a cell or two and their nets,
 # because the repairs before routing react to any change of the tree.
 #
 # The cells are chosen by measurement. The routed block is written out and
@@ -101,10 +101,25 @@ proc clock_next_pin {inst} {
   error "clock trim: [$inst getName] has no output"
 }
 
+# Late arrival at a pin, or the mean over a clock's register clock pins
+proc clock_trim_arrival {pin} {
+  if {[llength $pin] == 2 && [lindex $pin 0] eq "clock"} {
+    set pins [all_registers -clock [lindex $pin 1] -clock_pins]
+    set sum 0.0
+    foreach register $pins {
+      set sum [expr {$sum + [get_property $register arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
 # Tries each candidate on a cell, a master with a place or none, and keeps
 # the one whose mean comes nearest to the target. The arrival is read at the
 # pin behind the cell.
-proc clock_trim_choose {clock inst pin before start target candidates} {
+proc clock_trim_choose {clock inst pin before start target candidates {parasitics estimated}} {
+  set original [[$inst getMaster] getName]
+  set original_place [$inst getLocation]
   set best {}
   foreach candidate $candidates {
     lassign $candidate master x y
@@ -112,8 +127,10 @@ proc clock_trim_choose {clock inst pin before start target candidates} {
     if {$x ne {}} {
       $inst setLocation $x $y
     }
-    estimate_parasitics -placement
-    set added [expr {[get_property $pin arrival_max_rise] - $before}]
+    if {$parasitics eq "estimated"} {
+      estimate_parasitics -placement
+    }
+    set added [expr {[clock_trim_arrival $pin] - $before}]
     set mean [expr {$start + $::clock_trim_early * $added}]
     puts [format "Clock trim: %s %s at %s moves the late arrival by %+.3f ns, mean %.3f ns" \
       $clock $master [$inst getLocation] $added $mean]
@@ -122,6 +139,13 @@ proc clock_trim_choose {clock inst pin before start target candidates} {
     }
   }
   lassign $best candidate mean
+  if {abs($mean - $target) >= abs($start - $target)} {
+    puts [format "Clock trim: %s keeps none, the nearest candidate (%.3f ns) is farther than %.3f ns" \
+      $clock $mean $start]
+    $inst swapMaster [[ord::get_db] findMaster $original]
+    $inst setLocation {*}$original_place
+    return {}
+  }
   lassign $candidate master x y
   $inst swapMaster [[ord::get_db] findMaster $master]
   if {$x ne {}} {
@@ -130,6 +154,21 @@ proc clock_trim_choose {clock inst pin before start target candidates} {
   puts [format "Clock trim: %s keeps %s at %s, mean about %.3f ns (%+.2f%% from release 1.1)" \
     $clock $master [$inst getLocation] $mean [expr {100.0 * ($mean - $target) / $target}]]
   return $inst
+}
+
+# Takes an inserted cell out again, its loads back on its input net
+proc clock_trim_remove {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return $input
 }
 
 set changed {}
@@ -157,45 +196,48 @@ if {$start < $target * (1 - $tolerance / 3)} {
   foreach master $::env(CLOCK_ROOT_DELAY_CELLS) {
     lappend candidates [list $master {} {}]
   }
-  lappend changed [clock_trim_choose core_clk $delay $root_pin $before $start $target $candidates]
+  set kept [clock_trim_choose core_clk $delay $root_pin $before $start $target $candidates]
+  if {$kept eq {}} {
+    set net [clock_trim_remove $delay]
+    lappend changed $root
+  } else {
+    lappend changed $kept
+  }
 }
 
-# reg_clk: the size and place of the buffer at its port, on the way from the
-# port to the next cell, when the mean lies outside a third of the tolerance.
-# The port sits at the die's corner, so the place decides how much of the
-# wire the chip's own driver takes.
+# reg_clk: the size of the test clock mux, then of the buffer at the port
+# The mux goes into the tree at full strength, so that the tree builder puts
+# no level of its own behind it, and that left reg_clk 5 to 6% early. Its
+# size sets the delay into the register port's subtree, and a size alone
+# changes no wire, so each candidate is timed on the extracted wires as they
+# stand, by the mean arrival at the port's registers. Cells of another place on the 300 um from the port to the mux, timed
+# on estimated wires, had read up to 0.28 ns off once routed on clock wires of
+# double width.
 set start [dict get $starts reg_clk]
 set target [dict get $targets reg_clk]
 puts [format "Clock trim: reg_clk mean %.3f ns at ss, release 1.1 %.3f ns" $start $target]
+set port_buffer [clock_port_load reg_clk]
+if {[[$port_buffer getMaster] getName] ni $::env(CLOCK_PORT_BUFFERS)} {
+  error "clock trim: reg_clk drives [[$port_buffer getMaster] getName], not one of the port buffers"
+}
 if {abs($start - $target) > $target * $tolerance / 3} {
-  set buffer [clock_port_load reg_clk]
-  set master [[$buffer getMaster] getName]
-  if {$master ni $::env(CLOCK_PORT_BUFFERS)} {
-    error "clock trim: reg_clk drives $master, not one of the port buffers"
-  }
-  $buffer setPlacementStatus PLACED
-  set next_pin [clock_next_pin $buffer]
-  estimate_parasitics -placement
-  set before [get_property $next_pin arrival_max_rise]
-  set core [$block getCoreArea]
-  set port_box [[[$block findBTerm reg_clk] getBPins] getBBox]
-  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-  set next_inst [$block findInst [get_full_name [get_cells -of_objects $next_pin]]]
-  lassign [$next_inst getLocation] next_x next_y
-  lassign [$buffer getLocation] here_x here_y
-  set candidates {}
-  foreach master $::env(CLOCK_PORT_BUFFERS) {
-    lappend candidates [list $master $here_x $here_y]
-    foreach share {0.0 0.25 0.5 0.75} {
-      set x [expr {round($port_x + $share * ($next_x - $port_x))}]
-      set y [expr {round($port_y + $share * ($next_y - $port_y))}]
-      set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-      set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-      lappend candidates [list $master $x $y]
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_SLOW)
+  write_spef $::clock_trim_dir/trim.spef
+  read_spef -corner slow $::clock_trim_dir/trim.spef
+  set mux [$block findInst [get_full_name [get_cells -of_objects [clock_next_pin $port_buffer]]]]
+  set registers {clock reg_clk}
+  foreach {inst masters} [list $mux $::env(CLOCK_MUX_CELLS) $port_buffer $::env(CLOCK_PORT_BUFFERS)] {
+    if {abs($start - $target) <= $target * $tolerance / 3} {
+      break
+    }
+    set before [clock_trim_arrival $registers]
+    set candidates [lmap master $masters {list $master {} {}}]
+    set kept [clock_trim_choose reg_clk $inst $registers $before $start $target $candidates extracted]
+    if {$kept ne {}} {
+      lappend changed $kept
+      set start [expr {$start + $::clock_trim_early * ([clock_trim_arrival $registers] - $before)}]
     }
   }
-  lappend changed [clock_trim_choose reg_clk $buffer $next_pin $before $start $target $candidates]
 }
 
 foreach inst $changed {

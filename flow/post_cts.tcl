@@ -30,12 +30,16 @@ foreach {cell master} [concat {*}[dict values $branch_cells]] {
   set_dont_touch $cell
 }
 
-# Spare flops onto the nearest ungated leaf
+# Spare flops on leaves of their own
 # The tree is built without the spare flops, which stand two by two apart from
 # the logic. Given to the tree builder they took 17 to 33 leaves of their own
 # with their branches, up to 10 mm of clock wire in the crowded band, and the
-# tree came later. Each now joins the leaf net of core_clk, reached from clk
-# through buffers alone, whose driver stands nearest.
+# tree came 0.1 to 0.5 ns later. Joined to existing leaves near them, they
+# put 81 to 200 registers over the clock slew limit at tt, since the builder
+# leaves each leaf close to it. Each group's two flops now get a leaf buffer
+# of their own, fed from the net that drives the ungated leaf (a net reached
+# from clk through buffers alone) with the register nearest to them, so they
+# stand as deep in the tree as their neighbours.
 set block [ord::get_db_block]
 set leaf_nets {}
 set nets [list [[$block findBTerm clk] getNet]]
@@ -60,40 +64,71 @@ while {$nets ne {}} {
   }
   set nets $next
 }
-set leaves {}
+set sinks {}
 foreach net $leaf_nets {
+  set parent {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      lappend leaves [list $net {*}[[$iterm getInst] getLocation]]
+      set parent [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  if {$parent eq {} || $parent eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list $parent {*}[[$iterm getInst] getLocation]]
     }
   }
 }
-set joined 0
+
+set groups [dict create]
 foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} {
-    continue
+  if {[regexp {^(spare_\d+_\d+)_} [$inst getName] - group] && [[$inst getMaster] isSequential]} {
+    dict lappend groups $group $inst
   }
-  lassign [$inst getLocation] x y
+}
+set leaf_master [[ord::get_db] findMaster $::env(SPARE_LEAF_BUFFER)]
+dict for {group flops} $groups {
+  set x 0
+  set y 0
+  foreach flop $flops {
+    lassign [$flop getLocation] flop_x flop_y
+    set x [expr {$x + $flop_x / [llength $flops]}]
+    set y [expr {$y + $flop_y / [llength $flops]}]
+  }
   set best {}
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+  foreach sink $sinks {
+    lassign $sink parent sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
     if {$best eq {} || $distance < [lindex $best 1]} {
-      set best [list $net $distance]
+      set best [list $parent $distance]
     }
   }
   if {$best eq {}} {
-    error "no ungated leaf of core_clk for [$inst getName]"
+    error "no ungated leaf of core_clk for $group"
   }
-  [$inst findITerm CLK] connect [lindex $best 0]
-  incr joined
+  set buffer [odb::dbInst_create $block $leaf_master clkbuf_$group]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_$group]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $best 0]
+  [$buffer findITerm X] connect $net
+  foreach flop $flops {
+    [$flop findITerm CLK] connect $net
+  }
 }
-puts "Spares: $joined flops on the nearest of [llength $leaves] ungated core_clk leaves"
+global_connect
+puts "Spares: [dict size $groups] groups' flops on leaves of their own"
 
 # The port budgets count from the tree's mean arrival, so the constraints are
 # read again before repair.
 source $::env(BLOCK_ROOT)/flow/modes.tcl
 
+# This is the last repair before routing, since the repair on global routes
+# is left out, so it keeps a margin for the wires to come.
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_SLACK_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -6,21 +6,25 @@
 set block [ord::get_db_block]
 
 # Extracted wires at each corner
-global extracted_spef
-set extracted_spef {}
-foreach corner $::env(CORNERS) {
-  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_[string toupper $corner])
-  set spef $::env(RESULTS_DIR)/5_route.$corner.spef
-  write_spef $spef
-  read_spef -corner $corner $spef
-  dict set extracted_spef $corner $spef
+proc eco_extract {} {
+  global extracted_spef
+  set extracted_spef {}
+  foreach corner $::env(CORNERS) {
+    extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_[string toupper $corner])
+    set spef $::env(RESULTS_DIR)/5_route.$corner.spef
+    write_spef $spef
+    read_spef -corner $corner $spef
+    dict set extracted_spef $corner $spef
+  }
 }
+
+eco_extract
 source $::env(BLOCK_ROOT)/flow/modes.tcl
 source $::env(BLOCK_ROOT)/flow/layers.tcl
 source $::env(BLOCK_ROOT)/flow/padding.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Cells and net pins before the repair
+# Cells and net pins before a repair
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -29,14 +33,65 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+
+proc eco_snapshot {} {
+  set masters {}
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set pins [$net getName] [net_pins $net]
+    }
+  }
+  return [list $masters $pins]
 }
-set pins_before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set pins_before [$net getName] [net_pins $net]
+
+# Legalizes the new and resized cells alone, and routes again the nets whose
+# pins changed or moved since the snapshot
+proc eco_route_changes {snapshot label} {
+  lassign $snapshot masters pins_before
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]]} {
+      incr added
+    }
+  }
+  puts "ECO: $label, $added new cells, $rerouted nets to route again"
+
+  global_route -end_incremental
+  if {$rerouted > 0} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
   }
 }
 
@@ -46,49 +101,111 @@ foreach net [$block getNets] {
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 
 remove_fillers
-global_route -start_incremental
 if {[info exists ::env(ECO_OPT_CONFIG_ARGS)]} {
   set_opt_config {*}$::env(ECO_OPT_CONFIG_ARGS)
 }
-repair_timing_helper
 
-# Only new and resized cells move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+# The router's own repair of a routed block, where the tool configuration
+# names one, else repair on the extracted wires and incremental routing
+if {[info exists ::env(ROUTED_REPAIR_TCL)] && $::env(ROUTED_REPAIR_TCL) ne ""} {
+  source $::env(ROUTED_REPAIR_TCL)
+  eco_extract
+  source $::env(BLOCK_ROOT)/flow/modes.tcl
+} else {
+  set snapshot [eco_snapshot]
+  global_route -start_incremental
+  repair_timing_helper
+  eco_route_changes $snapshot "timing"
 }
 
-# Wires of the nets whose pins changed or moved
-set rerouted 0
+# Clock nets over the slew limit get a clock buffer beside their driver for
+# the pins over it. An SRAM clock gate, sized up after the tree, was once
+# legalized 160 um from its place, and its leaf net reached 1.04 ns of slew
+# against 0.5. Behind the buffer the long wire has a driver of its own. The
+# tree's own buffers are left where they are, since a buffer ahead of them
+# made 97 registers late by 0.6 ns; with the far pin on a driver of its own,
+# the rest of the net comes back under the limit.
+proc clock_tree_buffer {inst} {
+  expr {[string match *__clkbuf_* [[$inst getMaster] getName]] && ![string match clkbuf_spare_* [$inst getName]]}
+}
+set snapshot [eco_snapshot]
+global_route -start_incremental
+set slew_limit $::env(CLOCK_NET_SLEW_LIMIT)
+set buffered 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
     continue
   }
-  set name [$net getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+  set driver {}
+  set over {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]
+              && ![clock_tree_buffer [$iterm getInst]]} {
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {[get_property [get_pins $name] slew_max_rise] > $slew_limit} {
+        lappend over $name
+      }
+    }
+  }
+  if {$driver eq {} || $over eq {}} {
     continue
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  # The SRAM branch cells are marked against repair, which also refuses a
+  # buffer ahead of them, so the mark is lifted for the insertion.
+  set marked {}
+  foreach pin $over {
+    set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend marked $inst
+    }
   }
-  incr rerouted
-}
-set added 0
-foreach inst [$block getInsts] {
-  if {![dict exists $masters [$inst getName]]} {
-    incr added
+  lassign [$driver getLocation] x y
+  insert_buffer -load_pins $over -buffer_cell $::env(CTS_ROOT_BUF) \
+    -location [list [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits])}]] \
+    -buffer_name clock_slew_buffer -net_name clock_slew_net
+  foreach inst $marked {
+    $inst setDoNotTouch 1
   }
+  incr buffered
 }
-puts "ECO: $added new cells, $rerouted nets to route again"
+puts "ECO: $buffered clock nets over the slew limit buffered"
+eco_route_changes $snapshot "clock nets"
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
+# Hold behind the clock buffers
+# A clock buffer for the slew limit makes the registers behind it later, and
+# one spare flop's scan data then missed hold at ff by 5 ps.
+eco_extract
+source $::env(BLOCK_ROOT)/flow/modes.tcl
+set snapshot [eco_snapshot]
+global_route -start_incremental
+repair_timing_helper -hold
+eco_route_changes $snapshot "hold"
+
+# Design rules after the hold repair
+# As after the repairs on global routes, hold buffers can sit behind long
+# nets: one drove a port buffer's input at 0.97 ns of slew against 0.5.
+eco_extract
+source $::env(BLOCK_ROOT)/flow/modes.tcl
+set snapshot [eco_snapshot]
+global_route -start_incremental
+# scan_en and test_mode are constant in both modes, so no repair looks at
+# their nets, and after detailed routing the SCE pin of an SRAM clock gate
+# came to 0.76 ns of slew against 0.5. As on the global routes, their case
+# analysis is lifted for a design rule repair on the extracted wires.
+set held [get_ports {scan_en test_mode}]
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis $held
+}
+set_mode func
+repair_design
+foreach {mode value} {func 0 shift 1} {
+  set_mode $mode
+  set_case_analysis $value $held
+}
+set_mode func
+eco_route_changes $snapshot "design rules"
+
