@@ -16,3 +16,6 @@ export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -bridge_antennas
 # budget. The timing ECO stage gives it the price that its message names for
 # a core with room.
 export ECO_OPT_CONFIG_ARGS = -area_per_period 10
+
+# The timing ECO uses laypnr's own repair of a routed block.
+export ROUTED_REPAIR_TCL = $(BLOCK_ROOT)/tools/routed_repair.tcl
