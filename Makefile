@@ -165,6 +165,13 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/backend.stamp
 route: $(FLOW_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory gds_pins
 
+# Picture of the spare groups over the routed layout, for the run records
+.PHONY: spare_picture
+spare_picture: route
+	mkdir -p $(FLOW_DIR)/pictures
+	$(PYTHON_EXE) scripts/spare_picture.py --gds $(FINAL_GDS) --def $(FINAL_DEF) \
+	  --output $(FLOW_DIR)/pictures/spares.png
+
 # Picture of the routed design, for the run records
 final_picture: route
 	$(FLOW_SCRIPT_ENV) QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -exit flow/final_picture.tcl
@@ -241,12 +248,13 @@ check_final: route macro_feeds
 	$(PYTHON) scripts/check_clock_gates.py $(FINAL_NETLIST)
 	tools/fourstate.sh -n $(FINAL_NETLIST) -w $(FOURSTATE_FINAL)
 
-# Abstract against release 1.1's, rebuilt from its commit: outline, pins,
-# pin directions and pin shapes. RELEASE11_LEF names release 1.1's LEF.
+# Abstract against an earlier release's, rebuilt from its commit: outline,
+# pins, pin directions and pin shapes. REFERENCE_LEF names that LEF, such as
+# release 2.0's for release 2.1.
 .PHONY: lef_compare lef_compare_bad
 lef_compare: $(VIEWS_DIR)/$(TOP).lef scripts/compare_lef.py
-	test -n "$(RELEASE11_LEF)" || { echo "RELEASE11_LEF must name release 1.1's LEF"; exit 1; }
-	$(PYTHON) scripts/compare_lef.py $(RELEASE11_LEF) $(VIEWS_DIR)/$(TOP).lef
+	test -n "$(REFERENCE_LEF)" || { echo "REFERENCE_LEF must name the earlier release's LEF"; exit 1; }
+	$(PYTHON) scripts/compare_lef.py $(REFERENCE_LEF) $(VIEWS_DIR)/$(TOP).lef
 
 # The comparison seen to fail, on the abstract with the clk pin on met3
 LEF_BAD_DIR ?= $(BUILD)/lef_compare_bad
