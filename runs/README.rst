@@ -184,3 +184,13 @@ capacity.
      - as grade-1
      - 0
      - 331,540
+   * - `spares-1 <spares-1.rst>`_
+     - 8718450 to 04dcd95
+     - release 2.0 with 36 spare groups to GDS, whole sign-off at 90 and
+       80 MHz, PASS both
+     - +0.189 (90 MHz), +1.578 (80 MHz)
+     - 0
+     - +0.074
+     - 801 over the adjusted capacity (1,219 tracks), none short of tracks
+     - 0
+     - 327,061 logic, 6,171 spares
