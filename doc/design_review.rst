@@ -5,8 +5,9 @@ The plan was reviewed before any design work by reviewers who saw only the
 requirements and the plan, and a second set of cases was worked through the
 plan later. A third set was worked through the layouts and their sign-off
 once the block had been routed, a fourth through the plan's outline
-arithmetic after release 1.0, a fifth through the plan of ECO 1, and a sixth
-through the plan of release 2.0, the 90 MHz grade. Each finding below was a
+arithmetic after release 1.0, a fifth through the plan of ECO 1, a sixth
+through the plan of release 2.0, the 90 MHz grade, and a seventh through the
+spare plan of release 2.1. Each finding below was a
 failing case that could be shown on the plan or in a run record. The table
 gives the fix that the plan, the specification or the layout scripts now
 carry, and the test or run that covers it. Test names are the testbench's
@@ -487,3 +488,110 @@ enables (about 2.4 ns left) and the memory address and write paths (about
        says so.
      - the power and IR rows of run release-2.0, with the sign-off figure
        and the estimate both named
+
+Release 2.1 review
+------------------
+
+The spare plan of release 2.1 was worked through the budgets, the scan flow,
+the clock tree and the reach of a later change, against release 2.0's
+documents, constraints, layout scripts and run records, the kit's LEF and
+slow Liberty, and the sign-off command's help.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - 32 groups of 151 um2 are 4,845 um2, which leaves 3,415 um2 under the
+       339,800 um2 budget. Release 2.0's layouts varied by 11,433 um2 with the
+       tree settings alone, and the only other setting that met G1 (175 um
+       clusters) gave 339,970 um2 before spares, 344,815 um2 with them.
+     - The logic keeps its 339,800 um2 budget, and the spares get 6,200 um2
+       on top (the whole at most 346,000 um2, 52.0%). Groups are placed after
+       global placement, which moves the logic least.
+     - the floorplan check holding both budgets and the whole on the placed
+       and final layouts in CI and ``make signoff``, and its bad cases, which
+       fail above each (``make check_floorplan_bad``); the area of logic and
+       spares in the run table (runs spares-1 and release-2.1)
+   * - S2
+     - serious
+     - The scan stitcher takes every cell with SCD and SCE as a scan flop. A
+       spare flop with Q open stops it on a null net, a tied SCE stops the
+       scan enable tree, and the scan check would report 64 flops on no
+       chain.
+     - Spare flops are stitched into the chains like every other flop, with
+       scan enable from ``scan_en``, D low and DE high. Each takes scan data
+       from its own output until the stitch. The chains grow by 9 each and
+       stay balanced, and a later change needs no chain change.
+     - the scan check and the shift simulation through each chain of the
+       placed and final netlists, and the four-state run on the final
+       netlist with every ``scan_out`` known after reset (runs spares-1 and release-2.1)
+   * - S3
+     - serious
+     - A marked spare flop stops the tree builder, and the flow marks cells
+       against repair.
+     - Only the spare gates, the tie and the tie nets are marked. The flops
+       are not; all spares are fixed in place from the stage on, and the
+       spare check holds every spare's cell and place from the stage to the
+       final layout.
+     - the spare check on the placed and final DEF (count, mix, places, ties,
+       open outputs, flops on ungated leaves and in chains, no change since
+       the stage), and its bad cases with a spare removed and a spare
+       resized (``make check_spares_bad``)
+   * - S4
+     - serious
+     - A spare at 115 um adds about 25 fF, and at ss the spare takes 0.35
+       (nand2) to 0.9 ns (mux2) while the base driver slows by about 0.3 ns.
+       A changed release condition on ``u_input.pix_ready`` (+0.240 ns at
+       90 MHz) would end near -0.4 ns, and lane 7's multiply, the gap edge
+       split, ``out_ready`` and the coefficient inputs have less. A
+       metal-only change cannot resize base cells.
+     - The plan derives the detour from the slow Liberty (0.85 ns for a
+       typical gate with the slower base driver, 1.20 ns for ``mux2_2``). The
+       release lists the path groups whose 90 MHz setup slack is below it,
+       and the integration notes say that a metal-only change there keeps
+       80 MHz only or needs base masks.
+     - the reach report of the final layout (``make spare_reach``) in the
+       release record, and its bad case on a report it cannot read
+       (``make spare_reach_bad``)
+   * - S5
+     - minor
+     - A ``conb_1`` packed against a neighbour breaks the flow's placement
+       padding or npc.2.
+     - A free site on each side of each group's tie, with spare cells beyond
+       it.
+     - the spare check (sites beside each tie hold fill or nothing) and the
+       DRC of release 2.1
+   * - S6
+     - minor
+     - The groups had no antenna diode, and a diode is a base-layer cell, so
+       a long new net could only be mended by a layer change.
+     - One ``diode_2`` in each group.
+     - the spare check (mix)
+   * - S7
+     - minor
+     - The coefficient capture registers lie about 530 um from the nearest
+       band group.
+     - Four groups outside the band, in the two westmost channels, south and
+       north, 36 in all. In this floorplan the capture registers stand at
+       the southern mouths of these channels and the register port at the
+       northern ones, so the groups stand just beyond the mouths.
+     - the spare check (places) and the picture of the spare groups
+   * - S8
+     - minor
+     - One ``buf_4`` a group gives 32 repeaters, where ECO 1 alone needed 35.
+     - Two ``buf_4`` in each group.
+     - the spare check (mix)
+   * - S9
+     - minor
+     - The only spare flop had no enable, while about 1,650 of the 4,301
+       ``core_clk`` registers sit behind clock gates and ECO 1's bits were
+       ``sedfxtp_1``.
+     - One of the two spare flops is ``sedfxtp_1``.
+     - the spare check (mix)

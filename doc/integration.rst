@@ -10,12 +10,13 @@ come in on the north edge. These notes give what the chip team needs to place
 and connect the block. Ports and registers are specified in the interface
 specification.
 
-The notes describe release 2.0, which runs ``clk`` at 90 MHz and replaces
-release 1.1 in the chip as it stands. It keeps release 1.1's ports, pins and
-pin order, outline, macro places and supply straps, behaves as release 1.1
-in every cycle at every port and register, and meets the same budgets
-outside, in ns. The same layout also meets the specification's 80 MHz. The
-block is synthesized and laid out anew, so its netlist, timing views and
+The notes describe release 2.1, the tape-out base. It is release 2.0, which
+runs ``clk`` at 90 MHz and replaces release 1.1 in the chip as it stands,
+with 36 groups of spare cells for later metal-only changes (see Spare
+cells). It keeps release 1.1's ports, pins and pin order, outline, macro
+places and supply straps, behaves as release 1.1 in every cycle at every port
+and register, and meets the same budgets outside, in ns. The same layout also
+meets the specification's 80 MHz. The layout is new, so its timing views and
 scan chains are new, and its insertion delay is held within 3% of release
 1.1's (see Clocks).
 
@@ -26,7 +27,7 @@ behaves cycle for cycle as release 1.0 at every port and register.
 
 The outline, pin and supply figures come from the floorplan, pin and power
 grid scripts, which are the same as release 1.0's. The timing, clock, power
-and scan figures come from release 2.0's routed layout (run grade-1).
+and scan figures come from release 2.1's routed layout (run spares-1).
 
 Outline and pins
 ----------------
@@ -226,10 +227,10 @@ registers. For balancing, the chip's tree must therefore reach the block's
 insertion delay in this table. The block holds it within 3% of release
 1.1's figures at every corner (``clk`` 3.60, 1.96 and 1.27 ns, ``reg_clk``
 1.73, 0.95 and 0.61 ns at ss, tt and ff), so a chip tree balanced for release
-1.1 serves release 2.0 as it is.
+1.1 serves release 2.1 as it is.
 
 .. list-table:: Mean insertion delay of the rising edge at the registers (ns),
-   run grade-1
+   run spares-1
    :header-rows: 1
 
    * - clock
@@ -237,17 +238,17 @@ insertion delay in this table. The block holds it within 3% of release
      - tt, 1.80 V, 25 C
      - ff, 1.95 V, -40 C
    * - ``clk`` (``core_clk``)
-     - 3.576
-     - 1.939
-     - 1.254
+     - 3.629
+     - 1.940
+     - 1.259
    * - ``reg_clk``
-     - 1.707
-     - 0.927
-     - 0.599
+     - 1.659
+     - 0.894
+     - 0.585
    * - ``clk`` in shift mode
-     - 3.574
-     - 1.938
-     - 1.254
+     - 3.628
+     - 1.940
+     - 1.258
 
 The block was closed to the specification's budgets at a core period of
 11.111 ns, with 5% OCV, 375 ps setup and 50 ps hold uncertainty, setup at ss
@@ -526,14 +527,15 @@ port's included, is clocked from ``clk``, every clock gate is open while
 is met with buffers inside the block. The memories are not on the chains and
 lose their contents in test mode.
 
-The flops are stitched by location after placement into eight chains. The
+The flops are stitched by location after placement into eight chains, the
+spare flops with them. The
 marker's five flops (the two marker bits of the coefficient buffer, the
 check's set request, ``MARKER`` and ``COEF_ALIGN``) are stitched like every
 other flop. The chains must stay within 10% of each other in length. The
 layout is new, so the chain table and the shift patterns differ from
-release 1.1's and are handed over anew.
+release 2.0's and are handed over anew.
 
-.. list-table:: Scan chains of release 2.0, run grade-1
+.. list-table:: Scan chains of release 2.1, run spares-1
    :header-rows: 1
 
    * - chain
@@ -543,37 +545,37 @@ release 1.1's and are handed over anew.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 548
+     - 557
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 549
+     - 558
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 548
+     - 557
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 549
+     - 558
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 549
+     - 558
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 548
+     - 557
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 549
+     - 558
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 549
+     - 558
 
-The chains hold 4,389 flops in all.
+The chains hold 4,461 flops in all, the 72 spare flops among them.
 
 The block is timed in two modes, functional and shift. The capture cycle
 between shifts (``test_mode`` 1, ``scan_en`` 0) is not a mode of its own.
@@ -595,6 +597,72 @@ the insertion table. Referred to the ``clk`` pin, and for chip flops that see
 the clock when the pin does, a path into ``scan_in`` may take up to 20 ns
 plus that insertion at ss and must take at least the insertion at ff, and a
 path from ``scan_out`` may take up to 20 ns less the insertion at ss.
+
+Spare cells
+-----------
+
+Release 2.1 carries 36 groups of spare cells for later metal-only changes,
+32 in the logic band and four in the two westmost channels by their mouths
+(see the plan, Release 2.1, spare cells). A group holds two scan flops
+(``sdfxtp_1`` and ``sedfxtp_1``), ``mux2_2``, two ``nand2_2``, ``nand3_2``,
+two ``nor2_2``, two ``inv_2``, ``a21oi_2``, ``o21ai_2``, ``xor2_2``, two
+``buf_4`` repeaters, a ``diode_2`` and the group's tie, ``conb_1``.
+
+The hand-off views include the spare cell list, ``marabou_pcc_spares.csv``,
+with every spare's instance, cell, place (lower left corner in um, in the
+block's coordinates), orientation and group. It is written by
+scripts/spare_list.py from the final layout. The instances are named
+``spare_<column>_<row>_<cell>_<n>`` and the tie nets ``spare_<column>_<row>_lo``
+and ``_hi``.
+
+In the taped-out block every spare gate input and the diode sit on their
+group's ``_lo`` net, and every gate output is open. The spare flops load 0
+on every edge: D is on ``_lo``, the enable flop's DE on ``_hi``, scan enable
+comes from ``scan_en``, and each flop is in a scan chain and on an ungated
+leaf of ``core_clk``. A metal-only change uses a spare like this:
+
+#. Pick the nearest group of the right cells from the list. Every logic cell
+   of the band is within about 115 um of a group.
+#. Cut the spare's inputs from ``_lo`` and connect them to the new signals.
+   For a flop, cut D (and DE, for a held register) and connect the new data
+   and enable; its clock, scan data and scan enable stay as they are, so the
+   chains and the tree need no change.
+#. Connect the spare's output to its new loads, and cut the old connections
+   where the change replaces logic. A ``buf_4`` repeats a long new wire, and
+   the ``diode_2`` mends an antenna on a new net.
+#. Route only in ``mcon``, ``met1`` to ``met4`` and the vias between them.
+   Wells, implants, diffusion, poly, ``licon``, ``li1``, ``via4`` and ``met5``
+   are base layers and stay as taped out.
+#. Time the changed block at both configurations and run the sign-off again.
+
+A change through a spare at full reach costs about 0.85 ns at ss for a
+typical gate (1.2 ns for ``mux2_2``), the slower base driver included, and a
+metal-only change cannot resize base cells. The path groups below that
+detour at 90 MHz are listed here (run spares-1, sign-off's extraction). A
+metal-only change in them keeps 80 MHz only, or needs base masks to keep
+90 MHz.
+
+.. list-table:: Path groups below a spare's detour at 90 MHz
+   :header-rows: 1
+
+   * - group
+     - setup slack at ss (ns)
+     - below
+   * - worst internal path (the lanes' multiply)
+     - +0.188
+     - 0.85 and 1.20 ns
+   * - ``u_reorder`` replay control to ``u_gap``
+     - +0.258
+     - 0.85 and 1.20 ns
+   * - ``out_ready`` to the input and output queues
+     - +0.474
+     - 0.85 and 1.20 ns
+   * - pixel inputs
+     - +0.747
+     - 0.85 and 1.20 ns
+   * - coefficient inputs
+     - +0.879
+     - 1.20 ns (``mux2_2``)
 
 Estimates
 ---------

@@ -843,8 +843,9 @@ cover what the command does not measure:
    * - no cell outside the approved list, in the final netlist and the
        routed database
      - scripts/check_cells.py
-   * - utilization as defined above against the grade's cell-area budget
-       (see Release 2.0, the 90 MHz grade), outline aspect, macro
+   * - utilization as defined above against the cell-area budgets of the
+       logic, the spares and the whole (see Release 2.1, spare cells),
+       outline aspect, macro
        orientation and pin faces, pin sides, routing layers
      - scripts/check_floorplan.py
    * - eight chains, their balance and ends, and a shift through each
@@ -870,6 +871,12 @@ cover what the command does not measure:
      - tests/lockstep_tb.sv, tools/lockstep.sh
    * - the marker runs, which must fail on release 1.0's RTL
      - tests/marker_tb.patch, tools/marker_bench.sh
+   * - the spare groups: count, mix, places, ties, open outputs, flops on
+       ungated leaves and in the chains, free sites beside each tie, tie
+       wiring, and every spare as the spare stage placed it
+     - scripts/check_spares.py
+   * - the path groups below a spare's detour at 90 MHz
+     - scripts/spare_reach.py
 
 ``make signoff`` builds the layout from the sources, runs them all, and
 then runs the sign-off command in both configurations. Releases 1.0 and 1.1
@@ -1379,3 +1386,303 @@ Results
    * - static IR drop, 90 MHz, memories at 5 mW
      - 36 mV
      - 0.46 mV
+
+Release 2.1, spare cells
+------------------------
+
+Release 2.0 has no spare cells, so any fix to a taped-out chip would need a
+new set of base masks, as ECO 1 did. Release 2.1 is release 2.0 with spare
+cells spread over the logic, so that a later fix can be made in the metal and
+via layers alone. The RTL is release 2.0's and synthesis gives release 2.0's
+netlist. The spares are added by the layout flow, like taps and scan, and the
+die, pins and pin order, macro places, channels and power grid are release
+2.0's. Both sign-off configurations, 90 and 80 MHz, are held as before.
+
+Spare groups
+~~~~~~~~~~~~
+
+Each group holds 17 cells, all on the approved list. The mix covers the fixes
+we expect after tape-out: a sticky flag, a changed condition, an inverted or
+muxed select, a register on a long wire or a held register.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - cells
+     - count
+     - use
+   * - ``sdfxtp_1``, ``sedfxtp_1``
+     - 1 each
+     - a new register; the second has the enable of the design's held
+       registers
+   * - ``mux2_2``, ``nand2_2``, ``nand3_2``, ``nor2_2``, ``inv_2``,
+       ``a21oi_2``, ``o21ai_2``, ``xor2_2``
+     - 1, 2, 1, 2, 2, 1, 1, 1
+     - new logic
+   * - ``buf_4``
+     - 2
+     - repeaters on a long new wire
+   * - ``diode_2``
+     - 1
+     - an antenna diode on a new net
+   * - ``conb_1``
+     - 1
+     - the group's tie, with a free site on each side
+
+A group is 137 sites wide in all, 171.4 um2, and is laid out in three rows:
+the flops in the middle row, the other cells above and below. Each row's part
+goes to the nearest run of free sites between the taps. The tie has a free
+site on each side with spare cells beyond, so no logic cell can abut it
+(a ``conb_1`` beside some cells breaks npc.2). 36 groups take 612 cells,
+6,170.9 um2.
+
+Places
+~~~~~~
+
+32 groups stand in the band in two rows of 16, at a quarter and three
+quarters of its height (536.4 and 627.7 um), on columns 139.4 um apart across
+the core. Every logic cell of the band is then within about 115 um of a
+group, as a Manhattan distance. A group whose span comes within 10 um of a
+channel, where the channel's wires and the clock trunk enter the band, moves
+along the band until it is clear: columns 0, 3, 6 and 9 move by +7.1, +52.6,
+-13.0 and -1.0 um. Within 20 um of its point each group then takes the spot
+where global placement left the least cell area under it, so that
+legalization moves the least logic.
+
+Four groups stand outside the band, in the two westmost channels, south and
+north, just beyond the soft blockage over each mouth (about 45 um from the
+band). The coefficient capture registers stand at the southern mouths of
+these channels and the register port and scan logic at the northern ones,
+with the ports' buffers along the channels. An earlier layout had these four
+groups at the far ends of the channels, by the ports. Their flops then hung
+the clock tree and the scan chains on branches of about 470 um, 3.8 mm of
+scan wire in all.
+
+Connections
+~~~~~~~~~~~
+
+Every gate input and the diode are tied low to the group's ``conb_1``, and
+the gate outputs are left open. The flops take D low and scan enable from
+``scan_en``, the enable flop's DE is tied high, and both load 0 on every edge
+and are known after reset. The scan stitch after placement puts them into
+the eight chains like every other flop, so each chain grows by 9 flops. They
+are sinks of ``core_clk``'s ungated tree (see Clock tree below), so a change
+that uses a spare flop needs no tree or chain change, only its D and its
+loads.
+
+The groups are placed after global placement and fixed where they stand, so
+detailed placement legalizes the logic around them and no later stage moves
+them. The gates, the tie and the tie nets are marked so that repair neither
+sizes nor removes them. The flops are not marked, because a marked flop
+stops the tree builder. The spare check holds every spare's cell and place
+from the stage to the final layout instead.
+
+The instances are named ``spare_<column>_<row>_<cell>_<n>``. Columns run 0 to
+15 from west to east (a channel group takes the nearest band column), rows 0
+(south of the band), 1 and 2 (the band) and 3 (north of it), and ``n``
+counts the cells of one type in a group from 0. The tie nets are
+``spare_<column>_<row>_lo`` and ``_hi``.
+
+A later metal-only change may use ``mcon``, ``met1`` to ``met4`` and the vias
+between them. Wells, implants, diffusion, poly, ``licon``, ``li1``, ``via4``
+and ``met5`` are base layers and stay as taped out. Every tie runs through
+``met1`` and no spare connection uses ``li1``, so a change can cut a tie and
+connect the input in the changeable layers.
+
+Budgets
+~~~~~~~
+
+Every target of release 2.0 holds. The logic, every cell but the spares,
+keeps its budget of 339,800 um2. The spares are budgeted on top, at most
+6,200 um2 for the 36 groups of 171.4 um2 (6,170.9 um2), and the whole at most
+346,000 um2, 52.0% of the 664,781 um2 that the macros leave. The floorplan
+check holds all three on the placed and the final layout. Global-route
+overflow against the adjusted capacity is to stay no worse than release
+2.0's 576 tracks at the same settings.
+
+Reach of a spare
+~~~~~~~~~~~~~~~~
+
+A metal-only change that takes a signal through a spare adds two wires to
+the path. The base driver also drives the wire to the group and the spare's
+input pin, and the spare drives a like wire back to the sink. We size the
+detour at the full reach of 115 um. The flow estimates signal wires on met1
+at 0.1724 fF/um, so the wire is 19.8 fF, and with the spare's input pin the
+base driver sees 22.3 to 29.2 fF more. A metal-only change cannot resize
+that driver. We take ``nand2_1``, the most common cell of the netlist, as
+the typical base driver. In the ss Liberty, with two sinks of its own and
+the input slew of a chain of like cells (0.104 ns), it slows by 0.0118 ns
+per fF, and its output slew reaches 0.45 to 0.55 ns. The spare gate takes
+that slew into 22.2 fF, the wire back and one ``nand2_1`` input. Each delay
+is the worst arc and edge of the cell, interpolated in the Liberty tables
+(scripts/spare_reach.py).
+
+.. list-table:: Detour at 115 um, ss
+   :header-rows: 1
+
+   * - spare
+     - added load (fF)
+     - base driver (ns)
+     - spare (ns)
+     - detour (ns)
+   * - ``inv_2``
+     - 24.43
+     - 0.287
+     - 0.345
+     - 0.632
+   * - ``nand2_2``
+     - 24.44
+     - 0.287
+     - 0.394
+     - 0.681
+   * - ``buf_4``
+     - 22.33
+     - 0.263
+     - 0.460
+     - 0.722
+   * - ``nand3_2``
+     - 24.54
+     - 0.288
+     - 0.461
+     - 0.749
+   * - ``nor2_2``
+     - 24.51
+     - 0.288
+     - 0.561
+     - 0.849
+   * - ``o21ai_2``
+     - 24.87
+     - 0.292
+     - 0.620
+     - 0.912
+   * - ``a21oi_2``
+     - 24.88
+     - 0.292
+     - 0.630
+     - 0.922
+   * - ``xor2_2``
+     - 29.22
+     - 0.343
+     - 0.664
+     - 1.006
+   * - ``mux2_2``
+     - 23.08
+     - 0.271
+     - 0.927
+     - 1.198
+
+The spare alone takes 0.35 to 0.93 ns, about 0.6 ns for a typical gate, and
+the slower base driver adds about 0.3 ns to each. We take the median over
+the nine types, 0.85 ns, as the typical detour and 1.20 ns (``mux2_2``) as
+the largest. ``make spare_reach`` reads the final layout's 90 MHz path group
+report at ss and lists every group with its worst setup slack and whether it
+lies below either detour. A fix through a spare at full reach in a listed
+group needs a nearer spare or slack from elsewhere, so there a metal-only
+change keeps 80 MHz only, or base masks are needed for 90 MHz. The release
+record and the integration notes carry the list.
+
+Clock tree
+~~~~~~~~~~
+
+The mean insertion of both clocks must stay within 3% of release 1.1's at
+ss, tt and ff (see Release 2.0, Clock tree). The spare groups move the
+logic, so the tree is built anew, and the release 2.0 settings landed it late
+in every trial layout with spares: ``core_clk`` 3.69 to 3.96 ns at ss against
+3.551, ``reg_clk`` up to 1.92 against 1.702 (run spares-1). The trim after
+routing can only add delay. Four changes to the tree's structure bring both
+clocks under release 1.1's, from where the trim can add what is missing:
+
+- The tree is built without the spare flops. Given to the builder, the 36
+  pairs took 17 to 33 leaves of their own with their branches and up to
+  10 mm of clock wire in the band. Joined to existing leaves, they pushed 81
+  to 200 registers over the clock slew limit at tt, since the builder leaves
+  every leaf close to it. Once the tree is built, each group's two flops get
+  a leaf buffer of their own (``clkbuf_2``), fed from the net that drives the
+  ungated leaf with the register nearest to them, so they stand as deep in
+  the tree as their neighbours.
+- Every clock net above the registers takes the builder's rule of double
+  width and spacing. On one placement the routed ``core_clk`` tree then came
+  0.15 ns earlier at ss than on plain wires.
+- The test clock mux goes into the tree at full strength (``mux2_8``, the
+  size that repair gave it in every layout). At its RTL size the builder put a
+  level of its own behind it in some layouts, 0.45 ns at ss, which left
+  ``reg_clk`` 6 to 13% late.
+- The trim sets ``reg_clk`` by the size of the mux and then of the buffer at
+  the port, each timed on the extracted wires by the mean arrival at the
+  register port. A size changes no wire, so the timing is exact. Buffers of
+  other places on the 300 um from the port to the mux, timed on estimated
+  wires, had read up to 0.28 ns off once routed on the wider clock wires.
+
+``core_clk`` keeps its trim, a clock cell ahead of the root, and either trim
+keeps no cell where every candidate lands farther from release 1.1's mean
+than the tree as it stands.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+In the band the repair on global routes rebuilt logic wherever the global
+routes came out slower than the tree's estimates, which raised the overflow
+by 10 to 70% and twice stopped global routing (GRT-0232). It is left out.
+The repair behind the tree, the last one before routing, keeps a setup margin
+of 0.15 ns instead; 0.3 ns raised the overflow, and 0.6 ns stopped global
+routing. The timing ECO after routing uses the router's own repair of a
+routed block, which repairs on extracted wires, routes the changed nets and
+takes back a round that loses. Its plain repair on extracted wires had taken
+back every step on misses of 0.25 to 0.6 ns. The ECO then holds two kinds of
+net that no repair looks at to their design rules: clock nets over the slew
+limit get a clock buffer beside their driver (an SRAM clock gate legalized
+160 um from its place had left 1.04 ns on its leaf net), and the nets of
+``scan_en`` and ``test_mode`` get a design rule repair with their case
+analysis lifted.
+
+Results
+~~~~~~~
+
+.. list-table:: Release 2.1 against its budgets (run spares-1)
+   :header-rows: 1
+
+   * - figure
+     - budget
+     - release 2.1
+   * - setup, func, ss, at 11.111 ns
+     - 0 or more
+     - +0.189 ns
+   * - setup, func, ss, at 12.5 ns
+     - 0 or more
+     - +1.578 ns
+   * - setup, shift, ss
+     - 0 or more
+     - +21.905 ns
+   * - hold, ff
+     - 0 or more
+     - +0.074 ns
+   * - worst half-cycle read at 11.111 ns
+     - +0.28 or more
+     - +2.537 ns (``u_reorder.banks[2]``, ``dout1[25]`` to ``rdata1[25]``)
+   * - mean insertion of ``core_clk`` at ss, tt, ff
+     - within 3% of release 1.1's
+     - 3.629, 1.940, 1.259 ns (+2.19%, +1.00%, +1.44%)
+   * - mean insertion of ``reg_clk`` at ss, tt, ff
+     - within 3% of release 1.1's
+     - 1.659, 0.894, 0.585 ns (-2.49%, -2.84%, -1.62%)
+   * - logic cell area
+     - 339,800 um2 or less
+     - 327,061 um2
+   * - spare cell area
+     - 6,200 um2 or less
+     - 6,171 um2 (36 groups, 612 cells)
+   * - whole cell area
+     - 346,000 um2 or less
+     - 333,232 um2 (50.13%)
+   * - global-route overflow against the adjusted capacity
+     - 576 tracks or less
+     - 1,219 tracks on 801 edges (missed, open)
+   * - scan chains
+     - eight within 10%
+     - 557 to 558 flops, the spare flops among them
+   * - power at the workload, 90 MHz, memories at 5 mW
+     -
+     - 136.3 mW (the spares about 0.5 mW)
+   * - static IR drop, 90 MHz, memories at 5 mW
+     - 36 mV
+     - 0.59 mV
