@@ -1455,8 +1455,8 @@ band). The coefficient capture registers stand at the southern mouths of
 these channels and the register port and scan logic at the northern ones,
 with the ports' buffers along the channels. An earlier layout had these four
 groups at the far ends of the channels, by the ports. Their flops then hung
-the clock tree and the scan chains on branches of about 470 um, 3.8 mm of
-scan wire in all.
+the clock tree and the scan chains on branches of about 470 um, with 3.0 mm
+more scan wire than at the mouths.
 
 Connections
 ~~~~~~~~~~~
@@ -1485,8 +1485,8 @@ counts the cells of one type in a group from 0. The tie nets are
 
 A later metal-only change may use ``mcon``, ``met1`` to ``met4`` and the vias
 between them. Wells, implants, diffusion, poly, ``licon``, ``li1``, ``via4``
-and ``met5`` are base layers and stay as taped out. Every tie runs through
-``met1`` and no spare connection uses ``li1``, so a change can cut a tie and
+and ``met5`` are base layers and stay as taped out. Every tie net runs on
+``met1`` and above, with no ``li1`` wire, so a change can cut a tie and
 connect the input in the changeable layers.
 
 Budgets
@@ -1624,8 +1624,9 @@ In the band the repair on global routes rebuilt logic wherever the global
 routes came out slower than the tree's estimates, which raised the overflow
 by 10 to 70% and twice stopped global routing (GRT-0232). It is left out.
 The repair behind the tree, the last one before routing, keeps a setup margin
-of 0.15 ns instead; 0.3 ns raised the overflow, and 0.6 ns stopped global
-routing. The timing ECO after routing uses the router's own repair of a
+of 0.15 ns instead. On one placement and tree it left -0.21 ns after routing
+where 0.3 ns left -1.17 ns (the router's own extraction), and 0.6 ns stopped
+global routing. The timing ECO after routing uses the router's own repair of a
 routed block, which repairs on extracted wires, routes the changed nets and
 takes back a round that loses. Its plain repair on extracted wires had taken
 back every step on misses of 0.25 to 0.6 ns. The ECO then holds two kinds of

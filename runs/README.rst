@@ -194,3 +194,13 @@ capacity.
      - 801 over the adjusted capacity (1,219 tracks), none short of tracks
      - 0
      - 327,061 logic, 6,171 spares
+   * - `release-2.1 <release-2.1.rst>`_
+     - fb2a638
+     - ``make signoff`` from a clean checkout, PASS at 90 and 80 MHz;
+       ``--release`` PASS both
+     - +0.189 (90 MHz), +1.578 (80 MHz)
+     - 0
+     - +0.074
+     - as spares-1
+     - 0
+     - 327,061 logic, 6,171 spares
