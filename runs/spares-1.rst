@@ -172,13 +172,20 @@ Timing closure
 --------------
 
 With the repair on global routes left out, the repair behind the tree keeps
-0.15 ns of setup margin; 0.3 ns raised the overflow, and 0.6 ns stopped
-global routing. The timing ECO after routing then runs the router's own
-repair of a routed block (first -0.469 ns, then +0.007 ns on the layout tool's
-extraction), buffers two clock nets over the slew limit (an SRAM clock gate
-stood 160 um into channel 3 after legalization and its leaf net read 1.04 ns),
-repairs hold behind them (84 cells) and repairs the design rules with the
-case analysis of ``scan_en`` and ``test_mode`` lifted (2 cells).
+0.15 ns of setup margin. With the spare flops joined to leaves by slew, the
+same placement and tree left -0.21 ns after routing at 0.15 ns and -1.17 ns
+at 0.3 ns (layout tool), and 0.6 ns stopped global routing.
+
+The timing ECO after routing then runs the router's own repair of a routed
+block (from -0.469 ns to +0.007 ns on the layout tool's extraction), buffers
+two clock nets over the slew limit (an SRAM clock gate stood 160 um into
+channel 3 after legalization, and its leaf net read 1.04 ns), repairs hold
+behind them (84 cells) and repairs the design rules with the case analysis
+of ``scan_en`` and ``test_mode`` lifted (2 cells). Each of the last three
+steps answers a miss of the layout before it: a buffer ahead of the tree's
+own leaves made 97 port registers late by 0.6 ns, the clock buffers then
+left a spare flop's scan data 5 ps short of hold at ff, and a hold buffer
+then drove a port buffer's input at 0.97 ns of slew.
 
 .. list-table:: Worst path of each group, setup at ss, 11.111 ns, on sign-off's
    extraction (``make path_groups GROUP_SPEF=...``)
