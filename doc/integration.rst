@@ -167,7 +167,7 @@ typical Liberty view at the workload. Scaled to 90 MHz those 5 mW become
 estimate, with no IR analysis of its own.
 
 .. list-table:: Power at the workload (tt) and static IR drop on the worst
-   rail, run grade-1
+   rail, run spares-1
    :header-rows: 1
 
    * - figure
@@ -175,13 +175,17 @@ estimate, with no IR analysis of its own.
      - 90 MHz, memories at 5 mW
      - 90 MHz, memories at 5.625 mW (estimate)
    * - power
-     - 127.7 mW
-     - 136.9 mW
-     - 143.2 mW, 6.25 mW more
+     - 127.1 mW
+     - 136.3 mW
+     - 142.5 mW, 6.25 mW more
    * - IR drop
-     - 0.41 mV
-     - 0.46 mV
-     - about 0.48 mV, the sign-off's 0.46 mV scaled with the power
+     - 0.52 mV
+     - 0.59 mV
+     - about 0.62 mV, the sign-off's 0.59 mV scaled with the power
+
+The spare cells take about 0.5 mW of it, the clock pins of their flops and
+their leaf buffers (the layout tool's power report with clock activity
+alone).
 
 With the estimate the block draws about 80 mA at 90 MHz. The chip grid may
 use the rest of the 36 mV up to the block's pins.
@@ -263,13 +267,13 @@ Their clock-to-output arcs carry no OCV derate while their setup and hold
 arcs do, so the top applies its 0.95 and 1.05 cell delay derates to the block
 as to any cell, and no derate to the checks. Timed so, at a generated top with
 the slow view, 19 ports of the four interfaces read within 10 ps of the same
-paths on the routed block (``make abstract_check``, run grade-1). At the
+paths on the routed block (``make abstract_check``, run spares-1). At the
 top a port's slack differs from the block's figure above by the block's mean
 clock arrival, since the budgets count from it.
 
 .. list-table:: Port timing at ss relative to the block's clock pins, from the
    slow abstract at a generated top and from the routed block (ns, run
-   grade-1)
+   spares-1)
    :header-rows: 1
 
    * - port
@@ -278,45 +282,45 @@ clock arrival, since the budgets count from it.
      - block
    * - ``pix_data[0]``
      - setup, hold
-     - -1.196, 2.580
-     - -1.196, 2.580
+     - -0.999, 2.279
+     - -0.999, 2.279
    * - ``pix_ready``
      - clock-to-output, late and early
-     - 5.436, 4.813
-     - 5.433, 4.814
+     - 5.122, 4.501
+     - 5.121, 4.502
    * - ``coef_data[0]``
      - setup, hold
-     - -1.477, 2.704
-     - -1.477, 2.704
+     - -1.105, 2.226
+     - -1.105, 2.226
    * - ``coef_ready``
      - clock-to-output, late and early
-     - 5.844, 5.136
-     - 5.841, 5.137
+     - 5.699, 4.963
+     - 5.697, 4.964
    * - ``out_ready``
      - setup, hold
-     - 1.728, 2.214
-     - 1.728, 2.214
+     - 1.665, 1.756
+     - 1.665, 1.756
    * - ``out_data[0]``
      - clock-to-output, late and early
-     - 5.314, 4.608
-     - 5.309, 4.609
+     - 4.882, 4.221
+     - 4.882, 4.222
    * - ``reg_addr[0]``
      - setup, hold (``reg_clk``)
-     - 0.941, 0.241
-     - 0.941, 0.241
+     - 0.863, 0.268
+     - 0.863, 0.268
    * - ``reg_rdata[31]``
      - clock-to-output, late and early (``reg_clk``)
-     - 3.834, 3.426
-     - 3.834, 3.428
+     - 3.303, 2.919
+     - 3.307, 2.923
 
 These figures belong to the block and do not depend on the clock period. A
 negative setup means that the data may reach the pin after the clock edge
 reaches ``clk``, because the block's own tree delays the edge at its
 registers. The largest difference over the 38 figures of the check is
-4.8 ps.
+3.8 ps.
 
 .. list-table:: Functional port budgets, worst setup slack at ss from run
-   grade-1
+   spares-1
    :header-rows: 1
 
    * - ports
@@ -329,29 +333,29 @@ registers. The largest difference over the 38 figures of the check is
      - ``clk``
      - 5.0
      - buf_4, 30 fF on ``pix_ready``
-     - +0.240
-     - +1.629
+     - +0.747
+     - +2.136
    * - ``coef_valid``, ``coef_data``, ``coef_ready``
      - ``clk``
      - 6.25
      - buf_8 (a repeater of the bus across the die), 50 fF on
        ``coef_ready``
-     - +0.340
-     - +1.729
+     - +0.879
+     - +2.268
    * - ``out_ready``, ``out_valid``, ``out_data``, ``out_row``, ``out_sof``,
        ``out_last``
      - ``clk``
      - 5.6
      - buf_4 on ``out_ready``, 20 fF (the framer's registers)
-     - +0.227
-     - +1.616
+     - +0.474
+     - +1.863
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
        ``reg_rdata``
      - ``reg_clk``
      - 20
      - buf_2, 40 fF
-     - +26.144
-     - +26.144
+     - +25.949
+     - +25.949
    * - ``scan_in``, ``scan_out``
      - ``clk``
      - half the period, 5.556 (6.25 at 80 MHz)
