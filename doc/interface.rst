@@ -8,12 +8,15 @@ registers. ``LANES`` is the number of correction lanes (8 in the signed-off
 block, 6 and 7 also legal). ``W`` is the number of words in a raw row,
 ``ceil(1024 / LANES)``: 128, 147 and 171 for 8, 7 and 6 lanes.
 
-The page describes release 2.0, which runs ``clk`` at 90 MHz and also meets
-the specification's 80 MHz. Its behaviour at the ports and registers is that
-of release 1.1 in every cycle. The coefficient frame marker, with
-``CONTROL.MARKER`` and ``STATUS.COEF_ALIGN``, came with release 1.1 (ECO 1)
-and is absent from release 1.0, which otherwise behaves the same (see
-section Coefficient frame marker). Port timing in ns is given in the
+The page describes release 2.2, a metal-only change on release 2.1.
+Releases 2.0 and 2.1 run ``clk`` at 90 MHz and also meet the
+specification's 80 MHz, and behave at the ports and registers as release
+1.1 in every cycle. Release 2.2 adds ``STATUS.STALLED`` (bit 14, see section
+Output stall flag) and is otherwise the same as release 2.1 in every cycle;
+in releases 1.0 to 2.1 ``STATUS`` bit 14 reads 0. The coefficient frame
+marker, with ``CONTROL.MARKER`` and ``STATUS.COEF_ALIGN``, came with release
+1.1 (ECO 1) and is absent from release 1.0, which otherwise behaves the same
+(see section Coefficient frame marker). Port timing in ns is given in the
 integration notes.
 
 Ports
@@ -399,7 +402,8 @@ Addresses are 32-bit word addresses. An address that is not listed reads as
      - ``STATUS``
      - R, W1C
      - 0x00000000
-     - bit 0 ``IDLE``, bit 1 ``IN_FRAME``, bits 8 to 13 sticky flags
+     - bit 0 ``IDLE``, bit 1 ``IN_FRAME``, bits 8 to 14 sticky flags
+       (bit 14 from release 2.2)
    * - 0x0003
      - ``FRAME_COUNT``
      - R
@@ -473,8 +477,12 @@ included.
      - ``COEF_ALIGN``
      - with ``MARKER`` at 1, a coefficient word was consumed whose marker
        disagreed with its position in the frame
+   * - 14
+     - ``STALLED``
+     - (release 2.2) ``out_valid`` was 1 and ``out_ready`` 0 at a rising
+       edge of ``clk``: the output was held (section Output stall flag)
 
-Bits 8 to 13 stay 1 until a write with 1 in that bit, and ``rst_n`` clears
+Bits 8 to 14 stay 1 until a write with 1 in that bit, and ``rst_n`` clears
 them. If a flag is set in the same cycle as it is cleared, it stays 1.
 Clearing ``MARKER`` does not clear ``COEF_ALIGN``. With the flag set and
 ``MARKER`` written 0, ``STATUS`` still reads bit 13 at 1 (0x2002 inside a
@@ -524,7 +532,9 @@ Accesses that meet
    * - ``HOLD`` cleared while a word with ``pix_sof`` waits
      - the word is accepted from the next cycle on
    * - a flag set while its clear is written
-     - the flag stays 1, ``COEF_ALIGN`` included
+     - the flag stays 1, ``COEF_ALIGN`` included; for ``STALLED`` the set
+       that meets a clear is the one from a stall one edge before the
+       clear takes effect (section Output stall flag)
    * - ``MARKER`` set in mid-frame
      - the coefficient words consumed from the edge after the write takes
        effect are checked, and those before are not; with correct markers
@@ -589,7 +599,8 @@ core takes the new frame's words once it has left reset.
      - ``CONTROL``, ``STATUS``, ``FRAME_COUNT`` and the geometry return to
        their reset values, and the table keeps its contents. ``MARKER``
        and ``COEF_ALIGN`` are 0 again, so the ``CONTROL`` write that
-       clears ``HOLD`` after the reset must be 0x2 to keep the check on
+       clears ``HOLD`` after the reset must be 0x2 to keep the check on.
+       ``STALLED`` is 0 at every edge of the core's reset
    * - register port
      - keeps running; a request waits until the core has left reset and is
        then carried out, so every access completes exactly once
@@ -609,8 +620,9 @@ core takes the new frame's words once it has left reset.
        leaving reset, and the core has finished any access that was in
        flight
    * - core
-     - keeps running, frames are not disturbed, and ``MARKER`` and
-       ``COEF_ALIGN`` keep their values
+     - keeps running, frames are not disturbed, and ``MARKER``,
+       ``COEF_ALIGN`` and ``STALLED`` keep their values (``STALLED`` is
+       still set by stalls during the port's reset)
 
 ``reg_rdata`` has no reset. The address, data and write flag of an access
 cross to the core in registers without reset, and so does the read data on its
@@ -625,6 +637,41 @@ With ``test_mode`` at 1 the register port's flip-flops are clocked from
 through, and every clock gate is open while ``scan_en`` is 1. All flip-flops
 then shift on ``clk`` in eight chains from ``scan_in[i]`` to ``scan_out[i]``.
 The memories' contents are not kept in test mode.
+
+Output stall flag
+-----------------
+
+The row latency bound of 16 cycles holds only while ``out_ready`` is 1.
+``STATUS.STALLED`` (bit 14, release 2.2) shows the chip's controller that
+the output framer held the output at least once since the flag was last
+cleared, so that a frame whose packet timing may have slipped can be found.
+It adds no port and changes no port timing.
+
+A stall is a rising edge of ``clk`` in functional operation at which
+``out_valid`` is 1 and ``out_ready`` is 0. The stall condition is carried
+to the register file in one register, so the flag follows a stall by two
+edges:
+
+- A stall at edge ``k`` sets the flag at edge ``k+1``. A register read
+  carried out at edge ``k+2`` or later (section Registers: the third rising
+  edge of ``clk`` after the ``reg_clk`` edge that took the request) returns
+  bit 14 at 1; a read carried out at edge ``k+1`` or before does not show
+  that stall.
+- A write with 1 in bit 14, carried out at edge ``c``, clears the flag at
+  edge ``c``. A stall at edge ``c-1`` sets it at edge ``c`` and wins over the
+  clear, so the flag is 1 after edge ``c``. A stall at edge ``c`` sets it
+  again at edge ``c+1``. A write with 0 in bit 14 leaves it alone.
+- ``rst_n``: the flag is 0 at every edge at which the core is in reset
+  (from the third rising edge after ``rst_n`` falls until the core leaves
+  reset). A stall at an edge at which the core is in reset, or at the edge
+  just before it enters reset, sets nothing. ``out_valid`` is 0 in reset,
+  so after reset the flag reads 0 until a word waits at the output.
+- ``reg_rst_n`` alone leaves the flag alone; a write cut by it is carried
+  out whole in the core or not at all, as every access is.
+
+Writes of 1 in bits 8 to 13 clear those flags as before, and a ``STATUS``
+write clears exactly the flags whose bits are 1. In releases up to 2.1 bit
+14 reads 0 and a write to it does nothing.
 
 Coefficient frame marker
 ------------------------
