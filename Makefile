@@ -178,6 +178,10 @@ final_picture: route
 
 include flow/views.mk
 include tests/tests.mk
+include eco/eco.mk
+include eco/bench.mk
+include eco/masks.mk
+include eco/picture.mk
 
 # Sign-off and the project's own checks
 
@@ -237,8 +241,10 @@ FOURSTATE_FINAL  ?= $(BUILD)/fourstate_final
 
 .PHONY: check_final signoff
 
+SPARE_USED ?=
+
 check_final: route macro_feeds
-	$(SPARE_CHECK) --def $(FINAL_DEF) --routed
+	$(SPARE_CHECK) --def $(FINAL_DEF) --routed $(if $(SPARE_USED),--used $(SPARE_USED))
 	$(PYTHON) scripts/check_cells.py $(FINAL_NETLIST)
 	$(PYTHON) scripts/check_cells.py $(FINAL_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config $(FLOW_CONFIG) \
@@ -275,11 +281,25 @@ lef_compare_bad: $(VIEWS_DIR)/$(TOP).lef scripts/compare_lef.py tests/cases/lef_
 # grade's 90 MHz on the one layout. Run with -k to see every miss.
 MARKER_CHECKS := marker_runs marker_release lockstep lockstep_bad model_marker_test model_marker_bad
 
-signoff: route views abstract_check clock_report clock_report_bad port_report path_groups clock_slew check_final \
-		check_floorplan_bad check_spares_bad spare_reach spare_reach_bad lef_compare_bad lanes fourstate \
+.PHONY: signoff_release21
+
+signoff_release21: route views abstract_check clock_report clock_report_bad port_report path_groups clock_slew \
+		check_final check_floorplan_bad check_spares_bad spare_reach spare_reach_bad lef_compare_bad lanes fourstate \
 		$(MARKER_CHECKS) $(MARKER_BENCH)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run $(SIGNOFF_90MHZ) -j $(SIGNOFF_CORES)
+
+# Release 2.2 follows on release 2.1's routed database once release 2.1 is
+# signed off: the ECO stage, its own checks and tests, then its two
+# configurations.
+ECO2_OWN_CHECKS := eco2_layout eco2_digest_check eco2_digest_bad eco2_checks eco2_paths eco2_spares_bad eco2_masks \
+	eco2_masks_bad eco2_picture eco2_picture_bad eco2_synth eco2_marker_bench eco2_stall_runs eco2_stall_release \
+	eco2_lockstep eco2_lockstep_bad eco2_model_test eco2_model_bad
+
+signoff: signoff_release21
+	$(MAKE) --no-print-directory $(ECO2_OWN_CHECKS)
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(ECO2_90MHZ) -j $(SIGNOFF_CORES)
 
 # What CI runs on every landing
 # Scan chains in the placed netlist: count, balance, ends, and a shift
@@ -293,7 +313,7 @@ fourstate:
 
 CI_STEPS := cells model_test function lanes check_cells_synth check_gates equivalence placed_timing \
 	place_checks check_floorplan check_floorplan_bad check_spares check_spares_bad check_cells_placed placed_equivalence check_scan_placed fourstate early \
-	bench_90mhz early_90mhz lockstep model_marker_test
+	bench_90mhz early_90mhz lockstep model_marker_test eco2_bench eco2_bench_90mhz eco2_lockstep eco2_model_test
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -346,4 +346,4 @@ spare_list: $(VIEWS_DIR)/$(TOP)_spares.csv
 
 $(VIEWS_DIR)/$(TOP)_spares.csv: $(FINAL_DB) scripts/spare_list.py scripts/check_spares.py
 	mkdir -p $(VIEWS_DIR)
-	$(PYTHON) scripts/spare_list.py --def $(FINAL_DEF) --output $@
+	$(PYTHON) scripts/spare_list.py --def $(FINAL_DEF) --output $@ $(if $(SPARE_USED),--used $(SPARE_USED))

@@ -272,6 +272,7 @@ def main():
     parser.add_argument("--macro-lef", required=True, help="LEF of the SRAM, for its size and pins")
     parser.add_argument("--stage", required=True, help="the spare stage's record of its cells")
     parser.add_argument("--routed", action="store_true", help="check the wiring of the tie nets too")
+    parser.add_argument("--used", help="CSV of the pins that a metal-only change uses (instance,pin,net)")
     args = parser.parse_args()
     try:
         return check(args)
@@ -307,11 +308,35 @@ def read_stage(path):
     return record
 
 
+def read_used(path):
+    """Pins of the spares that a metal-only change uses, with their nets."""
+    used = {}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error}")
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#") or line.startswith("instance,"):
+            continue
+        fields = line.split(",")
+        if len(fields) != 3 or not all(fields):
+            raise InputError(f"{path}:{number}: expected instance,pin,net: {line}")
+        inst, pin, net = fields
+        if (inst, pin) in used:
+            raise InputError(f"{path}:{number}: {inst} {pin} is listed twice")
+        used[(inst, pin)] = net
+    if not used:
+        raise InputError(f"{path}: no used spares")
+    return used
+
+
 def check(args):
     masters = read_lef([args.cell_lef, args.macro_lef])
     if SRAM not in masters:
         raise InputError(f"{args.macro_lef}: no {SRAM}")
     record = read_stage(args.stage)
+    used = read_used(args.used) if args.used else {}
+    used_cells = {inst for inst, _ in used}
     design = read_def(args.def_file, wiring_of=TIE_NET if args.routed else None)
     dbu = design["dbu"]
     components = design["components"]
@@ -514,6 +539,7 @@ def check(args):
 
     # Ties, gate inputs and outputs, flop data and enable
     tied = 0
+    checked_used = set()
     for (column, row), members in sorted(groups.items()):
         group = f"spare_{column}_{row}"
         ties = [name for name, cell in members.items() if cell == TIE]
@@ -531,21 +557,37 @@ def check(args):
             if name == tie:
                 continue
             master = masters[spares[name]["master"]]
+            # A used spare's listed pins are held to their listed nets, and
+            # its other pins to the base's state.
+            for (inst, pin), net in used.items():
+                if inst == name:
+                    checked_used.add((inst, pin))
+                    failures.check(pin_net.get((name, pin)) == net, "used",
+                                   f"{name} {pin} is on {pin_net.get((name, pin))}, the change lists {net}")
+                    if net == low:
+                        expected_low.add((name, pin))
+                    elif net == high:
+                        expected_high.add((name, pin))
             if cell in FLOPS:
-                expected_low.add((name, "D"))
-                failures.check(low is not None and pin_net.get((name, "D")) == low, "ties",
-                               f"{name} D is on {pin_net.get((name, 'D'))}, not {low}")
-                if "DE" in master["pins"]:
+                if (name, "D") not in used:
+                    expected_low.add((name, "D"))
+                    failures.check(low is not None and pin_net.get((name, "D")) == low, "ties",
+                                   f"{name} D is on {pin_net.get((name, 'D'))}, not {low}")
+                if "DE" in master["pins"] and (name, "DE") not in used:
                     expected_high.add((name, "DE"))
                     failures.check(high is not None and pin_net.get((name, "DE")) == high, "ties",
                                    f"{name} DE is on {pin_net.get((name, 'DE'))}, not {high}")
                 continue
             for pin in signal_pins(master, "INPUT"):
+                if (name, pin) in used:
+                    continue
                 tied += 1
                 expected_low.add((name, pin))
                 failures.check(low is not None and pin_net.get((name, pin)) == low, "ties",
                                f"{name} {pin} is on {pin_net.get((name, pin))}, not {low}")
             for pin in signal_pins(master, "OUTPUT"):
+                if (name, pin) in used:
+                    continue
                 failures.check((name, pin) not in pin_net, "ties",
                                f"{name} output {pin} is on {pin_net.get((name, pin))}, expected open")
         # Pins of absent components are reported with the netlist.
@@ -718,6 +760,10 @@ def check(args):
                        f"{name} is at {um(component['x']):.3f} {um(component['y']):.3f} {component['orient']}, "
                        f"the stage placed it at {entry['x']:.3f} {entry['y']:.3f} {entry['orient']}")
 
+    for inst, pin in sorted(set(used) - checked_used):
+        failures.add("used", f"{inst} {pin} is listed as used, but {inst} is no spare of the DEF")
+    if used:
+        print(f"used spares: {len(used_cells)} cells, {len(used)} pins held to the change's nets")
     print(f"checked: {len(flops)} flops on scan_en, chains and clk, {tied} gate and diode inputs, "
           f"{sum(len(sites) for sites in beside.values())} sites beside ties"
           + (f", {routed} tie nets' wiring" if args.routed else ""))

@@ -179,6 +179,12 @@ module fourstate_tb;
     join
     repeat (IDLE_CYCLES) @(negedge clk);
     access(1'b0, ADDR_STATUS, '0);
+    if ($isunknown(reg_rdata)) begin
+      errors++;
+      $display("%0t: STATUS reads %b", $time, reg_rdata);
+    end else begin
+      $display("STATUS reads %h", reg_rdata);
+    end
     repeat (20) @(negedge clk);
 
     foreach (unknown_cycles[name]) begin
