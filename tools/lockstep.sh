@@ -1,8 +1,8 @@
 #!/bin/sh
-# Lockstep of release 1.0 and the RTL of this checkout in Verilator
-# Usage: tools/lockstep.sh -w WORK_DIR [-c CYCLES] [-b BENCH.sv] -r 'RELEASE.sv...' -e 'HEAD.sv...' SEED...
+# Lockstep of an earlier release and the RTL under test in Verilator
+# Usage: tools/lockstep.sh -w WORK_DIR [-c CYCLES] [-d DEFINE] -r 'RELEASE.sv...' -e 'HEAD.sv...' SEED...
 # The release files must carry prefixed module names (scripts/prefix_modules.py).
-# The bench is tests/lockstep_tb.sv unless -b names another with the same top.
+# -d defines a macro of the bench (STALLED: release 2.1 against release 2.2).
 # Exit 0 when every seed passes, 1 when a seed reports a mismatch or error,
 # 2 when the build or a run breaks down without a verdict.
 
@@ -12,12 +12,12 @@ work=
 cycles=
 release=
 head=
-bench=
-while getopts w:c:b:r:e: option; do
+define=
+while getopts w:c:d:r:e: option; do
   case $option in
     w) work=$OPTARG ;;
     c) cycles=+cycles=$OPTARG ;;
-    b) bench=$OPTARG ;;
+    d) define=-D$OPTARG ;;
     r) release=$OPTARG ;;
     e) head=$OPTARG ;;
     *) exit 2 ;;
@@ -25,12 +25,11 @@ while getopts w:c:b:r:e: option; do
 done
 shift $((OPTIND - 1))
 if [ -z "$work" ] || [ -z "$release" ] || [ -z "$head" ] || [ $# -eq 0 ]; then
-  echo "usage: $0 -w WORK_DIR [-c CYCLES] [-b BENCH.sv] -r 'RELEASE.sv...' -e 'HEAD.sv...' SEED..." >&2
+  echo "usage: $0 -w WORK_DIR [-c CYCLES] [-d DEFINE] -r 'RELEASE.sv...' -e 'HEAD.sv...' SEED..." >&2
   exit 2
 fi
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-bench=${bench:-$root/tests/lockstep_tb.sv}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 mkdir -p "$work"
@@ -43,10 +42,10 @@ grep -q 'parameter VERBOSE = 0 ;' "$work/sram.v" || { echo "memory model: no VER
 # shows up as a difference.
 if ! taskset -c "${LOCKSTEP_CPUS:-0-3}" verilator --binary --timing --timescale 1ns/1ps -j 4 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-    -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+    -DFUNCTIONAL -DUNIT_DELAY= $define --x-initial unique --x-assign unique \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     --Mdir "$work/obj" --top-module lockstep_tb -o lockstep \
-    "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$work/sram.v" $release $head "$bench" \
+    "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$work/sram.v" $release $head "$root/tests/lockstep_tb.sv" \
     > "$work/build.log" 2>&1 || [ ! -x "$work/obj/lockstep" ]; then
   tail -20 "$work/build.log"
   echo "lockstep: build failed" >&2
