@@ -77,7 +77,7 @@ $(ECO2_RELEASE21) &: $(RTL_FILES) scripts/prefix_modules.py
 	$(PYTHON) scripts/prefix_modules.py --prefix release_ --out $(ECO2_LOCKSTEP_DIR)/release21 $(RTL_FILES)
 
 eco2_lockstep: $(ECO2_RELEASE21) $(ECO2_STAMP)
-	tools/lockstep.sh -w $(ECO2_LOCKSTEP_DIR)/run -c 300000 -b eco/lockstep_tb.sv -r "$(ECO2_RELEASE21)" \
+	tools/lockstep.sh -w $(ECO2_LOCKSTEP_DIR)/run -c 300000 -d STALLED -r "$(ECO2_RELEASE21)" \
 	  -e "$(ECO2_RTL)" $(ECO2_LOCKSTEP_SEEDS)
 
 # The bad case shows STALLED in bit 15 as well, applied to a copy of the
@@ -93,7 +93,7 @@ eco2_lockstep_bad: $(ECO2_RELEASE21) $(ECO2_STAMP)
 	  cmp -s $$file $$target || cp $$file $$target; \
 	done
 	status=0; \
-	tools/lockstep.sh -w $(ECO2_LOCKSTEP_DIR)/bad -c 300000 -b eco/lockstep_tb.sv -r "$(ECO2_RELEASE21)" \
+	tools/lockstep.sh -w $(ECO2_LOCKSTEP_DIR)/bad -c 300000 -d STALLED -r "$(ECO2_RELEASE21)" \
 	  -e "$(ECO2_LOCKSTEP_BAD)" 1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "lockstep on the bad case: exit $$status, expected 1 (a mismatch)"; exit 1; fi
 	grep -q '^MISMATCH .*: reg_rdata ' $(ECO2_LOCKSTEP_DIR)/bad/seed1.log

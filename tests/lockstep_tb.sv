@@ -1,4 +1,6 @@
-// Release 1.0 and the RTL of this checkout (head) side by side on one random stimulus, with MARKER at 0
+// An earlier release and the RTL under test (head) side by side on one random stimulus. By default the
+// earlier release is 1.0 and MARKER stays 0; with STALLED defined it is release 2.1 against release 2.2,
+// MARKER is set at random, and bit 14 of reg_rdata (STATUS.STALLED) is left out of the comparison.
 `timescale 1ns/1ps
 
 module lockstep_tb;
@@ -8,6 +10,9 @@ module lockstep_tb;
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CONTROL = 16'h0001;
   localparam logic [15:0] ADDR_STATUS = 16'h0002;
+`ifdef STALLED
+  localparam int STALLED = 14;
+`endif
   localparam logic [15:0] ADDR_FRAME_COUNT = 16'h0003;
   localparam logic [15:0] ADDR_GEOMETRY_BOTTOM = 16'h0010;
   localparam logic [15:0] ADDR_GEOMETRY_TOP = 16'h0011;
@@ -118,7 +123,7 @@ module lockstep_tb;
   task automatic mismatch(input string port, input logic [127:0] old_value, input logic [127:0] new_value);
     mismatches++;
     if (mismatches <= 20)
-      $display("MISMATCH at %0.3f ns, cycle %0d: %s release 1.0 %h, head %h", $realtime, cycle, port, old_value,
+      $display("MISMATCH at %0.3f ns, cycle %0d: %s release %h, head %h", $realtime, cycle, port, old_value,
                new_value);
   endtask
 
@@ -133,7 +138,13 @@ module lockstep_tb;
     if (old_out_sof !== new_out_sof) mismatch("out_sof", old_out_sof, new_out_sof);
     if (old_out_last !== new_out_last) mismatch("out_last", old_out_last, new_out_last);
     if (old_reg_ack !== new_reg_ack) mismatch("reg_ack", old_reg_ack, new_reg_ack);
+`ifdef STALLED
+    if (rdata_known && (old_reg_rdata[31:STALLED+1] !== new_reg_rdata[31:STALLED+1]
+                        || old_reg_rdata[STALLED-1:0] !== new_reg_rdata[STALLED-1:0]))
+      mismatch("reg_rdata", old_reg_rdata, new_reg_rdata);
+`else
     if (rdata_known && old_reg_rdata !== new_reg_rdata) mismatch("reg_rdata", old_reg_rdata, new_reg_rdata);
+`endif
     if (old_scan_out !== new_scan_out) mismatch("scan_out", old_scan_out, new_scan_out);
   endtask
 
@@ -320,6 +331,9 @@ module lockstep_tb;
   longint out_frames = 0;
 
   always @(negedge clk) begin
+`ifdef STALLED
+    if (comparing && new_out_valid === 1'b1 && !out_ready) stall_edges++;
+`endif
     if (comparing && new_out_valid === 1'b1 && out_ready) begin
       out_words++;
       if (new_out_sof) out_frames++;
@@ -343,6 +357,13 @@ module lockstep_tb;
   longint accesses = 0;
   longint reads = 0;
   longint cut_accesses = 0;
+`ifdef STALLED
+  longint stalled_reads = 0;
+  longint clear_reads = 0;
+  longint stalled_clears = 0;
+  longint stall_edges = 0;
+  bit cleared_since_read = 0;
+`endif
 
   // The port leaves reset on the third reg_clk edge and takes a request once it
   // has seen reg_req at 0, so a request waits six edges after reg_rst_n rises.
@@ -382,6 +403,19 @@ module lockstep_tb;
       reads++;
       rdata_known = 1;
     end
+`ifdef STALLED
+
+    // STALLED seen at 1, and at 0 after a clear with stalls around
+    if (address == ADDR_STATUS && !write) begin
+      if (read_data[STALLED] === 1'b1) stalled_reads++;
+      else if (cleared_since_read) clear_reads++;
+      cleared_since_read = 0;
+    end
+    if (address == ADDR_STATUS && write && data[STALLED]) begin
+      stalled_clears++;
+      cleared_since_read = 1;
+    end
+`endif
     reg_req = 0;
     reg_write = $urandom;
     reg_addr = $urandom;
@@ -410,11 +444,15 @@ module lockstep_tb;
     return value;
   endfunction
 
-  // CONTROL writes never set bit 1, MARKER
+  // CONTROL writes set MARKER (bit 1) at random only where both sides have it
   task automatic write_control(input bit hold);
     logic [31:0] unused;
     logic [31:0] value = $urandom;
+`ifdef STALLED
+    value[0] = hold;
+`else
     value[1:0] = {1'b0, hold};
+`endif
     access(1, ADDR_CONTROL, value, unused);
   endtask
 
@@ -438,7 +476,12 @@ module lockstep_tb;
       pick = $urandom_range(99);
       repeat ($urandom_range(40)) @(negedge reg_clk);
       if (pick < 25) access(0, ADDR_STATUS, 0, data);
+`ifdef STALLED
+      else if (pick < 30) access(1, ADDR_STATUS, $urandom, data);
+      else if (pick < 35) access(1, ADDR_STATUS, $urandom | 32'h0000_4000, data);
+`else
       else if (pick < 35) access(1, ADDR_STATUS, $urandom, data);
+`endif
       else if (pick < 42) write_control($urandom_range(3) == 0);
       else if (pick < 55) access(0, 16'($urandom_range(3)), 0, data);
       else if (pick < 60) access(0, ADDR_GEOMETRY_BOTTOM + 16'($urandom_range(1)), 0, data);
@@ -450,7 +493,9 @@ module lockstep_tb;
         logic [31:0] value;
         address = 16'($urandom);
         value = $urandom;
+`ifndef STALLED
         if (address == ADDR_CONTROL) value[1] = 1'b0;
+`endif
         access($urandom_range(1), address, value, data);
       end
       else begin
@@ -478,6 +523,11 @@ module lockstep_tb;
              seed, pixel_words, coef_words, short_rows, long_rows, stray_rows, short_frames);
     $display("lockstep seed %0d: %0d accesses (%0d reads, %0d cut by reg_rst_n), %0d rst_n and %0d reg_rst_n pulses",
              seed, accesses, reads, cut_accesses, core_resets, port_resets);
+`ifdef STALLED
+    $display("lockstep seed %0d: %0d stall edges, %0d STATUS writes with bit 14, %0d STATUS reads with STALLED at 1, %0d at 0 after such a write",
+             seed, stall_edges, stalled_clears, stalled_reads, clear_reads);
+    if (stalled_reads < 5 || clear_reads < 2) error("STALLED was not seen both set and cleared");
+`endif
     if (core_resets < 2 || port_resets < 2) error("the resets did not all happen");
     if (out_words < 10000 || accesses < 300) error("too little traffic to compare");
     if (!data_known || !rdata_known) error("out_data or reg_rdata was never compared");
