@@ -595,3 +595,80 @@ slow Liberty, and the sign-off command's help.
        ``sedfxtp_1``.
      - One of the two spare flops is ``sedfxtp_1``.
      - the spare check (mix)
+
+Release 2.2 review
+------------------
+
+The plan of release 2.2, the first metal-only change on release 2.1, was
+worked through the port timing of ``out_ready``, the clock insertion at the
+spare registers, the released testbench and the reset of a register without
+a reset pin, against release 2.1's constraints, layout, spare list and run
+records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - serious
+     - ``out_ready`` may change at a ``clk`` edge (0 ns of minimum input
+       delay), and a spare register's clock arrives about 1.27 ns later at
+       ff. A tap at the port buffer, through an inverter and a nand2 of an
+       east group into a spare register, takes about 0.15 ns, so hold would
+       miss by about 1.2 ns, and spare ``buf_4`` cells at about 0.06 ns each
+       cannot make that up.
+     - The stall condition is taken from ``out_valid``'s register output
+       and from a copy of the output queue's take signal behind two
+       inverters (``out_valid`` xor take), never from the port buffer's
+       net. Of the copies near the east group the one with the most setup
+       slack is taken, so the ``out_ready`` group's worst path keeps its
+       gates. The input budget counts from the mean clock arrival, so the
+       take signal arrives after the spare register's own leaf.
+     - run eco2-1: hold at ff in both modes on every new path against the
+       spare registers' own leaf buffers (+0.294 ns for ``out_ready`` to
+       the stall register), and the ``out_ready`` group's worst setup path
+       before and after; signoff's hold on both configurations
+   * - T2
+     - serious
+     - The released testbench drives random ``out_ready`` in its
+       backpressure tests. After a stall its next ``STATUS`` read returns
+       bit 14 at 1 where the released model expects 0, so the released
+       testbench fails unchanged on the ECO.
+     - The released tests run unchanged where they never read ``STATUS``
+       after a stall. A patch in eco/ gives the bench an edge-by-edge model
+       of the flag that checks bit 14 of every ``STATUS`` read and then
+       leaves the released checks bits 13 to 0, which says so in a comment.
+       Only the two backpressure runs read ``STATUS`` after a stall.
+     - the bench of both ECO configurations, and the run on release 2.1's
+       RTL in which only the backpressure runs and the stall runs fail,
+       each on ``STALLED`` alone (make eco2_stall_release)
+   * - T3
+     - minor
+     - The join into ``read_data[14]`` assumes a live next-value net; if no
+       readable register drove bit 14, synthesis would have removed it.
+     - None needed: ``FRAME_COUNT`` bit 14 and bit 14 of both geometry
+       registers drive it (an a221o). The ECO stage finds the net by query,
+       names it, and stops where it is missing.
+     - the ECO stage's connection report (run eco2-1)
+   * - T4
+     - minor
+     - With D = stall and not reset, the "not reset" term looks redundant
+       at the ports, since the reset lasts at least 16 edges and no access
+       is carried out in it, so its mutant could survive.
+     - None needed: the RTL patch writes the reset as a statement of its
+       own, so no mutant is drawn on the term, and the equivalence check
+       compares the netlist register by register with the RTL's synchronous
+       clear, which needs it.
+     - mutants and equivalence of the ECO configurations
+   * - T5
+     - minor
+     - The test list had no reset in each cycle of a ``STATUS`` write-1-to-
+       clear crossing between the clocks.
+     - Added: ``reg_rst_n`` at 16 points of such a write and ``rst_n`` at 24
+       ``clk`` points, with a write raised after each fall.
+     - the ECO's stall run ``stall_resets``

@@ -10,7 +10,9 @@ come in on the north edge. These notes give what the chip team needs to place
 and connect the block. Ports and registers are specified in the interface
 specification.
 
-The notes describe release 2.1, the tape-out base. It is release 2.0, which
+The notes describe release 2.2 on release 2.1, the tape-out base. Release
+2.2 is a metal-only change that adds ``STATUS.STALLED`` and changes nothing
+else at the ports (see Release 2.2). Release 2.1 is release 2.0, which
 runs ``clk`` at 90 MHz and replaces release 1.1 in the chip as it stands,
 with 36 groups of spare cells for later metal-only changes (see Spare
 cells). It keeps release 1.1's ports, pins and pin order, outline, macro
@@ -667,6 +669,95 @@ metal-only change in them keeps 80 MHz only, or needs base masks to keep
    * - coefficient inputs
      - +0.879
      - 1.20 ns (``mux2_2``)
+
+Release 2.2
+-----------
+
+Release 2.2 adds ``STATUS`` bit 14 ``STALLED``, a sticky flag set when the
+framer holds the output (``out_valid`` at 1 and ``out_ready`` at 0 at a
+``clk`` edge), cleared by a write of 1 in bit 14 and by ``rst_n``. It follows
+a stall by two edges (interface specification, section Output stall flag).
+No port, pin, budget or cycle of any other register changes, and the
+layout's cells and fill are release 2.1's, so the block's abstract, pin
+shapes and timing budgets stay as they were. The chip's controller can read
+the flag after each frame and clear it, to find the frames whose packets may
+have come later than the 16-cycle row latency.
+
+The masks to re-cut are ``mcon``, ``met1``, ``via``, ``met2``, ``via2``,
+``met3``, ``via3`` and ``met4``. A layer-by-layer XOR of release 2.1's and
+release 2.2's GDS (make eco2_masks) finds no difference on any other layer:
+wells, implants, diffusion, poly, ``licon``, ``li1``, ``via4`` and ``met5``
+are as taped out.
+
+The change uses 20 spares in 12 groups (the list of pins and nets is
+eco/spares_used.csv, and the spare list of the views marks the same cells).
+Each group began with 17 cells:
+
+.. list-table:: Spares used by release 2.2
+   :header-rows: 1
+
+   * - group
+     - used
+     - left
+   * - ``spare_14_1``
+     - ``xor2_2``, ``sdfxtp_1``, one ``buf_4``
+     - 14
+   * - ``spare_13_1``, ``12_2``, ``10_2``, ``9_1``, ``7_1``, ``6_2``,
+       ``5_2``, ``3_2``
+     - one ``buf_4`` each
+     - 16 each
+   * - ``spare_2_2``
+     - ``sedfxtp_1``, ``mux2_2``, ``nor2_2``, ``inv_2``, ``o21ai_2``,
+       ``a21oi_2``, one ``buf_4``
+     - 10
+   * - ``spare_1_2``
+     - both ``buf_4``
+     - 15
+   * - the other 24 groups
+     - none
+     - 17 each
+
+The band groups of row 1 and 2 from column 3 to 13 now hold one ``buf_4``
+where they held two, or none in ``spare_1_2``. A later change that needs a
+long wire along the band finds its repeaters in the groups that this one
+left whole, and the ``mux2_2`` and ``sedfxtp_1`` of ``spare_2_2`` are gone.
+
+The path groups' worst setup paths after the change, at 90 MHz on
+sign-off's extraction, moved by a few ps at most (run eco2-1):
+
+.. list-table:: Worst path of each group, setup at ss, 11.111 ns, sign-off's
+   extraction (make path_groups with sign-off's parasitics)
+   :header-rows: 1
+
+   * - group
+     - release 2.1 (spares-1)
+     - release 2.2 (eco2-1)
+   * - worst internal path (the lanes' multiply)
+     - +0.188
+     - +0.188
+   * - ``u_reorder`` replay control to ``u_gap``
+     - +0.258
+     - +0.257
+   * - ``out_ready`` to the input and output queues
+     - +0.474
+     - +0.467
+   * - pixel inputs
+     - +0.747
+     - +0.739
+   * - coefficient inputs
+     - +0.879
+     - +0.872
+   * - register port inputs, outputs (``reg_clk``)
+     - +25.949, +26.371
+     - +25.947, +26.370
+   * - worst half-cycle read
+     - +2.537
+     - +2.534
+
+The ``out_ready`` group lost 7 ps: the stall condition is taken from a copy
+of the take signal off its worst path, and the rest is the coupling of the
+new wires. The table of path groups below a spare's detour (Spare cells)
+holds for release 2.2 as well.
 
 Estimates
 ---------

@@ -1687,3 +1687,141 @@ Results
    * - static IR drop, 90 MHz, memories at 5 mW
      - 36 mV
      - 0.59 mV
+
+Release 2.2, STATUS.STALLED in metal
+------------------------------------
+
+Release 2.2 is the first change made in the metal and via layers alone on
+release 2.1, the tape-out base. It adds ``STATUS`` bit 14 ``STALLED``, a sticky
+flag that shows the chip's controller that the framer held the output
+(``out_valid`` at 1 and ``out_ready`` at 0 at a ``clk`` edge), since the row
+latency of 16 cycles is only promised without backpressure. The interface
+specification gives its exact edges (section Output stall flag). Every other
+port and register behaves as in release 2.1 in every cycle. The masks to
+re-cut are ``mcon``, ``met1`` to ``met4`` and ``via`` to ``via3``, and no
+cell, fill included, is added, removed, resized or moved.
+
+Function and RTL
+~~~~~~~~~~~~~~~~
+
+The RTL stays as released in 2.0 and 2.1. The change is eco/rtl.patch, which
+make applies to a copy, written register for register as the spares build
+it:
+
+- ``pcc_remap`` registers the stall condition (``out_valid`` and not the
+  queue's take signal) in one register without reset beside the output
+  queue. It is the one register on the long wire, so the flag follows a
+  stall by two edges. After reset it is 0 from the second edge on, since
+  ``out_valid`` is then 0.
+- ``pcc_regs`` holds the flag as a register with a load enable: it loads on
+  a stall, a clear (a ``STATUS`` write with bit 14 at 1) or the core reset,
+  and takes the stall unless in reset, so a set in the cycle of its clear
+  wins. The reset is written as a statement of its own (review T4).
+- The read of ``STATUS`` returns the flag in bit 14.
+
+The model and the testbench get patches of their own (eco/model.patch,
+eco/tb.patch), and the stall runs of the ECO are tests of the patched bench.
+
+Spares and tapped nets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage (flow/eco2.tcl) finds every spare and tapped net by query and
+names them in its connection report. It uses 20 spares in 12 groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - spares
+     - function
+   * - ``spare_14_1``, by ``out_valid``'s register
+     - ``xor2_2``, ``sdfxtp_1``, ``buf_4``
+     - stall condition (``out_valid`` xor take), its register, the first
+       repeater
+   * - ``spare_13_1``, ``12_2``, ``10_2``, ``9_1``, ``7_1``, ``6_2``,
+       ``5_2``, ``3_2``
+     - one ``buf_4`` each
+     - repeaters on the 1.77 mm to the register file
+   * - ``spare_1_2``, by the ``STATUS`` write decode
+     - two ``buf_4``
+     - repeat the write decode and ``access_wdata[14]`` towards the flag,
+       taking over their base loads east of the group
+   * - ``spare_2_2``, by ``read_data[14]``
+     - ``nor2_2``, ``inv_2``, ``o21ai_2``, ``a21oi_2``, ``sedfxtp_1``,
+       ``buf_4``, ``mux2_2``
+     - the flag (D and DE), its clear, the ``STATUS`` read select's buffer
+       and the read join
+
+The flag's register loads on DE = stall or clear or reset and takes
+D = stall and not reset. With quiet = not stall and not reset (a ``nor2``),
+DE is ``o21ai`` (write decode low, ``access_wdata[14]`` low; quiet) and D is
+``a21oi`` (quiet and the group's high tie; reset), which is not (quiet or
+reset). The read join is a ``mux2`` in front of ``read_data[14]``: with the
+``STATUS`` read select at 1 the base's next value of bit 14 is 0, since its
+AND terms select other addresses, so the mux gives the flag there and the
+base value everywhere else.
+
+The tapped nets are ``out_valid``'s register output, a copy of the take
+signal behind two inverters (review T1), the ``STATUS`` write decode (the
+nand2 shared by five flags' clear terms), ``access_wdata[14]``'s buffered
+copy, the core reset's local inverter in ``pcc_regs`` (high in reset, never
+the trunk), the ``STATUS`` read select (the term that joins ``COEF_ALIGN``
+into bit 13) and the next value of ``read_data[14]`` (review T3). The spare
+registers stay in their chains and on their own leaf buffers.
+
+Routing
+~~~~~~~
+
+The stage cuts the used spares' inputs from their ties and routes only the
+new and changed nets in a design read from DEF, in which every other net is
+held as special wiring (held route), on ``met1`` to ``met4``. Antennas are
+mended by the router's layer jumps within ``met4``; the check after the route
+passes, so no spare diode is used. A joined pin that the held wires shut in
+frees the held nets on ``met1`` over it, then on ``met2``; a violation that
+names a held net frees that net. The route of release 2.2 frees one net of
+each kind, 40 in all with the 38 that the change needs.
+
+The slew limit of 0.5 ns at ss decided most of the layout. The band's
+``met1`` and ``met3`` are full, so the new wires detour to about 1.8 times
+their span, and a ``buf_4`` drives about 280 um of span (120 fF) within the
+limit. The repeaters stand in the band groups of the chain whose longest
+span is shortest for their number; nine buffers keep the longest span at
+265 um. The weak base drivers that the change taps (an ``inv_2`` for the read
+select, a ``nand2_2`` for the write decode, an ``a221o_1`` for bit 14's next
+value) each missed the limit on a branch of 60 to 90 um to ``spare_2_2`` that
+the router took round the register file at two to three times its length.
+Two measures close it: a spare buffer takes over all the base loads of such
+a net, so that the base driver sees only the short way to the buffer, and a
+tapped base net whose pins span under 300 um gets a guide box over its pins
+in place of the global router's guides, which count the held wires as full
+gcells.
+
+Timing
+~~~~~~
+
+The stall register captures ``out_valid`` xor take at the east, so the long
+wire has a whole cycle: its setup slack is about 3.5 ns at 90 MHz. The take
+signal's copy was chosen for its setup slack (+0.88 ns against +0.35 ns on
+the layout tool's extraction for the other copy, which leads the
+``out_ready`` group's worst path). The ``out_ready`` group's worst path
+loses 9 ps on the layout tool's extraction (+0.344 to +0.335 ns). Hold at
+ff is met on every new path against the spare registers' own leaves, the
+least being +0.294 ns from ``out_ready`` to the stall register. Run eco2-1
+gives the paths before and after.
+
+Causes left in the taped-out base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change cannot mend what lies in the base layers. These are left
+in release 2.1 for the next base change:
+
+- An SRAM clock gate was resized after the tree was built and legalized 160
+  um from its place, which left 1.04 ns of slew on its leaf net. Release 2.1
+  mends it with a clock buffer beside the gate (the timing ECO), not at its
+  cause: the gate should be sized before the tree, or held in place when it
+  is resized.
+- ``reg_clk``'s mean insertion is 2.84% below release 1.1's at tt, against the
+  3% bound (G1), set by the size of the test clock mux and the port buffer.
+- Global routing of release 2.1 ends with 1,219 tracks over the adjusted
+  capacity against release 2.0's 576 (signoff/pending), so the band's
+  ``met1`` and ``met3`` are full, which makes every metal-only change detour.

@@ -204,3 +204,13 @@ capacity.
      - as spares-1
      - 0
      - 327,061 logic, 6,171 spares
+   * - `eco2-1 <eco2-1.rst>`_
+     - 96651cf to e319ec5
+     - release 2.2: STATUS.STALLED in metal on release 2.1 (20 spares, 40
+       nets routed), whole sign-off at 90 and 80 MHz, PASS both
+     - +0.189 (90 MHz), +1.578 (80 MHz)
+     - 0
+     - +0.075
+     - release 2.1's (no base layer changed)
+     - 0
+     - 327,061 logic, 6,171 spares (no cell added)
