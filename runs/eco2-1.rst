@@ -320,6 +320,45 @@ release 2.2's GDS:
 release 2.1's GDS, and the XOR fails on 18 base layers (diffusion, poly,
 ``li1`` among them), as it must.
 
+Tests
+-----
+
+The ECO configurations run the released testbench on the patched RTL and on
+the ECO's netlists, through eco/tb.patch. Of the released tests only
+``backpressure`` (seeds 6 and 12) drives ``out_ready`` low, so only it reads
+``STATUS`` after a stall; the patch gives the bench an edge-by-edge model of
+the flag that checks bit 14 of every ``STATUS`` read against the
+specification and then hands bits 13 to 0 to the released checks. Every other
+released test reads bit 14 at 0, as before (review T2). The bench passes in
+both configurations (16 of 16), with coverage of 99.8% of lines and 99.2% of
+branches and every drawn mutant caught (30 of 30 and 20 of 20); no drawn
+mutant landed on the flag's own registers.
+
+The ECO's own runs (``make eco2_stall_runs``, at 12.5 and 11.111 ns) are
+``stall_edges`` (stalls of one and of many cycles pinned 1 to 3 edges before
+a read and round a clear, the clear in the cycle of a set, writes of 0 and
+of other flags' bits), ``stall_ends`` (stalls at row and frame ends),
+``stall_resets`` (both resets at their minimum length from a random start,
+``rst_n`` alone in mid-stall, ``reg_rst_n`` alone, an access in the first
+cycle after each reset, and each reset at every cycle of a ``STATUS``
+write-1-to-clear crossing between the clocks, review T5) and
+``stall_workload`` (a full frame without backpressure reads 0 throughout, 40
+reads under random backpressure read 1). All eight pass; on release 2.1's RTL
+(``make eco2_stall_release``) the four stall runs and the two backpressure
+runs fail, each only on ``STALLED``, and the other ten released runs pass.
+
+The lockstep run (``make eco2_lockstep``, tests/lockstep_tb.sv with
+``STALLED`` defined) runs release 2.1's RTL and release 2.2's on one random
+stimulus with backpressure, resets, malformed input and register traffic for
+300,000 cycles on each of three seeds, and compares every output in every
+cycle but ``reg_rdata[14]``: no mismatch, with 6,490 to 38,345 stall edges,
+70 to 168 ``STATUS`` writes with bit 14, and ``STALLED`` read both at 1 and
+at 0 after a clear on each seed. ``make eco2_lockstep_bad`` lets the flag
+show in bit 15 as well, and the run fails on ``reg_rdata``. The model's stall
+tests (``make eco2_model_test``, 29 cases) pass, and ``make eco2_model_bad``,
+where a clear beats a set in its cycle, fails on exactly the two cases that
+pin it.
+
 Not done
 --------
 
@@ -331,3 +370,10 @@ Not done
   keeps its width but no rule; DRC passes, and the clock report above shows
   the effect on insertion.
 - The net count meets its goal of 40 with nothing to spare.
+- The stall runs are an extra bench of the ECO configurations, so they count
+  for coverage and mutants but not at a release, where the design's own
+  bench binds; there bit 14 is checked through the backpressure runs alone.
+- Reads that the released tests make are pinned to a window of about two
+  edges, and a read whose window holds a change of the flag is left open
+  (16 reads in one run of ``stall_resets``); the stall runs pin each case to
+  its edge.
