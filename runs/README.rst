@@ -214,3 +214,14 @@ capacity.
      - release 2.1's (no base layer changed)
      - 0
      - 327,061 logic, 6,171 spares (no cell added)
+   * - `release-2.2 <release-2.2.rst>`_
+     - 7c0bfa6
+     - ``make signoff`` from a clean checkout, PASS for release 2.1 and for
+       release 2.2 at 90 and 80 MHz; ``--release`` PASS on both of release
+       2.2's configurations
+     - +0.189 (90 MHz), +1.578 (80 MHz)
+     - 0
+     - +0.075
+     - as eco2-1
+     - 0
+     - as eco2-1
