@@ -11,7 +11,10 @@ and hands the output framer a 1036 x 516 virtual frame. It is one flat block,
 (``sky130_sram_1kbyte_1rw1r_32x256_8``), on the fab's approved cell list.
 Release 2.0 is built and closed at 90 MHz and signed off on the same layout
 both at 90 MHz and at the specification's 80 MHz (see Release 2.0, the 90 MHz
-grade).
+grade). Release 2.1 adds spare cells for later metal-only changes, and
+release 2.2, the first of them, adds ``STATUS.STALLED`` in metal and vias on
+release 2.1's layout (see Release 2.1, spare cells, and Release 2.2,
+STATUS.STALLED in metal).
 
 The ports, registers and every outcome that can be seen from outside are in
 the interface specification (doc/interface.rst). This document gives the
@@ -1778,8 +1781,9 @@ held as special wiring (held route), on ``met1`` to ``met4``. Antennas are
 mended by the router's layer jumps within ``met4``; the check after the route
 passes, so no spare diode is used. A joined pin that the held wires shut in
 frees the held nets on ``met1`` over it, then on ``met2``; a violation that
-names a held net frees that net. The route of release 2.2 frees one net of
-each kind, 40 in all with the 38 that the change needs.
+names a held net frees that net. The route of release 2.2 frees one held
+net, for a spacing violation against the tapped copy of the take signal, 40
+in all with the 39 that the change needs.
 
 The slew limit of 0.5 ns at ss decided most of the layout. The band's
 ``met1`` and ``met3`` are full, so the new wires detour to about 1.8 times

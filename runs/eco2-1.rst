@@ -56,8 +56,8 @@ spare pin that it joins:
      spare_9_1 spare_7_1 spare_6_2 spare_5_2 spare_3_2
 
 The change uses 20 spares in 12 groups (eco/spares_used.csv, written by
-``make eco2_used_list`` from the report) and routes 38 new and changed nets;
-the route freed two more (below), 40 in all. The spare check holds the final
+``make eco2_used_list`` from the report) and routes 39 new and changed nets;
+the route freed one more (below), 40 in all. The spare check holds the final
 layout to the list and every other spare to release 2.1's state, and passes.
 ``make eco2_spares_bad`` leaves the read join's ``mux2_2`` out of the list,
 and the check fails on its four pins alone.
@@ -159,9 +159,9 @@ Route
 -----
 
 The held route of the release keeps 32,219 nets as special wiring and routes
-40. The first try found ``spare_2_2_nor2_2_1/Y`` shut in by held wires,
-which is why the flag's next value uses the ``a21oi``; the release's try 1
-left three violations round ``net15420``, the take signal's copy, against
+40. In attempt 7 the first try had found ``spare_2_2_nor2_2_1/Y`` shut in by
+held wires (three held nets freed), which is why the flag's next value uses
+the ``a21oi``. The release's try 1 left three violations round ``net15420``, the take signal's copy, against
 the held ``net15995`` (metal spacing on met1 and met2 by the load pin of
 ``rebuffer3054``), and try 2 routed ``net15995`` again as well and ended
 with none. The antenna check passes after the route, with the router's
