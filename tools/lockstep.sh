@@ -1,8 +1,8 @@
 #!/bin/sh
 # Lockstep of an earlier release and the RTL under test in Verilator
-# Usage: tools/lockstep.sh -w WORK_DIR [-c CYCLES] [-d DEFINE] -r 'RELEASE.sv...' -e 'HEAD.sv...' SEED...
+# Usage: tools/lockstep.sh -w WORK_DIR [-c CYCLES] [-d DEFINE]... -r 'RELEASE.sv...' -e 'HEAD.sv...' SEED...
 # The release files must carry prefixed module names (scripts/prefix_modules.py).
-# -d defines a macro of the bench (STALLED: release 2.1 against release 2.2).
+# -d defines a macro of the bench (MARKER_TRAFFIC, WITHOUT_STALLED), once for each.
 # Exit 0 when every seed passes, 1 when a seed reports a mismatch or error,
 # 2 when the build or a run breaks down without a verdict.
 
@@ -17,7 +17,7 @@ while getopts w:c:d:r:e: option; do
   case $option in
     w) work=$OPTARG ;;
     c) cycles=+cycles=$OPTARG ;;
-    d) define=-D$OPTARG ;;
+    d) define="$define -D$OPTARG" ;;
     r) release=$OPTARG ;;
     e) head=$OPTARG ;;
     *) exit 2 ;;
@@ -25,7 +25,7 @@ while getopts w:c:d:r:e: option; do
 done
 shift $((OPTIND - 1))
 if [ -z "$work" ] || [ -z "$release" ] || [ -z "$head" ] || [ $# -eq 0 ]; then
-  echo "usage: $0 -w WORK_DIR [-c CYCLES] [-d DEFINE] -r 'RELEASE.sv...' -e 'HEAD.sv...' SEED..." >&2
+  echo "usage: $0 -w WORK_DIR [-c CYCLES] [-d DEFINE]... -r 'RELEASE.sv...' -e 'HEAD.sv...' SEED..." >&2
   exit 2
 fi
 
