@@ -178,10 +178,6 @@ final_picture: route
 
 include flow/views.mk
 include tests/tests.mk
-include eco/eco.mk
-include eco/bench.mk
-include eco/masks.mk
-include eco/picture.mk
 
 # Sign-off and the project's own checks
 
@@ -200,15 +196,15 @@ cells: $(DONT_USE)
 model_test:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
-# Testbench and marker runs on the RTL, then coverage and mutants, at 80 MHz;
-# the lock, design and bench at 90 MHz
-bench: $(MARKER_BENCH)
+# Testbench on the RTL, then coverage and mutants, at 80 MHz; the lock,
+# design and bench at 90 MHz
+bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_bench
 
-function: $(MARKER_BENCH)
+function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_function
 
-bench_90mhz: $(MARKER_BENCH)
+bench_90mhz:
 	$(SIGNOFF) run $(SIGNOFF_90MHZ) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_bench_90mhz
 
 # Constraints and taps on the placed design, in both configurations
@@ -279,27 +275,14 @@ lef_compare_bad: $(VIEWS_DIR)/$(TOP).lef scripts/compare_lef.py tests/cases/lef_
 # Everything from the sources to GDS, the hand-off views, the project's own
 # checks, and the sign-off command at the specification's 80 MHz and at the
 # grade's 90 MHz on the one layout. Run with -k to see every miss.
-MARKER_CHECKS := marker_runs marker_release lockstep lockstep_bad model_marker_test model_marker_bad
+RELEASE_CHECKS := marker_runs marker_release stall_runs stall_release lockstep lockstep_bad lockstep22 lockstep22_bad \
+	model_marker_test model_marker_bad model_stall_test model_stall_bad
 
-.PHONY: signoff_release21
-
-signoff_release21: route views abstract_check clock_report clock_report_bad port_report path_groups clock_slew \
+signoff: route views abstract_check clock_report clock_report_bad port_report path_groups clock_slew \
 		check_final check_floorplan_bad check_spares_bad spare_reach spare_reach_bad lef_compare_bad lanes fourstate \
-		$(MARKER_CHECKS) $(MARKER_BENCH)
+		$(RELEASE_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run $(SIGNOFF_90MHZ) -j $(SIGNOFF_CORES)
-
-# Release 2.2 follows on release 2.1's routed database once release 2.1 is
-# signed off: the ECO stage, its own checks and tests, then its two
-# configurations.
-ECO2_OWN_CHECKS := eco2_layout eco2_digest_check eco2_digest_bad eco2_checks eco2_paths eco2_spares_bad eco2_masks \
-	eco2_masks_bad eco2_picture eco2_picture_bad eco2_synth eco2_marker_bench eco2_stall_runs eco2_stall_release \
-	eco2_lockstep eco2_lockstep_bad eco2_model_test eco2_model_bad
-
-signoff: signoff_release21
-	$(MAKE) --no-print-directory $(ECO2_OWN_CHECKS)
-	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run $(ECO2_90MHZ) -j $(SIGNOFF_CORES)
 
 # What CI runs on every landing
 # Scan chains in the placed netlist: count, balance, ends, and a shift
@@ -313,7 +296,7 @@ fourstate:
 
 CI_STEPS := cells model_test function lanes check_cells_synth check_gates equivalence placed_timing \
 	place_checks check_floorplan check_floorplan_bad check_spares check_spares_bad check_cells_placed placed_equivalence check_scan_placed fourstate early \
-	bench_90mhz early_90mhz lockstep model_marker_test eco2_bench eco2_bench_90mhz eco2_lockstep eco2_model_test
+	bench_90mhz early_90mhz lockstep lockstep22 model_marker_test model_stall_test
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -40,8 +40,8 @@
       "+test=registers +seed=8 +reg_period_ns=50.3",
       "+test=resets +seed=9 +reg_period_ns=50.3",
       "+test=malformed +seed=10",
-      "+test=resets +seed=11 +reg_period_ns=49.8 +reg_phase_ns=3.9",
-      "+test=backpressure +seed=12 +geometry_bottom=04567 +geometry_top=03210 +reg_phase_ns=31.1"
+      "+test=marker_errors +seed=24",
+      "+test=stall_resets +seed=33 +reg_period_ns=50.3 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",

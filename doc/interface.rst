@@ -8,15 +8,14 @@ registers. ``LANES`` is the number of correction lanes (8 in the signed-off
 block, 6 and 7 also legal). ``W`` is the number of words in a raw row,
 ``ceil(1024 / LANES)``: 128, 147 and 171 for 8, 7 and 6 lanes.
 
-The page describes release 2.2, a metal-only change on release 2.1.
-Releases 2.0 and 2.1 run ``clk`` at 90 MHz and also meet the
-specification's 80 MHz, and behave at the ports and registers as release
-1.1 in every cycle. Release 2.2 adds ``STATUS.STALLED`` (bit 14, see section
-Output stall flag) and is otherwise the same as release 2.1 in every cycle;
-in releases 1.0 to 2.1 ``STATUS`` bit 14 reads 0. The coefficient frame
-marker, with ``CONTROL.MARKER`` and ``STATUS.COEF_ALIGN``, came with release
-1.1 (ECO 1) and is absent from release 1.0, which otherwise behaves the same
-(see section Coefficient frame marker). Port timing in ns is given in the
+The page describes release 3.0, which behaves at the ports and registers as
+release 2.2 in every cycle. Releases 2.0 to 2.2 run ``clk`` at 90 MHz and
+also meet the specification's 80 MHz. ``STATUS.STALLED`` (bit 14, see
+section Output stall flag) came with release 2.2, and in releases 1.0 to
+2.1 bit 14 reads 0. The coefficient frame marker, with ``CONTROL.MARKER``
+and ``STATUS.COEF_ALIGN``, came with release 1.1 and is absent from release
+1.0, which otherwise behaves the same (see section Coefficient frame
+marker). Port timing in ns is given in the
 integration notes.
 
 Ports
@@ -403,7 +402,6 @@ Addresses are 32-bit word addresses. An address that is not listed reads as
      - R, W1C
      - 0x00000000
      - bit 0 ``IDLE``, bit 1 ``IN_FRAME``, bits 8 to 14 sticky flags
-       (bit 14 from release 2.2)
    * - 0x0003
      - ``FRAME_COUNT``
      - R
@@ -479,7 +477,7 @@ included.
        disagreed with its position in the frame
    * - 14
      - ``STALLED``
-     - (release 2.2) ``out_valid`` was 1 and ``out_ready`` 0 at a rising
+     - ``out_valid`` was 1 and ``out_ready`` 0 at a rising
        edge of ``clk``: the output was held (section Output stall flag)
 
 Bits 8 to 14 stay 1 until a write with 1 in that bit, and ``rst_n`` clears
@@ -642,7 +640,7 @@ Output stall flag
 -----------------
 
 The row latency bound of 16 cycles holds only while ``out_ready`` is 1.
-``STATUS.STALLED`` (bit 14, release 2.2) shows the chip's controller that
+``STATUS.STALLED`` (bit 14) shows the chip's controller that
 the output framer held the output at least once since the flag was last
 cleared, so that a frame whose packet timing may have slipped can be found.
 It adds no port and changes no port timing.
@@ -669,9 +667,8 @@ edges:
 - ``reg_rst_n`` alone leaves the flag alone; a write cut by it is carried
   out whole in the core or not at all, as every access is.
 
-Writes of 1 in bits 8 to 13 clear those flags as before, and a ``STATUS``
-write clears exactly the flags whose bits are 1. In releases up to 2.1 bit
-14 reads 0 and a write to it does nothing.
+A ``STATUS`` write clears exactly the flags whose bits are 1. In releases
+up to 2.1 bit 14 reads 0 and a write to it does nothing.
 
 Coefficient frame marker
 ------------------------
@@ -749,9 +746,10 @@ Equivalence with release 1.0
 
 In functional mode, from reset and as long as ``MARKER`` has not been set
 since (every ``CONTROL`` write with bit 1 at 0), the block behaves cycle for
-cycle as release 1.0 at every output port and in every register. ``CONTROL``
-bit 1 and ``STATUS`` bit 13 then read 0, as in release 1.0, where bit 1
-ignores writes and neither bit is ever 1. The claim is limited to ``MARKER``
-never set because a flag set while the check was on is kept after
-``MARKER`` is cleared. Scan mode differs: the marker's five flops are on the
-scan chains, which are longer than in release 1.0.
+cycle as release 1.0 at every output port and in every register, except
+``STATUS`` bit 14 (section Output stall flag). ``CONTROL`` bit 1 and
+``STATUS`` bit 13 then read 0, as in release 1.0, where bit 1 ignores writes
+and neither bit is ever 1. The claim is limited to ``MARKER`` never set
+because a flag set while the check was on is kept after ``MARKER`` is
+cleared. Scan mode differs: the marker's and the stall flag's flops are on
+the scan chains, which are longer than in release 1.0.

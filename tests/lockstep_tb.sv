@@ -1,6 +1,7 @@
-// An earlier release and the RTL under test (head) side by side on one random stimulus. By default the
-// earlier release is 1.0 and MARKER stays 0; with STALLED defined it is release 2.1 against release 2.2,
-// MARKER is set at random, and bit 14 of reg_rdata (STATUS.STALLED) is left out of the comparison.
+// An earlier release and the RTL under test (head) side by side on one random stimulus. By default
+// MARKER stays 0 and every output is compared. MARKER_TRAFFIC sets MARKER at random and clears STATUS bit 14
+// (STALLED) at random, for an earlier release with both; WITHOUT_STALLED leaves bit 14 of reg_rdata out of
+// the comparison, for a release before STALLED.
 `timescale 1ns/1ps
 
 module lockstep_tb;
@@ -10,9 +11,7 @@ module lockstep_tb;
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CONTROL = 16'h0001;
   localparam logic [15:0] ADDR_STATUS = 16'h0002;
-`ifdef STALLED
   localparam int STALLED = 14;
-`endif
   localparam logic [15:0] ADDR_FRAME_COUNT = 16'h0003;
   localparam logic [15:0] ADDR_GEOMETRY_BOTTOM = 16'h0010;
   localparam logic [15:0] ADDR_GEOMETRY_TOP = 16'h0011;
@@ -138,7 +137,7 @@ module lockstep_tb;
     if (old_out_sof !== new_out_sof) mismatch("out_sof", old_out_sof, new_out_sof);
     if (old_out_last !== new_out_last) mismatch("out_last", old_out_last, new_out_last);
     if (old_reg_ack !== new_reg_ack) mismatch("reg_ack", old_reg_ack, new_reg_ack);
-`ifdef STALLED
+`ifdef WITHOUT_STALLED
     if (rdata_known && (old_reg_rdata[31:STALLED+1] !== new_reg_rdata[31:STALLED+1]
                         || old_reg_rdata[STALLED-1:0] !== new_reg_rdata[STALLED-1:0]))
       mismatch("reg_rdata", old_reg_rdata, new_reg_rdata);
@@ -331,7 +330,7 @@ module lockstep_tb;
   longint out_frames = 0;
 
   always @(negedge clk) begin
-`ifdef STALLED
+`ifdef MARKER_TRAFFIC
     if (comparing && new_out_valid === 1'b1 && !out_ready) stall_edges++;
 `endif
     if (comparing && new_out_valid === 1'b1 && out_ready) begin
@@ -357,7 +356,7 @@ module lockstep_tb;
   longint accesses = 0;
   longint reads = 0;
   longint cut_accesses = 0;
-`ifdef STALLED
+`ifdef MARKER_TRAFFIC
   longint stalled_reads = 0;
   longint clear_reads = 0;
   longint stalled_clears = 0;
@@ -403,7 +402,7 @@ module lockstep_tb;
       reads++;
       rdata_known = 1;
     end
-`ifdef STALLED
+`ifdef MARKER_TRAFFIC
 
     // STALLED seen at 1, and at 0 after a clear with stalls around
     if (address == ADDR_STATUS && !write) begin
@@ -448,7 +447,7 @@ module lockstep_tb;
   task automatic write_control(input bit hold);
     logic [31:0] unused;
     logic [31:0] value = $urandom;
-`ifdef STALLED
+`ifdef MARKER_TRAFFIC
     value[0] = hold;
 `else
     value[1:0] = {1'b0, hold};
@@ -476,7 +475,7 @@ module lockstep_tb;
       pick = $urandom_range(99);
       repeat ($urandom_range(40)) @(negedge reg_clk);
       if (pick < 25) access(0, ADDR_STATUS, 0, data);
-`ifdef STALLED
+`ifdef MARKER_TRAFFIC
       else if (pick < 30) access(1, ADDR_STATUS, $urandom, data);
       else if (pick < 35) access(1, ADDR_STATUS, $urandom | 32'h0000_4000, data);
 `else
@@ -493,7 +492,7 @@ module lockstep_tb;
         logic [31:0] value;
         address = 16'($urandom);
         value = $urandom;
-`ifndef STALLED
+`ifndef MARKER_TRAFFIC
         if (address == ADDR_CONTROL) value[1] = 1'b0;
 `endif
         access($urandom_range(1), address, value, data);
@@ -523,7 +522,7 @@ module lockstep_tb;
              seed, pixel_words, coef_words, short_rows, long_rows, stray_rows, short_frames);
     $display("lockstep seed %0d: %0d accesses (%0d reads, %0d cut by reg_rst_n), %0d rst_n and %0d reg_rst_n pulses",
              seed, accesses, reads, cut_accesses, core_resets, port_resets);
-`ifdef STALLED
+`ifdef MARKER_TRAFFIC
     $display("lockstep seed %0d: %0d stall edges, %0d STATUS writes with bit 14, %0d STATUS reads with STALLED at 1, %0d at 0 after such a write",
              seed, stall_edges, stalled_clears, stalled_reads, clear_reads);
     if (stalled_reads < 5 || clear_reads < 2) error("STALLED was not seen both set and cleared");

@@ -1,4 +1,4 @@
-"""Checks STATUS.STALLED (release 2.2) of the reference model against the traces in tests/cases/stall."""
+"""Checks STATUS.STALLED of the reference model against the traces in tests/cases/stall."""
 
 import importlib.util
 import json
@@ -11,14 +11,14 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = sorted((ROOT / "tests" / "cases" / "stall").glob("*.json"))
 DATA_CASES = sorted((ROOT / "tests" / "cases").glob("*.json"))
 
-# The patched model, made by make from eco/model.patch, and release 2.1's model
-MODEL_PATH = Path(os.environ.get("PCC_MODEL", ROOT / "build" / "eco2" / "src" / "model" / "pcc_model.py"))
-RELEASED_MODEL = Path(os.environ.get("PCC_RELEASE_MODEL", ROOT / "model" / "pcc_model.py"))
+# The model under test, and release 2.1's model, which make takes from its commit
+MODEL_PATH = Path(os.environ.get("PCC_MODEL", ROOT / "model" / "pcc_model.py"))
+RELEASED_MODEL = Path(os.environ.get("PCC_RELEASE_MODEL", ROOT / "build" / "release_2.1" / "model" / "pcc_model.py"))
 
 
 def load_module(path, name):
     if not path.is_file():
-        pytest.fail("model %s not found; make eco2_model_test makes the patched copy" % path, pytrace=False)
+        pytest.fail("model %s not found; make release21_src takes release 2.1's model from its commit" % path, pytrace=False)
     spec = importlib.util.spec_from_file_location(name, path)
     module = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(module)

@@ -1,8 +1,8 @@
-# Frame marker runs, the lockstep run against release 1.0 and the marker
-# model tests
+# Marker and stall runs, the lockstep runs against releases 1.0 and 2.2, and
+# the model's marker and stall tests
 
-.PHONY: release10_src marker_bench marker_runs marker_release lockstep lockstep_bad \
-	model_marker_test model_marker_bad
+.PHONY: release10_src release21_src release22_src marker_runs marker_release stall_runs stall_release \
+	lockstep lockstep_bad lockstep22 lockstep22_bad model_marker_test model_marker_bad model_stall_test model_stall_bad
 
 # Release 1.0's sources
 # They are taken from release 1.0's commit by git at build time, and none is
@@ -30,42 +30,67 @@ RELEASE10_FILES   := $(shell git show $(RELEASE_1_0):design.json 2>/dev/null \
 RELEASE10_RTL      = $(addprefix $(RELEASE10_DIR)/,$(RELEASE10_FILES))
 RELEASE10_PREFIXED = $(addprefix $(RELEASE10_DIR)/prefixed/release_,$(notdir $(RELEASE10_FILES)))
 
-# Marker bench
-# The marker runs go at both core periods, 12.5 and 11.111 ns.
-# The released testbench is locked, so the marker runs stand in a copy of it
-# with the marker tests added, written here from tests/marker_tb.patch. The
-# sign-off configurations run it as their extra bench with the same plusargs.
-MARKER_DIR   := $(BUILD)/marker
-MARKER_BENCH := $(MARKER_DIR)/marabou_pcc_tb.sv
+# Releases 2.1 and 2.2
+# Release 2.2 is release 2.1's RTL and model with the patches of its commit
+# applied, so both are taken from that commit by git at build time.
+RELEASE_2_2     := 7c0bfa6
+RELEASE21_DIR   := $(BUILD)/release_2.1
+RELEASE22_DIR   := $(BUILD)/release_2.2
+RELEASE2_FILES  := $(shell git show $(RELEASE_2_2):design.json 2>/dev/null \
+	| $(PYTHON) -c "import json,sys; print(' '.join(json.load(sys.stdin)['files']))" 2>/dev/null)
+RELEASE21_RTL      = $(addprefix $(RELEASE21_DIR)/,$(RELEASE2_FILES))
+RELEASE21_MODEL   := $(RELEASE21_DIR)/model/pcc_model.py
+RELEASE22_PREFIXED = $(addprefix $(RELEASE22_DIR)/prefixed/release_,$(notdir $(RELEASE2_FILES)))
+
+release21_src:
+	@git cat-file -e $(RELEASE_2_2)^{commit} 2>/dev/null \
+	  || { echo "release 2.2's commit $(RELEASE_2_2) is not in this checkout's history, which the lockstep and" \
+	       "stall tests need; fetch the whole history (git fetch --unshallow)"; exit 1; }
+	mkdir -p $(RELEASE21_DIR)/rtl $(RELEASE21_DIR)/model
+	for file in $(RELEASE2_FILES) model/pcc_model.py; do \
+	  git show $(RELEASE_2_2):$$file > $(RELEASE21_DIR)/$$file.new; \
+	  cmp -s $(RELEASE21_DIR)/$$file.new $(RELEASE21_DIR)/$$file && rm $(RELEASE21_DIR)/$$file.new \
+	    || mv $(RELEASE21_DIR)/$$file.new $(RELEASE21_DIR)/$$file; \
+	done
+
+release22_src: release21_src
+	rm -rf $(RELEASE22_DIR)/new
+	mkdir -p $(RELEASE22_DIR)/new $(RELEASE22_DIR)/prefixed
+	cp -r $(RELEASE21_DIR)/rtl $(RELEASE21_DIR)/model $(RELEASE22_DIR)/new/
+	for patch in eco/rtl.patch eco/model.patch; do \
+	  git show $(RELEASE_2_2):$$patch | patch --batch --forward --no-backup-if-mismatch -p1 -d $(RELEASE22_DIR)/new \
+	    || { echo "$$patch of release 2.2 does not apply"; exit 1; }; \
+	done
+	$(PYTHON) scripts/prefix_modules.py --prefix release_ --out $(RELEASE22_DIR)/prefixed.new \
+	  $(addprefix $(RELEASE22_DIR)/new/,$(RELEASE2_FILES))
+	for file in $(RELEASE22_DIR)/prefixed.new/*.sv; do \
+	  target=$(RELEASE22_DIR)/prefixed/$$(basename $$file); \
+	  cmp -s $$file $$target || cp $$file $$target; \
+	done
+	rm -rf $(RELEASE22_DIR)/prefixed.new
+
+# Marker and stall runs
+# The testbench holds every run. The sign-off configurations take twelve of
+# them as the design's bench and the other nine as their extra bench; make
+# signoff runs the marker and stall runs here as well, at both core periods.
 MARKER_RUNS  := '+test=marker_aligned +seed=21' '+test=marker_reset +seed=22' '+test=marker_restart +seed=23' \
 	'+test=marker_errors +seed=24' '+test=marker_clear +seed=25'
 MARKER_FLAG_RUNS := marker_reset marker_restart marker_errors marker_clear
+MARKER_DIR   := $(BUILD)/marker
+BENCH_FILE   := tb/marabou_pcc_tb.sv
 
-$(STAMPS)/marker_bench.stamp: tb/marabou_pcc_tb.sv tests/marker_tb.patch FORCE
-	$(content_stamp)
-
-$(MARKER_BENCH): $(STAMPS)/marker_bench.stamp
-	rm -rf $(MARKER_DIR)/src
-	mkdir -p $(MARKER_DIR)/src/tb
-	cp tb/marabou_pcc_tb.sv $(MARKER_DIR)/src/tb/
-	patch --batch --forward --no-backup-if-mismatch -p1 -d $(MARKER_DIR)/src -i $(CURDIR)/tests/marker_tb.patch \
-	  || { echo "tests/marker_tb.patch does not apply to the released testbench"; exit 1; }
-	cp $(MARKER_DIR)/src/tb/marabou_pcc_tb.sv $@
-
-marker_bench: $(MARKER_BENCH)
-
-marker_runs: $(MARKER_BENCH)
-	tools/marker_bench.sh -w $(MARKER_DIR)/head -b $(MARKER_BENCH) $(RTL_FILES) -- $(MARKER_RUNS)
-	MARKER_DESIGN=design_90mhz.json tools/marker_bench.sh -w $(MARKER_DIR)/head_90mhz -b $(MARKER_BENCH) \
+marker_runs:
+	tools/marker_bench.sh -w $(MARKER_DIR)/head -b $(BENCH_FILE) $(RTL_FILES) -- $(MARKER_RUNS)
+	MARKER_DESIGN=design_90mhz.json tools/marker_bench.sh -w $(MARKER_DIR)/head_90mhz -b $(BENCH_FILE) \
 	  $(RTL_FILES) -- $(MARKER_RUNS)
 
 # On release 1.0's RTL COEF_ALIGN never sets and CONTROL bit 1 reads 0, so
 # every marker run must fail, and only on those two bits. A build that
 # breaks, a run that ends without a verdict, or any other miss fails this
 # target.
-marker_release: $(MARKER_BENCH) release10_src
+marker_release: release10_src
 	status=0; \
-	tools/marker_bench.sh -k -w $(MARKER_DIR)/release -b $(MARKER_BENCH) $(RELEASE10_RTL) -- $(MARKER_RUNS) \
+	tools/marker_bench.sh -k -w $(MARKER_DIR)/release -b $(BENCH_FILE) $(RELEASE10_RTL) -- $(MARKER_RUNS) \
 	  || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "marker runs on release 1.0: exit $$status, expected 1 (runs failing)"; exit 1; fi
 	for test in marker_aligned $(MARKER_FLAG_RUNS); do \
@@ -85,15 +110,15 @@ marker_release: $(MARKER_BENCH) release10_src
 # Lockstep
 # Release 1.0's RTL, with its module names prefixed, and the RTL of this
 # checkout run on the same random stimulus with MARKER = 0, and every output
-# is compared in every cycle.
+# is compared in every cycle but STATUS bit 14, which release 1.0 lacks.
 LOCKSTEP_DIR     := $(BUILD)/lockstep
 LOCKSTEP_SEEDS   := 1 2 3 4
 LOCKSTEP_CYCLES  := 300000
 LOCKSTEP_BAD_RTL := $(addprefix $(LOCKSTEP_DIR)/bad_src/,$(RTL_FILES))
 
 lockstep: release10_src
-	tools/lockstep.sh -w $(LOCKSTEP_DIR)/run -c $(LOCKSTEP_CYCLES) -r "$(RELEASE10_PREFIXED)" -e "$(RTL_FILES)" \
-	  $(LOCKSTEP_SEEDS)
+	tools/lockstep.sh -w $(LOCKSTEP_DIR)/run -c $(LOCKSTEP_CYCLES) -d WITHOUT_STALLED -r "$(RELEASE10_PREFIXED)" \
+	  -e "$(RTL_FILES)" $(LOCKSTEP_SEEDS)
 
 # The bad case is applied to a copy of this checkout's RTL. Files that come
 # out the same are left alone, which spares the simulator's build.
@@ -108,7 +133,8 @@ lockstep_bad: release10_src
 	  cmp -s $$file $$target || cp $$file $$target; \
 	done
 	status=0; \
-	tools/lockstep.sh -w $(LOCKSTEP_DIR)/bad -c 100000 -r "$(RELEASE10_PREFIXED)" -e "$(LOCKSTEP_BAD_RTL)" 1 \
+	tools/lockstep.sh -w $(LOCKSTEP_DIR)/bad -c 100000 -d WITHOUT_STALLED -r "$(RELEASE10_PREFIXED)" \
+	  -e "$(LOCKSTEP_BAD_RTL)" 1 \
 	  || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "lockstep on the bad case: exit $$status, expected 1 (a mismatch)"; exit 1; fi
 	grep -q '^MISMATCH .*: coef_ready ' $(LOCKSTEP_DIR)/bad/seed1.log
@@ -140,6 +166,106 @@ model_marker_bad: release10_src
 	sed -n 's/^FAILED //p' $(MODEL_BAD_DIR)/pytest.log | sed 's/ - .*//' | sort > $(MODEL_BAD_DIR)/failed.txt; \
 	cat $(MODEL_BAD_DIR)/failed.txt; \
 	printf '%s\n' $(MODEL_BAD_MISSES) | sort | diff - $(MODEL_BAD_DIR)/failed.txt \
+	  || { echo "the broken model did not fail exactly the expected tests"; exit 1; }; \
+	test $$status -eq 1 || { echo "pytest ended with status $$status, not 1"; exit 1; }
+	@echo "broken model rejected as expected"
+
+# Stall runs
+STALL_RUNS  := '+test=stall_edges +seed=31' '+test=stall_ends +seed=32' \
+	'+test=stall_resets +seed=33 +reg_period_ns=50.3 +verilator+rand+reset+2' \
+	'+test=stall_workload +seed=34 +reg_period_ns=49.7'
+STALL_TESTS := stall_edges stall_ends stall_resets stall_workload
+STALL_DIR   := $(BUILD)/stall
+RELEASED_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(\"'%s'\" % run for run in \
+	json.load(open('design.json'))['bench']['plusargs'] if 'marker_' not in run and 'stall_' not in run))") \
+	'+test=resets +seed=11 +reg_period_ns=49.8 +reg_phase_ns=3.9' \
+	'+test=backpressure +seed=12 +geometry_bottom=04567 +geometry_top=03210 +reg_phase_ns=31.1'
+
+stall_runs:
+	tools/marker_bench.sh -w $(STALL_DIR)/head -b $(BENCH_FILE) $(RTL_FILES) -- $(STALL_RUNS)
+	MARKER_DESIGN=design_90mhz.json tools/marker_bench.sh -w $(STALL_DIR)/head_90mhz -b $(BENCH_FILE) \
+	  $(RTL_FILES) -- $(STALL_RUNS)
+
+# On release 2.1's RTL bit 14 reads 0. The released runs that never stall the
+# output pass there, the backpressure runs and every stall run fail, and every
+# failure is on STALLED. A build that breaks or a run without a verdict fails
+# this target.
+stall_release: release21_src
+	status=0; \
+	tools/marker_bench.sh -k -w $(STALL_DIR)/release -b $(BENCH_FILE) $(RELEASE21_RTL) \
+	  -- $(RELEASED_RUNS) $(STALL_RUNS) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "runs on release 2.1: exit $$status, expected 1 (runs failing)"; exit 1; fi
+	for log in $(STALL_DIR)/release/test=*.log; do \
+	  case $$(basename $$log) in \
+	    test=backpressure,* | test=stall_*) \
+	      if grep -q '^BENCH PASS' $$log; then echo "$$log passed on release 2.1"; exit 1; fi; \
+	      grep -q '^BENCH FAIL cycle .*STALLED' $$log || { echo "$$log: no miss on STALLED"; exit 1; }; \
+	      if grep '^BENCH FAIL cycle' $$log | grep -v 'STALLED'; then \
+	        echo "$$log: failures above are not on STALLED"; exit 1; fi ;; \
+	    *) grep -q '^BENCH PASS' $$log || { echo "$$log failed on release 2.1"; exit 1; } ;; \
+	  esac; \
+	done
+	test $$(ls $(STALL_DIR)/release/test=stall_*.log | wc -l) -eq $(words $(STALL_TESTS))
+	test $$(ls $(STALL_DIR)/release/test=backpressure,*.log | wc -l) -eq 2
+	@echo "stall runs and backpressure runs fail on release 2.1, only on STALLED, as expected"
+
+# Lockstep against release 2.2
+# Release 2.2's RTL, with its module names prefixed, and the RTL of this
+# checkout on the same random stimulus with backpressure, resets, malformed
+# input and register traffic, MARKER and STATUS clears at random. Every output
+# is compared in every cycle, reg_rdata[14] included.
+LOCKSTEP22_DIR   := $(BUILD)/lockstep22
+LOCKSTEP22_SEEDS := 1 2 3
+LOCKSTEP22_BAD   := $(addprefix $(LOCKSTEP22_DIR)/bad_src/,$(RTL_FILES))
+
+lockstep22: release22_src
+	tools/lockstep.sh -w $(LOCKSTEP22_DIR)/run -c 300000 -d MARKER_TRAFFIC -r "$(RELEASE22_PREFIXED)" \
+	  -e "$(RTL_FILES)" $(LOCKSTEP22_SEEDS)
+
+# The bad case shows STALLED in bit 15 as well, applied to a copy of this
+# checkout's RTL
+lockstep22_bad: release22_src
+	rm -rf $(LOCKSTEP22_DIR)/bad_new
+	mkdir -p $(LOCKSTEP22_DIR)/bad_new $(LOCKSTEP22_DIR)/bad_src/rtl
+	cp -r rtl $(LOCKSTEP22_DIR)/bad_new/
+	patch --batch --forward --no-backup-if-mismatch -p1 -d $(LOCKSTEP22_DIR)/bad_new \
+	  -i $(CURDIR)/tests/cases/lockstep_stall_leak.patch
+	for file in $(LOCKSTEP22_DIR)/bad_new/rtl/*.sv; do \
+	  target=$(LOCKSTEP22_DIR)/bad_src/rtl/$$(basename $$file); \
+	  cmp -s $$file $$target || cp $$file $$target; \
+	done
+	status=0; \
+	tools/lockstep.sh -w $(LOCKSTEP22_DIR)/bad -c 300000 -d MARKER_TRAFFIC -r "$(RELEASE22_PREFIXED)" \
+	  -e "$(LOCKSTEP22_BAD)" 1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "lockstep on the bad case: exit $$status, expected 1 (a mismatch)"; exit 1; fi
+	grep -q '^MISMATCH .*: reg_rdata ' $(LOCKSTEP22_DIR)/bad/seed1.log
+	grep -q '^lockstep: FAIL, [1-9][0-9]* mismatches' $(LOCKSTEP22_DIR)/bad/seed1.log
+	@echo "lockstep fails on the bad case as expected"
+
+# Stall model tests
+# The model's stall cases, and without stalls the same words and status as
+# release 2.1's model on every case
+model_stall_test: release21_src
+	PCC_RELEASE_MODEL=$(RELEASE21_MODEL) $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model_stall.py
+
+# A copy in which the clear wins over a set in its cycle must fail exactly the
+# tests below.
+MODEL_STALL_BAD_DIR := $(BUILD)/model_stall_bad
+MODEL_STALL_BAD_MISSES := \
+	"tests/test_model_stall.py::test_reads[clear_meets_set]" \
+	"tests/test_model_stall.py::test_status_word"
+
+model_stall_bad: release21_src
+	rm -rf $(MODEL_STALL_BAD_DIR)
+	mkdir -p $(MODEL_STALL_BAD_DIR)/model
+	cp model/pcc_model.py $(MODEL_STALL_BAD_DIR)/model/
+	patch --batch --no-backup-if-mismatch -p1 -d $(MODEL_STALL_BAD_DIR) -i $(CURDIR)/tests/cases/stall_clear_wins.patch
+	status=0; PCC_MODEL=$(MODEL_STALL_BAD_DIR)/model/pcc_model.py PCC_RELEASE_MODEL=$(RELEASE21_MODEL) \
+	  $(PYTHON) -m pytest -q -rf -p no:cacheprovider tests/test_model_stall.py > $(MODEL_STALL_BAD_DIR)/pytest.log \
+	  || status=$$?; \
+	sed -n 's/^FAILED //p' $(MODEL_STALL_BAD_DIR)/pytest.log | sed 's/ - .*//' | sort > $(MODEL_STALL_BAD_DIR)/failed.txt; \
+	cat $(MODEL_STALL_BAD_DIR)/failed.txt; \
+	printf '%s\n' $(MODEL_STALL_BAD_MISSES) | sort | diff - $(MODEL_STALL_BAD_DIR)/failed.txt \
 	  || { echo "the broken model did not fail exactly the expected tests"; exit 1; }; \
 	test $$status -eq 1 || { echo "pytest ended with status $$status, not 1"; exit 1; }
 	@echo "broken model rejected as expected"
