@@ -1,18 +1,20 @@
 #!/bin/sh
 # Testbench runs in Verilator, built on a given RTL (the marker runs)
-# Usage: tools/marker_bench.sh [-k] -w WORK_DIR -b BENCH.sv RTL.sv... -- 'PLUSARGS' ...
+# Usage: tools/marker_bench.sh [-k] [-a] -w WORK_DIR -b BENCH.sv RTL.sv... -- 'PLUSARGS' ...
 # Exit 0 when every run ends with BENCH PASS, 1 when a run fails, 2 when the
 # build or a run breaks down without a verdict. -k lets a run go on past its
-# first error, to see every miss.
+# first error, to see every miss. -a turns the assertions of the sources on.
 
 set -eu
 
 work=
 bench=
 keep_going=
-while getopts kw:b: option; do
+assertions=
+while getopts kaw:b: option; do
   case $option in
     k) keep_going=+verilator+error+limit+100 ;;
+    a) assertions=--assert ;;
     w) work=$OPTARG ;;
     b) bench=$OPTARG ;;
     *) exit 2 ;;
@@ -27,7 +29,7 @@ while [ $# -gt 0 ] && [ "$1" != "--" ]; do
 done
 [ $# -gt 0 ] && shift
 if [ -z "$work" ] || [ -z "$bench" ] || [ -z "$rtl" ] || [ $# -eq 0 ]; then
-  echo "usage: $0 [-k] -w WORK_DIR -b BENCH.sv RTL.sv... -- 'PLUSARGS' ..." >&2
+  echo "usage: $0 [-k] [-a] -w WORK_DIR -b BENCH.sv RTL.sv... -- 'PLUSARGS' ..." >&2
   exit 2
 fi
 
@@ -51,7 +53,7 @@ grep -q 'parameter VERBOSE = 0 ;' "$work/sram.v" || { echo "memory model: no VER
 # take seconds either way, so the build is not optimized.
 if ! taskset -c "${BENCH_CPUS:-0-3}" verilator --binary --timing --timescale 1ns/1ps -j 4 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-    -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+    -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique $assertions \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     --Mdir "$work/obj" --top-module marabou_pcc_tb -o bench \
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$work/sram.v" $rtl "$bench" > "$work/build.log" 2>&1 \
@@ -71,9 +73,13 @@ for run in "$@"; do
   taskset -c "${BENCH_CPUS:-0-3}" "$work/obj/bench" +verilator+seed+1 $keep_going $run +period_ns=$period \
     > "$log" 2>&1 || run_status=$?
   seconds=$(echo "$start $(date +%s.%N)" | awk '{ printf "%.2f", $2 - $1 }')
-  last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)
+  # Counts that bound checkers print at the end follow the verdict.
+  last=$(grep -v '^- ' "$log" | grep -v '^$' | grep -v '^gate checks: ' | tail -1)
   if grep -q '^BENCH FAIL' "$log"; then
     echo "FAIL $name ($seconds s): $(grep -m1 '^BENCH FAIL' "$log")"
+    [ "$status" -eq 0 ] && status=1
+  elif grep -q '%Error: .*Assertion failed' "$log"; then
+    echo "FAIL $name ($seconds s): $(grep -m1 -A1 '%Error: .*Assertion failed' "$log" | tr '\n' ' ')"
     [ "$status" -eq 0 ] && status=1
   elif [ "$run_status" -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
     echo "PASS $name ($seconds s)"
