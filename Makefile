@@ -276,6 +276,7 @@ lef_compare_bad: $(VIEWS_DIR)/$(TOP).lef scripts/compare_lef.py tests/cases/lef_
 # checks, and the sign-off command at the specification's 80 MHz and at the
 # grade's 90 MHz on the one layout. Run with -k to see every miss.
 RELEASE_CHECKS := marker_runs marker_release stall_runs stall_release lockstep lockstep_bad lockstep22 lockstep22_bad \
+	gate_checks gate_checks_bad \
 	model_marker_test model_marker_bad model_stall_test model_stall_bad
 
 signoff: route views abstract_check clock_report clock_report_bad port_report path_groups clock_slew \
@@ -296,7 +297,7 @@ fourstate:
 
 CI_STEPS := cells model_test function lanes check_cells_synth check_gates equivalence placed_timing \
 	place_checks check_floorplan check_floorplan_bad check_spares check_spares_bad check_cells_placed placed_equivalence check_scan_placed fourstate early \
-	bench_90mhz early_90mhz lockstep lockstep22 model_marker_test model_stall_test
+	bench_90mhz early_90mhz lockstep lockstep22 gate_checks model_marker_test model_stall_test
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check the clock gates of the lanes and memories in a flat gate-level netlist."""
+"""Check the clock gates of the lanes, memories and queue entries in a flat gate-level netlist."""
 
 import argparse
 import re
@@ -19,6 +19,12 @@ LANE_CONTROL = {"valid", "busy", "out_valid"}
 
 # Reorder write staging behind the write gate
 WRITE_STAGING = ("bank_mask", "bank_address", "full_word.bank_reversed", "rotated_word.bank_source")
+
+# Queue entries behind gates of their own: the output queue's entries after
+# the head, and both entries of the pixel and coefficient queues
+OUTPUT_QUEUE_ENTRIES = range(1, 7)
+OUTPUT_QUEUE_FIELDS = ("queue_data", "queue_row", "queue_sof", "queue_last", "queue_frame_end")
+INPUT_QUEUES = (("pixel", ("pixel_entry",)), ("coef", ("coef_entry", "coef_marker")))
 
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][\w$]*)|(\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+)|(\S)")
 
@@ -408,6 +414,16 @@ def main():
     staging = [name for name in netlist.cells
                if netlist.is_flop(name) and any(name.startswith(f"u_reorder.{register}") for register in WRITE_STAGING)]
     check_flops(netlist, report, staging, "u_reorder.u_write_gate.", "reorder write staging")
+
+    flops = [name for name in netlist.cells if netlist.is_flop(name)]
+    for entry in OUTPUT_QUEUE_ENTRIES:
+        fields = "|".join(OUTPUT_QUEUE_FIELDS)
+        entry_flops = [name for name in flops if re.match(rf"u_remap\.({fields})\[{entry}\]", name)]
+        check_flops(netlist, report, entry_flops, f"u_remap.entries[{entry}].body.", f"output queue entry {entry}")
+    for queue, registers in INPUT_QUEUES:
+        for entry in range(2):
+            entry_flops = [name for name in flops if re.match(rf"u_input\.({'|'.join(registers)})\[{entry}\]", name)]
+            check_flops(netlist, report, entry_flops, f"u_input.{queue}_entries[{entry}].", f"{queue} queue entry {entry}")
 
     macros = sorted(name for name, cell in netlist.cells.items() if cell == SRAM)
     expected = (lanes + 1) // 2 + 6

@@ -269,3 +269,42 @@ model_stall_bad: release21_src
 	  || { echo "the broken model did not fail exactly the expected tests"; exit 1; }; \
 	test $$status -eq 1 || { echo "pytest ended with status $$status, not 1"; exit 1; }
 	@echo "broken model rejected as expected"
+
+# Clock gates for power
+# The testbench runs with tests/gate_checks.sv bound into the units, whose
+# assertions hold each new gate open in exactly the cycles that load the
+# registers behind it. Every entry behind a gate must load in these runs.
+GATE_CHECK_DIR  := $(BUILD)/gate_checks
+GATE_CHECK_RUNS := '+test=workload +seed=1' '+test=backpressure +seed=6' \
+	'+test=stall_workload +seed=34 +reg_period_ns=49.7'
+GATE_CHECK_BAD_RTL := $(addprefix $(GATE_CHECK_DIR)/bad_src/,$(RTL_FILES))
+
+.PHONY: gate_checks gate_checks_bad
+
+gate_checks:
+	tools/marker_bench.sh -a -w $(GATE_CHECK_DIR)/head -b $(BENCH_FILE) $(RTL_FILES) tests/gate_checks.sv \
+	  -- $(GATE_CHECK_RUNS)
+	cat $(GATE_CHECK_DIR)/head/*.log | $(PYTHON) -c "import re, sys; \
+	  loads = {}; \
+	  [loads.__setitem__(m.group(1), loads.get(m.group(1), 0) + int(m.group(2))) \
+	   for line in sys.stdin for m in re.finditer(r'(\w+ queue entry \d+) loaded (\d+) times', line)]; \
+	  print(loads); \
+	  sys.exit(0 if len(loads) == 10 and min(loads.values()) > 0 else 'an entry behind a gate never loaded')"
+
+# The bad case leaves the shift out of an output queue entry's gate enable
+gate_checks_bad:
+	rm -rf $(GATE_CHECK_DIR)/bad_new
+	mkdir -p $(GATE_CHECK_DIR)/bad_new $(GATE_CHECK_DIR)/bad_src/rtl
+	cp -r rtl $(GATE_CHECK_DIR)/bad_new/
+	patch --batch --forward --no-backup-if-mismatch -p1 -d $(GATE_CHECK_DIR)/bad_new \
+	  -i $(CURDIR)/tests/cases/gate_enable_no_shift.patch
+	for file in $(GATE_CHECK_DIR)/bad_new/rtl/*.sv; do \
+	  target=$(GATE_CHECK_DIR)/bad_src/rtl/$$(basename $$file); \
+	  cmp -s $$file $$target || cp $$file $$target; \
+	done
+	status=0; \
+	tools/marker_bench.sh -a -w $(GATE_CHECK_DIR)/bad -b $(BENCH_FILE) $(GATE_CHECK_BAD_RTL) tests/gate_checks.sv \
+	  -- '+test=backpressure +seed=6' || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "gate checks on the bad case: exit $$status, expected 1"; exit 1; fi
+	grep -q 'output queue entry [1-6]: load 1 with its clock gate enable at 0' $(GATE_CHECK_DIR)/bad/*.log
+	@echo "gate checks fail on the bad case as expected"
