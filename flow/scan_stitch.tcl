@@ -287,8 +287,8 @@ puts "Scan: [llength $last_excluded] flops kept off the chain ends"
 # every chain ends on a flop that the reset sets, to keep scan_out known from
 # reset on. A reset net is driven by the cell that takes both a reset port and
 # the second stage of that port's synchronizer (the test bypass). Synthesis
-# may split that mux into two gates, so the second stage is followed through
-# one more gate.
+# may split that mux into several gates, so the second stage is followed
+# through one more gate, and the port may stand one gate further back.
 proc scan_port_behind {net} {
   while {$net ne "NULL"} {
     lassign [scan_driver $net] kind object
@@ -306,6 +306,39 @@ proc scan_port_behind {net} {
     set net [scan_input_net $inst A]
   }
   return {}
+}
+
+# A port reached from a net through buffers and inverters, or through one
+# logic gate behind them, such as the AND of the port and test_mode that
+# synthesis may make of the bypass mux
+proc scan_port_near {net port} {
+  if {[scan_port_behind $net] eq $port} {
+    return 1
+  }
+  while {$net ne "NULL"} {
+    lassign [scan_driver $net] kind object
+    if {$kind ne "pin"} {
+      return 0
+    }
+    set inst [$object getInst]
+    if {![scan_is_logic $inst]} {
+      return 0
+    }
+    set master [$inst getMaster]
+    if {![scan_is_buffer $master] && ![scan_is_inverter $master]} {
+      break
+    }
+    set net [scan_input_net $inst A]
+  }
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [scan_port_behind [$iterm getNet]] eq $port} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc scan_logic_loads {net} {
@@ -357,8 +390,7 @@ foreach flop $last_excluded {
     }
     set bypass 0
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
-          && [scan_port_behind [$iterm getNet]] eq $port} {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [scan_port_near [$iterm getNet] $port]} {
         set bypass 1
       }
     }
