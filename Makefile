@@ -225,6 +225,22 @@ check_cells_placed: check_floorplan
 check_gates: $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_clock_gates.py $(SYNTH_NETLIST)
 
+# The gate check seen to fail on a netlist with one bit of an output queue
+# entry on the free-running clock
+GATES_BAD_DIR ?= $(BUILD)/check_gates_bad
+
+.PHONY: check_gates_bad
+check_gates_bad: $(SYNTH_NETLIST) tests/cases/gate_entry_ungated.awk
+	mkdir -p $(GATES_BAD_DIR)
+	awk -f tests/cases/gate_entry_ungated.awk $(SYNTH_NETLIST) > $(GATES_BAD_DIR)/netlist.v
+	status=0; $(PYTHON) scripts/check_clock_gates.py $(GATES_BAD_DIR)/netlist.v > $(GATES_BAD_DIR)/check.log || status=$$?; \
+	test $$status -eq 1 || { cat $(GATES_BAD_DIR)/check.log; echo "gate check on the ungated bit: exit $$status, expected 1"; exit 1; }
+	grep '^MISS ' $(GATES_BAD_DIR)/check.log
+	test "$$(grep -c '^MISS ' $(GATES_BAD_DIR)/check.log)" -eq 1
+	grep -q '^MISS output queue entry 3: 1 of 141 registers not gated, such as u_remap.queue_data\[3\]\[5\]' \
+	  $(GATES_BAD_DIR)/check.log
+	@echo "gate check fails on the ungated bit as expected"
+
 # The lane counts that are not signed off
 lanes:
 	scripts/check_lanes.sh
@@ -249,6 +265,23 @@ check_final: route macro_feeds
 	tools/scan_shift.sh $(FINAL_NETLIST) $(SCAN_SHIFT_FINAL)
 	$(PYTHON) scripts/check_clock_gates.py $(FINAL_NETLIST)
 	tools/fourstate.sh -n $(FINAL_NETLIST) -w $(FOURSTATE_FINAL)
+
+# Global-route overflow, no worse than release 2.1's 1,219 tracks, and the
+# check seen to fail on a table one track over
+OVERFLOW_MOST := 1219
+GLOBAL_ROUTE_LOG := $(FLOW_DIR)/logs/$(PLATFORM)/$(TOP)/base/5_1_grt.log
+
+.PHONY: overflow overflow_bad
+overflow: route
+	$(PYTHON) scripts/check_overflow.py $(GLOBAL_ROUTE_LOG) --most $(OVERFLOW_MOST)
+
+overflow_bad:
+	status=0; $(PYTHON) scripts/check_overflow.py tests/cases/overflow_over.log --most $(OVERFLOW_MOST) \
+	  > $(BUILD)/overflow_bad.log || status=$$?; \
+	cat $(BUILD)/overflow_bad.log; \
+	test $$status -eq 1 || { echo "overflow check on 1,220 tracks: exit $$status, expected 1"; exit 1; }
+	grep -qx 'FAIL overflow: 1220 tracks, above $(OVERFLOW_MOST)' $(BUILD)/overflow_bad.log
+	@echo "overflow check fails one track over as expected"
 
 # Abstract against an earlier release's, rebuilt from its commit: outline,
 # pins, pin directions and pin shapes. REFERENCE_LEF names that LEF, such as
@@ -280,7 +313,7 @@ RELEASE_CHECKS := marker_runs marker_release stall_runs stall_release lockstep l
 	model_marker_test model_marker_bad model_stall_test model_stall_bad
 
 signoff: route views abstract_check clock_report clock_report_bad port_report path_groups clock_slew \
-		check_final check_floorplan_bad check_spares_bad spare_reach spare_reach_bad lef_compare_bad lanes fourstate \
+		overflow overflow_bad check_final check_floorplan_bad check_spares_bad spare_reach spare_reach_bad lef_compare_bad lanes fourstate \
 		$(RELEASE_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run $(SIGNOFF_90MHZ) -j $(SIGNOFF_CORES)
@@ -295,7 +328,7 @@ check_scan_placed: $(PLACED_NETLIST)
 fourstate:
 	tools/fourstate.sh -w $(BUILD)/fourstate
 
-CI_STEPS := cells model_test function lanes check_cells_synth check_gates equivalence placed_timing \
+CI_STEPS := cells model_test function lanes check_cells_synth check_gates check_gates_bad equivalence placed_timing \
 	place_checks check_floorplan check_floorplan_bad check_spares check_spares_bad check_cells_placed placed_equivalence check_scan_placed fourstate early \
 	bench_90mhz early_90mhz lockstep lockstep22 gate_checks model_marker_test model_stall_test
 
