@@ -177,6 +177,7 @@ final_picture: route
 	$(FLOW_SCRIPT_ENV) QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -exit flow/final_picture.tcl
 
 include flow/views.mk
+include flow/trial.mk
 include tests/tests.mk
 
 # Sign-off and the project's own checks
@@ -313,7 +314,7 @@ RELEASE_CHECKS := marker_runs marker_release stall_runs stall_release lockstep l
 	model_marker_test model_marker_bad model_stall_test model_stall_bad
 
 signoff: route views abstract_check clock_report clock_report_bad port_report path_groups clock_slew \
-		overflow overflow_bad check_final check_floorplan_bad check_spares_bad spare_reach spare_reach_bad lef_compare_bad lanes fourstate \
+		overflow overflow_bad trial_route trial_report trial_report_bad check_final check_floorplan_bad check_spares_bad spare_reach spare_reach_bad lef_compare_bad lanes fourstate \
 		$(RELEASE_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run $(SIGNOFF_90MHZ) -j $(SIGNOFF_CORES)

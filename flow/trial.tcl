@@ -1,0 +1,727 @@
+# Trial of release 2.2's metal-only change on a copy of the routed base
+# Joins spares to the same kinds of base nets as release 2.2 (found by query
+# on this netlist), cuts used spare inputs from their tie and writes the
+# connected design as DEF for the held route. No cell is added or moved.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_start.odb 6_0_start.sdc
+set block [ord::get_db_block]
+set log [open $::env(REPORTS_DIR)/6_trial_connect.rpt w]
+
+proc note {text} {
+  global log
+  puts $log $text
+  puts "Trial: $text"
+}
+
+proc fail {text} {
+  error "Trial: $text"
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    fail "no instance $name"
+  }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    fail "[$inst getName]/$pin is not connected"
+  }
+  return [$iterm getNet]
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  fail "[$inst getName] drives no net"
+}
+
+proc input_nets {inst} {
+  set result {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend result [$iterm getNet]
+    }
+  }
+  return $result
+}
+
+proc loads {net} {
+  set result {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend result $iterm
+    }
+  }
+  return $result
+}
+
+proc cell_of {inst} {
+  return [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(clk)?buf_} [cell_of $inst]]
+}
+
+proc is_inverter {inst} {
+  return [regexp {^(clk)?inv_} [cell_of $inst]]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc um {point} {
+  return [format "(%.1f %.1f)" [expr {[lindex $point 0] / 1000.0}] [expr {[lindex $point 1] / 1000.0}]]
+}
+
+proc describe {net} {
+  set drive [driver $net]
+  if {$drive eq "NULL"} {
+    return "[$net getName] ([llength [loads $net]] loads)"
+  }
+  set inst [$drive getInst]
+  return "[$net getName], driven by [$inst getName] ([cell_of $inst]) at [um [center $inst]], [llength [loads $net]] loads"
+}
+
+# The nets behind a net through buffers and inverters, each with the number
+# of inverters passed
+proc through_repeaters {net} {
+  set result [list [list $net 0]]
+  set inverted 0
+  for {set step 0} {$step < 12} {incr step} {
+    set drive [driver $net]
+    if {$drive eq "NULL"} {
+      break
+    }
+    set inst [$drive getInst]
+    if {[is_inverter $inst]} {
+      incr inverted
+    } elseif {![is_buffer $inst]} {
+      break
+    }
+    set net [lindex [input_nets $inst] 0]
+    lappend result [list $net $inverted]
+  }
+  return $result
+}
+
+# Spare groups
+# Names are spare_<column>_<row>_<cell>_<n>; the group's place is its tie.
+set groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_(\d+)_(.+)_(\d+)$} [$inst getName] -> column row cell index]} {
+    dict lappend groups ${column}_$row [list $cell $inst]
+  }
+}
+if {[dict size $groups] != 36} {
+  fail "found [dict size $groups] spare groups, expected 36"
+}
+
+proc group_place {group} {
+  global groups
+  foreach entry [dict get $groups $group] {
+    if {[lindex $entry 0] eq "conb_1"} {
+      return [center [lindex $entry 1]]
+    }
+  }
+  fail "spare group $group has no tie"
+}
+
+proc group_tie {group kind} {
+  global groups
+  foreach entry [dict get $groups $group] {
+    if {[lindex $entry 0] eq "conb_1"} {
+      return [pin_net [lindex $entry 1] [dict get {low LO high HI} $kind]]
+    }
+  }
+}
+
+# A band group is in rows 1 and 2; rows 0 and 3 are the channel groups.
+proc nearest_group {point {exclude {}}} {
+  global groups
+  set best ""
+  set best_distance 1e18
+  foreach group [dict keys $groups] {
+    if {![regexp {_[12]$} $group] || $group in $exclude} {
+      continue
+    }
+    set d [distance $point [group_place $group]]
+    if {$d < $best_distance} {
+      set best $group
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
+# Spares whose joined pins an earlier route found shut in by held wires are
+# taken last, so that a free twin in the group stands in for them.
+set avoid {}
+set avoid_file $::env(RESULTS_DIR)/6_0_trial_avoid.txt
+if {[file exists $avoid_file]} {
+  set handle [open $avoid_file]
+  set avoid [lsort -unique [split [string trim [read $handle]]]]
+  close $handle
+}
+
+set used {}
+proc take_spare {group cell} {
+  global groups used avoid
+  set free {}
+  foreach entry [dict get $groups $group] {
+    lassign $entry kind inst
+    if {$kind eq $cell && [lsearch -exact $used $inst] < 0} {
+      lappend free $inst
+    }
+  }
+  foreach inst $free {
+    if {[$inst getName] ni $avoid} {
+      lappend used $inst
+      return $inst
+    }
+  }
+  if {$free ne {}} {
+    set inst [lindex $free 0]
+    note "  [$inst getName] is shut in, but the group has no other free $cell"
+    lappend used $inst
+    return $inst
+  }
+  fail "spare group $group has no free $cell"
+}
+
+# Output queue taps
+# The take signal is out_valid and out_ready. Its inverse is the nand2 among
+# the loads of out_ready's port buffer whose other input is out_valid's
+# register output behind buffers and an even number of inverters.
+set valid_register [find_inst {u_remap.out_valid$_DFF_P_}]
+set out_valid [pin_net $valid_register Q]
+
+set port_net [[$block findBTerm out_ready] getNet]
+set port_loads [loads $port_net]
+if {[llength $port_loads] != 1 || ![is_buffer [[lindex $port_loads 0] getInst]]} {
+  fail "out_ready does not drive one port buffer"
+}
+set port_buffer_net [output_net [[lindex $port_loads 0] getInst]]
+foreach iterm [loads $port_buffer_net] {
+  set inst [$iterm getInst]
+  if {![string match nand2_* [cell_of $inst]]} {
+    continue
+  }
+  foreach net [input_nets $inst] {
+    if {$net eq $port_buffer_net} {
+      continue
+    }
+    foreach entry [through_repeaters $net] {
+      lassign $entry behind inverted
+      if {$behind eq $out_valid && $inverted % 2 == 0} {
+        set take_gate $inst
+      }
+    }
+  }
+}
+if {![info exists take_gate]} {
+  fail "no nand2 of out_ready's port buffer and a buffered out_valid"
+}
+set take_n [output_net $take_gate]
+note "take signal, inverse: [describe $take_n]"
+
+set takes {}
+foreach iterm [loads $take_n] {
+  if {[is_inverter [$iterm getInst]]} {
+    lappend takes [output_net [$iterm getInst]]
+  }
+}
+if {$takes eq {}} {
+  fail "the take gate drives no inverter"
+}
+foreach take $takes {
+  note "take signal (out_valid and out_ready): [describe $take]"
+}
+
+set read_register [find_inst {u_regs.read_data\[14\]$_DFFE_PP_}]
+set east_group [nearest_group [center $valid_register]]
+set west_group [nearest_group [center $read_register]]
+if {$::env(TRIAL_WEST_GROUP) ne ""} {
+  if {![dict exists $groups $::env(TRIAL_WEST_GROUP)]} {
+    fail "no spare group spare_$::env(TRIAL_WEST_GROUP)"
+  }
+  note "west group set to spare_$::env(TRIAL_WEST_GROUP) in place of the nearest, spare_$west_group"
+  set west_group $::env(TRIAL_WEST_GROUP)
+}
+note "east group spare_$east_group at [um [group_place $east_group]], [expr {[distance [center $valid_register] [group_place $east_group]] / 1000.0}] um from out_valid's register"
+note "west group spare_$west_group at [um [group_place $west_group]], [expr {[distance [center $read_register] [group_place $west_group]] / 1000.0}] um from read_data\[14\]'s register"
+
+# Extracted wires, for the slack of the candidate taps
+foreach corner $::env(CORNERS) {
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_[string toupper $corner])
+  set spef $::env(RESULTS_DIR)/6_0_start.$corner.spef
+  write_spef $spef
+  read_spef -corner $corner $spef
+}
+
+proc setup_slack {net} {
+  set drive [driver $net]
+  return [get_property [get_pins [[$drive getInst] getName]/[[$drive getMTerm] getName]] slack_max]
+}
+
+proc near_east {net} {
+  global east_group
+  return [expr {[distance [center [[driver $net] getInst]] [group_place $east_group]] <= 100000}]
+}
+
+# Nets that carry a net's value through buffers and inverters, each with the
+# number of inverters on the way
+proc copies {net inverted depth} {
+  set result {}
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    if {[is_inverter $inst]} {
+      set next [expr {$inverted + 1}]
+    } elseif {[is_buffer $inst]} {
+      set next $inverted
+    } else {
+      continue
+    }
+    set copy [output_net $inst]
+    lappend result [list $copy $next]
+    if {$depth > 1} {
+      lappend result {*}[copies $copy $next [expr {$depth - 1}]]
+    }
+  }
+  return $result
+}
+
+# out_valid is taken at its register where the register lies within 60 um
+# of the east group. Release 2.2 found a weak driver good for no longer
+# branch at ss, and the register's Q is an x1. Farther off, the tap is the
+# copy of out_valid in either sense, driven by a cell of size 4 or more
+# within reach of the group, that has the most setup slack.
+set valid_sense 0
+if {[distance [center $valid_register] [group_place $east_group]] > 60000} {
+  set best -1e18
+  foreach entry [copies $out_valid 0 3] {
+    lassign $entry copy inverted
+    set drive_cell [cell_of [[driver $copy] getInst]]
+    if {![near_east $copy] || ![regexp {_(\d+)$} $drive_cell -> size] || $size < 4} {
+      continue
+    }
+    set slack [setup_slack $copy]
+    note "out_valid copy [describe $copy], [expr {$inverted % 2 ? "inverted" : "in sense"}]: setup slack $slack ns"
+    if {$slack > $best} {
+      set best $slack
+      set valid_tap $copy
+      set valid_sense [expr {$inverted % 2}]
+    }
+  }
+  if {![info exists valid_tap]} {
+    fail "out_valid's register is far from spare_$east_group and no strong copy lies by it"
+  }
+  set out_valid $valid_tap
+}
+note "tap out_valid[expr {$valid_sense ? " (inverted)" : ""}]: [describe $out_valid]"
+
+# A copy of the take signal off its critical path, in the sense of the
+# out_valid tap, so that the xor of the two is the stall condition: of the
+# copies behind the take signal through buffers and inverters within reach
+# of the east group, the one with the most setup slack on the extracted
+# wires. The take signal itself leads the out_ready group's worst path.
+set best -1e18
+foreach take $takes {
+  foreach entry [copies $take 0 4] {
+    lassign $entry copy inverted
+    if {$inverted % 2 != $valid_sense || ($inverted == 0 && !$valid_sense) || ![near_east $copy]} {
+      continue
+    }
+    set slack [setup_slack $copy]
+    note "take signal copy [describe $copy]: setup slack $slack ns"
+    if {$slack > $best} {
+      set best $slack
+      set take_copy $copy
+    }
+  }
+}
+if {![info exists take_copy]} {
+  fail "no copy of the take signal by the east group"
+}
+note "tap a copy of the take signal[expr {$valid_sense ? " (inverted)" : ""}]: [describe $take_copy]"
+
+# Register file taps
+# The STATUS read select is the partner of COEF_ALIGN (flags[5]) in the AND
+# term that joins it into bit 13 of the read data, in the gate at the
+# register or one gate behind it.
+set read_next [pin_net $read_register D]
+note "read data bit 14 next value (cut and joined again): [describe $read_next]"
+
+set flag_register [find_inst {u_regs.flags\[5\]$_DFF_P_}]
+set flag_q [pin_net $flag_register Q]
+set bit13_gate [[driver [pin_net [find_inst {u_regs.read_data\[13\]$_DFFE_PP_}] D]] getInst]
+set term_gates [list $bit13_gate]
+foreach net [input_nets $bit13_gate] {
+  set drive [driver $net]
+  if {$drive ne "NULL" && [regexp {^(nand2|and2)_} [cell_of [$drive getInst]]]} {
+    lappend term_gates [$drive getInst]
+  }
+}
+foreach gate $term_gates {
+  foreach {first second} {A B B A A1 A2 A2 A1 B1 B2 B2 B1} {
+    set iterm [$gate findITerm $first]
+    if {$iterm ne "NULL" && [$iterm getNet] eq $flag_q && [$gate findITerm $second] ne "NULL"} {
+      set status_select [pin_net $gate $second]
+    }
+  }
+}
+if {![info exists status_select]} {
+  fail "COEF_ALIGN is not in an AND term of read_data\[13\]'s next value"
+}
+note "tap the STATUS read select: [describe $status_select]"
+
+proc fanin {net depth} {
+  set result [list $net]
+  set drive [driver $net]
+  if {$depth == 0 || $drive eq "NULL"} {
+    return $result
+  }
+  set inst [$drive getInst]
+  if {[string match *df* [cell_of $inst]]} {
+    return $result
+  }
+  foreach input [input_nets $inst] {
+    lappend result {*}[fanin $input [expr {$depth - 1}]]
+  }
+  return $result
+}
+
+# The STATUS write decode is the one gate output common to the clear terms
+# of the flags (five of six share it at most three gates from their
+# register). Buffers and inverters are left out, since the reset tree reaches
+# every flag too. The trial's clear takes it high for a write.
+set counts {}
+for {set bit 0} {$bit < 6} {incr bit} {
+  foreach net [lsort -unique [fanin [pin_net [find_inst "u_regs.flags\\\[$bit\\\]\$_DFF_P_"] D] 3]] {
+    set drive [driver $net]
+    if {$drive ne "NULL" && ![is_buffer [$drive getInst]] && ![is_inverter [$drive getInst]]
+        && ![string match *df* [cell_of [$drive getInst]]]} {
+      dict incr counts $net
+    }
+  }
+}
+set common [dict keys [dict filter $counts value {[5-6]}]]
+if {[llength $common] != 1} {
+  fail "the flags' clear terms share [llength $common] gate outputs ([lmap net $common {describe $net}]), expected one"
+}
+set status_write [lindex $common 0]
+if {![regexp {^and} [cell_of [[driver $status_write] getInst]]]} {
+  fail "the STATUS write decode [describe $status_write] is not an AND, high for a write"
+}
+note "tap the STATUS write decode (high for a write): [describe $status_write]"
+
+# The core reset is the input of COEF_ALIGN's next-value gate that clears it
+# and comes from the core reset's synchronizer.
+set flag_gate [[driver [pin_net $flag_register D]] getInst]
+switch -glob -- [cell_of $flag_gate] {
+  nor2_* {
+    set reset_pins {A B}
+  }
+  a21oi_* {
+    set reset_pins {B1}
+  }
+  default {
+    fail "COEF_ALIGN's next value is a [cell_of $flag_gate], not a nor2 or a21oi"
+  }
+}
+foreach pin $reset_pins {
+  set net [pin_net $flag_gate $pin]
+  set entries [through_repeaters $net]
+  foreach candidate [fanin [lindex $entries end 0] 4] {
+    set drive [driver $candidate]
+    if {$drive ne "NULL" && [[$drive getInst] getName] eq {u_core_reset.second$_DFF_P_}} {
+      set reset $net
+    }
+  }
+}
+if {![info exists reset]} {
+  fail "no clear term of COEF_ALIGN's next value comes from the core reset"
+}
+note "tap the core reset (high in reset), a local branch: [describe $reset]"
+
+# The flag, its clear and the read join stand in the west group. Buffers in
+# the group nearest the decode take the write decode and access_wdata[14]
+# on; the west group's own two buf_4 are short by one, since the read join
+# needs one, so that group is left out of the choice.
+set flag_group $west_group
+set join_group $west_group
+set decode_group [nearest_group [center [[driver $status_write] getInst]] [list $flag_group]]
+
+set wdata_register [find_inst {u_regs.access_wdata\[14\]$_DFFE_PP_}]
+set wdata [pin_net $wdata_register Q]
+set best [distance [center $wdata_register] [group_place $decode_group]]
+foreach iterm [loads $wdata] {
+  set inst [$iterm getInst]
+  if {[is_buffer $inst]} {
+    set copy [output_net $inst]
+    foreach load [loads $copy] {
+      set d [distance [center [$load getInst]] [group_place $decode_group]]
+      if {$d < $best} {
+        set best $d
+        set wdata $copy
+      }
+    }
+  }
+}
+note "tap access_wdata\[14\]: [describe $wdata]"
+
+# Pins and nets before the change
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins "PIN/[$bterm getName]"
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Connections
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} {
+    fail "cannot create net $name"
+  }
+  return $net
+}
+
+# Spare gates and their ties are marked against repair, which also bars
+# this edit, so the marks are lifted on what is joined.
+proc join_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  if {$old ne "NULL"} {
+    $old setDoNotTouch 0
+    $iterm disconnect
+  }
+  $iterm connect $net
+  set was [expr {$old eq "NULL" ? "open" : [$old getName]}]
+  note "  [$inst getName]/$pin: $was -> [$net getName]"
+}
+
+# East: the stall condition and its register
+set stall_gate [take_spare $east_group xor2_2]
+set stall_register [take_spare $east_group sdfxtp_1]
+note "stall condition in group spare_$east_group"
+join_pin $stall_gate A $out_valid
+join_pin $stall_gate B $take_copy
+join_pin $stall_gate X [new_net trial_stall_set]
+join_pin $stall_register D [$block findNet trial_stall_set]
+set stall_q [pin_net $stall_register Q]
+note "  stall register output [describe $stall_q] (its scan load stays)"
+note "flag, clear and read join in group spare_$flag_group, buffers of the decode and access_wdata\[14\] in group spare_$decode_group"
+
+# Repeaters along the band
+# The wire from the east group to the flag's group is cut into spans of at
+# most about TRIAL_REPEATER_SPAN, each ended by a buffer in a band group
+# between the two; of the possible chains of that many groups the one with
+# the shortest longest span is taken.
+set span [expr {int($::env(TRIAL_REPEATER_SPAN) * 1000)}]
+set start [group_place $east_group]
+set end [group_place $flag_group]
+set length [distance $start $end]
+set count [expr {int(ceil(double($length) / $span)) - 1}]
+set candidates {}
+foreach group [dict keys $groups] {
+  set x [lindex [group_place $group] 0]
+  if {[regexp {_[12]$} $group] && $group ni [list $east_group $flag_group $decode_group]
+      && $x < [lindex $start 0] && $x > [lindex $end 0]} {
+    lappend candidates [list $x $group]
+  }
+}
+set nodes [list $east_group {*}[lmap entry [lsort -real -decreasing -index 0 $candidates] {lindex $entry 1}] $flag_group]
+# longest(k,j): the least longest span of a chain of k buffers ending at node j
+set last [expr {[llength $nodes] - 1}]
+set longest(0,0) 0
+for {set k 1} {$k <= $count + 1} {incr k} {
+  for {set j 1} {$j <= $last} {incr j} {
+    if {($k == $count + 1) != ($j == $last)} {
+      continue
+    }
+    for {set i 0} {$i < $j} {incr i} {
+      if {![info exists longest([expr {$k - 1}],$i)]} {
+        continue
+      }
+      set cost [expr {max($longest([expr {$k - 1}],$i),
+        [distance [group_place [lindex $nodes $i]] [group_place [lindex $nodes $j]]])}]
+      if {![info exists longest($k,$j)] || $cost < $longest($k,$j)} {
+        set longest($k,$j) $cost
+        set from($k,$j) $i
+      }
+    }
+  }
+}
+if {![info exists longest([expr {$count + 1}],$last)]} {
+  fail "no chain of $count band groups between spare_$east_group and spare_$flag_group"
+}
+set chain {}
+set j $last
+for {set k [expr {$count + 1}]} {$k > 1} {incr k -1} {
+  set j $from($k,$j)
+  set chain [linsert $chain 0 [lindex $nodes $j]]
+}
+set chain [linsert $chain 0 $east_group]
+note "repeaters: [llength $chain] for [expr {$length / 1000.0}] um, longest span\
+  [expr {$longest([expr {$count + 1}],$last) / 1000.0}] um, groups [lmap group $chain {string cat spare_ $group}]"
+set net $stall_q
+set index 0
+foreach group $chain {
+  set repeater [take_spare $group buf_4]
+  incr index
+  join_pin $repeater A $net
+  set net [new_net trial_stall_$index]
+  join_pin $repeater X $net
+}
+set stall $net
+
+# West: the flag and its clear
+# The spare enable flop has no reset pin, so the reset goes through D and
+# DE. With quiet = not stall and not reset, the flag loads where quiet is
+# low or a STATUS write clears bit 14, and its next value is not (quiet or
+# reset), the stall outside reset (an a21oi with one AND input on the high
+# tie). The clear is a nand2 of the decode and access_wdata[14], both high
+# for a clear, and the load a nand2 of the clear and quiet.
+# The buffers take over the base loads that lie east of their group, so
+# that the base drivers see the short way to the group and no more.
+set decode_buffer [take_spare $decode_group buf_4]
+set status_write_copy [new_net trial_status_write]
+set wdata_buffer [take_spare $decode_group buf_4]
+set wdata_copy [new_net trial_wdata14]
+set group_x [lindex [group_place $decode_group] 0]
+foreach {net copy} [list $status_write $status_write_copy $wdata $wdata_copy] {
+  foreach iterm [loads $net] {
+    if {[lindex [center [$iterm getInst]] 0] > $group_x} {
+      join_pin [$iterm getInst] [[$iterm getMTerm] getName] $copy
+    }
+  }
+}
+join_pin $decode_buffer A $status_write
+join_pin $decode_buffer X $status_write_copy
+join_pin $wdata_buffer A $wdata
+join_pin $wdata_buffer X $wdata_copy
+
+set quiet_gate [take_spare $flag_group nor2_2]
+set clear_gate [take_spare $flag_group nand2_2]
+set load_gate [take_spare $flag_group nand2_2]
+set next_gate [take_spare $flag_group a21oi_2]
+set flag [take_spare $flag_group sedfxtp_1]
+
+join_pin $quiet_gate A $stall
+join_pin $quiet_gate B $reset
+join_pin $quiet_gate Y [new_net trial_stalled_quiet]
+join_pin $clear_gate A $status_write_copy
+join_pin $clear_gate B $wdata_copy
+join_pin $clear_gate Y [new_net trial_stalled_clear_n]
+join_pin $load_gate A [$block findNet trial_stalled_clear_n]
+join_pin $load_gate B [$block findNet trial_stalled_quiet]
+join_pin $load_gate Y [new_net trial_stalled_load]
+join_pin $next_gate A1 [$block findNet trial_stalled_quiet]
+join_pin $next_gate A2 [group_tie $flag_group high]
+join_pin $next_gate B1 $reset
+join_pin $next_gate Y [new_net trial_stalled_next]
+join_pin $flag D [$block findNet trial_stalled_next]
+join_pin $flag DE [$block findNet trial_stalled_load]
+set flag_q [pin_net $flag Q]
+note "  flag output [describe $flag_q] (its scan load stays)"
+
+# West: the read join
+# A mux on the STATUS read select gives the trial's flag in bit 14 of a
+# STATUS read and the base's next value elsewhere. As in release 2.2, a
+# buffer of the group takes over all the select's loads, the mux included.
+set select_buffer [take_spare $join_group buf_4]
+set select_copy [new_net trial_status_select]
+foreach iterm [loads $status_select] {
+  join_pin [$iterm getInst] [[$iterm getMTerm] getName] $select_copy
+}
+join_pin $select_buffer A $status_select
+join_pin $select_buffer X $select_copy
+set join_mux [take_spare $join_group mux2_2]
+join_pin $join_mux S $select_copy
+join_pin $join_mux A0 $read_next
+join_pin $join_mux A1 $flag_q
+join_pin $join_mux X [new_net trial_read_data14_next]
+join_pin $read_register D [$block findNet trial_read_data14_next]
+
+# Nets to route, without their start wires
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $name
+}
+set groups_used [lsort -unique [lmap inst $used {regsub {^spare_(\d+_\d+)_.*} [$inst getName] {\1}}]]
+note "spares used: [llength $used] in [llength $groups_used] groups: [lmap inst $used {$inst getName}]"
+note "nets to route: [llength $rerouted]: $rerouted"
+close $log
+
+set handle [open $::env(RESULTS_DIR)/6_0_trial_nets.txt w]
+puts $handle [join $rerouted "\n"]
+close $handle
+set handle [open $::env(RESULTS_DIR)/6_0_trial_spares.txt w]
+foreach inst $used {
+  set box [$inst getBBox]
+  puts $handle "[$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+close $handle
+
+# Pins of the used spares that the route joins, for the held nets whose met1
+# would shut them in
+set handle [open $::env(RESULTS_DIR)/6_0_trial_pins.txt w]
+foreach inst $used {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getName] in $rerouted && [$net getSigType] ni {POWER GROUND}} {
+      set box [$iterm getBBox]
+      puts $handle "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]/[[$iterm getMTerm] getName]\
+        [[$inst getMaster] getName] [$inst getOrient]"
+    }
+  }
+}
+close $handle
+write_def $::env(RESULTS_DIR)/6_0_trial_connected.def
+write_db $::env(RESULTS_DIR)/6_0_trial_connected.odb
