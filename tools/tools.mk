@@ -157,3 +157,26 @@ FLOW_PLACE_CHECKS = $(FLOW_SCRIPT_ENV) FUNC_SDC=$(FUNC_SDC) taskset -c $(FLOW_CP
 FLOW_PICTURES = STAGE=3_place $(FLOW_EXPORT_DEF) && \
 	$(FLOW_SCRIPT_ENV) taskset -c $(FLOW_CPUS) $(LAYPNR) -exit flow/congestion.tcl && \
 	$(FLOW_SCRIPT_ENV) QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -exit flow/pictures.tcl
+
+# Power of a saved stage on a bench run: the stage's netlist and power
+# report by laypnr, its activity from Verilator, on their own cores
+STAGE_POWER_CPUS    ?= 8-11
+STAGE_POWER_THREADS ?= 4
+
+STAGE_NETLIST = $(FLOW_SCRIPT_ENV) STAGE=$(STAGE) NETLIST=$@ \
+	taskset -c $(STAGE_POWER_CPUS) $(LAYPNR) -threads $(STAGE_POWER_THREADS) -exit flow/export_verilog.tcl \
+	> $(@D)/netlist.log 2>&1 || { tail -n 20 $(@D)/netlist.log; exit 1; }
+
+STAGE_ACTIVITY = ACTIVITY_CPUS=$(STAGE_POWER_CPUS) ACTIVITY_JOBS=$(STAGE_POWER_THREADS) tools/stage_activity.sh
+
+STAGE_POWER_REPORT = $(FLOW_SCRIPT_ENV) STAGE=$(STAGE) CORE_PERIOD_NS=$(PERIOD_NS) \
+	TT_LIB=$(TYPICAL_LIB) FUNC_SDC=$(FUNC_SDC) SPEF=$(SPEF) \
+	ACTIVITY=$(STAGE_POWER_DIR)/activity.saif ACTIVITY_SCOPE=$(STAGE_POWER_SCOPE) \
+	UNANNOTATED_LIMIT_PERCENT=$(UNANNOTATED_LIMIT_PERCENT) \
+	POWER_TABLE=$(STAGE_POWER_DIR)/$(STAGE_POWER_NAME).tsv.part \
+	POWER_SUMMARY=$(STAGE_POWER_DIR)/$(STAGE_POWER_NAME).txt \
+	POWER_UNANNOTATED=$(STAGE_POWER_DIR)/$(STAGE_POWER_NAME).unannotated \
+	taskset -c $(STAGE_POWER_CPUS) $(LAYPNR) -threads $(STAGE_POWER_THREADS) -exit flow/stage_power.tcl \
+	> $(STAGE_POWER_DIR)/$(STAGE_POWER_NAME).log 2>&1 || { tail -n 20 $(STAGE_POWER_DIR)/$(STAGE_POWER_NAME).log; exit 1; }; \
+	tail -n 3 $(STAGE_POWER_DIR)/$(STAGE_POWER_NAME).log; \
+	mv $(STAGE_POWER_DIR)/$(STAGE_POWER_NAME).tsv.part $(STAGE_POWER_DIR)/$(STAGE_POWER_NAME).tsv
