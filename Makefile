@@ -177,6 +177,7 @@ final_picture: route
 	$(FLOW_SCRIPT_ENV) QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -exit flow/final_picture.tcl
 
 include flow/views.mk
+include flow/power.mk
 include flow/trial.mk
 include tests/tests.mk
 
