@@ -18,6 +18,12 @@ vars = { CORE_PERIOD_NS = "12.5" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Power at the workload: release 2.2's power less a tenth of its logic power
+# at 12.5 ns (run power-1; doc/plan.rst, Release 3.0)
+[[goal]]
+figure = "power_mw"
+max = 121.73
+
 # Spare input bits
 [[allow]]
 what = "unread_input"

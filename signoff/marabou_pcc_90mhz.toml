@@ -25,6 +25,12 @@ sdc = ["constraints/shift.sdc"]
 figure = "period_clk_ns"
 max = 11.111
 
+# Power at the workload: release 2.2's power less a tenth of its logic power
+# at 11.111 ns (run power-1; doc/plan.rst, Release 3.0)
+[[goal]]
+figure = "power_mw"
+max = 130.29
+
 # Spare input bits
 [[allow]]
 what = "unread_input"
