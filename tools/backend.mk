@@ -2,8 +2,13 @@
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. The
 # stock argument list is replaced whole, and flow/cts.tcl gives the tree
-# cells through set_cts_config.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW)
+# cells through set_cts_config. On release 3.0's placement the builder's own
+# skew on purpose (its timing-driven mode) made the tree two levels deeper and
+# 4.5% late against release 1.1, which the trim cannot take back. -no_timing
+# builds a balanced tree, and a leaf slew aim of 0.15 ns (against the
+# libraries' 0.163) put it 0.7% late at ss (run base3-1). The slack it gave up
+# is made up by repair.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW) -no_timing -max_slew 0.15
 
 # laypnr's detailed_route cures antenna violations itself, with repeaters and
 # spare gates as well as diodes. -bridge_antennas keeps it to metal bridges,

@@ -9,7 +9,7 @@ OPENROAD ?= openroad
 # Threads are pinned to their own cores, because other jobs run on the machine.
 SYNTH_THREADS ?= 4
 SYNTH_CPUS    ?= 3-6
-FLOW_CORES    ?= 8
+FLOW_CORES    ?= 6
 FLOW_CPUS     ?= 7-14
 
 # Synthesis
