@@ -11,16 +11,23 @@ export SRAM_CLOCK_GATE = sky130_fd_sc_hd__sdlclkp_4
 # Skew bound of each tree, in ns
 export CTS_MAX_SKEW   = 0.25
 # Largest span of a leaf buffer's sinks, in um. Clusters of 50 um doubled the
-# tree's buffers and made it 0.2 ns later. On the 90 MHz placement, 150, 175,
-# 200 and 250 um were each taken to GDS (run grade-1): 250 um came nearest to
-# release 1.1's insertion with the cell area inside its budget.
-export CTS_CLUSTER_DIAMETER = 250
+# tree's buffers and made it 0.2 ns later. Release 2.0 and 2.1 took 250 um
+# (run grade-1). On release 3.0's placement, whose gated queue entries stand
+# at the far east end of the band, 250 um gave a tree of 759 buffers, 9 to 12
+# cells deep and 4.5% late at ss, and 350 um with the tree built without
+# timing (tools/backend.mk) about 700 buffers and 8 to 10 cells (run base3-1).
+export CTS_CLUSTER_DIAMETER = 350
 # Leaf buffer of each spare group's two flops, added once the tree is built
 export SPARE_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_2
+# Largest slew, in ns on estimated wires, of a net that feeds spare leaf
+# buffers. Routed, such nets came out up to a third above their estimate.
+export SPARE_FEED_SLEW = 0.35
 # Clock cells that may stand between the clk port and the tree's root, and
 # the buffers that may drive from the reg_clk port. flow/clock_trim.tcl picks
-# those that bring each clock's mean insertion nearest to release 1.1's, which
-# the clock report then holds to 3% at every corner.
+# those that bring each clock's mean insertion nearest to the middle of the
+# clock report's window, which runs at every corner from
+# CLOCK_INSERTION_EARLY percent below release 1.1's mean to
+# CLOCK_INSERTION_LATE percent above it.
 export CLOCK_ROOT_DELAY_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 \
 	sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 \
 	sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
@@ -28,8 +35,12 @@ export CLOCK_PORT_BUFFERS = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 
 	sky130_fd_sc_hd__clkbuf_8
 export CLOCK_MUX_CELLS = sky130_fd_sc_hd__mux2_8 sky130_fd_sc_hd__mux2_4 sky130_fd_sc_hd__mux2_2 \
 	sky130_fd_sc_hd__mux2_1
+# Leaf buffers behind the test clock mux, each with about 18 registers, take
+# no drive under 4 in the trim.
+export CLOCK_LEAF_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
 export CLOCK_REFERENCE = $(BLOCK_ROOT)/flow/clock_insertion_release11.txt
-export CLOCK_INSERTION_TOLERANCE = 3
+export CLOCK_INSERTION_EARLY = 3
+export CLOCK_INSERTION_LATE  = 2.2
 export PDK_ROOT
 
 # The port budgets count from the tree's mean arrival, so timing is repaired

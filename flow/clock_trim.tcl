@@ -13,8 +13,13 @@
 # gives each clock's mean insertion as it stands. Each candidate cell is then
 # put in place in turn, and the late arrival that it adds or takes away at
 # the next cell of the tree, on estimated wires and scaled to the mean of the
-# early and late derates, moves that mean. The candidate nearest to release
-# 1.1's mean is kept, and the clock report reads the final layout again.
+# early and late derates, moves that mean. The clock report's window runs
+# from CLOCK_INSERTION_EARLY percent below release 1.1's mean to
+# CLOCK_INSERTION_LATE percent above it. The candidate nearest to the middle
+# of that window is kept if it lands inside, and the clock report reads the
+# final layout again.
+
+source $::env(BLOCK_ROOT)/flow/clock_plan.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -56,19 +61,20 @@ foreach line [split [read $means] "\n"] {
 }
 close $means
 
-set tolerance [expr {$::env(CLOCK_INSERTION_TOLERANCE) / 100.0}]
+# Window of each clock, and its middle as the aim
+# A clock is trimmed only where its mean lies off the aim by more than a
+# third of the window's half width.
+proc clock_trim_window {target} {
+  set early [expr {$::env(CLOCK_INSERTION_EARLY) / 100.0}]
+  set late [expr {$::env(CLOCK_INSERTION_LATE) / 100.0}]
+  dict create target $target low [expr {$target * (1 - $early)}] high [expr {$target * (1 + $late)}] \
+    aim [expr {$target * (1 + ($late - $early) / 2)}] reach [expr {$target * ($early + $late) / 6}]
+}
+
 set ::clock_trim_early [expr {0.5 * (1.0 + 0.95 / 1.05)}]
 set_propagated_clock [all_clocks]
+clock_site_map
 global_route -start_incremental
-
-# Only new and changed cells move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 
 # The single cell that a clock port drives, antenna diodes aside
 proc clock_port_load {port} {
@@ -114,45 +120,47 @@ proc clock_trim_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
 
-# Tries each candidate on a cell, a master with a place or none, and keeps
-# the one whose mean comes nearest to the target. The arrival is read at the
-# pin behind the cell.
-proc clock_trim_choose {clock inst pin before start target candidates {parasitics estimated}} {
+# Tries each master on a cell and keeps the one whose mean lands inside the
+# window nearest to its middle, if that comes nearer than the start. The
+# arrival is read at the pin behind the cell. The cells of the tree are
+# marked against repair, and the mark stays.
+proc clock_trim_choose {clock inst pin before start window masters {parasitics estimated}} {
+  set aim [dict get $window aim]
   set original [[$inst getMaster] getName]
-  set original_place [$inst getLocation]
+  set marked [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   set best {}
-  foreach candidate $candidates {
-    lassign $candidate master x y
+  foreach master $masters {
     $inst swapMaster [[ord::get_db] findMaster $master]
-    if {$x ne {}} {
-      $inst setLocation $x $y
-    }
     if {$parasitics eq "estimated"} {
       estimate_parasitics -placement
     }
     set added [expr {[clock_trim_arrival $pin] - $before}]
     set mean [expr {$start + $::clock_trim_early * $added}]
-    puts [format "Clock trim: %s %s at %s moves the late arrival by %+.3f ns, mean %.3f ns" \
-      $clock $master [$inst getLocation] $added $mean]
-    if {$best eq {} || abs($mean - $target) < abs([lindex $best 1] - $target)} {
-      set best [list $candidate $mean]
+    set inside [expr {$mean >= [dict get $window low] && $mean <= [dict get $window high]}]
+    puts [format "Clock trim: %s %s moves the late arrival by %+.3f ns, mean %.3f ns%s" \
+      $clock $master $added $mean [expr {$inside ? "" : ", outside the window"}]]
+    if {$inside && ($best eq {} || abs($mean - $aim) < abs([lindex $best 1] - $aim))} {
+      set best [list $master $mean]
     }
   }
-  lassign $best candidate mean
-  if {abs($mean - $target) >= abs($start - $target)} {
-    puts [format "Clock trim: %s keeps none, the nearest candidate (%.3f ns) is farther than %.3f ns" \
-      $clock $mean $start]
+  if {$best eq {} || abs([lindex $best 1] - $aim) >= abs($start - $aim)} {
+    if {$best eq {}} {
+      puts [format "Clock trim: %s keeps none, no candidate lands inside %.3f to %.3f ns" \
+        $clock [dict get $window low] [dict get $window high]]
+    } else {
+      puts [format "Clock trim: %s keeps none, the nearest candidate (%.3f ns) is farther from %.3f ns than %.3f ns" \
+        $clock [lindex $best 1] $aim $start]
+    }
     $inst swapMaster [[ord::get_db] findMaster $original]
-    $inst setLocation {*}$original_place
+    $inst setDoNotTouch $marked
     return {}
   }
-  lassign $candidate master x y
+  lassign $best master mean
   $inst swapMaster [[ord::get_db] findMaster $master]
-  if {$x ne {}} {
-    $inst setLocation $x $y
-  }
-  puts [format "Clock trim: %s keeps %s at %s, mean about %.3f ns (%+.2f%% from release 1.1)" \
-    $clock $master [$inst getLocation] $mean [expr {100.0 * ($mean - $target) / $target}]]
+  $inst setDoNotTouch $marked
+  puts [format "Clock trim: %s keeps %s, mean about %.3f ns (%+.2f%% from release 1.1)" \
+    $clock $master $mean [expr {100.0 * ($mean - [dict get $window target]) / [dict get $window target]}]]
   return $inst
 }
 
@@ -171,14 +179,69 @@ proc clock_trim_remove {inst} {
   return $input
 }
 
+# Cells kept by the trim, with their origins, and cells whose nets change
+set kept {}
 set changed {}
 
-# core_clk: a cell ahead of the root, when the tree is early by more than a
-# third of the tolerance
+# reg_clk: the size of the test clock mux, of the buffer at the port, then
+# of the leaf buffers behind the mux
+# The mux goes into the tree at full strength, so that the tree builder puts
+# no level of its own behind it, and that left reg_clk 5 to 6% early. Its
+# size sets the delay into the register port's subtree, and a size alone
+# changes no wire, so each candidate is timed on the extracted wires as they
+# stand, by the mean arrival at the port's registers. Cells of another place
+# on the 300 um from the port to the mux, timed on estimated wires, had read
+# up to 0.28 ns off once routed on clock wires of double width. A size step
+# of the mux or of the port buffer moves the mean by 10 to 13% at ss, so the
+# leaves, each with about a fifth of the registers, take the smaller steps,
+# the earliest leaf first. reg_clk is trimmed ahead of core_clk, because
+# extraction fails on the clk net once a cell ahead of the root has left it
+# open.
+set start [dict get $starts reg_clk]
+set window [clock_trim_window [dict get $targets reg_clk]]
+puts [format "Clock trim: reg_clk mean %.3f ns at ss, release 1.1 %.3f ns, aim %.3f ns" \
+  $start [dict get $targets reg_clk] [dict get $window aim]]
+set port_buffer [clock_port_load reg_clk]
+if {[[$port_buffer getMaster] getName] ni $::env(CLOCK_PORT_BUFFERS)} {
+  error "clock trim: reg_clk drives [[$port_buffer getMaster] getName], not one of the port buffers"
+}
+if {abs($start - [dict get $window aim]) > [dict get $window reach]} {
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_SLOW)
+  write_spef $::clock_trim_dir/trim.spef
+  read_spef -corner slow $::clock_trim_dir/trim.spef
+  set mux [$block findInst [get_full_name [get_cells -of_objects [clock_next_pin $port_buffer]]]]
+  set steps [list $mux $::env(CLOCK_MUX_CELLS) $port_buffer $::env(CLOCK_PORT_BUFFERS)]
+  set leaves {}
+  foreach load [clock_cell_loads $mux] {
+    set leaf [$load getInst]
+    if {[[$leaf getMaster] getName] in $::env(CLOCK_LEAF_CELLS)} {
+      lappend leaves [list $leaf [get_property [get_pins [$leaf getName]/X] arrival_max_rise]]
+    }
+  }
+  foreach entry [lsort -real -index 1 $leaves] {
+    lappend steps [lindex $entry 0] $::env(CLOCK_LEAF_CELLS)
+  }
+  set registers {clock reg_clk}
+  foreach {inst masters} $steps {
+    if {abs($start - [dict get $window aim]) <= [dict get $window reach]} {
+      break
+    }
+    set before [clock_trim_arrival $registers]
+    if {[clock_trim_choose reg_clk $inst $registers $before $start $window $masters extracted] ne {}} {
+      lappend kept [list $inst {*}[$inst getLocation]]
+      lappend changed $inst
+      set start [expr {$start + $::clock_trim_early * ([clock_trim_arrival $registers] - $before)}]
+    }
+  }
+}
+
+# core_clk: a cell ahead of the root, when the tree is early of the aim
+# The trim can only add delay here.
 set start [dict get $starts core_clk]
-set target [dict get $targets core_clk]
-puts [format "Clock trim: core_clk mean %.3f ns at ss, release 1.1 %.3f ns" $start $target]
-if {$start < $target * (1 - $tolerance / 3)} {
+set window [clock_trim_window [dict get $targets core_clk]]
+puts [format "Clock trim: core_clk mean %.3f ns at ss, release 1.1 %.3f ns, aim %.3f ns" \
+  $start [dict get $targets core_clk] [dict get $window aim]]
+if {$start < [dict get $window aim] - [dict get $window reach]} {
   set root [clock_port_load clk]
   set root_pin [get_pins -of_objects [get_cells [$root getName]] -filter "direction == input"]
   estimate_parasitics -placement
@@ -192,63 +255,61 @@ if {$start < $target * (1 - $tolerance / 3)} {
   if {[$delay getName] eq [$root getName]} {
     error "clock trim: no cell was inserted ahead of the clock root [$root getName]"
   }
-  set candidates {}
-  foreach master $::env(CLOCK_ROOT_DELAY_CELLS) {
-    lappend candidates [list $master {} {}]
-  }
-  set kept [clock_trim_choose core_clk $delay $root_pin $before $start $target $candidates]
-  if {$kept eq {}} {
-    set net [clock_trim_remove $delay]
+  if {[clock_trim_choose core_clk $delay $root_pin $before $start $window $::env(CLOCK_ROOT_DELAY_CELLS)] eq {}} {
+    clock_trim_remove $delay
     lappend changed $root
   } else {
-    lappend changed $kept
+    lappend kept [list $delay $root_x $root_y]
+    lappend changed $delay
   }
 }
 
-# reg_clk: the size of the test clock mux, then of the buffer at the port
-# The mux goes into the tree at full strength, so that the tree builder puts
-# no level of its own behind it, and that left reg_clk 5 to 6% early. Its
-# size sets the delay into the register port's subtree, and a size alone
-# changes no wire, so each candidate is timed on the extracted wires as they
-# stand, by the mean arrival at the port's registers. Cells of another place on the 300 um from the port to the mux, timed
-# on estimated wires, had read up to 0.28 ns off once routed on clock wires of
-# double width.
-set start [dict get $starts reg_clk]
-set target [dict get $targets reg_clk]
-puts [format "Clock trim: reg_clk mean %.3f ns at ss, release 1.1 %.3f ns" $start $target]
-set port_buffer [clock_port_load reg_clk]
-if {[[$port_buffer getMaster] getName] ni $::env(CLOCK_PORT_BUFFERS)} {
-  error "clock trim: reg_clk drives [[$port_buffer getMaster] getName], not one of the port buffers"
+# Kept cells at their origins
+# Each kept cell takes the free site nearest to its origin, the root delay
+# cell the one beside the root. Logic under a kept cell moves aside, and all
+# other cells stay where they are.
+foreach entry $kept {
+  lassign $entry inst x y
+  set distance [clock_cell_settle $inst $x $y]
+  $inst setDoNotTouch 1
+  puts [format "Clock trim: %s %s at %s, %.2f um from its origin" [$inst getName] [[$inst getMaster] getName] \
+    [$inst getLocation] [expr {$distance / double($dbu)}]]
 }
-if {abs($start - $target) > $target * $tolerance / 3} {
-  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_SLOW)
-  write_spef $::clock_trim_dir/trim.spef
-  read_spef -corner slow $::clock_trim_dir/trim.spef
-  set mux [$block findInst [get_full_name [get_cells -of_objects [clock_next_pin $port_buffer]]]]
-  set registers {clock reg_clk}
-  foreach {inst masters} [list $mux $::env(CLOCK_MUX_CELLS) $port_buffer $::env(CLOCK_PORT_BUFFERS)] {
-    if {abs($start - $target) <= $target * $tolerance / 3} {
-      break
-    }
-    set before [clock_trim_arrival $registers]
-    set candidates [lmap master $masters {list $master {} {}}]
-    set kept [clock_trim_choose reg_clk $inst $registers $before $start $target $candidates extracted]
-    if {$kept ne {}} {
-      lappend changed $kept
-      set start [expr {$start + $::clock_trim_early * ([clock_trim_arrival $registers] - $before)}]
+clock_cells_write $::clock_trim_dir/cells.txt [lmap entry $kept {lindex $entry 0}]
+
+set locked {}
+set pushed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set under 0
+  foreach entry $kept {
+    set cell [[lindex $entry 0] getBBox]
+    if {[$box xMin] < [$cell xMax] && [$cell xMin] < [$box xMax] && [$box yMin] < [$cell yMax] && [$cell yMin] < [$box yMax]} {
+      set under 1
     }
   }
-}
-
-foreach inst $changed {
-  $inst setPlacementStatus PLACED
+  if {$under} {
+    dict set pushed $inst [$inst getLocation]
+  } else {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+dict for {inst place} $pushed {
+  if {[$inst getLocation] ne $place} {
+    puts "Clock trim: [$inst getName] moved aside to [$inst getLocation]"
+    lappend changed $inst
+  }
+}
 
-# Every net of a changed cell is routed again.
+# Every net of a changed or moved cell is routed again.
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -109,76 +109,43 @@ if {[info exists ::env(ECO_OPT_CONFIG_ARGS)]} {
 # names one, else repair on the extracted wires and incremental routing
 if {[info exists ::env(ROUTED_REPAIR_TCL)] && $::env(ROUTED_REPAIR_TCL) ne ""} {
   source $::env(ROUTED_REPAIR_TCL)
-  eco_extract
-  source $::env(BLOCK_ROOT)/flow/modes.tcl
 } else {
   set snapshot [eco_snapshot]
   global_route -start_incremental
   repair_timing_helper
   eco_route_changes $snapshot "timing"
 }
+eco_extract
+source $::env(BLOCK_ROOT)/flow/modes.tcl
 
-# Clock nets over the slew limit get a clock buffer beside their driver for
-# the pins over it. An SRAM clock gate, sized up after the tree, was once
-# legalized 160 um from its place, and its leaf net reached 1.04 ns of slew
-# against 0.5. Behind the buffer the long wire has a driver of its own. The
-# tree's own buffers are left where they are, since a buffer ahead of them
-# made 97 registers late by 0.6 ns; with the far pin on a driver of its own,
-# the rest of the net comes back under the limit.
-proc clock_tree_buffer {inst} {
-  expr {[string match *__clkbuf_* [[$inst getMaster] getName]] && ![string match clkbuf_spare_* [$inst getName]]}
-}
-set snapshot [eco_snapshot]
-global_route -start_incremental
+# Clock nets over the slew limit
+# Every clock cell is held where the tree left it, and none is added here.
+# A clock buffer beside a gate once mended the slew of a gate that had been
+# legalized 160 um from its place, so a clock pin over the limit now stops
+# the flow, since its cause lies in the tree.
 set slew_limit $::env(CLOCK_NET_SLEW_LIMIT)
-set buffered 0
+set over {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
     continue
   }
-  set driver {}
-  set over {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]
-              && ![clock_tree_buffer [$iterm getInst]]} {
+    if {[$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
       set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      if {[get_property [get_pins $name] slew_max_rise] > $slew_limit} {
-        lappend over $name
+      set slew [get_property [get_pins $name] slew_max_rise]
+      if {$slew > $slew_limit} {
+        lappend over [format "%s %.3f ns" $name $slew]
       }
     }
   }
-  if {$driver eq {} || $over eq {}} {
-    continue
-  }
-  # The SRAM branch cells are marked against repair, which also refuses a
-  # buffer ahead of them, so the mark is lifted for the insertion.
-  set marked {}
-  foreach pin $over {
-    set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
-    if {[$inst isDoNotTouch]} {
-      $inst setDoNotTouch 0
-      lappend marked $inst
-    }
-  }
-  lassign [$driver getLocation] x y
-  insert_buffer -load_pins $over -buffer_cell $::env(CTS_ROOT_BUF) \
-    -location [list [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits])}]] \
-    -buffer_name clock_slew_buffer -net_name clock_slew_net
-  foreach inst $marked {
-    $inst setDoNotTouch 1
-  }
-  incr buffered
 }
-puts "ECO: $buffered clock nets over the slew limit buffered"
-eco_route_changes $snapshot "clock nets"
+if {$over ne {}} {
+  puts "Clock pins over the slew limit of $slew_limit ns:\n  [join $over "\n  "]"
+  error "[llength $over] clock pins over the slew limit after the timing repair"
+}
+puts "ECO: no clock pin over the slew limit of $slew_limit ns"
 
-# Hold behind the clock buffers
-# A clock buffer for the slew limit makes the registers behind it later, and
-# one spare flop's scan data then missed hold at ff by 5 ps.
-eco_extract
-source $::env(BLOCK_ROOT)/flow/modes.tcl
+# Hold after the repairs
 set snapshot [eco_snapshot]
 global_route -start_incremental
 repair_timing_helper -hold

@@ -17,8 +17,8 @@ LAYOUT_ENV = $(FLOW_SCRIPT_ENV) TYPICAL_LIB=$(TYPICAL_LIB) PDK_ROOT=$(PDK_ROOT) 
 mode_of = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
 
-.PHONY: gds_pins clock_report clock_reference clock_report_bad clock_slew macro_feeds port_report path_groups \
-	views abstract_check eco
+.PHONY: gds_pins clock_report clock_reference clock_report_bad clock_slew clock_places clock_places_bad \
+	macro_feeds port_report path_groups views abstract_check eco
 
 # Block pins on drawing metal
 # The stamp marks the GDS as done, since the copy is made in place.
@@ -31,11 +31,14 @@ $(FLOW_RESULTS)/6_final.pins: $(FINAL_GDS) flow/gds_pins.py
 
 # Skew and insertion delay of each clock, by mode and corner
 # The chip balances its tree to this block's insertion delay, so the mean of
-# each functional clock must stay within the tolerance (in percent) of
-# release 1.1's at every corner. The shift mode is reported only.
+# each functional clock must stay at every corner within a window from
+# CLOCK_INSERTION_EARLY percent below release 1.1's to CLOCK_INSERTION_LATE
+# percent above it. The shift mode is reported only.
 CLOCK_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),$(CLOCK_DIR)/latency_$(mode)_$(corner).rpt))
 CLOCK_REFERENCE := flow/clock_insertion_release11.txt
-CLOCK_INSERTION_TOLERANCE := 3
+CLOCK_INSERTION_EARLY := 3
+CLOCK_INSERTION_LATE  := 2.2
+CLOCK_WINDOW = CLOCK_INSERTION_EARLY=$(CLOCK_INSERTION_EARLY) CLOCK_INSERTION_LATE=$(CLOCK_INSERTION_LATE)
 
 clock_reference_of = $(if $(filter func,$(call mode_of,$(1))),$(CLOCK_REFERENCE),none)
 
@@ -46,7 +49,7 @@ $(CLOCK_DIR)/latency_%.rpt: $(FINAL_DB) scripts/clock_report.tcl scripts/load_co
 	mkdir -p $(CLOCK_DIR)
 	status=0; \
 	MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) SPEF=$(CLOCK_DIR)/latency_$*.spef CLOCK_REPORT=$@.new \
-	  CLOCK_REFERENCE=$(call clock_reference_of,$*) CLOCK_INSERTION_TOLERANCE=$(CLOCK_INSERTION_TOLERANCE) \
+	  CLOCK_REFERENCE=$(call clock_reference_of,$*) $(CLOCK_WINDOW) \
 	  $(LAYOUT_ENV) $(LAYOUT_SCRIPT) scripts/clock_report.tcl || status=$$?; \
 	rm -f $(CLOCK_DIR)/latency_$*.spef; \
 	test $$status -eq 0
@@ -79,30 +82,55 @@ clock_reference:
 	  cat $(foreach corner,$(CHECK_CORNERS),$(CLOCK_REFERENCE_DIR)/means_func_$(corner).txt); } > $(CLOCK_REFERENCE).new
 	mv $(CLOCK_REFERENCE).new $(CLOCK_REFERENCE)
 
-# The comparison seen to fail, at the slow corner, on release 1.1's means
-# with core_clk 25% higher and reg_clk 20% lower. Both clocks must fail on
-# their change, in the expected direction, and nothing else may.
+# The window seen to hold at both edges, at the slow corner
+# Each case scales a reference from the layout's own means, so that both
+# clocks change by the given percentage points beyond the named edge of the
+# window (inside it where negative). A case outside must fail on both clocks
+# in that direction and on nothing else, and a case inside must pass.
 CLOCK_BAD_DIR ?= $(BUILD)/clock_report_bad
-CLOCK_BAD_REFERENCE := tests/cases/clock_insertion_scaled.txt
+CLOCK_BAD_CASES := tests/cases/clock_window_edges.txt
+CLOCK_BAD_ENV = MODE=func CORNER=slow $(CLOCK_WINDOW) $(LAYOUT_ENV)
 
-clock_report_bad: $(FINAL_DB) scripts/clock_report.tcl scripts/load_corner.tcl $(CLOCK_BAD_REFERENCE)
+clock_report_bad: $(FINAL_DB) scripts/clock_report.tcl scripts/load_corner.tcl $(CLOCK_BAD_CASES)
 	rm -rf $(CLOCK_BAD_DIR)
 	mkdir -p $(CLOCK_BAD_DIR)
-	status=0; \
-	MODE=func CORNER=slow SPEF=$(CLOCK_BAD_DIR)/latency_func_slow.spef CLOCK_REPORT=$(CLOCK_BAD_DIR)/latency_func_slow.rpt \
-	  CLOCK_REFERENCE=$(CLOCK_BAD_REFERENCE) CLOCK_INSERTION_TOLERANCE=$(CLOCK_INSERTION_TOLERANCE) \
-	  $(LAYOUT_ENV) $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(CLOCK_BAD_DIR)/run.log 2>&1 || status=$$?; \
-	rm -f $(CLOCK_BAD_DIR)/latency_func_slow.spef; \
-	test $$status -eq 1 || { echo "clock report on the scaled reference: exit $$status, expected 1"; exit 1; }
-	grep '^FAIL ' $(CLOCK_BAD_DIR)/latency_func_slow.rpt > $(CLOCK_BAD_DIR)/failures.txt
-	cat $(CLOCK_BAD_DIR)/failures.txt
-	sed -n 's/^FAIL \([a-z_]*\): mean [0-9.]* ns is \([-+]\)[0-9.]*% from the reference [0-9.]* ns, outside $(CLOCK_INSERTION_TOLERANCE)%$$/\1 \2/p' \
-	  $(CLOCK_BAD_DIR)/failures.txt | sort > $(CLOCK_BAD_DIR)/reasons.txt
-	printf 'core_clk -\nreg_clk +\n' | diff - $(CLOCK_BAD_DIR)/reasons.txt \
-	  || { echo "the scaled reference did not fail exactly on both clocks' change"; exit 1; }
-	test $$(wc -l < $(CLOCK_BAD_DIR)/failures.txt) -eq 2 || { echo "failures other than the two changes"; exit 1; }
-	grep -q '^Error: .*2 clock insertion means missing or outside $(CLOCK_INSERTION_TOLERANCE)%' $(CLOCK_BAD_DIR)/run.log
-	@echo "clock insertion check fails on the scaled reference as expected"
+	SPEF=$(CLOCK_BAD_DIR)/slow.spef CLOCK_REPORT=$(CLOCK_BAD_DIR)/means.rpt CLOCK_MEANS=$(CLOCK_BAD_DIR)/means.txt \
+	  CLOCK_REFERENCE=none $(CLOCK_BAD_ENV) $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(CLOCK_BAD_DIR)/means.log 2>&1
+	test "$$(wc -l < $(CLOCK_BAD_DIR)/means.txt)" -eq 2 || { echo "expected the means of two clocks"; exit 1; }
+	grep -v '^#' $(CLOCK_BAD_CASES) | while read name edge beyond expected; do \
+	  [ -n "$$name" ] || continue; \
+	  case $$edge in \
+	    late) sign=+ ;; \
+	    early) sign=- ;; \
+	    *) echo "$(CLOCK_BAD_CASES): unknown edge $$edge"; exit 1 ;; \
+	  esac; \
+	  awk -v edge=$$edge -v beyond=$$beyond -v early=$(CLOCK_INSERTION_EARLY) -v late=$(CLOCK_INSERTION_LATE) \
+	    '{ change = edge == "late" ? late + beyond : -(early + beyond); \
+	       printf "%s %s %s %.6f\n", $$1, $$2, $$3, $$4 / (1 + change / 100) }' \
+	    $(CLOCK_BAD_DIR)/means.txt > $(CLOCK_BAD_DIR)/$$name.txt; \
+	  status=0; \
+	  CLOCK_REFERENCE=$(CLOCK_BAD_DIR)/$$name.txt CLOCK_REPORT=$(CLOCK_BAD_DIR)/$$name.rpt \
+	    $(CLOCK_BAD_ENV) PARASITICS=spef SPEF_IN=$(CLOCK_BAD_DIR)/slow.spef \
+	    $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(CLOCK_BAD_DIR)/$$name.log 2>&1 || status=$$?; \
+	  grep '^  [a-z_]* .*%$$' $(CLOCK_BAD_DIR)/$$name.rpt | sed "s/^/$$name: /"; \
+	  grep '^FAIL ' $(CLOCK_BAD_DIR)/$$name.rpt > $(CLOCK_BAD_DIR)/$$name.failures || true; \
+	  if [ $$expected = pass ]; then \
+	    test $$status -eq 0 || { echo "$$name: exit $$status, expected a pass"; exit 1; }; \
+	    test ! -s $(CLOCK_BAD_DIR)/$$name.failures || { echo "$$name: failures where none were expected"; exit 1; }; \
+	  else \
+	    test $$status -eq 1 || { echo "$$name: exit $$status, expected 1"; exit 1; }; \
+	    sed -n 's/^FAIL \([a-z_]*\): mean [0-9.]* ns is \([-+]\)[0-9.]*% from the reference [0-9.]* ns, outside -$(CLOCK_INSERTION_EARLY)% to +$(CLOCK_INSERTION_LATE)%$$/\1 \2/p' \
+	      $(CLOCK_BAD_DIR)/$$name.failures | sort > $(CLOCK_BAD_DIR)/$$name.reasons; \
+	    awk -v sign=$$sign '{ print $$3, sign }' $(CLOCK_BAD_DIR)/means.txt | sort | diff - $(CLOCK_BAD_DIR)/$$name.reasons \
+	      || { echo "$$name: the report did not fail exactly on both clocks"; exit 1; }; \
+	    test $$(wc -l < $(CLOCK_BAD_DIR)/$$name.failures) -eq 2 || { echo "$$name: failures beyond the two clocks"; exit 1; }; \
+	    grep -q '^Error: .*2 clock insertion means missing or outside -$(CLOCK_INSERTION_EARLY)% to +$(CLOCK_INSERTION_LATE)%' \
+	      $(CLOCK_BAD_DIR)/$$name.log || { echo "$$name: no error at the end of the report"; exit 1; }; \
+	  fi; \
+	  echo "$$name: $$expected as expected"; \
+	done
+	rm -f $(CLOCK_BAD_DIR)/slow.spef
+	@echo "clock insertion check holds the window at both edges"
 
 # Slew at every clock network pin against the constraints' limit
 # A pass file is kept apart from the report, so that a failing report stays.
@@ -117,6 +145,41 @@ $(CLOCK_DIR)/slew_%.pass: $(FINAL_DB) scripts/clock_slew.tcl scripts/load_corner
 	  $(LAYOUT_ENV) $(LAYOUT_SCRIPT) scripts/clock_slew.tcl
 	rm -f $(CLOCK_DIR)/slew_$*.spef
 	touch $@
+
+# Places of the clock cells
+# Every clock cell on the record of the clock tree stage must stand in the
+# final DEF with its master, place and orientation, and every cell on a
+# clock path must be on that record or on the trim's, whose cells are listed.
+CLOCK_PORTS        := clk reg_clk
+CLOCK_CELLS_RECORD := $(FLOW_RESULTS)/4_cts_clock_cells.txt
+CLOCK_TRIM_RECORD  := $(FLOW_RESULTS)/clock_trim/cells.txt
+CLOCK_PLACES = $(PYTHON) scripts/check_clock_places.py --cell-lef $(CELL_LEF) --record $(CLOCK_CELLS_RECORD) \
+	--trim $(CLOCK_TRIM_RECORD) $(foreach port,$(CLOCK_PORTS),--port $(port))
+
+clock_places: $(FINAL_DB) scripts/check_clock_places.py
+	$(CLOCK_PLACES) --def $(FINAL_DEF)
+
+# The check seen to fail on a copy of the final DEF with the reorder write
+# clock gate one site to the right
+CLOCK_PLACES_BAD_DIR ?= $(BUILD)/clock_places_bad
+CLOCK_PLACES_BAD_CASE := tests/cases/clock_gate_moved.awk
+
+clock_places_bad: $(FINAL_DB) scripts/check_clock_places.py $(CLOCK_PLACES_BAD_CASE)
+	rm -rf $(CLOCK_PLACES_BAD_DIR)
+	mkdir -p $(CLOCK_PLACES_BAD_DIR)
+	awk -f $(CLOCK_PLACES_BAD_CASE) $(FINAL_DEF) > $(CLOCK_PLACES_BAD_DIR)/moved.def
+	test "$$(diff $(FINAL_DEF) $(CLOCK_PLACES_BAD_DIR)/moved.def | grep -c '^<')" -eq 1 \
+	  || { echo "$(CLOCK_PLACES_BAD_CASE) did not change exactly one line of the DEF"; exit 1; }
+	status=0; \
+	$(CLOCK_PLACES) --def $(CLOCK_PLACES_BAD_DIR)/moved.def > $(CLOCK_PLACES_BAD_DIR)/run.log || status=$$?; \
+	cat $(CLOCK_PLACES_BAD_DIR)/run.log; \
+	test $$status -eq 1 || { echo "clock places on the moved gate: exit $$status, expected 1"; exit 1; }
+	grep '^FAIL ' $(CLOCK_PLACES_BAD_DIR)/run.log > $(CLOCK_PLACES_BAD_DIR)/failures.txt
+	grep -q '^FAIL moved: u_reorder\.u_write_gate\.u_cell at .*, 0\.460 um from ' $(CLOCK_PLACES_BAD_DIR)/failures.txt \
+	  || { echo "the moved gate is not named"; exit 1; }
+	test $$(wc -l < $(CLOCK_PLACES_BAD_DIR)/failures.txt) -eq 1 || { echo "failures beyond the moved gate"; exit 1; }
+	rm -f $(CLOCK_PLACES_BAD_DIR)/moved.def
+	@echo "clock places check fails on the moved gate as expected"
 
 # Worst slack of each interface's port paths, for the integration notes
 PORT_REPORTS := $(foreach corner,slow fast,$(CLOCK_DIR)/ports_func_$(corner).rpt)

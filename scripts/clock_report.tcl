@@ -13,10 +13,16 @@ if {$reference_file ne "none"} {
   if {![file readable $reference_file]} {
     error "no reference table $reference_file"
   }
-  set tolerance $::env(CLOCK_INSERTION_TOLERANCE)
-  if {![string is double -strict $tolerance] || $tolerance <= 0} {
-    error "tolerance '$tolerance' is not a positive percentage"
+  # Window around the reference, in percent below and above it
+  foreach side {EARLY LATE} {
+    set limit $::env(CLOCK_INSERTION_$side)
+    if {![string is double -strict $limit] || $limit <= 0} {
+      error "CLOCK_INSERTION_$side '$limit' is not a positive percentage"
+    }
   }
+  set early $::env(CLOCK_INSERTION_EARLY)
+  set late $::env(CLOCK_INSERTION_LATE)
+  set window "-${early}% to +${late}%"
   set input [open $reference_file]
   set number 0
   while {[gets $input line] >= 0} {
@@ -210,7 +216,7 @@ if {$reference_file eq "none"} {
   }
   puts $report "Not compared with a reference."
 } else {
-  puts $report "Reference [file tail $reference_file], allowed change ${tolerance}%"
+  puts $report "Reference [file tail $reference_file], allowed change $window"
   puts $report [format "  %-10s %5s %8s %9s %8s" clock pins mean reference change]
   set rows {}
   if {[dict exists $reference $mode $corner]} {
@@ -226,9 +232,9 @@ if {$reference_file eq "none"} {
     set expected [dict get $rows $name]
     set change [expr {100.0 * ($mean - $expected) / $expected}]
     puts $report [format "  %-10s %5d %8.3f %9.3f %+7.2f%%" $name $count $mean $expected $change]
-    if {abs($change) > $tolerance} {
-      lappend failures [format "%s: mean %.3f ns is %+.2f%% from the reference %.3f ns, outside %s%%" \
-        $name $mean $change $expected $tolerance]
+    if {$change < -$early || $change > $late} {
+      lappend failures [format "%s: mean %.3f ns is %+.2f%% from the reference %.3f ns, outside %s" \
+        $name $mean $change $expected $window]
     }
   }
   dict for {name expected} $rows {
@@ -252,5 +258,5 @@ if {[info exists ::env(CLOCK_MEANS)] && $::env(CLOCK_MEANS) ne ""} {
 }
 
 if {$failures ne {}} {
-  error "[llength $failures] clock insertion means missing or outside ${tolerance}% of [file tail $reference_file]"
+  error "[llength $failures] clock insertion means missing or outside $window of [file tail $reference_file]"
 }
