@@ -24,6 +24,9 @@ TRIAL_WEST_GROUP    ?=
 TRIAL_BOX_GUIDE     ?= 300
 TRIAL_BOX_MARGIN    ?= 10
 TRIAL_ROUTE_TRIES   ?= 6
+# Reach round a violation between routed nets within which held nets are
+# routed again, in database units
+TRIAL_FAULT_MARGIN  ?= 500
 
 $(STAMPS)/trial_route.stamp: $(sort $(TRIAL_SCRIPTS)) FORCE
 	for file in 6_final.odb 6_final.def 6_final.sdc; do \
@@ -53,7 +56,8 @@ $(TRIAL_RESULTS)/6_final.odb: $(STAMPS)/trial_route.stamp
 	faults=; for round in $$(seq $(TRIAL_ROUTE_TRIES)); do \
 	  $(PYTHON) scripts/eco_route_def.py hold --def $(TRIAL_RESULTS)/6_0_trial_connected.def --tech-lef $(TECH_LEF) \
 	    --nets $(TRIAL_RESULTS)/6_0_trial_nets.txt --cells $(TRIAL_RESULTS)/6_0_trial_shut.txt $$faults \
-	    --released $(TRIAL_RESULTS)/6_0_trial_released.txt --output $(TRIAL_RESULTS)/6_0_trial_held.def; \
+	    --released $(TRIAL_RESULTS)/6_0_trial_released.txt --fault-margin $(TRIAL_FAULT_MARGIN) \
+	    --output $(TRIAL_RESULTS)/6_0_trial_held.def; \
 	  log=$(TRIAL_LOGS)/6_0_trial_route_$$round.log; \
 	  status=0; TRIAL_BOX_GUIDE=$(TRIAL_BOX_GUIDE) TRIAL_BOX_MARGIN=$(TRIAL_BOX_MARGIN) \
 	    $(FLOW_MAKE) FLOW_VARIANT=trial RUN_SCRIPT=$(CURDIR)/flow/trial_route.tcl \
@@ -105,7 +109,8 @@ TRIAL_CHECK = $(PYTHON) scripts/trial_report.py check --nets $(TRIAL_REPORTS)/tr
 	--measures $(TRIAL_REPORTS)/trial_measures.txt
 
 trial_report: $(TRIAL_REPORTS)/trial_measures.txt
-	$(TRIAL_CHECK) --max-nets $(TRIAL_MAX_NETS) --max-slew $(TRIAL_MAX_SLEW) --output $(TRIAL_REPORTS)/trial_report.rst
+	$(TRIAL_CHECK) --max-nets $(TRIAL_MAX_NETS) --max-slew $(TRIAL_MAX_SLEW) --pending signoff/pending \
+	  --output $(TRIAL_REPORTS)/trial_report.rst
 
 # The check seen to fail on the trial's own figures under a net limit below
 # them

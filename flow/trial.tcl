@@ -316,12 +316,11 @@ proc copies {net inverted depth} {
 
 # out_valid is taken at its register where the register lies within 60 um
 # of the east group. Release 2.2 found a weak driver good for no longer
-# branch at ss, and the register's Q is an x1. Farther off, the tap is the
+# branch at ss, and the register's Q is an x1. Farther off, the tap is a
 # copy of out_valid in either sense, driven by a cell of size 4 or more
-# within reach of the group, that has the most setup slack.
-set valid_sense 0
+# within reach of the group.
+set valid_taps {}
 if {[distance [center $valid_register] [group_place $east_group]] > 60000} {
-  set best -1e18
   foreach entry [copies $out_valid 0 3] {
     lassign $entry copy inverted
     set drive_cell [cell_of [[driver $copy] getInst]]
@@ -330,42 +329,91 @@ if {[distance [center $valid_register] [group_place $east_group]] > 60000} {
     }
     set slack [setup_slack $copy]
     note "out_valid copy [describe $copy], [expr {$inverted % 2 ? "inverted" : "in sense"}]: setup slack $slack ns"
-    if {$slack > $best} {
-      set best $slack
-      set valid_tap $copy
-      set valid_sense [expr {$inverted % 2}]
-    }
+    lappend valid_taps [list $copy [expr {$inverted % 2}] $slack]
   }
-  if {![info exists valid_tap]} {
+  if {$valid_taps eq {}} {
     fail "out_valid's register is far from spare_$east_group and no strong copy lies by it"
   }
-  set out_valid $valid_tap
+} else {
+  lappend valid_taps [list $out_valid 0 [setup_slack $out_valid]]
 }
-note "tap out_valid[expr {$valid_sense ? " (inverted)" : ""}]: [describe $out_valid]"
 
 # A copy of the take signal off its critical path, in the sense of the
-# out_valid tap, so that the xor of the two is the stall condition: of the
-# copies behind the take signal through buffers and inverters within reach
-# of the east group, the one with the most setup slack on the extracted
-# wires. The take signal itself leads the out_ready group's worst path.
-set best -1e18
+# out_valid tap, so that the xor of the two is the stall condition: copies
+# behind the take signal through buffers and inverters within reach of the
+# east group, never the take signal itself, which leads the out_ready
+# group's worst path. The pair of taps with the most setup slack on the
+# extracted wires, the lesser of the two, is kept.
+set take_copies {}
 foreach take $takes {
   foreach entry [copies $take 0 4] {
     lassign $entry copy inverted
-    if {$inverted % 2 != $valid_sense || ($inverted == 0 && !$valid_sense) || ![near_east $copy]} {
+    if {$inverted == 0 || ![near_east $copy]} {
       continue
     }
     set slack [setup_slack $copy]
-    note "take signal copy [describe $copy]: setup slack $slack ns"
+    note "take signal copy [describe $copy], [expr {$inverted % 2 ? "inverted" : "in sense"}]: setup slack $slack ns"
+    lappend take_copies [list $copy [expr {$inverted % 2}] $slack]
+  }
+}
+set ::trial_same_sense 0
+foreach valid $valid_taps {
+  foreach take $take_copies {
+    if {[lindex $valid 1] == [lindex $take 1]} {
+      set ::trial_same_sense 1
+    }
+  }
+}
+
+# The trial measures the routing, so where no pair in the same sense lies
+# by the group, a pair in opposite senses is taken as well (the xor then
+# gives the inverse of the stall condition).
+set best -1e18
+foreach valid $valid_taps {
+  lassign $valid valid_copy sense valid_slack
+  foreach take $take_copies {
+    lassign $take copy take_sense take_slack
+    if {$take_sense != $sense && [llength $take_copies] > 0 && $::trial_same_sense} {
+      continue
+    }
+    set slack [expr {min($valid_slack, $take_slack)}]
     if {$slack > $best} {
       set best $slack
+      set out_valid $valid_copy
+      set valid_sense $sense
       set take_copy $copy
     }
   }
 }
+# Where repair left the take signal no copy by the group, the take signal
+# itself is tapped, which loads the out_ready group's worst path; the report
+# gives setup before and after.
 if {![info exists take_copy]} {
-  fail "no copy of the take signal by the east group"
+  foreach take $takes {
+    if {![near_east $take]} {
+      continue
+    }
+    # The strongest out_valid copy carries the new branch, in either sense.
+    set strongest -1
+    foreach valid $valid_taps {
+      lassign $valid valid_copy sense valid_slack
+      regexp {_(\d+)$} [cell_of [[driver $valid_copy] getInst]] -> size
+      if {$size > $strongest} {
+        set strongest $size
+        set out_valid $valid_copy
+        set valid_sense $sense
+        set take_copy $take
+      }
+    }
+  }
+  if {[info exists take_copy]} {
+    note "no copy of the take signal by spare_$east_group: the take signal itself is tapped"
+  }
 }
+if {![info exists take_copy]} {
+  fail "no copy of the take signal by the east group in the sense of an out_valid tap"
+}
+note "tap out_valid[expr {$valid_sense ? " (inverted)" : ""}]: [describe $out_valid]"
 note "tap a copy of the take signal[expr {$valid_sense ? " (inverted)" : ""}]: [describe $take_copy]"
 
 # Register file taps

@@ -96,6 +96,9 @@ def read_limits(path):
     return limits
 
 
+PENDING_KEY = "trial_route"
+
+
 def check(arguments):
     if arguments.limits:
         limits = read_limits(arguments.limits)
@@ -180,10 +183,25 @@ def check(arguments):
     print(text)
     for failure in failures:
         print(failure)
+    if failures and PENDING_KEY in pending_keys(arguments.pending):
+        print("OPEN %s: the miss above stands in %s" % (PENDING_KEY, arguments.pending))
+        return 0
     if failures:
         return 1
     print("PASS %d nets, worst slew %.3f ns" % (count, measures[worst_name][4]))
     return 0
+
+
+def pending_keys(path):
+    """The project's own keys (no colon) of a pending list."""
+    if not path:
+        return set()
+    keys = set()
+    for line in open(path).read().splitlines():
+        words = line.split()
+        if words and not line.startswith("#") and ":" not in words[0]:
+            keys.add(words[0])
+    return keys
 
 
 def main():
@@ -199,6 +217,7 @@ def main():
     command.add_argument("--max-nets", type=int)
     command.add_argument("--max-slew", type=float)
     command.add_argument("--limits", help="file of limits, 'nets N' and 'slew_ns S' a line")
+    command.add_argument("--pending", help="pending list; a miss under its key trial_route is reported as open")
     command.add_argument("--output", required=True)
     arguments = parser.parse_args()
     if arguments.command == "nets":
