@@ -672,3 +672,93 @@ records.
      - Added: ``reg_rst_n`` at 16 points of such a write and ``rst_n`` at 24
        ``clk`` points, with a write raised after each fall.
      - the ECO's stall run ``stall_resets``
+
+Release 3.0 review
+------------------
+
+The plan of release 3.0, a new base with at least a tenth less logic power
+than release 2.2, was worked through the first landing, the folded
+testbench, the insertion window, the routing budget, the power target and
+the reach of a later metal-only change, against release 2.2's documents,
+scripts, configurations and run records, the sign-off command's help and
+the kit's Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - test or run that covers it
+   * - P1
+     - serious
+     - The design's bench has 12 runs and release 2.2's extra bench 9 more
+       (5 marker, 4 stall). The sign-off command takes at most twelve runs
+       in the design's bench, and the testbench runs one test a run, so
+       making all 21 the design's bench fails the design check in both
+       configurations.
+     - The design's bench takes twelve runs: ten released ones,
+       ``marker_errors`` and ``stall_resets``. The other nine (a second
+       seed of ``resets`` and ``backpressure``, four marker runs, three
+       stall runs) stand in both configurations' extra bench and in make
+       signoff's own runs, and do not count at a release.
+     - ``make bench`` and ``make bench_90mhz`` (``signoff run --only
+       lock,design,bench``) in CI from the fold on
+   * - P2
+     - serious
+     - A window of 1.5% either way is 0.05, 0.03 and 0.02 ns for
+       ``core_clk`` at ss, tt and ff, narrower than a step of the trim
+       (about 5%), which can only add delay to ``core_clk``. Release 2.2
+       sits at +2.31% (ss) for ``core_clk`` and -2.02% (tt) for
+       ``reg_clk``.
+     - The mean insertion of both clocks stays between 3% below and 2.2%
+       above release 1.1's at ss, tt and ff: the specification's 3%, less
+       on the late side the 0.8% by which release 2.2's held route moved
+       ``reg_clk``. Tree changes are judged on a full layout.
+     - the clock report at ss, tt and ff with that window, seen to fail
+       just outside it on each side
+   * - P3
+     - serious
+     - An overflow of at most 576 tracks with all 72 spare flops in the
+       chains was missed three times in release 2.1, and even release
+       2.0's 576 tracks left every over-capacity edge in the band, so the
+       figure would not give a later change free tracks.
+     - The overflow of each layout is recorded with its cause and must be
+       no worse than release 2.1's 1,219 tracks. The room for a metal-only
+       change is measured directly: release 2.2's change is routed as a
+       trial on a copy of release 3.0's routed database, in at most 40
+       nets within the 0.5 ns slew limit at ss, with each new net's detour
+       against its span.
+     - the trial route's report in release 3.0's record
+   * - P4
+     - minor
+     - The lockstep of release 1.0 against the head compares all of
+       ``reg_rdata``, so bit 14 differs after the fold; the marker bench
+       would apply tests/marker_tb.patch to a bench that already holds it.
+     - The release 1.0 lockstep leaves bit 14 out (``WITHOUT_STALLED``);
+       the marker and stall runs use tb/marabou_pcc_tb.sv as it stands.
+     - ``make lockstep`` and ``make lockstep22`` in CI from the fold on
+   * - P5
+     - minor
+     - "Sized before the tree and not moved after it" conflicts with the
+       flow's own post-tree steps: the memory branches' clkbuf_8 and
+       sdlclkp_4, the spare groups' leaf buffers and the trim's cells are
+       made or resized after the tree.
+     - Gates are sized before the tree. A clock cell resized or added later
+       keeps its origin and the logic moves aside. The place check runs
+       from the tree's last step to the final layout and lists the trim's
+       cells.
+     - the clock place check, seen to fail on one moved cell, and the clock
+       slew check
+   * - P6
+     - minor
+     - Downsizing takes slack from the path groups that a later metal-only
+       change needs: in release 2.1 four groups lie below a typical spare's
+       detour of 0.849 ns at 90 MHz and the coefficient inputs below the
+       largest (1.198 ns).
+     - Power changes add no group to release 2.1's reach list and take no
+       listed group below its release 2.1 slack.
+     - the reach report on release 3.0's final layout against release
+       2.1's list

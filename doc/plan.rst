@@ -519,7 +519,8 @@ floorplan can be much shorter. For release 1.0 we aimed at a mean insertion
 of at most 3.3 ns for every register group, which leaves the builder two
 stages for the balancing. Release 2.0 keeps release 1.1's insertion instead,
 within 3% at each corner, because the chip balances its tree to it (see
-Release 2.0, the 90 MHz grade). The skew targets below hold for both.
+Release 2.0, the 90 MHz grade), and release 3.0 holds it between 3% below
+and 2.2% above (see Release 3.0). The skew targets below hold for both.
 
 .. list-table:: Targets at ss for release 1.0, in the clock report's terms
    :header-rows: 1
@@ -1829,3 +1830,179 @@ in release 2.1 for the next base change:
 - Global routing of release 2.1 ends with 1,219 tracks over the adjusted
   capacity against release 2.0's 576 (signoff/pending), so the band's
   ``met1`` and ``met3`` are full, which makes every metal-only change detour.
+
+Release 3.0, power recovery on a new base
+-----------------------------------------
+
+Release 3.0 is the next full mask set after release 2.2: release 2.2's
+function with the frame marker and ``STATUS.STALLED`` as ordinary parts of
+the RTL, at least a tenth less logic power at the sustained workload, and
+the causes that release 2.1 left in its base mended. It stays a drop-in for
+release 2.2 in the chip: the same die, pins and pin order, macro places and
+orientations, met5 straps, port budgets and clock insertion window.
+
+Function
+~~~~~~~~
+
+The RTL is release 2.2's patched RTL, and a power change may alter only
+what happens inside the block. The testbench is release 2.2's whole bench
+(the released tests, the marker runs and the stall runs in one file). The
+sign-off command takes twelve runs in the design's bench, so the design's
+bench holds ten released runs, ``marker_errors`` and ``stall_resets``, and
+the other nine stand in both configurations' extra bench and in make
+signoff's own runs (review P1). A lockstep run of release 2.2's RTL, taken
+from its commit with its patch, against the head compares every output in
+every cycle on random stimulus with backpressure, resets, malformed input
+and register traffic; the lockstep against release 1.0 leaves ``STATUS``
+bit 14 out (P4).
+
+Power target
+~~~~~~~~~~~~
+
+The target is the sign-off command's ``power_mw`` at the sustained workload
+(the testbench's ``workload`` run, seed 1, over the whole run), at most
+release 2.2's less a tenth of release 2.2's logic power (``power_mw`` less
+``macro_power_mw``). Run power-1 measured release 2.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - period
+     - release 2.2
+     - memories
+     - logic
+     - target
+   * - 12.5 ns
+     - 127.088 mW
+     - 73.589 mW
+     - 53.499 mW
+     - 127.088 - 5.350 = 121.738, goal 121.73 mW
+   * - 11.111 ns
+     - 136.282 mW
+     - 76.370 mW
+     - 59.912 mW
+     - 136.282 - 5.991 = 130.291, goal 130.29 mW
+
+The memories' figure holds the specification's fixed 5 mW each, and a
+saving anywhere counts.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+At 12.5 ns the flops take 19.0 mW, 4.3 uW a bit, and are clocked in every
+cycle unless a gate stands ahead of them. The output queue's 896 bits take
+3.8 mW, and its six entries behind the head never load in the workload,
+since ``out_ready`` stays 1 there: only the head takes each word. The pixel
+and coefficient queues' 400 bits take 2.2 mW, and each of their two entries
+loads in every other word. The memories' 23.6 mW beyond the fixed figure is
+their clock pins' energy, 9.59 pJ an edge on each of ``clk0`` and ``clk1``
+whatever ``csb`` is. The table and reorder memories are clocked in 93 to 95%
+of the cycles with both ports in use, so gating their ports apart would save
+little. Repair buffers take 16.4 mW, most of it the switching of the long
+wires they drive, which would stay with any other driver. The clock tree
+takes 8.3 mW.
+
+Power changes
+~~~~~~~~~~~~~
+
+Two changes were made, and both paid.
+
+The queue entries that load rarely run on clock gates of their own. The
+output queue's six entries behind the head (``pcc_remap``) each get a gate
+whose enable is the entry's load condition (a new word or a shift), and
+their registers lose the load-enable mux, since the gate already holds them.
+The pixel and coefficient queues' two entries each (``pcc_input``) get a gate
+on their write condition. Every gate goes through the clock-gate wrapper
+with ``scan_en`` as its test enable, so the entries shift with the chains.
+tests/gate_checks.sv, bound into both units, asserts in every cycle that
+each gate is open exactly when release 2.2's RTL loads the registers behind
+it (the load conditions are written there as release 2.2 has them, not
+taken from the gates), and make gate_checks runs it on the workload, a
+backpressure run and a stall run, in which every gated entry loads. The
+lockstep against release 2.2 passes on every output in every cycle. At
+placement, on the layout tool's power with the workload's activity (make
+stage_power), the block takes 110.9 mW against release 2.1's 116.5 mW on
+the same placement stage, the flops 14.5 mW against 19.3 mW.
+
+The clock tree settings changed for the insertion window (below), not for
+power; the tree ends with 725 buffers against 759 with release 2.1's settings
+on the same netlist, and takes 0.26 mW less than release 2.2's.
+
+At the sign-off (runs power-2 and base3-2) release 3.0 takes 120.04 mW at
+12.5 ns and 128.36 mW at 11.111 ns, 1.69 and 1.93 mW under the goals: the
+logic power falls by 13.1% and 13.2%. The flops lose 4.7 mW, the repair
+buffers 2.5 mW (most of it on the pop's fanout to 768 load enables, which
+is gone), the clock tree 0.26 mW, and the other logic gains 0.48 mW for the
+muxes that choose between a new word and a shift in each gated entry.
+
+Levers looked at and not taken: separate gates for the two ports of each
+memory (both ports are busy in 93 to 95% of the cycles), and downsizing or
+taking out repair buffers, which neither target needs and which would spend
+the slack that a later metal-only change needs (review P6).
+
+Clock cells and the insertion window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mean insertion of ``core_clk`` and ``reg_clk`` in functional mode
+stays between 3% below and 2.2% above release 1.1's at ss, tt and ff: the
+specification's 3%, less on the late side the 0.8% by which release 2.2's
+held route moved ``reg_clk`` (review P2). The clock report holds that window
+and is seen to fail at +2.25% and -3.05% and to pass at +2.15% and -2.95%.
+
+The gated queue entries at the far east end of the band, 1.8 mm from the
+``clk`` pin, made the tree builder's timing-driven tree two levels deeper
+and 4.5% late, and no setting of leaf clusters, skew bound or buffer list
+put it inside the window (run base3-1). Built without timing, with leaf
+clusters of 350 um and a leaf slew aim of 0.15 ns, the tree lands 0.7% late
+at ss. The trim after routing can only add delay, in steps of about 5.6% at
+the ``core_clk`` root, so a tree that lands inside the window is left as it
+is. ``reg_clk``'s registers hang from the test clock mux. A buffer that the
+builder put alone behind the mux added a level of 0.45 ns at ss, so it is
+taken out after the tree, and the trim then chooses among the sizes of the
+mux, of the port buffer and of the register port's leaf buffers the one
+that lands inside the window nearest its middle.
+
+Clock gates are sized before the tree: the SRAM gates get sdlclkp_4 and the
+test clock mux mux2_8 (review P5). Every clock cell is FIRM from the tree's
+last step, so each later legalization moves logic aside. A clock cell
+resized or added after it (the memory branches' clkbuf_8, the spare
+groups' leaf buffers, the trim's cells) goes on the free site nearest its
+origin. The places are recorded at that step, and make clock_places holds
+the final layout to the record, lists the trim's cells and fails on one
+moved cell. The timing ECO no longer puts a buffer beside a gate to mend
+its slew; it stops the flow instead.
+
+Routing room
+~~~~~~~~~~~~
+
+Global routing of release 3.0 ends with 553 tracks over the adjusted
+capacity against release 2.1's 1,219 (make overflow, which fails above
+1,219): the pop no longer fans out to 768 load enables. The room for a
+metal-only change is measured directly (review P3): release 2.2's change,
+with the same kinds of spare group, repeater chain and tap, is routed as a
+trial on a copy of the routed base (make trial_route, flow/trial.tcl), and
+its report gives the nets routed, the worst slew at ss and each new net's
+wire against its span. On release 3.0's layout it does not close: 48 nets
+against 40 and 0.528 ns against 0.5, because repair left no buffered copy
+of the take signal by the east group and the core reset's tap is a buf_2
+branch. It stays listed (signoff/pending, run base3-2). New nets of 50 um
+or more route at 1.3 to 1.9 times their span, against 1.6 to 3 in release
+2.2.
+
+Reach of a later change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No downsizing or buffer removal was made, and every path group that
+release 2.1's reach list names has more slack than in release 2.1 at 90 MHz:
+internal and reorder to gap +0.749 ns (+0.188 and +0.257), ``out_ready``
++0.854 (+0.474), pixel inputs +1.169 (+0.739), coefficient inputs +1.161
+(+0.872) on the sign-off's extraction (review P6). Two groups lie below a
+typical spare's detour of 0.849 ns, against four.
+
+Unchanged
+~~~~~~~~~
+
+Die, pins and pin order, macro places and orientations, met5 straps and port
+budgets are release 2.2's, and the abstract's outline and pins equal release
+2.2's (make lef_compare). The spares are release 2.1's 36 groups of 17 with
+their names and mix and 72 flops in the chains, placed by the same stage.
