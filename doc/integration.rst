@@ -10,17 +10,17 @@ come in on the north edge. These notes give what the chip team needs to place
 and connect the block. Ports and registers are specified in the interface
 specification.
 
-The notes describe release 2.2 on release 2.1, the tape-out base. Release
-2.2 is a metal-only change that adds ``STATUS.STALLED`` and changes nothing
-else at the ports (see Release 2.2). Release 2.1 is release 2.0, which
-runs ``clk`` at 90 MHz and replaces release 1.1 in the chip as it stands,
-with 36 groups of spare cells for later metal-only changes (see Spare
-cells). It keeps release 1.1's ports, pins and pin order, outline, macro
-places and supply straps, behaves as release 1.1 in every cycle at every port
-and register, and meets the same budgets outside, in ns. The same layout also
-meets the specification's 80 MHz. The layout is new, so its timing views and
-scan chains are new, and its insertion delay is held within 3% of release
-1.1's (see Clocks).
+The notes describe release 3.0, a new base that replaces release 2.2 in
+the chip as it stands: the same die, pins and pin order, outline, macro
+places and supply straps, the same budgets outside in ns, and the same
+behaviour in every cycle at every port and register, ``STATUS.STALLED``
+included (see Release 3.0). It takes 13% less logic power at the workload.
+Its layout is new, so its timing views and scan chains are new, and its
+clock insertion is held between 3% below and 2.2% above release 1.1's (see
+Clocks). Release 2.2 is a metal-only change on release 2.1, which is release
+2.0 at 90 MHz with 36 groups of spare cells for later metal-only changes
+(see Spare cells); release 3.0 keeps those groups. The same layout also
+meets the specification's 80 MHz.
 
 The coefficient frame marker (``CONTROL.MARKER``, ``STATUS.COEF_ALIGN``)
 came with release 1.1, as ECO 1 on release 1.0's layout. In functional mode,
@@ -29,7 +29,8 @@ behaves cycle for cycle as release 1.0 at every port and register.
 
 The outline, pin and supply figures come from the floorplan, pin and power
 grid scripts, which are the same as release 1.0's. The timing, clock, power
-and scan figures come from release 2.1's routed layout (run spares-1).
+and scan figures come from release 3.0's routed layout (run base3-2) where
+the text says so, and from release 2.1's (run spares-1) elsewhere.
 
 Outline and pins
 ----------------

@@ -31,7 +31,11 @@ for lanes in $VALUES; do
   grep -q 'marabou_pcc #(.LANES(LANES)) dut (' "$dir/marabou_pcc_tb.sv"
 
   # Bench build and run
+  # The bench's main coroutine is one C++ file of several MB, which takes
+  # over ten minutes to compile optimized; the short run takes seconds either
+  # way, so the build is not optimized.
   if ! verilator --binary --timing -Wno-fatal -j "$THREADS" --timescale 1ns/1ps \
+        -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
         --top-module marabou_pcc_tb -Mdir "$dir/obj" -o sim \
         -DFUNCTIONAL -DUNIT_DELAY=#0 "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" \
         "$WORK/sky130_sram_1kbyte_1rw1r_32x256_8.v" $RTL "$dir/marabou_pcc_tb.sv" > "$dir/build.log" 2>&1; then
