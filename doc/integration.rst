@@ -231,13 +231,15 @@ block.
 The port budgets below count from the mean clock arrival at the block's
 registers. For balancing, the chip's tree must therefore reach the block's
 ``clk`` and ``reg_clk`` pins earlier than the neighbours' registers by the
-insertion delay in this table. The block holds it within 3% of release
-1.1's figures at every corner (``clk`` 3.60, 1.96 and 1.27 ns, ``reg_clk``
-1.73, 0.95 and 0.61 ns at ss, tt and ff), so a chip tree balanced for release
-1.1 serves release 2.1 as it is.
+insertion delay in this table. The block holds it between 3% below and 2.2%
+above release 1.1's figures at every corner (``clk`` 3.551, 1.920 and 1.241
+ns, ``reg_clk`` 1.702, 0.920 and 0.595 ns at ss, tt and ff), so a chip tree
+balanced for release 1.1 serves release 3.0 as it is. The window is narrower
+on the late side by the 0.8% by which release 2.2's metal-only change moved
+``reg_clk``, so that a later change of that kind stays inside 3%.
 
 .. list-table:: Mean insertion delay of the rising edge at the registers (ns),
-   run spares-1
+   release 3.0, run base3-2
    :header-rows: 1
 
    * - clock
@@ -245,17 +247,17 @@ insertion delay in this table. The block holds it within 3% of release
      - tt, 1.80 V, 25 C
      - ff, 1.95 V, -40 C
    * - ``clk`` (``core_clk``)
-     - 3.629
-     - 1.940
-     - 1.259
+     - 3.575 (+0.69%)
+     - 1.914 (-0.33%)
+     - 1.247 (+0.53%)
    * - ``reg_clk``
-     - 1.659
-     - 0.894
-     - 0.585
+     - 1.699 (-0.14%)
+     - 0.906 (-1.56%)
+     - 0.594 (-0.21%)
    * - ``clk`` in shift mode
-     - 3.628
-     - 1.940
-     - 1.258
+     - 3.570
+     - 1.911
+     - 1.245
 
 The block was closed to the specification's budgets at a core period of
 11.111 ns, with 5% OCV, 375 ps setup and 50 ps hold uncertainty, setup at ss
@@ -670,6 +672,41 @@ metal-only change in them keeps 80 MHz only, or needs base masks to keep
    * - coefficient inputs
      - +0.879
      - 1.20 ns (``mux2_2``)
+
+Release 3.0
+-----------
+
+Release 3.0 is a full mask set that replaces release 2.2. Nothing changes
+at the ports: the pins, their order and shapes, the outline, the macro
+places and orientations, the met5 straps and every port budget are release
+2.2's, and the abstract's outline and pins equal release 2.2's. The block
+behaves as release 2.2 in every cycle at every port and register,
+``STATUS.STALLED`` included. Its timing views, scan chains and spare places
+are new, since the layout is.
+
+.. list-table:: Power at the workload (tt) and static IR drop on the worst
+   rail, release 3.0 (runs power-2 and base3-2)
+   :header-rows: 1
+
+   * - figure
+     - 80 MHz, memories at 5 mW
+     - 90 MHz, memories at 5 mW
+   * - power
+     - 120.0 mW (release 2.2: 127.1 mW)
+     - 128.4 mW (release 2.2: 136.3 mW)
+   * - IR drop
+     - IR80_PLACEHOLDER
+     - IR90_PLACEHOLDER
+
+The spares are release 2.1's 36 groups of 17 with the same names and mix,
+placed by the same stage, so a change planned on release 2.1's spare list
+finds the same cells, at new places (make spare_list). How much room the
+base leaves for such a change was measured by routing release 2.2's change
+as a trial on a copy of the routed base: it needed 48 nets and reached
+0.528 ns of slew at ss, against 40 nets and 0.5 ns, because the taps that
+repair left by the output queue and the register file are weaker than in
+release 2.1 (run base3-2). A later change through the spares should plan a
+buffer of its own on every tap, as release 2.2 did on three.
 
 Release 2.2
 -----------

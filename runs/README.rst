@@ -225,3 +225,46 @@ capacity.
      - as eco2-1
      - 0
      - as eco2-1
+   * - `power-1 <power-1.rst>`_
+     - 7c0bfa6
+     - the sign-off's power check on release 2.2's layout at both periods:
+       127.088 and 136.282 mW, the baseline of release 3.0
+     - as release-2.2
+     - 0
+     - as release-2.2
+     - as release-2.2
+     - 0
+     - as release-2.2
+   * - `base3-1 <base3-1.rst>`_
+     - 1444b87, bc92a75
+     - release 3.0's gated netlist to GDS with release 2.1's flow, then
+       twelve tree settings from one placement: power met, insertion
+       +4.5% late, only a tree built without timing lands in the window
+     - +0.351 (90 MHz, first layout)
+     - 0
+     - +0.109
+     - 350 tracks (first layout)
+     - 0
+     - 
+   * - `base3-2 <base3-2.rst>`_
+     - 2ef5f05, f800341
+     - release 3.0's base to GDS: insertion inside the window at ss, tt
+       and ff, no clock cell moved; the trial route of release 2.2's change
+       misses (48 nets, 0.528 ns)
+     - +0.750 (90 MHz)
+     - 0
+     - +0.105
+     - 553 tracks over the adjusted capacity
+     - 0
+     - 310,433 logic, 6,171 spares
+   * - `power-2 <power-2.rst>`_
+     - 2ef5f05
+     - the sign-off's power check on release 3.0's layout: 120.04 mW at
+       12.5 ns and 128.36 mW at 11.111 ns against goals of 121.73 and
+       130.29 mW, with the breakdown
+     - as base3-2
+     - 0
+     - as base3-2
+     - as base3-2
+     - 0
+     - as base3-2
