@@ -121,7 +121,9 @@ lockstep: release10_src
 	  -e "$(RTL_FILES)" $(LOCKSTEP_SEEDS)
 
 # The bad case is applied to a copy of this checkout's RTL. Files that come
-# out the same are left alone, which spares the simulator's build.
+# out the same are left alone, which spares the simulator's build. Seed 2 is
+# taken: on the gated netlist seed 1's first 100,000 cycles hold only seven
+# coefficient words, too few for the late coef_ready to show.
 lockstep_bad: release10_src
 	rm -rf $(LOCKSTEP_DIR)/bad_new
 	mkdir -p $(LOCKSTEP_DIR)/bad_new $(LOCKSTEP_DIR)/bad_src/rtl
@@ -133,12 +135,12 @@ lockstep_bad: release10_src
 	  cmp -s $$file $$target || cp $$file $$target; \
 	done
 	status=0; \
-	tools/lockstep.sh -w $(LOCKSTEP_DIR)/bad -c 100000 -d WITHOUT_STALLED -r "$(RELEASE10_PREFIXED)" \
-	  -e "$(LOCKSTEP_BAD_RTL)" 1 \
+	tools/lockstep.sh -w $(LOCKSTEP_DIR)/bad -c 300000 -d WITHOUT_STALLED -r "$(RELEASE10_PREFIXED)" \
+	  -e "$(LOCKSTEP_BAD_RTL)" 2 \
 	  || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "lockstep on the bad case: exit $$status, expected 1 (a mismatch)"; exit 1; fi
-	grep -q '^MISMATCH .*: coef_ready ' $(LOCKSTEP_DIR)/bad/seed1.log
-	grep -q '^lockstep: FAIL, [1-9][0-9]* mismatches' $(LOCKSTEP_DIR)/bad/seed1.log
+	grep -q '^MISMATCH .*: coef_ready ' $(LOCKSTEP_DIR)/bad/seed2.log
+	grep -q '^lockstep: FAIL, [1-9][0-9]* mismatches' $(LOCKSTEP_DIR)/bad/seed2.log
 	@echo "lockstep fails on the bad case as expected"
 
 # Marker model tests
