@@ -37,7 +37,7 @@ export CLOCK_MUX_CELLS = sky130_fd_sc_hd__mux2_8 sky130_fd_sc_hd__mux2_4 sky130_
 	sky130_fd_sc_hd__mux2_1
 # Leaf buffers behind the test clock mux, each with about 18 registers, take
 # no drive under 4 in the trim.
-export CLOCK_LEAF_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+export CLOCK_LEAF_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
 export CLOCK_REFERENCE = $(BLOCK_ROOT)/flow/clock_insertion_release11.txt
 export CLOCK_INSERTION_EARLY = 3
 export CLOCK_INSERTION_LATE  = 2.2
@@ -85,6 +85,9 @@ export PRE_DETAIL_ROUTE_TCL         = $(BLOCK_ROOT)/flow/pre_detail_route.tcl
 export POST_DETAIL_ROUTE_TCL        = $(BLOCK_ROOT)/flow/post_detail_route.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Buffer that the timing ECO puts at an input pin whose net reaches logic
+export PORT_BUFFER_CELL = sky130_fd_sc_hd__buf_4
 
 # Timing ECO on the routed block, on the kit's extraction rules
 export EXTRACTION_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre

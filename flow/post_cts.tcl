@@ -90,6 +90,7 @@ if {[$mux getMaster] ne $mux_master} {
   puts "Clock: u_reg_clock back on [$mux_master getName]"
 }
 
+
 # Spare flops on leaves of their own
 # The tree is built without the spare flops, which stand two by two apart from
 # the logic. Given to the tree builder they took 17 to 33 leaves of their own
@@ -234,22 +235,24 @@ while 1 {
 # Logic aside, and the places of the clock cells on record
 detailed_placement
 set tree_cells [clock_network_cells]
-set moved 0
+set loose 0
 foreach inst $tree_cells {
   if {[$inst getPlacementStatus] ne "FIRM"} {
     puts "Clock cell [$inst getName] is [$inst getPlacementStatus], not FIRM"
-    incr moved
+    incr loose
   }
 }
-if {$moved > 0} {
-  error "$moved clock cells are not held in place"
+if {$loose > 0} {
+  error "$loose clock cells are not held in place"
 }
 check_placement -verbose
 clock_cells_write $::env(RESULTS_DIR)/4_cts_clock_cells.txt $tree_cells
 puts "Clock cells: [llength $tree_cells] held in place, listed in 4_cts_clock_cells.txt"
 
-# Repairs leave the clock cells as they are.
-foreach inst $tree_cells {
+# The memory branches keep their sizes through repair, as their gates do.
+# With every clock cell marked, repair rebuilt more than twice the logic and
+# the overflow of global routing went from about 1,000 to 3,600.
+dict for {name inst} $branch_buffers {
   $inst setDoNotTouch 1
 }
 

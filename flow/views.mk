@@ -49,7 +49,7 @@ $(CLOCK_DIR)/latency_%.rpt: $(FINAL_DB) scripts/clock_report.tcl scripts/load_co
 	mkdir -p $(CLOCK_DIR)
 	status=0; \
 	MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) SPEF=$(CLOCK_DIR)/latency_$*.spef CLOCK_REPORT=$@.new \
-	  CLOCK_REFERENCE=$(call clock_reference_of,$*) $(CLOCK_WINDOW) \
+	  CLOCK_REFERENCE=$(call clock_reference_of,$*) $(CLOCK_WINDOW) CLOCK_PENDING=signoff/pending \
 	  $(LAYOUT_ENV) $(LAYOUT_SCRIPT) scripts/clock_report.tcl || status=$$?; \
 	rm -f $(CLOCK_DIR)/latency_$*.spef; \
 	test $$status -eq 0

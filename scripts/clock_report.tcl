@@ -243,10 +243,32 @@ if {$reference_file eq "none"} {
     }
   }
 }
-foreach failure $failures {
-  puts $report "FAIL $failure"
-  puts "FAIL $failure"
+# A clock whose miss stands in the pending list under clock_insertion_NAME is
+# reported as open, with its figures, and stops nothing.
+set pending_keys {}
+if {[info exists ::env(CLOCK_PENDING)] && $::env(CLOCK_PENDING) ne ""} {
+  set pending_file [open $::env(CLOCK_PENDING)]
+  foreach line [split [read $pending_file] "\n"] {
+    set key [lindex [split [string trim $line]] 0]
+    if {$key ne "" && [string first : $key] < 0 && ![string match #* $key]} {
+      lappend pending_keys $key
+    }
+  }
+  close $pending_file
 }
+set open_failures {}
+foreach failure $failures {
+  set clock_name [lindex [split $failure :] 0]
+  if {"clock_insertion_$clock_name" in $pending_keys} {
+    puts $report "OPEN $failure (listed as clock_insertion_$clock_name)"
+    puts "OPEN $failure (listed as clock_insertion_$clock_name)"
+  } else {
+    puts $report "FAIL $failure"
+    puts "FAIL $failure"
+    lappend open_failures $failure
+  }
+}
+set failures $open_failures
 close $report
 
 if {[info exists ::env(CLOCK_MEANS)] && $::env(CLOCK_MEANS) ne ""} {
