@@ -18,7 +18,7 @@ export CTS_MAX_SKEW   = 0.25
 # timing (tools/backend.mk) about 700 buffers and 8 to 10 cells (run base3-1).
 export CTS_CLUSTER_DIAMETER = 350
 # Leaf buffer of each spare group's two flops, added once the tree is built
-export SPARE_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_2
+export SPARE_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_4
 # Largest slew, in ns on estimated wires, of a net that feeds spare leaf
 # buffers. Routed, such nets came out up to a third above their estimate.
 export SPARE_FEED_SLEW = 0.35
@@ -85,9 +85,6 @@ export PRE_DETAIL_ROUTE_TCL         = $(BLOCK_ROOT)/flow/pre_detail_route.tcl
 export POST_DETAIL_ROUTE_TCL        = $(BLOCK_ROOT)/flow/post_detail_route.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-
-# Buffer that the timing ECO puts at an input pin whose net reaches logic
-export PORT_BUFFER_CELL = sky130_fd_sc_hd__buf_4
 
 # Timing ECO on the routed block, on the kit's extraction rules
 export EXTRACTION_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre

@@ -256,6 +256,24 @@ dict for {name inst} $branch_buffers {
   $inst setDoNotTouch 1
 }
 
+# Input ports keep their buffers
+# Repair rebuilt the logic behind an input's buffer into the port's own net
+# (coef_valid, reg_addr[0]), and every data input must meet a buffer or an
+# inverter first, so those cells are marked against repair.
+set port_cells 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf|inv|clkinv)_} [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr port_cells
+    }
+  }
+}
+puts "Ports: $port_cells buffers and inverters on input nets marked against repair"
+
 # The port budgets count from the tree's mean arrival, so the constraints are
 # read again before repair.
 source $::env(BLOCK_ROOT)/flow/modes.tcl

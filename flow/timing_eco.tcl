@@ -151,39 +151,6 @@ global_route -start_incremental
 repair_timing_helper -hold
 eco_route_changes $snapshot "hold"
 
-# Input ports' own buffers
-# Repair may rebuild the logic behind an input port into the port's own net,
-# as it did with coef_valid, and every data input must meet a buffer or an
-# inverter first.
-# Such a port gets a buffer back at its pin.
-set snapshot [eco_snapshot]
-global_route -start_incremental
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk reg_clk}} {
-    continue
-  }
-  set logic 0
-  foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[$iterm isInputSignal] && ![regexp {__(diode|buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s|inv|clkinv)_} $master]} {
-      set logic 1
-    }
-  }
-  if {!$logic} {
-    continue
-  }
-  set box [$bterm getBBox]
-  insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
-    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDefUnits]}] \
-      [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDefUnits]}]] \
-    -buffer_name port_buffer_[$bterm getName] -net_name port_net_[$bterm getName]
-  puts "ECO: input [$bterm getName] met logic, buffered at its pin"
-  incr port_buffers
-}
-eco_route_changes $snapshot "input buffers"
-
 # Design rules after the hold repair
 # As after the repairs on global routes, hold buffers can sit behind long
 # nets: one drove a port buffer's input at 0.97 ns of slew against 0.5.
