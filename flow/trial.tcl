@@ -81,7 +81,7 @@ proc is_buffer {inst} {
 }
 
 proc is_inverter {inst} {
-  return [regexp {^(clk)?inv_} [cell_of $inst]]
+  return [regexp {^((clk)?inv|bufinv)_} [cell_of $inst]]
 }
 
 proc center {inst} {
