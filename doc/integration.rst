@@ -14,7 +14,7 @@ The notes describe release 3.0, a new base that replaces release 2.2 in
 the chip as it stands: the same die, pins and pin order, outline, macro
 places and supply straps, the same budgets outside in ns, and the same
 behaviour in every cycle at every port and register, ``STATUS.STALLED``
-included (see Release 3.0). It takes 13% less logic power at the workload.
+included (see Release 3.0). It takes 12.7% less logic power at the workload.
 Its layout is new, so its timing views and scan chains are new, and its
 clock insertion is held between 3% below and 2.2% above release 1.1's (see
 Clocks). Release 2.2 is a metal-only change on release 2.1, which is release
@@ -247,17 +247,17 @@ on the late side by the 0.8% by which release 2.2's metal-only change moved
      - tt, 1.80 V, 25 C
      - ff, 1.95 V, -40 C
    * - ``clk`` (``core_clk``)
-     - 3.575 (+0.69%)
-     - 1.914 (-0.33%)
-     - 1.247 (+0.53%)
+     - 3.595 (+1.23%)
+     - 1.924 (+0.20%)
+     - 1.253 (+0.97%)
    * - ``reg_clk``
-     - 1.699 (-0.14%)
-     - 0.906 (-1.56%)
-     - 0.594 (-0.21%)
+     - 1.688 (-0.83%)
+     - 0.895 (-2.81%)
+     - 0.584 (-1.73%)
    * - ``clk`` in shift mode
-     - 3.570
-     - 1.911
-     - 1.245
+     - 3.589
+     - 1.921
+     - 1.251
 
 The block was closed to the specification's budgets at a core period of
 11.111 ns, with 5% OCV, 375 ps setup and 50 ps hold uncertainty, setup at ss
@@ -692,20 +692,21 @@ are new, since the layout is.
      - 80 MHz, memories at 5 mW
      - 90 MHz, memories at 5 mW
    * - power
-     - 120.0 mW (release 2.2: 127.1 mW)
-     - 128.4 mW (release 2.2: 136.3 mW)
+     - 120.3 mW (release 2.2: 127.1 mW)
+     - 128.6 mW (release 2.2: 136.3 mW)
    * - IR drop
-     - IR80_PLACEHOLDER
-     - IR90_PLACEHOLDER
+     - 0.34 mV
+     - 0.38 mV
 
 The spares are release 2.1's 36 groups of 17 with the same names and mix,
 placed by the same stage, so a change planned on release 2.1's spare list
 finds the same cells, at new places (make spare_list). How much room the
 base leaves for such a change was measured by routing release 2.2's change
-as a trial on a copy of the routed base: it needed 48 nets and reached
-0.528 ns of slew at ss, against 40 nets and 0.5 ns, because the taps that
-repair left by the output queue and the register file are weaker than in
-release 2.1 (run base3-2). A later change through the spares should plan a
+as a trial on a copy of the routed base: it needed 43 nets and reached
+0.722 ns of slew at ss, against 40 nets and 0.5 ns, because repair left no
+buffered copy of the output queue's take signal by the east spare group
+(run base3-2). The coefficient inputs keep +0.717 ns at 90 MHz, less than
+release 2.1's +0.872 ns, so a change on their paths has less room. A later change through the spares should plan a
 buffer of its own on every tap, as release 2.2 did on three.
 
 Release 2.2

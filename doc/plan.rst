@@ -1926,13 +1926,13 @@ the same placement stage, the flops 14.5 mW against 19.3 mW.
 
 The clock tree settings changed for the insertion window (below), not for
 power; the tree ends with 725 buffers against 759 with release 2.1's settings
-on the same netlist, and takes 0.26 mW less than release 2.2's.
+on the same netlist, and takes 0.21 mW less than release 2.2's.
 
-At the sign-off (runs power-2 and base3-2) release 3.0 takes 120.04 mW at
-12.5 ns and 128.36 mW at 11.111 ns, 1.69 and 1.93 mW under the goals: the
-logic power falls by 13.1% and 13.2%. The flops lose 4.7 mW, the repair
-buffers 2.5 mW (most of it on the pop's fanout to 768 load enables, which
-is gone), the clock tree 0.26 mW, and the other logic gains 0.48 mW for the
+At the sign-off (runs power-2 and base3-2) release 3.0 takes 120.29 mW at
+12.5 ns and 128.64 mW at 11.111 ns, 1.44 and 1.65 mW under the goals: the
+logic power falls by 12.7% at both periods. The flops lose 4.7 mW, the
+repair buffers 2.3 mW (most of it on the pop's fanout to 768 load enables,
+which is gone), the clock tree 0.21 mW, and the other logic gains 0.48 mW for the
 muxes that choose between a new word and a shift in each gated entry.
 
 Levers looked at and not taken: separate gates for the two ports of each
@@ -1953,8 +1953,8 @@ The gated queue entries at the far east end of the band, 1.8 mm from the
 ``clk`` pin, made the tree builder's timing-driven tree two levels deeper
 and 4.5% late, and no setting of leaf clusters, skew bound or buffer list
 put it inside the window (run base3-1). Built without timing, with leaf
-clusters of 350 um and a leaf slew aim of 0.15 ns, the tree lands 0.7% late
-at ss. The trim after routing can only add delay, in steps of about 5.6% at
+clusters of 350 um and a leaf slew aim of 0.15 ns, it lands 1.2% late at ss
+on the final layout. The trim after routing can only add delay, in steps of about 5.6% at
 the ``core_clk`` root, so a tree that lands inside the window is left as it
 is. ``reg_clk``'s registers hang from the test clock mux. A buffer that the
 builder put alone behind the mux added a level of 0.45 ns at ss, so it is
@@ -1963,7 +1963,9 @@ mux, of the port buffer and of the register port's leaf buffers the one
 that lands inside the window nearest its middle.
 
 Clock gates are sized before the tree: the SRAM gates get sdlclkp_4 and the
-test clock mux mux2_8 (review P5). Every clock cell is FIRM from the tree's
+test clock mux mux2_8 (review P5). The spare groups' leaf buffers are
+clkbuf_4, since they stand beside their feed net and drive the way to the
+flops. Every clock cell is FIRM from the tree's
 last step, so each later legalization moves logic aside. A clock cell
 resized or added after it (the memory branches' clkbuf_8, the spare
 groups' leaf buffers, the trim's cells) goes on the free site nearest its
@@ -1975,29 +1977,32 @@ its slew; it stops the flow instead.
 Routing room
 ~~~~~~~~~~~~
 
-Global routing of release 3.0 ends with 553 tracks over the adjusted
+Global routing of release 3.0 ends with 411 tracks over the adjusted
 capacity against release 2.1's 1,219 (make overflow, which fails above
 1,219): the pop no longer fans out to 768 load enables. The room for a
 metal-only change is measured directly (review P3): release 2.2's change,
 with the same kinds of spare group, repeater chain and tap, is routed as a
 trial on a copy of the routed base (make trial_route, flow/trial.tcl), and
 its report gives the nets routed, the worst slew at ss and each new net's
-wire against its span. On release 3.0's layout it does not close: 48 nets
-against 40 and 0.528 ns against 0.5, because repair left no buffered copy
-of the take signal by the east group and the core reset's tap is a buf_2
-branch. It stays listed (signoff/pending, run base3-2). New nets of 50 um
-or more route at 1.3 to 1.9 times their span, against 1.6 to 3 in release
-2.2.
+wire against its span. On release 3.0's layout it does not close: 43 nets
+against 40 and 0.722 ns against 0.5, because repair left no buffered copy
+of the take signal by the east group, so the trial taps the take signal
+itself, an inv_1. It stays listed (signoff/pending, run base3-2). New nets
+of 50 um or more route at 1.05 to 2.07 times their span, against 1.6 to 3 in
+release 2.2.
 
 Reach of a later change
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-No downsizing or buffer removal was made, and every path group that
-release 2.1's reach list names has more slack than in release 2.1 at 90 MHz:
-internal and reorder to gap +0.749 ns (+0.188 and +0.257), ``out_ready``
-+0.854 (+0.474), pixel inputs +1.169 (+0.739), coefficient inputs +1.161
-(+0.872) on the sign-off's extraction (review P6). Two groups lie below a
-typical spare's detour of 0.849 ns, against four.
+No downsizing or buffer removal was made. On the sign-off's extraction at 90
+MHz four of the groups that release 2.1's reach list names keep more slack
+than in release 2.1: internal +0.725 ns (+0.188), reorder to gap +0.735
+(+0.257), ``out_ready`` +0.572 (+0.474) and pixel inputs +0.847 (+0.739).
+The coefficient inputs fall from +0.872 to +0.717 ns, below a typical
+spare's detour of 0.849 ns: their worst path ends at the new gate of a
+coefficient queue entry, whose enable must come before the gate's earlier
+clock, and the input buffers, marked against repair, are not sized up. It
+stays listed (signoff/pending, review P6).
 
 Unchanged
 ~~~~~~~~~
