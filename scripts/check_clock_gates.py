@@ -10,7 +10,7 @@ SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 KIT = "sky130_fd_sc_hd__"
 GATE_CELL = re.compile(rf"{KIT}s?dlclkp_\d+$")
 BUFFER_CELL = re.compile(rf"{KIT}(buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_\d+$")
-INVERTER_CELL = re.compile(rf"{KIT}(inv|clkinv|clkinvlp)_\d+$")
+INVERTER_CELL = re.compile(rf"{KIT}(inv|clkinv|clkinvlp|bufinv)_\d+$")
 TIE_CELL = re.compile(rf"{KIT}conb_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "COUT", "SUM", "HI", "LO", "dout0", "dout1"}
 
