@@ -247,20 +247,21 @@ capacity.
      - 0
      - 
    * - `base3-2 <base3-2.rst>`_
-     - 2ef5f05, f800341
-     - release 3.0's base to GDS: insertion inside the window at ss, tt
-       and ff, no clock cell moved; the trial route of release 2.2's change
-       misses (48 nets, 0.528 ns)
-     - +0.750 (90 MHz)
+     - ab56f26, 2883ad9
+     - release 3.0's base to GDS, sign-off PASS at 90 and 80 MHz
+       (``--record``): insertion inside the window at ss, tt and ff, no
+       clock cell moved; the trial route of release 2.2's change misses (43
+       nets, 0.722 ns)
+     - +0.619 (90 MHz), +1.342 (80 MHz)
      - 0
-     - +0.105
-     - 553 tracks over the adjusted capacity
+     - +0.106
+     - 411 tracks over the adjusted capacity
      - 0
-     - 310,433 logic, 6,171 spares
+     - 313,158 logic, 6,171 spares
    * - `power-2 <power-2.rst>`_
-     - 2ef5f05
-     - the sign-off's power check on release 3.0's layout: 120.04 mW at
-       12.5 ns and 128.36 mW at 11.111 ns against goals of 121.73 and
+     - ab56f26
+     - the sign-off's power check on release 3.0's layout: 120.29 mW at
+       12.5 ns and 128.64 mW at 11.111 ns against goals of 121.73 and
        130.29 mW, with the breakdown
      - as base3-2
      - 0
