@@ -269,3 +269,14 @@ capacity.
      - as base3-2
      - 0
      - as base3-2
+   * - `release-3.0 <release-3.0.rst>`_
+     - 43a52f7
+     - ``make signoff`` from a clean checkout (brought from ab56f26 to
+       43a52f7 for two check fixes), PASS at 90 and 80 MHz; ``--release``
+       PASS both
+     - +0.619 (90 MHz), +1.342 (80 MHz)
+     - 0
+     - +0.106
+     - as base3-2
+     - 0
+     - as base3-2
