@@ -19,6 +19,7 @@ proc eco_extract {} {
 }
 
 eco_extract
+set ::coef_input_margin $::env(ECO_COEF_INPUT_MARGIN)
 source $::env(BLOCK_ROOT)/flow/modes.tcl
 source $::env(BLOCK_ROOT)/flow/layers.tcl
 source $::env(BLOCK_ROOT)/flow/padding.tcl
