@@ -315,10 +315,11 @@ RELEASE_CHECKS := marker_runs marker_release stall_runs stall_release lockstep l
 	model_marker_test model_marker_bad model_stall_test model_stall_bad
 
 signoff: route views abstract_check clock_report clock_report_bad clock_places clock_places_bad port_report path_groups clock_slew \
-		overflow overflow_bad trial_route trial_report trial_report_bad check_final check_floorplan_bad check_spares_bad spare_reach spare_reach_bad lef_compare_bad lanes fourstate \
+		overflow overflow_bad trial_route trial_report trial_report_bad check_final check_floorplan_bad check_spares_bad spare_reach_bad spare_reach_floor_bad lef_compare_bad lanes fourstate \
 		$(RELEASE_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run $(SIGNOFF_90MHZ) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory spare_reach
 
 # What CI runs on every landing
 # Scan chains in the placed netlist: count, balance, ends, and a shift

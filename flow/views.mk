@@ -328,18 +328,49 @@ eco: $(FLOW_RESULTS)/5_route.odb
 
 # Reach of a spare
 # Setup detour of a change routed through a spare 115 um away, at ss, and the
-# groups whose 90 MHz slack is below it. The list is for the release notes
-# and fails nothing.
+# groups whose 90 MHz slack is below it. Release 2.1's groups below the
+# largest detour keep at least their slack of release 2.1, and no other
+# group falls below it; the report fails otherwise.
 SPARE_RC       := $(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl
 SPARE_BAD_DIR  ?= $(BUILD)/spare_reach_bad
 SPARE_BAD_CASE := tests/cases/groups_unparsed.rpt
+SPARE_FLOOR    := flow/reach_release21.txt
+# The coefficient inputs at release 3.0's first final slack (+0.717 ns, run
+# base3-2), and pix_ready moved below the largest detour
+SPARE_FLOOR_BAD_CASES := tests/cases/groups_coef_below_release21.rpt tests/cases/groups_new_below_release21.rpt
 
-.PHONY: spare_reach spare_reach_bad
+# release 2.1's slacks are the sign-off's, so the groups are timed on the
+# slow parasitics of the sign-off run at 90 MHz, in a folder of their own.
+REACH_DIR  := $(BUILD)/reach
+REACH_SPEF ?= $(BUILD)/signoff/marabou_pcc_90mhz/parasitics/ss_100C_1v60.spef
 
-spare_reach: $(CLOCK_DIR)/spare_reach.rpt
+.PHONY: spare_reach spare_reach_bad spare_reach_floor_bad
 
-$(CLOCK_DIR)/spare_reach.rpt: $(CLOCK_DIR)/groups_90mhz.rpt scripts/spare_reach.py
-	$(PYTHON) scripts/spare_reach.py --liberty $(SLOW_LIB) --rc $(SPARE_RC) --groups $< --output $@
+spare_reach:
+	test -f $(REACH_SPEF) || { echo "spare reach: no sign-off parasitics $(REACH_SPEF); run the sign-off at 90 MHz first"; exit 1; }
+	$(MAKE) --no-print-directory $(REACH_DIR)/spare_reach.rpt GROUP_DIR=$(REACH_DIR) GROUP_SPEF=$(REACH_SPEF)
+
+$(REACH_DIR)/spare_reach.rpt: $(REACH_DIR)/groups_90mhz.rpt scripts/spare_reach.py $(SPARE_FLOOR)
+	$(PYTHON) scripts/spare_reach.py --liberty $(SLOW_LIB) --rc $(SPARE_RC) --groups $< --floor $(SPARE_FLOOR) --output $@
+
+# The report seen to fail on a listed group below its release 2.1 slack and
+# on a group that joins the list
+spare_reach_floor_bad: scripts/spare_reach.py $(SPARE_FLOOR) $(SPARE_FLOOR_BAD_CASES)
+	rm -rf $(SPARE_BAD_DIR)_floor
+	mkdir -p $(SPARE_BAD_DIR)_floor
+	set -e; for case in $(SPARE_FLOOR_BAD_CASES); do \
+	  name=$$(basename $$case .rpt); status=0; \
+	  $(PYTHON) scripts/spare_reach.py --liberty $(SLOW_LIB) --rc $(SPARE_RC) --groups $$case --floor $(SPARE_FLOOR) \
+	    --output $(SPARE_BAD_DIR)_floor/$$name.rpt > $(SPARE_BAD_DIR)_floor/$$name.log 2>&1 || status=$$?; \
+	  test $$status -eq 1 || { echo "spare reach on $$case: exit $$status, expected 1"; exit 1; }; \
+	  test ! -e $(SPARE_BAD_DIR)_floor/$$name.rpt || { echo "a report was written for $$case"; exit 1; }; \
+	  grep "^spare reach: group" $(SPARE_BAD_DIR)_floor/$$name.log; \
+	done
+	grep -Fxq "spare reach: group coefficient inputs: slack 0.717 ns is below the earlier release's 0.879 ns" \
+	  $(SPARE_BAD_DIR)_floor/groups_coef_below_release21.log || { echo "not the expected message"; exit 1; }
+	grep -Fxq "spare reach: group pix_ready: slack 0.500 ns is below the largest detour (1.198 ns) and not on the earlier release's list" \
+	  $(SPARE_BAD_DIR)_floor/groups_new_below_release21.log || { echo "not the expected message"; exit 1; }
+	@echo "spare reach fails on a listed group below release 2.1 and on a new group below the largest detour, as expected"
 
 # The report seen to fail on a slack that is not a number
 spare_reach_bad: scripts/spare_reach.py $(SPARE_BAD_CASE)

@@ -324,6 +324,33 @@ def read_groups(path):
     return lines[0].strip(), groups
 
 
+def read_floor(path):
+    """Groups of an earlier release's reach list with their slack: 'slack name' a line, # comments."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise ReachError(f"{path}: {error.strerror}")
+    floor = {}
+    for number, line in enumerate(lines, start=1):
+        text = line.split("#", 1)[0].strip()
+        if not text:
+            continue
+        fields = text.split()
+        if len(fields) < 2:
+            raise ReachError(f"{path} line {number}: expected a slack and a group name")
+        try:
+            slack = float(fields[0])
+        except ValueError:
+            raise ReachError(f"{path} line {number}: slack '{fields[0]}' is not a number")
+        name = " ".join(fields[1:])
+        if name in floor:
+            raise ReachError(f"{path} line {number}: group {name} listed twice")
+        floor[name] = slack
+    if not floor:
+        raise ReachError(f"{path}: no group rows")
+    return floor
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--liberty", required=True, help="slow-corner Liberty of sky130_fd_sc_hd")
@@ -333,10 +360,13 @@ def main():
     parser.add_argument("--reach", type=float, default=115.0, help="wire from a logic cell to its spare group, um")
     parser.add_argument("--base-cell", default=PREFIX + "nand2_1", help="typical base driver and sink")
     parser.add_argument("--fanout", type=int, default=2, help="sinks the base driver has before the change")
+    parser.add_argument("--floor", help="an earlier release's groups below the largest detour, with their slack: "
+                        "none may lose slack, and no other group may fall below the largest detour")
     arguments = parser.parse_args()
 
     try:
         title, groups = read_groups(arguments.groups)
+        floor = read_floor(arguments.floor) if arguments.floor else None
         spares = [PREFIX + gate for gate in SPARE_GATES]
         cells, _, capacitance_scale = read_liberty(arguments.liberty, [arguments.base_cell] + spares)
         layer, wire_per_um = signal_wire(arguments.rc, capacitance_scale)
@@ -399,10 +429,35 @@ def main():
     lines += ["", f"{below_typical} of {len(groups)} groups below the typical detour, "
               f"{below_largest} below the largest"]
 
+    failures = []
+    if floor is not None:
+        slacks = dict(groups)
+        lines += ["", f"Against the earlier release's list ({arguments.floor})",
+                  f"{'group':<46} {'slack':>8} {'earlier':>8}  verdict"]
+        for name, earlier in floor.items():
+            if name not in slacks:
+                failures.append(f"group {name} of {arguments.floor} is not in {arguments.groups}")
+                continue
+            held = slacks[name] >= earlier
+            lines.append(f"{name:<46} {slacks[name]:8.3f} {earlier:8.3f}  {'held' if held else 'LOST'}")
+            if not held:
+                failures.append(f"group {name}: slack {slacks[name]:.3f} ns is below the earlier release's "
+                                f"{earlier:.3f} ns")
+        for name, slack in groups:
+            if slack < largest and name not in floor:
+                failures.append(f"group {name}: slack {slack:.3f} ns is below the largest detour "
+                                f"({largest:.3f} ns) and not on the earlier release's list")
+        lines.append(f"{len(failures)} failures" if failures else
+                     f"every listed group held its slack, and no group joined the list")
+
     text = "\n".join(lines) + "\n"
+    print(text, end="")
+    if failures:
+        for failure in failures:
+            print(f"spare reach: {failure}", file=sys.stderr)
+        return 1
     if arguments.output:
         Path(arguments.output).write_text(text)
-    print(text, end="")
     return 0
 
 
