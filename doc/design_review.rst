@@ -761,4 +761,10 @@ the kit's Liberty.
      - Power changes add no group to release 2.1's reach list and take no
        listed group below its release 2.1 slack.
      - the reach report on release 3.0's final layout against release
-       2.1's list
+       2.1's list (``make spare_reach``, which fails against
+       flow/reach_release21.txt; run base3-3: every listed group held its
+       slack, the coefficient inputs +0.987 ns against +0.879 after the
+       timing ECO's later budget for them), and its bad cases on run
+       base3-2's report, where the coefficient inputs had +0.717 ns, and
+       on a new group below the largest detour (``make
+       spare_reach_floor_bad``)

@@ -29,7 +29,7 @@ behaves cycle for cycle as release 1.0 at every port and register.
 
 The outline, pin and supply figures come from the floorplan, pin and power
 grid scripts, which are the same as release 1.0's. The timing, clock, power
-and scan figures come from release 3.0's routed layout (run base3-2) where
+and scan figures come from release 3.0's routed layout (run base3-3) where
 the text says so, and from release 2.1's (run spares-1) elsewhere.
 
 Outline and pins
@@ -239,7 +239,7 @@ on the late side by the 0.8% by which release 2.2's metal-only change moved
 ``reg_clk``, so that a later change of that kind stays inside 3%.
 
 .. list-table:: Mean insertion delay of the rising edge at the registers (ns),
-   release 3.0, run base3-2
+   release 3.0, run base3-3
    :header-rows: 1
 
    * - clock
@@ -685,7 +685,7 @@ behaves as release 2.2 in every cycle at every port and register,
 are new, since the layout is.
 
 .. list-table:: Power at the workload (tt) and static IR drop on the worst
-   rail, release 3.0 (runs power-2 and base3-2)
+   rail, release 3.0 (run base3-3)
    :header-rows: 1
 
    * - figure
@@ -703,11 +703,39 @@ placed by the same stage, so a change planned on release 2.1's spare list
 finds the same cells, at new places (make spare_list). How much room the
 base leaves for such a change was measured by routing release 2.2's change
 as a trial on a copy of the routed base: it needed 43 nets and reached
-0.722 ns of slew at ss, against 40 nets and 0.5 ns, because repair left no
+0.746 ns of slew at ss, against 40 nets and 0.5 ns, because repair left no
 buffered copy of the output queue's take signal by the east spare group
-(run base3-2). The coefficient inputs keep +0.717 ns at 90 MHz, less than
-release 2.1's +0.872 ns, so a change on their paths has less room. A later change through the spares should plan a
-buffer of its own on every tap, as release 2.2 did on three.
+(run base3-3). A later change through the spares should plan a buffer of
+its own on every tap, as release 2.2 did on three.
+
+The path groups below a spare's largest detour (1.198 ns) at 90 MHz are
+release 2.1's five, each with more slack than in release 2.1, and no other
+group joined them (make spare_reach, run base3-3):
+
+.. list-table:: Worst setup slack at ss, 11.111 ns, sign-off's extraction (ns)
+   :header-rows: 1
+
+   * - group
+     - release 2.1 (spares-1)
+     - release 3.0 (base3-3)
+   * - worst internal path
+     - +0.188
+     - +0.725
+   * - ``u_reorder`` replay control to ``u_gap``
+     - +0.258
+     - +0.735
+   * - ``out_ready`` to the input and output queues
+     - +0.474
+     - +0.572
+   * - pixel inputs
+     - +0.747
+     - +0.847
+   * - coefficient inputs
+     - +0.879
+     - +0.987
+
+Four of them stay below a typical spare's detour (0.849 ns), as in release
+2.1, and the coefficient inputs only below the largest.
 
 Release 2.2
 -----------

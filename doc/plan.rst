@@ -1583,7 +1583,10 @@ report at ss and lists every group with its worst setup slack and whether it
 lies below either detour. A fix through a spare at full reach in a listed
 group needs a nearer spare or slack from elsewhere, so there a metal-only
 change keeps 80 MHz only, or base masks are needed for 90 MHz. The release
-record and the integration notes carry the list.
+record and the integration notes carry the list. From release 3.0 on, the
+report times the groups on the sign-off's 90 MHz parasitics and fails where
+a group of release 2.1's list lost slack or another group fell below the
+largest detour (Release 3.0, Reach of a later change).
 
 Clock tree
 ~~~~~~~~~~
@@ -1928,9 +1931,11 @@ The clock tree settings changed for the insertion window (below), not for
 power; the tree ends with 725 buffers against 759 with release 2.1's settings
 on the same netlist, and takes 0.21 mW less than release 2.2's.
 
-At the sign-off (runs power-2 and base3-2) release 3.0 takes 120.29 mW at
+At the sign-off (runs power-2 and base3-2) release 3.0 took 120.29 mW at
 12.5 ns and 128.64 mW at 11.111 ns, 1.44 and 1.65 mW under the goals: the
-logic power falls by 12.7% at both periods. The flops lose 4.7 mW, the
+logic power falls by 12.7% at both periods. The final layout (run base3-3,
+four cells sized up for the coefficient inputs' reach) takes 120.30 and
+128.65 mW. The flops lose 4.7 mW, the
 repair buffers 2.3 mW (most of it on the pop's fanout to 768 load enables,
 which is gone), the clock tree 0.21 mW, and the other logic gains 0.48 mW for the
 muxes that choose between a new word and a shift in each gated entry.
@@ -1985,9 +1990,10 @@ with the same kinds of spare group, repeater chain and tap, is routed as a
 trial on a copy of the routed base (make trial_route, flow/trial.tcl), and
 its report gives the nets routed, the worst slew at ss and each new net's
 wire against its span. On release 3.0's layout it does not close: 43 nets
-against 40 and 0.722 ns against 0.5, because repair left no buffered copy
-of the take signal by the east group, so the trial taps the take signal
-itself, an inv_1. It stays listed (signoff/pending, run base3-2). New nets
+against 40 and 0.746 ns against 0.5 (0.722 ns on run base3-2's layout),
+because repair left no buffered copy of the take signal by the east group,
+so the trial taps the take signal itself, an inv_1. It stays listed
+(signoff/pending, run base3-3). New nets
 of 50 um or more route at 1.05 to 2.07 times their span, against 1.6 to 3 in
 release 2.2.
 
@@ -1995,14 +2001,27 @@ Reach of a later change
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 No downsizing or buffer removal was made. On the sign-off's extraction at 90
-MHz four of the groups that release 2.1's reach list names keep more slack
-than in release 2.1: internal +0.725 ns (+0.188), reorder to gap +0.735
-(+0.257), ``out_ready`` +0.572 (+0.474) and pixel inputs +0.847 (+0.739).
-The coefficient inputs fall from +0.872 to +0.717 ns, below a typical
-spare's detour of 0.849 ns: their worst path ends at the new gate of a
-coefficient queue entry, whose enable must come before the gate's earlier
-clock, and the input buffers, marked against repair, are not sized up. It
-stays listed (signoff/pending, review P6).
+MHz the groups that release 2.1's reach list names keep more slack than in
+release 2.1 (run spares-1): internal +0.725 ns (+0.188), reorder to gap
++0.735 (+0.258), ``out_ready`` +0.572 (+0.474), pixel inputs +0.847
+(+0.747) and coefficient inputs +0.987 (+0.879), and no other group falls
+below the largest detour (make spare_reach, which times the groups on the
+sign-off's parasitics and fails against flow/reach_release21.txt, run
+base3-3).
+
+The coefficient inputs first fell to +0.717 ns (run base3-2): their worst
+path now ends at the new gate of a coefficient queue entry, whose clock
+comes from the tree 1.77 ns before the port's reference register and whose
+enable is due 0.4 ns before it, and repair does not work on a path that
+meets its margin. The timing ECO on the extracted wires reads their input
+delay 1.1 ns later than the constraints (flow-only; the sign-off and the
+views read the constraints as they are), and sizes up four cells of that
+path, with the tree, the routing and the insertion unchanged. Two other
+attempts were taken back (run base3-3): the later budget in every repair
+moved the whole layout and ``reg_clk`` out of the insertion window, and the
+coefficient gates at the cell that drives their enable rebuilt the tree
+and took 0.4 ns from the internal paths for 0.03 ns on the coefficient
+inputs.
 
 Unchanged
 ~~~~~~~~~

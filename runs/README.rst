@@ -269,6 +269,18 @@ capacity.
      - as base3-2
      - 0
      - as base3-2
+   * - `base3-3 <base3-3.rst>`_
+     - e4501a0, 123f920
+     - the coefficient inputs' reach: three attempts, two taken back; the
+       timing ECO's later budget for them to GDS, sign-off PASS at 90 and
+       80 MHz (``--record``), coefficient inputs +0.987 ns against release
+       2.1's +0.879, reach report passes; trial route 43 nets, 0.746 ns
+     - +0.619 (90 MHz), +1.342 (80 MHz)
+     - 0
+     - +0.106
+     - 411 tracks over the adjusted capacity
+     - 0
+     - 313,224 logic, 6,171 spares
    * - `release-3.0 <release-3.0.rst>`_
      - 43a52f7
      - ``make signoff`` from a clean checkout (brought from ab56f26 to

@@ -111,20 +111,22 @@ with the sign-off's slow SPEF) against release 2.1's:
      - +0.188
      - +0.725
    * - reorder to gap
-     - +0.257
+     - +0.258
      - +0.735
    * - out_ready
      - +0.474
      - +0.572
    * - pixel inputs
-     - +0.739
+     - +0.747
      - +0.847
    * - coefficient inputs
-     - +0.872
+     - +0.879
      - +0.717
 
-Four groups keep more slack than in release 2.1. The coefficient inputs lose
-0.155 ns and fall below a typical spare's detour of 0.849 ns, where release
+The release 2.1 column is run spares-1's; it first held release 2.2's
+figures for three groups (run eco2-1: +0.257, +0.739, +0.872), and was
+corrected. Four groups keep more slack than in release 2.1. The coefficient
+inputs lose 0.162 ns and fall below a typical spare's detour of 0.849 ns, where release
 2.1 had them only below the largest (1.198 ns): their worst path now ends at
 the coefficient queue entry's clock gate, whose enable comes from
 ``coef_valid`` and must be in place before the gate's earlier clock, and
