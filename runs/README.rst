@@ -282,13 +282,14 @@ capacity.
      - 0
      - 313,224 logic, 6,171 spares
    * - `release-3.0 <release-3.0.rst>`_
-     - 43a52f7
-     - ``make signoff`` from a clean checkout (brought from ab56f26 to
-       43a52f7 for two check fixes), PASS at 90 and 80 MHz; ``--release``
-       PASS both
+     - 0fd9af0
+     - ``make signoff`` from a clean checkout, PASS at 90 and 80 MHz, reach
+       report against release 2.1's list passes; ``--release`` PASS both
+       (an earlier release run of 43a52f7 on base3-2's layout is in the
+       record's history)
      - +0.619 (90 MHz), +1.342 (80 MHz)
      - 0
      - +0.106
-     - as base3-2
+     - as base3-3
      - 0
-     - as base3-2
+     - as base3-3
