@@ -180,3 +180,10 @@ STAGE_POWER_REPORT = $(FLOW_SCRIPT_ENV) STAGE=$(STAGE) CORE_PERIOD_NS=$(PERIOD_N
 	> $(STAGE_POWER_DIR)/$(STAGE_POWER_NAME).log 2>&1 || { tail -n 20 $(STAGE_POWER_DIR)/$(STAGE_POWER_NAME).log; exit 1; }; \
 	tail -n 3 $(STAGE_POWER_DIR)/$(STAGE_POWER_NAME).log; \
 	mv $(STAGE_POWER_DIR)/$(STAGE_POWER_NAME).tsv.part $(STAGE_POWER_DIR)/$(STAGE_POWER_NAME).tsv
+
+# Instances, masters and connections of a saved stage for the area report,
+# by laypnr on their own cores. The database is AREA_DB and the table AREA_TABLE.
+AREA_CPUS    ?= 7-10
+AREA_THREADS ?= 4
+
+AREA_STAGE_TABLE = taskset -c $(AREA_CPUS) $(LAYPNR) -threads $(AREA_THREADS) -exit scripts/area_stage.tcl
