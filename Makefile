@@ -285,6 +285,73 @@ overflow_bad:
 	grep -qx 'FAIL overflow: 1220 tracks, above $(OVERFLOW_MOST)' $(BUILD)/overflow_bad.log
 	@echo "overflow check fails one track over as expected"
 
+# Area of the final layout by class, and each repair buffer by the stage and
+# the repair that added it, from every stage database, the flow's logs and the
+# sign-off's instance power at both periods (run area-1). AREA_FLOW_DIR and
+# AREA_SIGNOFF_DIR name other folders. The databases are read, never made, so
+# no layout step starts from here.
+AREA_DIR         ?= $(BUILD)/area
+AREA_FLOW_DIR    ?= $(FLOW_DIR)
+AREA_SIGNOFF_DIR ?= $(BUILD)/signoff
+AREA_RESULTS      = $(AREA_FLOW_DIR)/results/$(PLATFORM)/$(TOP)/base
+AREA_LOGS         = $(AREA_FLOW_DIR)/logs/$(PLATFORM)/$(TOP)/base
+AREA_STAGES      := 1_synth 2_floorplan 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route \
+	5_3_fillcell 6_final
+AREA_POWER       ?= 12.5=$(AREA_SIGNOFF_DIR)/$(TOP)/power/instances.tsv \
+	11.111=$(AREA_SIGNOFF_DIR)/$(TOP)_90mhz/power/instances.tsv
+
+AREA_REPORT_ARGS = $(foreach stage,$(AREA_STAGES),--stage $(AREA_DIR)/stages/$(stage).tsv) --logs $(AREA_LOGS) \
+	--repairs tools/area_repairs.txt \
+	--clock-cells $(AREA_RESULTS)/4_cts_clock_cells.txt --trim-cells $(AREA_RESULTS)/clock_trim/cells.txt \
+	$(foreach table,$(AREA_POWER),--power $(table)) --memory-extra-mw $(STAGE_POWER_MEMORY_EXTRA_MW)
+
+.PHONY: area_tables area_report area_report_bad
+
+area_tables:
+	rm -rf $(AREA_DIR)/stages
+	mkdir -p $(AREA_DIR)/stages
+	for stage in $(AREA_STAGES); do \
+	  AREA_DB=$(AREA_RESULTS)/$$stage.odb AREA_TABLE=$(AREA_DIR)/stages/$$stage.tsv.part $(AREA_STAGE_TABLE) \
+	    > $(AREA_DIR)/stages/$$stage.log 2>&1 || { tail -n 5 $(AREA_DIR)/stages/$$stage.log; exit 1; }; \
+	  tail -n 1 $(AREA_DIR)/stages/$$stage.log; \
+	  mv $(AREA_DIR)/stages/$$stage.tsv.part $(AREA_DIR)/stages/$$stage.tsv; \
+	done
+
+area_report: area_tables
+	$(PYTHON) scripts/area_report.py $(AREA_REPORT_ARGS) > $(AREA_DIR)/area_report.txt.new \
+	  || { tail -n 3 $(AREA_DIR)/area_report.txt.new; exit 1; }
+	mv $(AREA_DIR)/area_report.txt.new $(AREA_DIR)/area_report.txt
+	sed -n '/^Classes/,/^By unit/p' $(AREA_DIR)/area_report.txt | head -n -2
+	@echo "area report: $(AREA_DIR)/area_report.txt"
+
+# The area report seen to fail on a stage table with a line that it cannot
+# read and on a missing stage table, and the table step on a missing database
+AREA_BAD_DIR ?= $(BUILD)/area_report_bad
+
+area_report_bad: area_tables tests/cases/area_stage_garbled.awk
+	rm -rf $(AREA_BAD_DIR)
+	mkdir -p $(AREA_BAD_DIR)
+	awk -f tests/cases/area_stage_garbled.awk $(AREA_DIR)/stages/4_1_cts.tsv > $(AREA_BAD_DIR)/4_1_cts.tsv
+	status=0; $(PYTHON) scripts/area_report.py \
+	  $(subst $(AREA_DIR)/stages/4_1_cts.tsv,$(AREA_BAD_DIR)/4_1_cts.tsv,$(AREA_REPORT_ARGS)) \
+	  > $(AREA_BAD_DIR)/garbled.log || status=$$?; \
+	cat $(AREA_BAD_DIR)/garbled.log; \
+	test $$status -eq 1 || { echo "area report on the garbled table: exit $$status, expected 1"; exit 1; }
+	grep -q '^FAIL area report: $(AREA_BAD_DIR)/4_1_cts.tsv:[0-9]*: unparsed line: inst ' $(AREA_BAD_DIR)/garbled.log
+	status=0; $(PYTHON) scripts/area_report.py \
+	  $(subst $(AREA_DIR)/stages/5_1_grt.tsv,$(AREA_BAD_DIR)/5_1_grt.tsv,$(AREA_REPORT_ARGS)) \
+	  > $(AREA_BAD_DIR)/missing.log || status=$$?; \
+	cat $(AREA_BAD_DIR)/missing.log; \
+	test $$status -eq 1 || { echo "area report without the global route table: exit $$status, expected 1"; exit 1; }
+	grep -qx 'FAIL area report: no stage table $(AREA_BAD_DIR)/5_1_grt.tsv' $(AREA_BAD_DIR)/missing.log
+	status=0; AREA_DB=$(AREA_BAD_DIR)/missing.odb AREA_TABLE=$(AREA_BAD_DIR)/missing.tsv $(AREA_STAGE_TABLE) \
+	  > $(AREA_BAD_DIR)/database.log 2>&1 || status=$$?; \
+	tail -n 1 $(AREA_BAD_DIR)/database.log; \
+	test $$status -ne 0 || { echo "stage table of a missing database: exit 0"; exit 1; }
+	grep -q 'no database $(AREA_BAD_DIR)/missing.odb' $(AREA_BAD_DIR)/database.log
+	test ! -e $(AREA_BAD_DIR)/missing.tsv
+	@echo "area report fails on the garbled table, the missing table and the missing database as expected"
+
 # Abstract against an earlier release's, rebuilt from its commit: outline,
 # pins, pin directions and pin shapes. REFERENCE_LEF names that LEF, such as
 # release 2.0's for release 2.1.
@@ -309,7 +376,8 @@ lef_compare_bad: $(VIEWS_DIR)/$(TOP).lef scripts/compare_lef.py tests/cases/lef_
 
 # Everything from the sources to GDS, the hand-off views, the project's own
 # checks, and the sign-off command at the specification's 80 MHz and at the
-# grade's 90 MHz on the one layout. Run with -k to see every miss.
+# grade's 90 MHz on the one layout, then the reach and area reports, which
+# read the sign-off's parasitics and power. Run with -k to see every miss.
 RELEASE_CHECKS := marker_runs marker_release stall_runs stall_release lockstep lockstep_bad lockstep22 lockstep22_bad \
 	gate_checks gate_checks_bad \
 	model_marker_test model_marker_bad model_stall_test model_stall_bad
@@ -320,6 +388,7 @@ signoff: route views abstract_check clock_report clock_report_bad clock_places c
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run $(SIGNOFF_90MHZ) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory spare_reach
+	$(MAKE) --no-print-directory area_report area_report_bad
 
 # What CI runs on every landing
 # Scan chains in the placed netlist: count, balance, ends, and a shift

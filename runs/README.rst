@@ -293,3 +293,15 @@ capacity.
      - as base3-3
      - 0
      - as base3-3
+   * - `area-1 <area-1.rst>`_
+     - 0fd9af0
+     - area and power of release 3.0's layout by class, and each repair
+       buffer by the stage and repair that added it: 8,495 repair buffers,
+       53,688 um2, 14.111 mW at 12.5 ns, 4,762 of them from the timing-driven
+       placement; nothing changed
+     - as release-3.0
+     - 0
+     - as release-3.0
+     - as release-3.0
+     - 0
+     - as release-3.0
