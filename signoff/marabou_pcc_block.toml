@@ -102,7 +102,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and stitched into eight chains after global placement, so the synthesized netlist has the scan ports unconnected."
 
-# Register check
-[[retimed]]
-registers = ["u_reorder.map_chip*", "u_reorder.address*", "u_reorder.bank_address*"]
-reason = "The register check pairs the RTL's chip map, two-bit entries in an array of two slots by four segments, with the netlist's bits (map_chip[slot][0..7]) as an array of four by two, so map_chip and the address bits that take it read as differing or unmatched. The sign-off's equivalence check proves the final netlist equal to the RTL, and the project's placed equivalence proof does so on the placed netlist."
