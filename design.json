@@ -35,7 +35,7 @@
       "+test=adjacent +seed=3",
       "+test=geometry +geometry_bottom=14567 +geometry_top=14567 +seed=4",
       "+test=geometry +geometry_bottom=03210 +geometry_top=03210 +geometry_shuffle=1 +seed=5",
-      "+test=backpressure +seed=6",
+      "+test=backpressure +seed=6 +park_frame_end=2",
       "+test=late_coefficients +seed=7",
       "+test=registers +seed=8 +reg_period_ns=50.3",
       "+test=resets +seed=9 +reg_period_ns=50.3",
