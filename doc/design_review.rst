@@ -6,8 +6,9 @@ requirements and the plan, and a second set of cases was worked through the
 plan later. A third set was worked through the layouts and their sign-off
 once the block had been routed, a fourth through the plan's outline
 arithmetic after release 1.0, a fifth through the plan of ECO 1, a sixth
-through the plan of release 2.0, the 90 MHz grade, and a seventh through the
-spare plan of release 2.1. Each finding below was a
+through the plan of release 2.0, the 90 MHz grade, a seventh through the
+spare plan of release 2.1, and later sets through the plans of releases
+2.2, 3.0 and 3.1. Each finding below was a
 failing case that could be shown on the plan or in a run record. The table
 gives the fix that the plan, the specification or the layout scripts now
 carry, and the test or run that covers it. Test names are the testbench's
@@ -768,3 +769,91 @@ the kit's Liberty.
        base3-2's report, where the coefficient inputs had +0.717 ns, and
        on a new group below the largest detour (``make
        spare_reach_floor_bad``)
+
+Release 3.1 review
+------------------
+
+The plan of release 3.1, release 3.0 made ready for hand-off, was worked
+through the register check's possible causes, the pending rules at a
+release, the testbench's run limit, the power baseline and the area
+breakdown, against release 3.0's documents, configurations, scripts and run
+records and the sign-off command's help.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - test or run that covers it
+   * - R31-1
+     - serious
+     - The ``[[retimed]]`` entry came in with the flow change that brought
+       ``reg_clk`` into the insertion window. Any fix at the cause (names
+       in synthesis, the declaration, a flow step) rebuilds the layout, and
+       the tree builder's insertion moves with every layout: one run that
+       changed only the repair put ``reg_clk`` at -4.13% at ss, and three
+       earlier ones ended 3.7% to 5.3% early. Holding the window and every
+       other figure left no way out.
+     - A fix that moves the netlist or layout is judged on every figure of
+       release 3.0. If one is missed after three attempts, release 3.1
+       keeps release 3.0's layout, the register check's miss stays listed
+       with its cause, and the README says that the release is not signed
+       off.
+     - run regcheck-1: the failing lines, the stage and commit bisection
+       (the synthesized netlist already fails), and three declarations that
+       pass the check but whose layouts put ``core_clk`` at +24.1%, +7.2%
+       and +11.4% at ss; release 3.1 keeps release 3.0's layout
+   * - R31-2
+     - serious
+     - Both configurations include the block file, so without the entry
+       the register check fails in both. A pending row for one name leaves
+       the other at SIGNOFF FAIL, and ``--release`` allows nothing open.
+     - The row covers both configurations (``marabou_pcc*:rtl:registers``,
+       a ``tool:`` row quoting the report's lines, with the placed
+       equivalence proof standing in). ``--release`` is recorded as failing
+       on that row alone, and the README says that release 3.1 is not
+       signed off.
+     - run release-3.1 with both configurations' verdicts
+   * - R31-3
+     - minor
+     - Every one of the twelve run slots of the design's testbench is
+       taken, so new tests must join existing runs, and nothing kept them
+       out of the workload run, which alone gives ``power_mw`` and the
+       frame figure. A change of its activity or length would move the
+       power off the baseline that the goals (121.73 and 130.29 mW) were
+       set on, with 1.43 mW of margin.
+     - The workload run's stimulus and length stay as they are; new
+       stimulus joins other runs.
+     - run release-3.1: power at both periods against release 3.0's on the
+       same run, seed and window
+   * - R31-4
+     - minor
+     - The plan's example of an output that the specification leaves free
+       was wrong: while ``out_valid`` is 0 the output fields keep the last
+       word sent, and ``out_data`` is undefined only from reset until the
+       first word, which the testbench already checks. The flush-row
+       survivor is equivalent rather than hidden: ``flush_row`` is read
+       only when ``flush_full`` or ``flush_last`` is set, one cycle after
+       an input cycle that loads it anyway.
+     - The example is corrected. For a mutant that no input can make
+       visible, the record gives the reasoning in place of a line of the
+       specification.
+     - run mutants-1, naming each survivor's test or reason
+   * - R31-5
+     - minor
+     - Hold repair runs once with the functional and shift scenes loaded
+       together, so no buffer belongs to one mode, and which step added a
+       buffer shows only in the stage databases. If the register check's
+       fix rebuilds the layout, the next job starts from release 3.1's
+       layout. A lockstep of release 3.0 against 3.1 proves nothing where
+       only the netlist changes.
+     - The area baseline runs on release 3.1's final layout and its stage
+       databases, and counts hold as one repair for both modes. An
+       equivalence proof of the new final netlist against release 3.0's
+       stands in where only the netlist changes.
+     - run area-1 (``make area_report``, in ``make signoff``); release 3.1
+       keeps release 3.0's RTL and layout, so neither a lockstep nor a
+       proof against release 3.0 applies

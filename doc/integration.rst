@@ -10,7 +10,8 @@ come in on the north edge. These notes give what the chip team needs to place
 and connect the block. Ports and registers are specified in the interface
 specification.
 
-The notes describe release 3.0, a new base that replaces release 2.2 in
+The notes describe release 3.1, whose RTL, netlist and layout are release
+3.0's (see Release 3.1). Release 3.0 is a new base that replaces release 2.2 in
 the chip as it stands: the same die, pins and pin order, outline, macro
 places and supply straps, the same budgets outside in ns, and the same
 behaviour in every cycle at every port and register, ``STATUS.STALLED``
@@ -612,7 +613,7 @@ Spare cells
 
 Release 2.1 carries 36 groups of spare cells for later metal-only changes,
 32 in the logic band and four in the two westmost channels by their mouths
-(see the plan, Release 2.1, spare cells). A group holds two scan flops
+(see the plan, Spare cells). A group holds two scan flops
 (``sdfxtp_1`` and ``sedfxtp_1``), ``mux2_2``, two ``nand2_2``, ``nand3_2``,
 two ``nor2_2``, two ``inv_2``, ``a21oi_2``, ``o21ai_2``, ``xor2_2``, two
 ``buf_4`` repeaters, a ``diode_2`` and the group's tie, ``conb_1``.
@@ -672,6 +673,22 @@ metal-only change in them keeps 80 MHz only, or needs base masks to keep
    * - coefficient inputs
      - +0.879
      - 1.20 ns (``mux2_2``)
+
+Release 3.1
+-----------
+
+Release 3.1 hands over release 3.0's GDS, netlist, abstract, timing views
+and SDC unchanged: the same sources build the same layout, byte for byte.
+It adds tests to the testbench, an area baseline of the layout (run area-1)
+and current documents. Release 3.1 is not signed off. The sign-off
+command's register check fails in both configurations on the reorder's chip
+map, whose bits it pairs under names that do not meet (run regcheck-1); the
+item stands open in signoff/pending as a fault of the command, and the
+proof of the placed netlist against the RTL and the sign-off's proof of the
+final netlist against synthesis stand in for it. Every other check of the
+sign-off passes. A declaration of the map that the check pairs correctly
+exists, but each form gave a new netlist whose clock tree missed the
+insertion window, so it is not in this release.
 
 Release 3.0
 -----------

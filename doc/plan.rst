@@ -9,28 +9,30 @@ back into module order, fills the gaps between the chips with virtual pixels
 and hands the output framer a 1036 x 516 virtual frame. It is one flat block,
 ``marabou_pcc``, in sky130hd with ten 256 x 32 dual-port SRAMs
 (``sky130_sram_1kbyte_1rw1r_32x256_8``), on the fab's approved cell list.
-Release 2.0 is built and closed at 90 MHz and signed off on the same layout
-both at 90 MHz and at the specification's 80 MHz (see Release 2.0, the 90 MHz
-grade). Release 2.1 adds spare cells for later metal-only changes, and
-release 2.2, the first of them, adds ``STATUS.STALLED`` in metal and vias on
-release 2.1's layout (see Release 2.1, spare cells, and Release 2.2,
-STATUS.STALLED in metal).
 
-The ports, registers and every outcome that can be seen from outside are in
-the interface specification (doc/interface.rst). This document gives the
-structure behind them, the floorplan and clocking, and the budgets that the
-implementation is held to.
+The block is built and closed at a core clock of 11.111 ns (90 MHz), and the
+same layout is signed off at 90 MHz and at the specification's 80 MHz. The
+coefficient frame marker, the output stall flag ``STATUS.STALLED``, clock
+gates on the queue entries and 36 groups of spare cells for later metal-only
+changes are ordinary parts of the RTL and the flow. The figures below are
+those of release 3.0 (commit 0fd9af0, run base3-3) unless a line names
+another run. The ports, registers and every outcome that can be seen from
+outside are in the interface specification (doc/interface.rst), and section
+History gives the releases in order with the runs that hold their figures.
 
 Data flow
 ---------
 
 Pixel words (``LANES`` counts of 12 bits) and coefficient words (``LANES``
 gains and masks of 16 bits) come in on the west side. Each stream has its own
-two-word queue with its ready straight from a flop, and the input gives every
-accepted pixel word its raw row and word number. The join pairs the head pixel
-word, or a pad word, with the head coefficient word and loads the join
-register. That register feeds every lane and addresses the table copies
-directly.
+two-word queue with its ready straight from a flop, and each queue entry runs
+on a clock gate of its own that opens only in a cycle that writes it. The
+coefficient queue keeps the frame marker (bit 13 of coefficient word 0)
+beside each entry. The input gives every accepted pixel word its raw row and
+word number. The join pairs the head pixel word, or a pad word, with the head
+coefficient word, checks the marker while ``MARKER`` is set (interface
+specification, section The marker check) and loads the join register. That
+register feeds every lane and addresses the table copies directly.
 
 Each of the ``LANES`` correction lanes looks up the deadtime segment of its
 count, applies the piecewise-linear step and the flat-field gain, and rounds
@@ -46,7 +48,9 @@ The gap stage splits the gap-edge pixels in two pipeline stages. A gap-edge
 row leaves twice from its slot while it is copied into G0 and G1, and its
 third virtual row is replayed from them. The remap stage packs the 8 or 10
 virtual pixels of each module word into output words and puts them into a
-seven-entry queue, whose head drives the output ports on the east side.
+seven-entry queue, whose head drives the output ports on the east side. The
+remap stage also registers the stall condition (``out_valid`` at 1 and the
+queue not taken) for ``STATUS.STALLED``.
 
 .. list-table:: Units
    :header-rows: 1
@@ -55,9 +59,10 @@ seven-entry queue, whose head drives the output ports on the east side.
      - function
      - memories
    * - ``pcc_input``
-     - pixel and coefficient queues, join, frame and row position,
-       malformed-row handling, ``HOLD``, count of output words owed and the
-       row-end hold
+     - pixel and coefficient queues with a clock gate on each entry, frame
+       marker beside each coefficient entry, join with the marker check,
+       frame and row position, malformed-row handling, ``HOLD``, count of
+       output words owed and the row-end hold
      -
    * - ``pcc_lane`` (x ``LANES``)
      - mask, deadtime step, 17 x 12 flat-field multiply, round and saturate
@@ -76,11 +81,13 @@ seven-entry queue, whose head drives the output ports on the east side.
      - G0, G1
    * - ``pcc_remap``
      - packing into output words at fixed offsets, ``out_row``, ``out_sof``,
-       ``out_last``, seven-entry output queue
+       ``out_last``, seven-entry output queue with a clock gate on each of
+       the six entries behind the head, stall register
      -
    * - ``pcc_regs``
      - register port on ``reg_clk``, four-phase crossing to the core,
-       control, status and geometry registers, table window
+       control (``MARKER`` among it), status (``COEF_ALIGN`` and ``STALLED``
+       among it) and geometry registers, table window
      -
    * - wrappers
      - ``pcc_sram`` (macro, its clock gates and read data registers),
@@ -147,7 +154,7 @@ The first version of this plan packed with a running insertion offset and a
 24-entry window, and its one-cycle loop (offset add, decode, 24-to-1 select,
 fanout to 128 bits) was expected to be the critical path. That loop was
 replaced, because the offset is a fixed function of the module word as the
-table shows. Packing is now a few fixed multiplexer settings decoded from the
+table shows. Packing is a few fixed multiplexer settings decoded from the
 word number, and no loop is left.
 
 Packed words wait in a seven-entry queue. Entry 0 drives ``out_data``,
@@ -160,6 +167,25 @@ however long ``out_ready`` stays 0, and no stall runs back through the read
 pipeline. With ``out_ready`` at 1 a credit comes back six cycles after its read
 request, so six credits keep the reader at one word a cycle and the seventh
 pays for the extra word after words 64 and 127.
+
+The six entries behind the head load only while words wait, which never
+happens while ``out_ready`` stays 1. Each runs on a clock gate whose enable
+is the entry's load condition (a new word or a shift), so its registers need
+no load-enable multiplexer and the take signal no longer fans out to 768
+load enables (run power-2).
+
+Output stall flag
+~~~~~~~~~~~~~~~~~
+
+``pcc_remap`` registers the stall condition (``out_valid`` and not the
+queue's take signal) in one register without reset beside the output queue.
+It is the one register on the long wire to the register file, so the flag
+follows a stall by two edges, and after a reset it is 0 from the second edge
+on, since ``out_valid`` is then 0. ``pcc_regs`` holds ``STALLED`` as a
+register that loads on a stall, on a clear (a ``STATUS`` write with bit 14
+at 1) or in the core reset, and takes the stall unless in reset, so a set in
+the cycle of its clear wins. The exact edges are in the interface
+specification, section Output stall flag.
 
 Memories
 --------
@@ -322,7 +348,8 @@ leaves at edge 14, and the new row's first word waits one cycle at the queue
 head and leaves at edge 15. By this count the worst latency is 15 cycles
 against the specification's bound of 16, and 15 is the usual figure when rows
 follow each other without a gap. The testbench asserts the bound and records
-the worst latency it saw with each run.
+the worst latency it saw with each run, 15 cycles in every run at both
+periods (runs/signoff.csv, run base3-3).
 
 .. list-table:: Release of word ``W-1``
    :header-rows: 1
@@ -352,7 +379,8 @@ the extra words after module words 64 and 127, so a virtual row takes 130
 output cycles. Between the second and third virtual rows of a gap-edge row the
 reader waits one cycle more for the G memories. With rows following each
 other without a gap, a frame therefore needs 516 x 130 + 2 = 67,082 output
-cycles.
+cycles, which the testbench's workload run measures at both periods
+(runs/signoff.csv, run base3-3).
 
 At ``LANES = 8`` with a word offered on every cycle the input fills a row in
 128 cycles, fewer than the 130 it takes to send, so the output sets the pace.
@@ -401,6 +429,9 @@ The measured frame spans are in the testbench's run records.
      - 450 Mpixel/s
      - 506 Mpixel/s
 
+At 90 MHz the frame bound of 69,905 cycles takes 776.7 us, against 873.8 us
+at 80 MHz.
+
 At the link's long-run rate of 15 words in 16 cycles a row of 128 words
 arrives in about 137 cycles, so at ``LANES = 8`` the input sets the pace as
 well. After a gap-edge row the input is held for about 250 cycles, until the
@@ -416,17 +447,22 @@ Clocks, resets and test
 -----------------------
 
 ``core_clk`` (port ``clk``) clocks everything but the ``reg_clk`` side of the
-register port, which is a few dozen flip-flops on ``reg_clk`` (50 ns,
-asynchronous). Release 2.0 closes ``core_clk`` at 11.111 ns (90 MHz), and the
-same layout is also timed at the specification's 12.5 ns (80 MHz). Releases
-1.0 and 1.1 were closed at 12.5 ns. The register port crosses to the core with a
-four-phase handshake. The request and acknowledge levels pass through
-``pcc_sync``, and the address, write data, write flag and read data are held
-stable in registers without reset while they cross.
+register port, which is 88 flip-flops on ``reg_clk`` (50 ns, asynchronous).
+The layout is closed with ``core_clk`` at 11.111 ns (90 MHz), and the same
+layout is also timed at the specification's 12.5 ns (80 MHz). The register
+port crosses to the core with a four-phase handshake. The request and
+acknowledge levels pass through ``pcc_sync``, and the address, write data,
+write flag and read data are held stable in registers without reset while
+they cross.
 
 Clock gates with a test enable (sky130_fd_sc_hd__sdlclkp) gate each lane's
-data registers, each memory's clock and each memory's read data registers.
-The valid bits that open the gates run on the free clock.
+data registers, the reorder write registers, each memory's clock, each
+memory's read data registers, both entries of the pixel queue and of the
+coefficient queue, and the output queue's six entries behind the head. Every
+gate goes through ``pcc_clock_gate`` with ``scan_en`` as its test enable, so
+the entries behind it shift with the chains. Release 3.0's layout holds 45
+clock gates (run power-2). The valid bits that open the gates run on the free
+clock.
 
 Both resets are synchronized on assertion and on release. The plan first had
 an asynchronous assertion, but a falling ``rst_n`` close to a clock edge would
@@ -442,22 +478,23 @@ the faster clock only adds margin.
 In ``shift`` mode ``test_mode`` is 1: ``pcc_clock_mux`` puts the ``reg_clk``
 flip-flops on ``clk``, the reset synchronizers pass ``rst_n`` and
 ``reg_rst_n`` straight through, and the clock gates are open while
-``scan_en`` is 1. All flip-flops shift on ``shift_clk`` (50 ns) in eight
-chains balanced within 10%, stitched by location after global placement.
-The cell list has no latch, so there is no lockup latch. Hold between chains
-is met with buffers.
+``scan_en`` is 1. All flip-flops, the 72 spare flops among them, shift on
+``shift_clk`` (50 ns) in eight chains balanced within 10%, stitched by
+location after global placement. A chain ends on a flop whose reset lies in
+its data cone, so every ``scan_out`` is known after reset (run grade-1). The
+cell list has no latch, so there is no lockup latch. Hold between chains is
+met with buffers. Release 2.1's chains held 557 or 558 flops each (run
+spares-1), and the scan check and the shift through every chain pass on
+release 3.0's final netlist (run release-3.0).
 
 Clock tree
-~~~~~~~~~~
+----------
 
 The clock port ``clk`` enters on the north edge at x = 929 um, at the mouth
 of the channel between T3 and R2. Its wire runs about 490 um down that
 channel to the band, where the tree spreads west (930 um) and east
 (1,300 um) along the band. ``reg_clk`` enters at the north-west corner
-(x = 8 um) and runs down the west channel. The tree builder places the root
-buffer at the port and builds the rest from the approved clock buffers
-(clkbuf_2, clkbuf_4 and clkbuf_8, with clkbuf_8 at the root and no wider
-wires).
+(x = 8 um) and runs down the west channel.
 
 .. list-table:: Clock sinks
    :header-rows: 1
@@ -466,7 +503,7 @@ wires).
      - count
      - where they stand
    * - free-running registers
-     - 2,647
+     - 2,647 in release 1.0
      - across the whole band, and the core reset synchronizer at the port
    * - lane registers, behind each lane's ``u_gate``
      - 8 x 136
@@ -482,31 +519,210 @@ wires).
      - 16 x 32
      - port 0 at the band edge by the west face, port 1 at the band edge and
        partly down the channel by the east face
+   * - pixel and coefficient queue entries, behind a gate each
+     - 2 x 2 (400 bits in all, run power-1)
+     - the input at the band's west end
+   * - output queue entries 1 to 6, behind a gate each
+     - 6 (896 bits in the seven entries, run power-1)
+     - the far east end of the band, 1.8 mm from the ``clk`` pin
+   * - spare flops, on a leaf buffer for each group
+     - 36 x 2
+     - the spare groups (see Spare cells)
    * - register port, behind the test clock mux ``u_reg_clock``
      - 88
      - the band's west end, and ten up the west channel by the pins
 
+The counts of free-running registers, lane, write and read data registers
+are release 1.0's. The tree builder saw 4,375 registers on release 3.0's
+netlist (run base3-2).
+
+Tree settings
+~~~~~~~~~~~~~
+
+The tree is built from the approved clock buffers alone (clkbuf_2, clkbuf_4
+and clkbuf_8), with a clkbuf_8 at the root and no wider cells. Its settings
+came out of twelve trees built on one placement of release 3.0's netlist
+(run base3-1).
+
+.. list-table:: Tree settings
+   :header-rows: 1
+
+   * - setting
+     - value
+     - reason
+   * - skew bound of each tree
+     - 0.25 ns
+     - a bound of 0.4 ns built a tree 12.9% late, and 0.15 ns with clusters
+       of 350 um the same tree as 0.25 ns (run base3-1)
+   * - leaf clusters
+     - 350 um
+     - 250 um (releases 2.0 to 2.2) gave release 3.0's placement a tree 9 to
+       12 cells deep and 4.5% late at ss (run base3-1)
+   * - timing-driven skew of the builder
+     - off
+     - the gated entries at the far east end made the timing-driven tree two
+       levels deeper, and no setting of clusters, skew bound or buffer list
+       put it inside the insertion window (run base3-1)
+   * - leaf slew aim
+     - 0.15 ns
+     - 0.15 ns gave +0.45% at ss, where the default (0.163 ns), 0.20 and
+       0.24 ns gave -2.7%, +6.1% and +3.3% (run base3-1)
+   * - clock nets above the registers
+     - the builder's rule of double width and spacing
+     - on one placement the routed ``core_clk`` tree came 0.15 ns earlier at
+       ss than on plain wires (run spares-1)
+   * - spare flops
+     - left out of the tree, a clkbuf_4 leaf for each group afterwards
+     - see below
+
+Release 3.0's tree has 725 buffers and 541 leaves, 8 to 11 cells deep, with
+a latency of 3.31 to 3.51 ns before routing (run base3-2). With release
+2.1's settings the same netlist gave 759 buffers, 9 to 12 cells deep (run
+base3-1).
+
+The spare flops are not given to the builder. Given to it, the 36 pairs
+took 17 to 33 leaves of their own with their branches and up to 10 mm of
+clock wire in the band, and joined to existing leaves they pushed 81 to 200
+registers over the clock slew limit at tt (run spares-1). Once the tree is
+built, each group's two flops get a leaf buffer of their own, fed from a net
+that drives ungated leaves and placed beside that net's pin nearest to the
+group, so they stand as deep in the tree as their neighbours. The leaf
+buffer is a clkbuf_4, because it drives the whole way to the flops: with
+clkbuf_2 two spare flops saw 166 ps of slew at tt against the sign-off's
+150 ps (run base3-2).
+
+Clock gates and clock cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The flow finds the clock cells by query before the tree is built and places
-each one by a fixed rule. A lane, write or read data gate stands at the
-centre of its registers, kept inside the band, so its subtree is as short as
-its registers allow. A memory's gate stands at the band edge above ``clk1``,
-at the mouth of the channel on the memory's port 1 side. From there ``clk1``
-is 450 um down the channel and ``clk0`` is about 430 um away along the band,
-so the two branches are alike. The test clock mux stands among its registers
-at the band's west end. Only the ``reg_clk`` wire then runs down the west
-channel, and ``core_clk`` reaches the mux's test input from the band.
+each one by a fixed rule. A lane, write, read data or queue entry gate stands
+at the centre of its registers, kept inside the band, so its subtree is as
+short as its registers allow. A memory's gate stands at the band edge above
+``clk1``, at the mouth of the channel on the memory's port 1 side. From there
+``clk1`` is 450 um down the channel and ``clk0`` is about 430 um away along
+the band, so the two branches are alike. The test clock mux stands among its
+registers at the band's west end. Only the ``reg_clk`` wire then runs down
+the west channel, and ``core_clk`` reaches the mux's test input from the band.
 
-A leaf buffer of the tree drives sinks within a span of at most 150 um, about
-the band's height, and the builder keeps the skew of each tree within
-0.25 ns. Once the tree is built, every buffer between a memory's gate and its
-clock pins is made a clkbuf_8 and the gate a sdlclkp_4. The builder balances
-these long branches last and leaves the pins up to 0.4 ns behind their read
-data registers. The stronger cells bring them about 0.1 ns earlier without
-touching the rest of the tree, and keep the slew low on the wires to pins
-far from the rows.
+The SRAM clock gates are sized to sdlclkp_4 and the test clock mux to
+mux2_8 before the tree is built (review P5). Sized up after the tree, an
+SRAM gate was once legalized 160 um from its place and left 1.04 ns of slew
+on its leaf net (run spares-1). At its RTL size the mux got a level of its
+own behind it in some layouts, 0.45 ns at ss, which left ``reg_clk`` 6 to 13%
+late (run spares-1). A buffer that the builder still puts alone behind the
+mux is taken out after the tree, so the mux drives the register port's
+leaves itself (run base3-2).
 
-Clock tree targets
-~~~~~~~~~~~~~~~~~~
+Once the tree is built, every buffer between a memory's gate and its clock
+pins is made a clkbuf_8. The builder balances these long branches last and
+leaves the pins up to 0.4 ns behind their read data registers. The stronger
+cells bring them about 0.1 ns earlier without touching the rest of the tree,
+and keep the slew low on the wires to pins far from the rows.
+
+Every clock cell is FIRM from the tree's last step, so each later
+legalization moves logic aside. A clock cell resized or added after it (the
+memory branches' clkbuf_8, the spare groups' leaf buffers, the trim's cells)
+goes on the free site nearest its origin. The places are recorded at that
+step, and ``make clock_places`` holds the final layout to the record, lists
+the trim's cells and fails on one moved cell. None of the 807 clock cells
+moved or changed size after the tree's last step (run base3-3). The memory
+branches, the gates and the trim's cells keep marks against repair, and no
+other clock cell does. With every clock cell marked, repair rebuilt 1,570
+cones of logic, one of them into ``coef_valid``'s own net (run base3-2). The
+timing ECO after routing adds no clock cell. A clock pin over the slew limit
+stops the flow, since its cause lies in the tree.
+
+Insertion window
+~~~~~~~~~~~~~~~~
+
+The chip balances its clock tree to the block's insertion delay as the
+integration notes give it for release 1.1, so a drop-in replacement must keep
+it. In functional mode the mean insertion of ``core_clk`` and ``reg_clk`` at
+the registers stays between 3% below and 2.2% above release 1.1's at ss, tt
+and ff: the specification's 3%, less on the late side the 0.8% by which
+release 2.2's held route moved ``reg_clk``, so that a later metal-only change
+of that kind stays inside 3% (review P2). ``make clock_report`` holds that
+window on the final layout and is seen to fail at +2.25% and -3.05% and to
+pass at +2.15% and -2.95%. Shift mode is reported but not held to the window.
+
+The clock report takes release 1.1's means from release 1.1's final layout,
+measured with the same script at 12.5 ns (flow/clock_insertion_release11.txt,
+written by ``make clock_reference``). That layout is ECO 1's, whose
+``core_clk`` read 3.62 ns at ss in the sign-off (run eco1-signoff-1).
+
+.. list-table:: Mean insertion at the registers in functional mode
+   :header-rows: 1
+
+   * - clock
+     - ss
+     - tt
+     - ff
+   * - ``core_clk``, release 1.1 as published (ns, run signoff-5)
+     - 3.60
+     - 1.96
+     - 1.27
+   * - ``core_clk``, release 1.1's final layout, the clock report's
+       reference (ns)
+     - 3.551
+     - 1.920
+     - 1.241
+   * - ``core_clk``, release 3.0 against the reference (run base3-3)
+     - +1.23%
+     - +0.20%
+     - +0.97%
+   * - ``reg_clk``, release 1.1 as published (ns, run signoff-5)
+     - 1.73
+     - 0.95
+     - 0.61
+   * - ``reg_clk``, release 1.1's final layout, the clock report's
+       reference (ns)
+     - 1.702
+     - 0.920
+     - 0.595
+   * - ``reg_clk``, release 3.0 against the reference (run base3-3)
+     - -0.83%
+     - -2.81%
+     - -1.73%
+
+A shorter tree is not wanted. The port budgets count from the block's own
+mean clock arrival, so neither sign-off configuration sees a change of
+insertion. With a tree 0.3 ns shorter the block's registers would clock
+0.3 ns before the neighbours', every input path would lose 0.3 ns at the
+chip, and the ready and output paths would reach the neighbours' registers
+0.3 ns early, against their hold. The gain would be small, because OCV on
+the two unshared branches costs 10% of their length, about 0.03 ns for
+0.3 ns of tree.
+
+Trim
+~~~~
+
+The builder's insertion moves with the placement, by several tenths of a
+nanosecond between layouts with the same settings, and not smoothly with
+any one setting (runs grade-1 and base3-1). After detailed routing a trim
+step (flow/clock_trim.tcl) times the block with the clock report in a session
+of its own. A tree that lands inside the window is left as it is. For an
+early ``core_clk`` the trim puts a clock cell ahead of the root, in steps of
+about 5.6% (the smallest root cell adds 0.198 ns at ss, run base3-1). For
+``reg_clk`` it chooses among the sizes of the test clock mux, of the buffer
+at the port and of the register port's leaf buffers. The leaves take no
+drive under 4, since with clkbuf_2 allowed their 88 clock pins reached
+194 ps of slew at tt against the sign-off's 150 ps (run base3-2). The trim
+keeps only a candidate that lands inside the window, the one nearest its
+middle. A size changes no wire, so it is timed exactly on the extracted
+wires. A late
+``core_clk`` cannot be mended there, and the clock report then fails.
+
+On release 3.0's layout the trim kept no cell on ``core_clk``, which lay
+inside the window at ss. It read ``reg_clk`` 2.5% early at ss, found no mux
+or port buffer size nearer the window's middle, and took the register port's
+leaves from clkbuf_8 to clkbuf_4 one by one (run base3-2). A size step at the
+``reg_clk`` port is only as good as the route that follows it. In one
+attempt the trim's choice of port buffer read inside the window on the wires
+as they stood, and once its two nets were routed again ``reg_clk`` read
+7.45% late (run base3-3).
+
+Targets and the shortest tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The farthest sinks are the ``clk1`` pins of G0 and G1 at the east corners,
 about 2.2 mm of wire from the port (490 um down the first channel, 1,280 um
@@ -515,132 +731,81 @@ along the band, 450 um down the east channel). At ss a clkbuf_8 costs about
 0.215 fF/um). With stages of about 450 um, which keep the slew near 0.2 ns,
 the way to those pins takes five buffers, the gate and one more buffer,
 about 2.8 ns. Every other sink is balanced against them, so no tree for this
-floorplan can be much shorter. For release 1.0 we aimed at a mean insertion
-of at most 3.3 ns for every register group, which leaves the builder two
-stages for the balancing. Release 2.0 keeps release 1.1's insertion instead,
-within 3% at each corner, because the chip balances its tree to it (see
-Release 2.0, the 90 MHz grade), and release 3.0 holds it between 3% below
-and 2.2% above (see Release 3.0). The skew targets below hold for both.
+floorplan can be much shorter.
 
-.. list-table:: Targets at ss for release 1.0, in the clock report's terms
+.. list-table:: Skew targets at ss, in the clock report's terms
    :header-rows: 1
 
    * - quantity
      - target
-   * - mean insertion of each register group
-     - 3.3 ns or less (26% of 12.5 ns)
-   * - skew (spread of the late arrivals) in each group, and between the
-       means of the register groups
+   * - skew (spread of the late arrivals) in each register group, and
+       between the means of the register groups
      - 0.25 ns or less
    * - SRAM clock pins less their read data registers (mean)
      - 0.25 ns or less
 
+Release 1.0 met the skew targets in every group and missed the pin target
+by 0.01 ns at T0 (run signoff-5). The run records of release 3.0 give no
+figures by group, and the sign-off's clock slew check (150 ps at tt) and the
+project's clock slew check (0.5 ns at every tree pin, every corner and mode)
+pass on its layout (run release-3.0).
+
 The SRAM clock pins are ordinary leaves of the tree, neither early nor late
-on purpose. At 80 MHz the half-cycle read path leaves 6.25 - 0.53 (derated
-clock-to-output) - 0.375 (uncertainty) - 0.44 (setup) = 4.9 ns for the wire
-and for any lateness of the pins (4.2 ns at 90 MHz), and the worst read wire
-takes 0.9 ns, so read setup needs no early pins. In release 1.0 the write
-and address registers launch into the memory's rising edge with more than
-4.5 ns of setup to spare. Their hold at ff is the check that late pins
-hurt, and the repair pads the few inputs that fail it. The pins in the far
-corners are already the latest sinks, so early pins delay everything else.
-Asking the builder for pins 0.3 ns early brought them level with their read
-data but made the whole tree 1.2 ns later, so we only make their own branches
-fast.
+on purpose. The half-cycle read path leaves 5.556 - 0.53 (derated
+clock-to-output) - 0.375 (uncertainty) - 0.44 (setup) = 4.2 ns at 90 MHz for
+the wire and for any lateness of the pins (4.9 ns at 80 MHz), and the worst
+read wire takes 0.9 ns, so read setup needs no early pins. The write and
+address registers launch into the memory's rising edge with about 3.1 ns of
+setup to spare at 90 MHz (see Timing budgets). Their hold at ff is the check
+that late pins hurt, and the repair pads the few inputs that fail it. The
+pins in the far corners are already the latest sinks, so early pins delay
+everything else. Asking the builder for pins 0.3 ns early brought them level
+with their read data but made the whole tree 1.2 ns later, so we only make
+their own branches fast.
 
 The clock gates are early by the depth of their own subtrees (up to 1.8 ns at
-ss). Their enable paths keep more than 3.8 ns of setup slack in release 1.0,
-so they need no target. ``reg_clk`` is asynchronous, its port budgets count
-from its own mean arrival and the crossings are bounded without latency, so
-its timing sets no insertion target either (release 2.0 holds it to release
-1.1's for the chip's balancing). In ``shift`` mode its registers hang from
-``core_clk`` through the mux, and they must then be balanced with the core.
-
-Clock tree results
-~~~~~~~~~~~~~~~~~~
-
-On the routed layout of release 1.0 at the 48% outline (run signoff-5) the
-clock report gives these figures in functional mode, on extracted wires.
-Release 2.0's figures are in section Release 2.0, the 90 MHz grade. Each cell
-holds the mean arrival and, in parentheses, the skew, both in ns. With the stock
-tree on the same placement (run signoff-4), sign-off read a mean arrival of
-3.85 ns at ss and 0.31 ns of skew, against 3.60 ns and 0.37 ns here. Setup at
-ss went from +0.537 to +0.978 ns and the port skew from 0.165 to 0.101 ns.
-
-.. list-table:: Insertion by group, run signoff-5
-   :header-rows: 1
-
-   * - group
-     - ss
-     - tt
-     - ff
-   * - free-running registers
-     - 3.55 (0.14)
-     - 1.92 (0.08)
-     - 1.24 (0.05)
-   * - lanes, each
-     - 3.45 to 3.51 (0.09)
-     - 1.85 to 1.89 (0.06)
-     - 1.20 to 1.23 (0.04)
-   * - reorder write registers
-     - 3.54 (0.04)
-     - 1.89 (0.02)
-     - 1.21 (0.02)
-   * - SRAM clock pins, each memory
-     - 3.52 to 3.81 (0.06)
-     - 1.88 to 2.04 (0.03)
-     - 1.21 to 1.30 (0.02)
-   * - read data registers, each memory
-     - 3.46 to 3.68 (0.10)
-     - 1.85 to 1.99 (0.07)
-     - 1.20 to 1.28 (0.04)
-   * - SRAM pins less their read data
-     - 0.04 to 0.26
-     - 0.02 to 0.14
-     - 0.01 to 0.08
-   * - ``reg_clk`` registers
-     - 1.64 (0.01)
-     - 0.88 (0.01)
-     - 0.57 (0.01)
-
-The skew targets hold in every group. The insertion target of 3.3 ns, set on
-placement wires, is missed on the routed layout by up to 0.25 ns, because the
-routed clock wires come out longer and slower than the estimates. The clock
-pins of T0 arrive 0.26 ns after its read data registers, 0.01 ns over the
-target. The
-half-cycle read path and the memory input hold both pass sign-off, so these
-misses are recorded here and carry no fix.
-
+ss). A coefficient queue entry's gate takes its clock 1.77 ns before the
+port's reference register, which puts the coefficient inputs' worst path on
+its enable (run base3-3, and Timing budgets below). ``reg_clk`` is
+asynchronous, its port budgets count from its own mean arrival and the
+crossings are bounded without latency, so its timing sets no insertion of
+its own. The window holds it for the chip's balancing. In ``shift`` mode its
+registers hang from ``core_clk`` through the mux, and they must then be
+balanced with the core.
 
 Floorplan
 ---------
 
 The data flow runs west to east, and the ten macros stand in two rows of five
 along the north and south core edges with the logic in a band between them.
+The floorplan is release 1.0's, and every release since has kept the die,
+pins, pin order, macro places and orientations, channels and power grid.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - plan
-   * - core (trial)
-     - about 2,230 x 1,390 um, aspect 1.6
-   * - core (fixed at RTL freeze)
-     - 2,230.08 x 1,153.28 um, aspect 1.93, die 2,239.28 x 1,164.16 um
+     - value
+   * - core
+     - 2,230.08 x 1,153.28 um (4.6, 5.44 to 2,234.68, 1,158.72), 424 rows,
+       aspect 1.93
+   * - die
+     - 2,239.28 x 1,164.16 um, 2,606,880 um2 against the goal of
+       2,615,000 um2
    * - macro columns, west to east
      - T0/T2, T1/T3, R0/R2, R1/R3, G0/G1 (south/north)
    * - macro orientation
      - R270 in the south row, R270 mirrored north to south (MXR90) in the
        north row
+   * - macro rows
+     - lower edges at y = 10.92 and 673.32 um, strips of 5.5 um between each
+       row and the core edge
    * - channels, west to east
      - 54.3, 66.2, 32.6, 31.7, 42.7 and 15.1 um as built, from the plan's
        estimate of about 55, 65, 30, 30, 40 and 20 um
-   * - strips at the core edge
-     - at least 4 um between each macro row and the core edge, 5.5 um once
-       the rows sit on the 6.9 um grid
    * - logic band
-     - the rest of the height, 182.6 um, west to east:
-       input and lanes, reorder control, gap fill, remap and output
+     - 182.6 um (490.70 to 673.32 um), west to east: input and lanes,
+       reorder control, gap fill, remap and output
    * - signal layers
      - met1 to met4
 
@@ -695,10 +860,7 @@ unconnected and its port 0 face needs 42 nets. The plan first put the read
 data registers in the channels beside the macro faces that they serve. With
 placement regions for them the channels overflowed at global route (about
 1,000 gcell edges), so the placer puts them at the band's edge instead, and
-repair buffers their wires from the macro pins. The half-cycle read path
-still meets setup at 80 MHz with the block's worst slack of +0.98 ns or more
-(run signoff-5), and keeps at least +0.28 ns at 90 MHz (see Release 2.0, the
-90 MHz grade).
+repair buffers their wires from the macro pins.
 
 The layout sizes the channels from the nets it counts on the macro pins and
 at the channel mouths, and also counts the router's layer adjustment of 0.2
@@ -715,192 +877,49 @@ band (its 142 met3 pins at two tracks each take 193 um, 10 um more than the
 band, so they run 5 um past it at each end beside the east channel), the
 coefficient stream at the mouths of the two westmost south channels, the
 register port and scan at the mouths of the two westmost north channels, and
-``clk`` and ``rst_n`` near the middle of the north edge.
+``clk`` and ``rst_n`` near the middle of the north edge. The abstract's
+outline, 479 pins and 637 pin shapes equal release 2.2's (``make
+lef_compare``, run release-3.0).
 
-Power
------
+Spare groups' places
+~~~~~~~~~~~~~~~~~~~~
 
-The grid has met1 rails on the cell rows, met4 vertical straps, and met5
-horizontal straps that are also the block's supply pins, since met5 is shared
-with the chip grid. Turned, each macro has a ground and a power stripe on
-met4 (1.74 um wide, 1.66 um apart) along its lower and its upper face, ground
-outside. The met5 straps come in two sets of pairs of the same size and
-spacing at one pitch: one set starts with ground and lies over the lower
-faces of both rows, the other starts with power and lies over the upper
-faces. The pitch is the one near 27.2 um that divides the distance between
-the rows and keeps the sets apart, 28.8 um at the 48% outline. Every macro is
-then fed at both faces (the final layout's check lists a via of each net at
-each face of all ten).
+32 spare groups stand in the band in two rows of 16, at a quarter and three
+quarters of its height (536.4 and 627.7 um), on columns 139.4 um apart across
+the core. Every logic cell of the band is then within about 115 um of a
+group, as a Manhattan distance. A group whose span comes within 10 um of a
+channel, where the channel's wires and the clock trunk enter the band, moves
+along the band until it is clear: columns 0, 3, 6 and 9 move by +7.1, +52.6,
+-13.0 and -1.0 um (run spares-1). Within 20 um of its point each group then
+takes the spot where global placement left the least cell area under it, so
+that legalization moves the least logic.
 
-The supply is 1.8 V, so the static IR-drop target of 2% is 36 mV per rail.
-The specification takes 5 mW per macro at 80 MHz. The sign-off power check
-adds these 5 mW to what each macro's typical Liberty view gives at the
-workload's activity, which is about 2.9 mW for each table and reorder
-memory (mostly their clock pins, charged on every edge) and 0.04 mW for the
-clock-gated gap memories. In release 1.0 at 80 MHz the memories thus count
-73.6 mW and the whole block 126.3 mW at the workload (run signoff-5), about
-70 mA. The IR-drop analysis loads every instance with these figures, so it is
-cautious by the 23.6 mW of Liberty power on top of the specification's 50 mW,
-and it reads 0.56 mV (0.03%) on the worst rail. Release 2.0's power at
-90 MHz is worked out in its section.
+Four groups stand outside the band, in the two westmost channels, south and
+north, just beyond the soft blockage over each mouth (about 45 um from the
+band, at x = 31.7 and 489.5 um, run spares-1). The coefficient capture
+registers stand at the southern mouths of these channels and the register
+port and scan logic at the northern ones, with the ports' buffers along the
+channels. An earlier layout had these four groups at the far ends of the
+channels, by the ports. Their flops then hung the clock tree and the scan
+chains on branches of about 470 um, with 3.0 mm more scan wire than at the
+mouths.
 
-Timing budgets
---------------
+The groups are placed after global placement and fixed where they stand, so
+detailed placement legalizes the logic around them and no later stage moves
+them. Release 3.0 places release 2.1's 36 groups by the same stage, so they
+keep their names and mix at new places (``make spare_list``).
 
-The layout is closed at a core period of 11.111 ns (90 MHz), and the
-budgets below are taken at that period. The block keeps the specification's
-outside delays in ns, so each budget inside is the period less the outside
-delay and the setup uncertainty. The sign-off at the specification's 80 MHz
-times the same layout at 12.5 ns, where every full-cycle budget is 1.389 ns
-longer and every half-cycle budget 0.694 ns longer. Releases 1.0 and 1.1 were
-closed to those longer budgets.
+Outline
+~~~~~~~
 
-.. list-table:: Budgets at ss, 1.60 V, 100 C, with 5% OCV and 375 ps setup
-   uncertainty, core period 11.111 ns
-   :header-rows: 1
+The specification asks for 48% utilization and an aspect of about 1.6:1.
+With ten of these macros at the real cell count the two cannot both hold.
+The block keeps the utilization, and the aspect of 1.93 stays a listed miss
+in signoff/pending with the arithmetic below as its cause.
 
-   * - path
-     - budget
-   * - output packing (word number decode, fixed multiplexer settings,
-       fanout to 128 bits)
-     - one cycle, with no loop since the offsets follow from the module word
-   * - ``out_ready`` (5.6 ns outside) to the output queue's shift enables
-     - 5.1 ns, buffered to about 1,000 flops
-   * - memory read data to its first flop
-     - half a cycle, 5.556 ns less the macro's clock-to-output (0.34 to
-       0.48 ns typical, 0.53 ns with the 10% derate), the uncertainty and the
-       register's setup (0.44 ns), which leaves about 4.2 ns for the wire
-   * - flat-field multiply 17 x 12
-     - two stages
-   * - coefficient inputs (6.25 ns outside)
-     - 4.5 ns from the pin to a flop at the pin cluster, with no logic before
-       it
-   * - pixel inputs (5.0 ns outside)
-     - 5.7 ns from the pin to the skid buffer
-   * - outputs (5.6 ns outside)
-     - 5.1 ns from the clock to the pin, straight from flops
-   * - register port (20 ns each way of 50 ns on ``reg_clk``)
-     - relaxed
-   * - crossing between ``core_clk`` and ``reg_clk``
-     - bounded by a maximum delay of one ``core_clk`` period (11.111 ns) on
-       the levels, with the qualified data held for at least two cycles of
-       the receiving clock
-   * - ``rst_n`` to the first flop of the core reset synchronizer, and the
-       scan ends in functional mode
-     - half a ``core_clk`` period (5.556 ns)
-
-The core period stands in one place, the functional constraints, and every
-bound that follows the core clock is written from it. Every mode is timed at
-the slow and fast corners. Placed timing at the slow corner, with scan
-flops, clock gates, OCV and uncertainty in, must have a WNS no worse than
--0.556 ns (5% of 11.111 ns) before routing starts.
-
-Area
-----
-
-Utilization is the standard-cell area (logic, registers, clock tree, buffers
-and taps, no fill or decap) over the core area left by the macros. The ten
-macros take 10 x 479.78 x 397.5 um = 1.907 mm2. The first estimate was
-38,000 cells at about 11 um2 and 20% for scan, tree and repair, about
-0.5 mm2 of cells, which at 48% would have given a core near
-1.907 + 0.5 / 0.48 = 2.95 mm2. The real count corrected that estimate (below),
-and the outline was fixed at RTL freeze from the cell area of the first
-routed layout (see RTL freeze).
-
-Size and lane count
-~~~~~~~~~~~~~~~~~~~
-
-The first synthesis of the full design (run ``synth-1`` in the run records)
-gave 18,245 standard cells and 4,384 registers at ``LANES = 8``, with about
-208,000 um2 of cell area. That is less than half of the 38,000 cells first
-estimated. ``LANES = 8`` is the legal value nearest to the estimate, so the
-block keeps 8 lanes, and the planned size is corrected to the real count
-instead of being padded. Most of the difference is in the output packing,
-which needs no window and no offset loop (see Output packing), and in the
-lanes, whose multipliers came out smaller than estimated.
-
-With the real count the two outline targets no longer fit together. The
-placed cells of the trial layout, with taps, take 314,000 um2, and about 10%
-more is expected for the clock tree and repair. At 48% that asks for a core
-of about 1.907 + 0.346 / 0.48 = 2.63 mm2. The plan's five macro columns and
-six channels need a width of at least 2,230 um, so that core is about
-2,230 x 1,180 um, an aspect of 1.89. At 1.6:1 a core of 2.63 mm2 would be
-2,051 um wide and leave 63 um for all six channels. No arrangement that keeps
-two rows of five macros meets both targets. The choice is made at RTL freeze
-and recorded there.
-
-Sign-off and own checks
------------------------
-
-The installed sign-off command judges the block in two configurations on
-the one layout, with the same limits. signoff/marabou_pcc_90mhz.toml times
-it at the grade's 11.111 ns and carries a goal of ``period_clk_ns`` at most
-11.111. signoff/marabou_pcc.toml sets ``CORE_PERIOD_NS`` to 12.5 and times it
-at the specification's 80 MHz. Both must pass. The project's own scripts
-cover what the command does not measure:
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - script
-   * - no cell outside the approved list, in the final netlist and the
-       routed database
-     - scripts/check_cells.py
-   * - utilization as defined above against the cell-area budgets of the
-       logic, the spares and the whole (see Release 2.1, spare cells),
-       outline aspect, macro
-       orientation and pin faces, pin sides, routing layers
-     - scripts/check_floorplan.py
-   * - eight chains, their balance and ends, and a shift through each
-     - scripts/check_scan.py, tools/scan_shift.sh
-   * - a clock gate on every lane and every memory
-     - scripts/check_clock_gates.py
-   * - no control output unknown after reset, from an unknown start
-     - tools/fourstate.sh
-   * - slew at every clock tree pin at each corner and mode
-     - scripts/clock_slew.tcl
-   * - the lane counts that are not signed off
-     - scripts/check_lanes.sh
-   * - a supply via of each net at both faces of every macro
-     - scripts/macro_feeds.tcl
-   * - the slow timing abstract against the routed block, port by port at a
-       generated top
-     - scripts/abstract_top.py, scripts/abstract_check.tcl
-   * - mean insertion of ``core_clk`` and ``reg_clk`` at ss, tt and ff
-       against release 1.1's
-     - scripts/clock_report.tcl
-   * - release 1.0's RTL and this RTL cycle for cycle at every output, with
-       ``MARKER`` at 0
-     - tests/lockstep_tb.sv, tools/lockstep.sh
-   * - the marker runs, which must fail on release 1.0's RTL
-     - tests/marker_tb.patch, tools/marker_bench.sh
-   * - the spare groups: count, mix, places, ties, open outputs, flops on
-       ungated leaves and in the chains, free sites beside each tie, tie
-       wiring, and every spare as the spare stage placed it
-     - scripts/check_spares.py
-   * - the path groups below a spare's detour at 90 MHz
-     - scripts/spare_reach.py
-
-``make signoff`` builds the layout from the sources, runs them all, and
-then runs the sign-off command in both configurations. Releases 1.0 and 1.1
-are rebuilt from their commits (719cd82 and 18dccab) by checking the commit
-out and running ``make signoff`` there. The block is flat, with no hardened
-partition, so there is no flat timing across a hierarchy to check.
-
-RTL freeze
-----------
-
-The RTL is frozen at commit 9e06540, the last commit that changed a file in
-rtl/. The first pass to GDS and the whole sign-off run on it (runs route-1
-and signoff-1) called for no RTL change: their misses were in the testbench
-and the sign-off configuration. From here on every RTL change names its
-reason in the commit message, which is a report, a review finding or a
-failing test.
-
-The first routed layout (route-1) has 322,902 um2 of standard cells, taps
-and antenna diodes included, without fill and decap. That is 27.1% of the
-trial core left by the macros. At 48% the core would be
+The first routed layout (run route-1) has 322,902 um2 of standard cells,
+taps and antenna diodes included, without fill and decap. That is 27.1% of
+the trial core left by the macros. At 48% the core would be
 1,907,125 + 322,902 / 0.48 = 2,579,838 um2:
 
 .. list-table::
@@ -960,10 +979,10 @@ ones, and the 2,031 um side five turned or four unturned ones:
 The three-row case does not end the question by itself, because the 77 um are
 only the height between the rows. The middle row of two takes 2 x 479.78 =
 959.6 um across and leaves about 1,070 x 397 um beside it, more area than the
-182.6 um band of release 1.0 (about 407,000 um2). The same macros can
-therefore stand as two rows of four unturned macros (the table and reorder
-memories) along the north and south core edges, with G0 and G1 in the logic
-band. That arrangement has to be worked against the routing budgets.
+182.6 um band (about 407,000 um2). The same macros can therefore stand as
+two rows of four unturned macros (the table and reorder memories) along the
+north and south core edges, with G0 and G1 in the logic band. That
+arrangement has to be worked against the routing budgets.
 
 We take it at the 48.6% of the routed layout (run signoff-5). Its
 323,097 um2 of cells ask for a core of 1,907,125 + 323,097 / 0.486 =
@@ -1011,8 +1030,8 @@ columns' LEF east faces on the core's west and east edges.
    * - pin mouths
      - 130 coefficient pins in the south mouths and 103 register port and
        scan pins in the north mouths
-     - about 80 um of south channel mouths, 0.62 um a pin, where release
-       1.0 gives 66 of these pins 0.46 um and the rest 0.92 um
+     - about 80 um of south channel mouths, 0.62 um a pin, where the
+       floorplan gives 66 of these pins 0.46 um and the rest 0.92 um
 
 The slots decide it. They offer 198 tracks to about 409 nets. A band of about
 514 um makes the core about 1,339 um high and so about 1,921 um wide, within
@@ -1039,371 +1058,456 @@ plan's own figures.
 Of the two targets we keep utilization, because it is the one that the
 specification gives a reason for. Each detector module carries one of these
 dies and a detector has 32 modules, so every square millimetre of die is paid
-32 times in each detector. The aspect comes without a reason, so it stays a
-listed miss in signoff/pending with this arithmetic as its cause.
+32 times in each detector. The aspect comes without a reason.
 
-The outline study (run outline-1) tried 48% at the plan's width three ways
-and larger bands after that, and judged each outline by its global-route
-overflow. Every outline of the study that reached detailed routing ended
-it with no violation. The bands of 182.6 and 210.2 um (46.7% and 43.8%) also met the
-flow's extracted timing, with a WNS of +0.901 and +0.873 ns. Only the 168.8 um
-band at 48% missed setup, by 0.31 ns in three deadtime paths of lane 4, whose
-clock and data wires detoured round the full band. Global-route overflow is
-a forecast, and an outline is judged by its routed result (router
-violations, DRC, LVS, antennas) and its extracted timing. The outline was
-nonetheless frozen at the smallest band without overflow:
+The band of 182.6 um is the smallest that routes. The outline study (run
+outline-1) judged outlines at the plan's width by their global-route
+overflow, and the bands of 182.6 and 210.2 um (46.7% and 43.8%) ended
+detailed routing with no violation and met the flow's extracted timing, with
+a WNS of +0.901 and +0.873 ns. The 168.8 um band missed setup by 0.31 ns in
+three deadtime paths of lane 4, whose clock and data wires detoured round the
+full band. Global-route overflow is a forecast, and an outline is judged by
+its routed result (router violations, DRC, LVS, antennas) and its extracted
+timing. The core height is a whole number of 2.72 um cell rows, and the
+floorplan script puts the top edge of each macro row 0.8 um above a multiple
+of 6.9 um. With the strips between the macro rows and the core edge cut to
+at least 4 um (5.5 um once the rows sit on the 6.9 um grid), the core of 424
+rows leaves the band of 182.6 um, which routes with no violation and meets
+timing in both modes at both corners (runs outline-2 and signoff-5). At that
+outline release 1.0 reached 48.6% with the 323,097 um2 of the routed layout
+(run signoff-5). The narrower strips carry the macros' core-edge pins to the
+channels.
+
+Power
+-----
+
+Grid and IR drop
+~~~~~~~~~~~~~~~~
+
+The grid has met1 rails on the cell rows, met4 vertical straps, and met5
+horizontal straps that are also the block's supply pins, since met5 is shared
+with the chip grid. Turned, each macro has a ground and a power stripe on
+met4 (1.74 um wide, 1.66 um apart) along its lower and its upper face, ground
+outside. The met5 straps come in two sets of pairs of the same size and
+spacing at one pitch: one set starts with ground and lies over the lower
+faces of both rows, the other starts with power and lies over the upper
+faces. The pitch is the one near 27.2 um that divides the distance between
+the rows and keeps the sets apart, 28.8 um at this outline. Every macro is
+then fed at both faces (``make macro_feeds``, part of ``make signoff``, finds
+a via of each net at each face of all ten, run release-3.0).
+
+The supply is 1.8 V, so the static IR-drop target of 2% is 36 mV per rail.
+The specification takes 5 mW per macro at 80 MHz. The sign-off power check
+adds these 5 mW to what each macro's typical Liberty view gives at the
+workload's activity, which is about 2.9 mW for each table and reorder
+memory and 0.04 mW for each clock-gated gap memory (run signoff-5). The
+Liberty part is the memories' clock pins, 9.59 pJ an edge on each of
+``clk0`` and ``clk1`` whatever ``csb`` is (run power-1). The memories thus
+count 73.57 mW at 12.5 ns and 76.35 mW at 11.111 ns (run base3-3). The
+IR-drop analysis loads every instance with these figures, so it is cautious
+by the Liberty power on top of the specification's 50 mW, and it reads
+0.34 mV at 80 MHz and 0.38 mV at 90 MHz on the worst rail (run base3-3).
+
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The figure that counts is the sign-off command's ``power_mw`` at tt on the
+testbench's sustained ``workload`` run (seed 1, the whole run), with the
+memories at 5 mW each. Release 3.0 takes 120.30 mW at 12.5 ns and 128.65 mW
+at 11.111 ns (run base3-3), against goals of 121.73 and 130.29 mW. Its logic
+power, ``power_mw`` less ``macro_power_mw``, is 46.73 and 52.30 mW, 12.7%
+less than release 2.2's at both periods (run release-3.0).
+
+.. list-table:: Power by class at 12.5 ns (mW, the sign-off's instance
+   table, runs power-1 and power-2)
+   :header-rows: 1
+
+   * - class
+     - release 2.2
+     - release 3.0 (base3-2's layout)
+   * - memories, with 5 mW each
+     - 73.589
+     - 73.574
+   * - clock tree
+     - 8.299
+     - 8.086
+   * - clock gates
+     - 0.259
+     - 0.242
+   * - flops
+     - 18.992
+     - 14.284
+   * - repair buffers
+     - 16.432
+     - 14.102
+   * - spares
+     - 0.257
+     - 0.257
+   * - other logic
+     - 9.261
+     - 9.745
+   * - ``power_mw``
+     - 127.088
+     - 120.291
+
+Run power-2 was taken on run base3-2's layout. The final layout (run
+base3-3) differs by four cells sized up on the coefficient inputs' path and
+reads 0.01 mW more at each period. The flops lose 4.71 mW at 12.5 ns, and
+the output queue alone (unit ``u_remap``) 4.6 of its 8.5 mW, since its six
+entries behind the head are clocked only when they load and the buffering
+of the pop signal to 768 load enables is gone. The input queues lose
+1.6 mW. Repair buffers lose 2.3 mW, most of it on that fanout. The clock
+tree, with 762 cells against 482, takes 0.21 mW less, because the gated
+entries' leaves are quiet. Other logic gains 0.48 mW, the multiplexers that
+choose between a new word and a shift in each gated entry (run power-2).
+
+``make stage_power`` runs the same workload on a saved stage's netlist and
+reads the layout tool's power on that activity. At placement, with ideal
+clocks, release 3.0's netlist takes 110.86 mW against release 2.1's layout's
+116.52 mW at 12.5 ns, the sequential part 14.55 against 19.31 mW (run
+power-2). The method reads switching about 14% high at global route, where
+the wires' capacitance comes from the platform's per-layer values, and has no
+tree at placement, so it ranks changes before routing and does not replace
+the sign-off's figure.
+
+The specification's 5 mW per memory is given for 80 MHz. Scaled with the
+clock to 5.625 mW at 90 MHz, the ten memories would add 6.25 mW, so release
+3.0 would take about 134.9 mW at 90 MHz (README, from run base3-3's
+128.65 mW). The limits fix 5 mW per memory and both sign-off configurations
+use it. No IR analysis is run at the scaled figure, since it would repeat the
+sign-off command's own check for a drop far inside the limit.
+
+Power goals
+~~~~~~~~~~~
+
+Release 3.0 must take at most release 2.2's ``power_mw`` less a tenth of
+release 2.2's logic power at each period. Both goals stand in the sign-off
+configurations as a goal on ``power_mw``, rounded down. Run power-1 measured
+release 2.2 with the sign-off's own power check on the same run, seed and
+window:
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - frozen value
-   * - core
-     - 2,230.08 x 1,248.48 um (4.6, 5.44 to 2,234.68, 1,253.92)
-   * - die
-     - 2,239.28 x 1,259.36 um
-   * - logic band
-     - 265.4 um
-   * - utilization
-     - 36.9% (run route-2), against the target of 48%
-   * - aspect
-     - 1.79, against about 1.6
+   * - period
+     - release 2.2
+     - memories
+     - logic
+     - goal
+   * - 12.5 ns
+     - 127.088 mW
+     - 73.589 mW
+     - 53.499 mW
+     - 127.088 - 5.350 = 121.738, goal 121.73 mW
+   * - 11.111 ns
+     - 136.282 mW
+     - 76.370 mW
+     - 59.912 mW
+     - 136.282 - 5.991 = 130.291, goal 130.29 mW
 
-It takes 10% less die area than the trial outline, but misses 48% and the
-die goal of 2,615,000 um2.
+The memories' figure holds the specification's fixed 5 mW each, and a
+saving anywhere counts.
 
-The outline now moves to 48%. The core height is a whole number of 2.72 um
-cell rows, and the floorplan script puts the top edge of each macro row
-0.8 um above a multiple of 6.9 um. With the strips between the macro rows and
-the core edge cut from at least 10 um to at least 4 um, the core of 424 rows
-below leaves a logic band of 182.6 um. That is the band that routed with no
-violation and met timing in outline-1, there in a die 13.6 um taller with
-strips of about 12.4 um.
+Levers
+~~~~~~
 
-.. list-table::
+In release 2.2 at 12.5 ns the flops took 19.0 mW, 4.3 uW a bit, and were
+clocked in every cycle unless a gate stood ahead of them. The output queue's
+896 bits took 3.8 mW, although its six entries behind the head never load in
+the workload, since ``out_ready`` stays 1 there and only the head takes each
+word. The pixel and coefficient queues' 400 bits took 2.2 mW, and each of
+their two entries loads in every other word. Repair buffers took 16.4 mW,
+most of it the switching of the long wires they drive, which would stay with
+any other driver. The clock tree took 8.3 mW (run power-1).
+
+.. list-table:: Levers
    :header-rows: 1
 
-   * - item
-     - 48% outline
-   * - core
-     - 2,230.08 x 1,153.28 um (4.6, 5.44 to 2,234.68, 1,158.72), 424 rows
-   * - die
-     - 2,239.28 x 1,164.16 um, 2,606,880 um2 against the goal of
-       2,615,000 um2
-   * - macro rows
-     - lower edges at y = 10.92 and 673.32 um, strips of 5.5 um
-   * - logic band
-     - 182.6 um (490.70 to 673.32 um)
-   * - utilization
-     - 48.6% with the cell area of route-1, 48.6% with the 323,097 um2 of
-       the routed layout (run signoff-5)
-   * - aspect
-     - 1.93, against about 1.6
+   * - lever
+     - taken
+     - reason
+   * - clock gates on the output queue's six entries behind the head and on
+       the input queues' four entries
+     - yes
+     - the saving above (run power-2). tests/gate_checks.sv, bound into both
+       units, asserts in every cycle that each gate is open exactly when
+       release 2.2's RTL loads the registers behind it, with the load
+       conditions written as release 2.2 has them, and ``make gate_checks``
+       runs it on the workload, a backpressure run and a stall run, in which
+       every gated entry loads
+   * - clock tree settings
+     - yes, for the insertion window and not for power
+     - the tree ends with 725 buffers against 759 with release 2.1's
+       settings on the same netlist (runs base3-1 and base3-2)
+   * - separate gates for the two ports of each memory
+     - no
+     - both ports are busy in 93 to 95% of the cycles (run power-1)
+   * - downsizing or taking out repair buffers
+     - no
+     - neither goal needs it, and it would spend the slack that a later
+       metal-only change needs (review P6)
 
-The narrower strips carry the macros' core-edge pins to the channels, and
-the band routes with no violation and meets timing in both modes at both
-corners (runs outline-2 and signoff-5). The 48% outline replaces the frozen
-one, which is kept above for its figures.
+The lockstep run against release 2.2's RTL passes on every output in every
+cycle, so the gates change nothing at the ports (run release-3.0).
 
-ECO 1 (release 1.1)
--------------------
+Timing budgets
+--------------
 
-After release 1.0 the coefficient stream got a frame marker (interface
-specification, section Coefficient frame marker). Release 1.1 built it as a
-functional ECO on release 1.0's routed database, the way a chip team changes
-a signed-off block. The released RTL, testbench and scripts stayed as they
-were, and the ECO consisted of patches to a copy of the sources, a netlist
-change, a layout stage of its own and a sign-off configuration with a
-``[frozen]`` table against release 1.0's layout (run eco1-signoff-1). Since
-release 2.0 the marker is part of the RTL, the reference model and the
-testbench runs, and the ECO's patches, stage and configuration are no longer
-in the sources. Release 1.1 is rebuilt from its commit, 18dccab.
+The block keeps the specification's outside delays in ns, so each budget
+inside is the period less the outside delay and the setup uncertainty. The
+layout is closed at 11.111 ns, and the neighbours keep the budgets they were
+closed to at 80 MHz (pixel 5.0 ns, coefficients 6.25 ns, output 5.6 ns and
+the register port 20 ns against ``reg_clk``), so the block absorbs the whole
+1.389 ns of the shorter period. At the specification's 12.5 ns every
+full-cycle budget is 1.389 ns longer and every half-cycle budget 0.694 ns
+longer. ``reg_clk`` and ``shift_clk`` stay at 50 ns, and the uncertainty and
+OCV are the same at both periods.
 
-The marker touches pcc_input (bit 13 of coefficient word 0 kept beside each
-entry of the coefficient queue, and the check request at the join) and
-pcc_regs (``MARKER`` and ``COEF_ALIGN``), and the top joins the two. It adds
-five registers to release 1.0's 4,384, and only two registers change their
-next state: bits 1 and 13 of the read data.
-
-No tool computes a functional patch, so for release 1.1 the change was
-written by hand as cells on the released netlist: five flops, 14 gates and
-an input buffer, most of them reusing the release's own decodes, strobes and
-read selects. Each added and changed register was proved against the
-synthesis of the patched RTL with an SMT solver before the layout was
-touched. The layout stage placed the new cells next to the cells named in
-the change with every start cell locked, put repeaters on the new nets (35
-of the 55 cells added), and routed only the nets whose pins changed while
-every other net was held as special wiring. That cut the nets routed again
-from 399 to 279. Setup stayed at +0.978 ns, and hold went from +0.097 to
-+0.086 ns because the nets routed again added coupling to clock wires that
-the ECO had not touched (run eco1-signoff-1).
-
-Release 2.0 synthesizes and lays out the whole block with the marker in it,
-so its cells are placed and its flops stitched like any other. The interface
-specification's claim of equivalence with release 1.0 (``MARKER`` never set)
-still holds, and the lockstep run checks it.
-
-Release 2.0, the 90 MHz grade
------------------------------
-
-Release 1.1 closes at 80 MHz with +0.978 ns of setup slack (run
-release-1.1). Release 2.0 is a faster grade of the same block, with
-``core_clk`` at 11.111 ns (90 MHz). At 15 valid cycles in 16 that is
-675 Mpixel/s, and the frame bound of 69,905 cycles takes 776.7 us instead of
-873.8 us. The grade replaces release 1.1 in the chip with no change around
-it. Function and cycle timing are the same at every port, and so are the die
-(2,239.28 x 1,164.16 um), the pins and their order, the macro places and
-orientations, the channels and the power grid. The neighbours keep the
-budgets they were closed to, in ns: pixel 5.0, coefficients 6.25, output 5.6
-and the register port 20 against ``reg_clk``. The block therefore absorbs
-the whole 1.389 ns. ``reg_clk`` and ``shift_clk`` stay at 50 ns, and the
-uncertainty and OCV are unchanged.
-
-The lockstep run against release 1.0's RTL with ``MARKER`` at 0 and the
-marker runs stay, so the row latency stays at 15 cycles and the frame time in
-cycles is unchanged. The core period stands once, in the functional
-constraints. The crossing between ``core_clk`` and ``reg_clk`` is bounded by
-one core period, now 11.111 ns, and its qualified data is still held for at
-least two periods of the receiving clock, so the bound stays sound as it
-tightens. The half-period bounds (``rst_n`` to the core reset synchronizer,
-the scan ends in functional mode) become 5.556 ns. The same layout is signed
-off at 11.111 ns and at the specification's 12.5 ns (see Sign-off and own
-checks).
-
-The first layout at 11.111 ns is run grade-1, and the release is run
-release-2.0.
-
-Budgets at 11.111 ns
-~~~~~~~~~~~~~~~~~~~~
-
-We take release 1.0's slacks at 80 MHz (run signoff-5, with the same setup
-slack in release 1.1, run eco1-signoff-1) to 11.111 ns on the same layout. A
-full-cycle path loses the whole 1.389 ns and a half-cycle path half of it,
-0.694 ns.
-
-.. list-table:: Release 1.0's layout timed at 11.111 ns, setup at ss
+.. list-table:: Budgets at ss, 1.60 V, 100 C, with 5% OCV and 375 ps setup
+   uncertainty
    :header-rows: 1
 
    * - path
-     - at 12.5 ns (ns)
-     - at 11.111 ns (ns)
-   * - worst internal path
-     - +0.978
-     - about -0.41
-   * - pixel interface
-     - +1.03
-     - about -0.36
-   * - ``out_ready`` to about 1,000 output queue flops
-     - +1.18
-     - about -0.21
-   * - coefficient inputs
-     - +1.59
-     - about +0.20
-   * - register port, on ``reg_clk``
-     - +25.28
-     - +25.28
-   * - half-cycle SRAM reads
-     - +0.978 or more
-     - +0.28 or more
-   * - clock gate enables
-     - more than +3.8
-     - about +2.4
-   * - memory address, write and mask inputs
-     - more than +4.5
-     - about +3.1
-   * - hold at ff
-     - +0.097
-     - +0.097
+     - budget at 11.111 ns
+     - budget at 12.5 ns
+   * - output packing (word number decode, fixed multiplexer settings,
+       fanout to 128 bits)
+     - one cycle, with no loop since the offsets follow from the module word
+     - the same
+   * - ``out_ready`` (5.6 ns outside) to the output queue's shift enables
+       and clock gate enables
+     - 5.1 ns, buffered to about 1,000 flops
+     - 6.5 ns
+   * - memory read data to its first flop
+     - half a cycle, 5.556 ns less the macro's clock-to-output (0.34 to
+       0.48 ns typical, 0.53 ns with the 10% derate), the uncertainty and the
+       register's setup (0.44 ns), which leaves about 4.2 ns for the wire
+     - 6.25 ns, about 4.9 ns for the wire
+   * - flat-field multiply 17 x 12
+     - two stages
+     - the same
+   * - coefficient inputs (6.25 ns outside)
+     - 4.5 ns from the pin to a flop at the pin cluster, with no logic before
+       it, or to the enable of a coefficient queue entry's clock gate
+     - 5.9 ns
+   * - pixel inputs (5.0 ns outside)
+     - 5.7 ns from the pin to the skid buffer
+     - 7.1 ns
+   * - outputs (5.6 ns outside)
+     - 5.1 ns from the clock to the pin, straight from flops
+     - 6.5 ns
+   * - register port (20 ns each way of 50 ns on ``reg_clk``)
+     - relaxed
+     - the same
+   * - crossing between ``core_clk`` and ``reg_clk``
+     - a maximum delay of one ``core_clk`` period (11.111 ns) on the levels,
+       with the qualified data held for at least two cycles of the
+       receiving clock
+     - 12.5 ns
+   * - ``rst_n`` to the first flop of the core reset synchronizer, and the
+       scan ends in functional mode
+     - half a ``core_clk`` period (5.556 ns)
+     - 6.25 ns
 
-Three of the first four paths fail and the coefficient inputs keep only
-0.20 ns, so release 1.1's layout cannot simply be timed at 90 MHz. The grade
-is synthesized, placed, given its clock tree and routed again at 11.111 ns on
-the unchanged floorplan. The RTL changes only where a report shows a path
-that placement, sizing and the tree cannot close, and only in ways that keep
-every port's cycle timing (logic moved across a register boundary that
-already exists, precomputation, duplicated registers). Each such change names
-the path and the run that called for it.
+The core period stands in one place, the functional constraints, and every
+bound that follows the core clock is written from it. The 80 MHz
+configuration sets ``CORE_PERIOD_NS`` to 12.5 for the same constraints. The
+crossing's qualified data is held for at least two periods of the receiving
+clock, so the bound stays sound as the period tightens. Every mode is timed
+at the slow and fast corners. Placed timing at the slow corner, with scan
+flops, clock gates, OCV and uncertainty in, must have a WNS no worse than
+-0.556 ns (5% of 11.111 ns) before routing starts.
 
 Hold does not depend on the period, because launch and capture use the same
 edge. Hold at ff, the memories' input hold included, is therefore no harder
-at 90 MHz, but the layout is new, so it is measured again. Shift mode keeps
-its 50 ns.
+at 90 MHz than at 80 MHz. Shift mode keeps its 50 ns.
+
+The grade
+~~~~~~~~~
+
+The 90 MHz grade is a goal of its own sign-off configuration, a core clock
+period of at most 11.111 ns. At 15 valid cycles in 16 it gives 675 Mpixel/s.
+Function and cycle timing are the same at every port as at 80 MHz, so the
+row latency stays at 15 cycles and the frame time in cycles is unchanged.
+The RTL may change for timing only where a report shows a path that
+placement, sizing and the tree cannot close, and only in ways that keep every
+port's cycle timing (logic moved across a register boundary that already
+exists, precomputation, duplicated registers). Each such change names the
+path and the run that called for it. No release so far has needed one, since
+the grade closed by synthesis, placement and sizing at 11.111 ns (run
+grade-1).
+
+Release 3.0 meets setup at ss with +0.619 ns at 11.111 ns and +1.342 ns at
+12.5 ns, and hold at ff with +0.106 ns in both modes (run base3-3).
+
+.. list-table:: Worst setup slack of each path group below a spare's largest
+   detour, ss, 11.111 ns, on the sign-off's extraction (ns, run base3-3)
+   :header-rows: 1
+
+   * - group
+     - slack
+   * - internal (the lanes' multiply)
+     - +0.725
+   * - ``u_reorder`` replay control to ``u_gap``
+     - +0.735
+   * - ``out_ready`` to the input and output queues
+     - +0.572
+   * - pixel inputs
+     - +0.847
+   * - coefficient inputs
+     - +0.987
 
 Memory paths
 ~~~~~~~~~~~~
 
 SRAM read data leaves after the falling edge and is registered at the next
-rising edge, so the read path has half a period. At 11.111 ns that leaves
-5.556 - 0.53 (derated clock-to-output) - 0.375 (uncertainty) - 0.44 (setup) =
-4.2 ns for the wire and for any lateness of the memory's clock pins. The
-path loses only 0.694 ns, and at 80 MHz no read path was below the block's
-worst slack of +0.978 ns (run signoff-5), so each keeps at least +0.28 ns.
-The read data registers stay at the band edge, since placing them in the
-channels beside the macro faces overflowed global route (see Floorplan). The
-grade's run records name the worst half-cycle read paths with their slack.
+rising edge, so the read path has half a period, 4.2 ns for the wire at
+11.111 ns (see the table). The read data registers stay at the band edge,
+since placing them in the channels beside the macro faces overflowed global
+route (see Floorplan). The half-cycle reads kept +2.537 ns or more at
+11.111 ns in release 2.1 (run spares-1), and release 3.0's run records do
+not list them again. In release 1.0 the address, write and mask registers
+launched into the memory's rising edge with more than 4.5 ns to spare at
+80 MHz, about 3.1 ns once taken to 90 MHz, and the enables of the lane and
+memory clock gates kept more than 3.8 ns, about 2.4 ns at 90 MHz (run
+signoff-5). Neither needs a target of its own. That count does not cover the
+queue entries' gates, and the coefficient queue's gates set the coefficient
+inputs' worst path (below).
 
-The clock gates' enables kept more than 3.8 ns at 80 MHz and keep about
-2.4 ns at 90 MHz. The address, write and mask registers launch into the
-memory's rising edge with more than 4.5 ns to spare at 80 MHz, and about
-3.1 ns at 90 MHz. Neither needs a target of its own.
+Coefficient inputs
+~~~~~~~~~~~~~~~~~~
 
-Clock tree
-~~~~~~~~~~
+The coefficient inputs' worst path runs from ``coef_valid`` through the
+input's inverter, about 500 um up into the band, seven cells of logic and a
+clkbuf_4 to the two clock gates of the coefficient queue's entries, which
+stand at the centre of their registers. A gate takes its clock from the tree
+1.77 ns before the port's reference register, and its enable is due 0.38 to
+0.40 ns before that clock at ss (run base3-3). Repair works only on paths
+below its margin, so with +0.717 ns on the sign-off's extraction nothing in
+the flow sized that path, and the group had fallen below release 2.1's
++0.879 ns (run base3-2).
 
-The chip balances its clock tree to the block's insertion delay as the
-integration notes give it, and for release 1.1 they give 3.60, 1.96 and
-1.27 ns for ``core_clk`` and 1.73, 0.95 and 0.61 ns for ``reg_clk`` at ss, tt
-and ff (run signoff-5). A drop-in replacement must keep them, so in
-functional mode the mean insertion of both clocks at the registers must stay
-within 3% of release 1.1's at every corner, about 0.11, 0.06 and 0.04 ns for
-``core_clk``. The clock report takes release 1.1's means from release 1.1's
-final layout, measured with the same script at 12.5 ns. That layout is ECO
-1's, whose ``core_clk`` read 3.62 ns at ss in the sign-off (run
-eco1-signoff-1).
+The timing ECO on the extracted wires therefore reads the coefficient
+inputs' input delay 1.1 ns later than the constraints (``ECO_COEF_INPUT_MARGIN``
+in flow/backend.mk, applied in flow/modes.tcl). The margin is the flow's
+alone. Every stage before the ECO keeps the plain budget, and the sign-off
+and the hand-off views read the constraints as they are. On release 3.0's
+layout the ECO sized up four cells on that path, added or removed none and
+left placement, tree, routing and insertion as they were, and the group
+reads +0.987 ns on the sign-off's extraction (run base3-3). A later budget
+in every repair moved the whole layout and took ``reg_clk`` out of the
+insertion window, and the gates moved to the cell that drives their enable
+rebuilt the tree and cost the internal paths 0.4 ns, so both were taken
+back (run base3-3).
 
-.. list-table:: Mean insertion at the registers in functional mode (ns)
-   :header-rows: 1
+Timing closure
+~~~~~~~~~~~~~~
 
-   * - clock
-     - ss
-     - tt
-     - ff
-   * - ``core_clk``, release 1.1 as published (run signoff-5)
-     - 3.60
-     - 1.96
-     - 1.27
-   * - ``core_clk``, release 1.1's final layout (the clock report's
-       reference)
-     - 3.551
-     - 1.920
-     - 1.241
-   * - ``reg_clk``, release 1.1 as published (run signoff-5)
-     - 1.73
-     - 0.95
-     - 0.61
-   * - ``reg_clk``, release 1.1's final layout (the clock report's
-       reference)
-     - 1.702
-     - 0.920
-     - 0.595
+The repair on global routes is left out. In the band it rebuilt logic
+wherever the global routes came out slower than the tree's estimates, which
+raised the overflow by 10 to 70% and twice stopped global routing (run
+spares-1). The repair behind the tree, the last one before routing, keeps a
+setup margin of 0.15 ns instead. On one placement and tree it left -0.21 ns
+after routing where 0.3 ns left -1.17 ns (the router's own extraction), and
+0.6 ns stopped global routing (run spares-1). The port budgets count from
+the tree's mean arrival, so timing is repaired only once the constraints
+have been read again behind the tree.
 
-A shorter tree is not wanted. The port budgets count from the block's own
-mean clock arrival, so neither sign-off configuration sees a change of
-insertion. With a tree 0.3 ns shorter the block's registers would clock
-0.3 ns before the neighbours', every input path would lose 0.3 ns at the
-chip, and the ready and output paths would reach the neighbours' registers
-0.3 ns early, against their hold. The gain would be small, because OCV on
-the two unshared branches costs 10% of their length, about 0.03 ns for
-0.3 ns of tree. The release 1.0 aim of 3.3 ns (see Clock tree targets)
-therefore does not apply to the grade, while the skew targets do. The same
-script builds the tree for the new placement, and the clock report (``make
-clock_report``) checks the insertion at ss, tt and ff on the final layout.
-Shift mode is reported but not held to release 1.1's figures.
+Every data input must meet a buffer or an inverter first, so the buffers and
+inverters on input nets are marked against repair. Without the marks,
+repair had rebuilt logic into ``coef_valid``'s own net, so that the input
+met logic without a buffer (run base3-2).
 
-The tree builder's insertion moves with the placement, by several tenths of a
-nanosecond between layouts with the same settings. We take leaf clusters of
-250 um, which gave the grade's placement a tree within 1.1% of release 1.1's
-at every corner (run grade-1). After detailed routing a trim step
-(flow/clock_trim.tcl) times the block with the clock report. A clock that
-lies more than a third of the tolerance early gets a clock cell ahead of the
-core root, and ``reg_clk`` may get another size or place of its port buffer,
-whichever comes nearest to release 1.1's mean. A late ``core_clk`` cannot be
-mended there, and the clock report then fails. On the released layout both
-clocks lay within a third of the tolerance, so the trim changed nothing.
+The timing ECO after routing uses the router's own repair of a routed
+block, which repairs on extracted wires, routes the changed nets and takes
+back a round that loses. It then repairs hold behind the setup repair and
+holds the nets of ``scan_en`` and ``test_mode`` to their design rules with
+their case analysis lifted, since no other repair looks at them (run
+spares-1).
 
-Cell area
-~~~~~~~~~
+Area
+----
 
-The die is fixed, so the grade gets a budget of standard-cell area. The
-floorplan check held release 1.1 to 49.0% (the 48% target and its 1%
-tolerance), which is 325,743 um2 of cells in the 664,781 um2 that the macros
-leave in the core. Release 1.1 has 323,582 um2 (run eco1-signoff-1), so only
-0.67% was left, about 82 scan flops, for a resynthesis at a 12.5% shorter
-period and the repair of three failing groups. The grade's final
-standard-cell area is therefore allowed up to 339,800 um2, 5% over release
-1.1 and 51.1% of 664,781 um2. The floorplan check holds the grade to that
-budget, and the floorplan check's bad case shows it failing above. The die
-stays at 2,606,880 um2, within the goal of 2,615,000 um2. The specification's
-48% remains the rule by which the outline was fixed at RTL freeze, and the
+Utilization is the standard-cell area (logic, registers, clock tree, buffers
+and taps, no fill or decap) over the core area left by the macros. The ten
+macros take 10 x 479.78 x 397.5 um = 1.907 mm2 and leave 664,781 um2 of the
+core. The sign-off command's ``cell_area_um2`` (309,582 um2 for release 3.0,
+runs/signoff.csv, run base3-3) leaves out the taps that the floorplan check
+counts (run spares-1).
+
+Cell area budget
+~~~~~~~~~~~~~~~~
+
+The die is fixed, so the block is held to a budget of standard-cell area.
+The floorplan check first held release 1.1 to 49.0% (the 48% target and its
+1% tolerance), which is 325,743 um2 of cells, and release 1.1 had
+323,582 um2 (run eco1-signoff-1). That left 0.67%, about 82 scan flops, for a
+resynthesis at a 12.5% shorter period and the repair of three failing
+groups, so the 90 MHz grade allowed the logic up to 339,800 um2, 5% over
+release 1.1 and 51.1% of 664,781 um2. The spares are budgeted on top. The
+specification's 48% remains the rule by which the outline was fixed, and the
 outline does not move.
 
-Power
-~~~~~
-
-Power rises with the clock. Release 1.0 takes 126.3 mW at the workload at
-80 MHz, 73.6 mW of it in the memories counted as in section Power (run
-signoff-5). The logic and the Liberty part of the memories scale with the
-clock, and so would the specification's 5 mW per memory, to 5.625 mW. That
-gives roughly 140 mW at 90 MHz, about 80 mA. The limits fix 5 mW per memory,
-and the power and IR checks of both sign-off configurations use it. With the
-scaled figure the ten memories add 6.25 mW to the sign-off figure at 90 MHz,
-and the static IR drop goes from 0.56 mV to about 0.63 mV, against 36 mV.
-Run grade-1 measured 136.9 mW and 0.46 mV with the locked 5 mW, so the
-scaled figures come to about 143.2 mW and 0.48 mV. These scaled figures are
-estimates. We run no second IR analysis with them,
-since it would repeat the sign-off command's own check for a drop about 57
-times inside the limit.
-
-Results
-~~~~~~~
-
-.. list-table:: Release 2.0 against its budgets (run grade-1)
+.. list-table:: Cell area of release 3.0 (run base3-3)
    :header-rows: 1
 
-   * - figure
+   * - part
      - budget
-     - release 2.0
-   * - setup, func, ss, at 11.111 ns
-     - 0 or more
-     - +0.019 ns
-   * - setup, func, ss, at 12.5 ns
-     - 0 or more
-     - +1.408 ns
-   * - setup, shift, ss
-     - 0 or more
-     - +21.538 ns
-   * - worst setup of the pixel, coefficient and output interfaces at
-       11.111 ns
-     - 0 or more
-     - +0.240, +0.340,
-       +0.227
-   * - worst half-cycle read at 11.111 ns
-     - +0.28 or more
-     - +3.253 ns (``u_reorder.banks[1]``, ``dout1[25]`` to ``rdata1[25]``)
-   * - hold, ff
-     - 0 or more
-     - +0.120 ns
-   * - mean insertion of ``core_clk`` at ss, tt, ff
-     - within 3% of release 1.1's
-     - 3.576, 1.939,
-       1.254
-   * - mean insertion of ``reg_clk`` at ss, tt, ff
-     - within 3% of release 1.1's
-     - 1.707, 0.927,
-       0.599
-   * - standard-cell area
-     - 339,800 um2 or less
-     - 331,540 um2 (49.87%)
-   * - power at the workload, 90 MHz, memories at 5 mW
-     -
-     - 136.9 mW
-   * - static IR drop, 90 MHz, memories at 5 mW
-     - 36 mV
-     - 0.46 mV
+     - release 3.0
+   * - logic, every cell but the spares
+     - 339,800 um2
+     - 313,224 um2
+   * - spares, 36 groups of 171.4 um2
+     - 6,200 um2
+     - 6,171 um2
+   * - whole
+     - 346,000 um2 (52.0%)
+     - 319,395 um2 (their sum)
 
-Release 2.1, spare cells
-------------------------
+The floorplan check (scripts/check_floorplan.py) holds all three on the
+placed and the final layout, and ``make check_floorplan_bad`` sees it fail
+on each budget set below the placed area.
 
-Release 2.0 has no spare cells, so any fix to a taped-out chip would need a
-new set of base masks, as ECO 1 did. Release 2.1 is release 2.0 with spare
-cells spread over the logic, so that a later fix can be made in the metal and
-via layers alone. The RTL is release 2.0's and synthesis gives release 2.0's
-netlist. The spares are added by the layout flow, like taps and scan, and the
-die, pins and pin order, macro places, channels and power grid are release
-2.0's. Both sign-off configurations, 90 and 80 MHz, are held as before.
+Size and lane count
+~~~~~~~~~~~~~~~~~~~
 
-Spare groups
-~~~~~~~~~~~~
+The first estimate was 38,000 cells at about 11 um2 and 20% for scan, tree
+and repair, about 0.5 mm2 of cells. The first synthesis of the full design
+(run synth-1) gave 18,245 standard cells and 4,384 registers at
+``LANES = 8``, with about 208,000 um2 of cell area, less than half of the
+estimate. ``LANES = 8`` is the legal value nearest to the estimate, so the
+block keeps 8 lanes, and the planned size was corrected to the real count
+instead of being padded. Most of the difference is in the output packing,
+which needs no window and no offset loop (see Output packing), and in the
+lanes, whose multipliers came out smaller than estimated. Release 3.0
+synthesizes to 20,365 cells (runs/signoff.csv, run base3-3). The other
+legal lane counts, 6 and 7, are synthesized and run in the testbench by
+``make lanes`` but not signed off.
+
+Area baseline
+~~~~~~~~~~~~~
+
+``make area_report`` sorts every cell of the final layout into a class and
+gives each repair buffer to the stage and repair that added it, from the
+saved stage databases (run area-1). Of the 309,582 um2 of placed cells,
+8,495 repair buffers take 53,688 um2 and 14.1 mW at 12.5 ns, and 4,762 of
+them are kept from the timing-driven global placement. Synthesis's logic
+takes 108,190 um2 and the flip-flops 120,843 um2. The run lists the changes
+at the cause that could take 14,000 to 28,000 um2 and 1 to 2 mW of the
+buffers (a placement setting, the scan enable tree's mark against repair,
+scan order by clock leaf, and placement of the read data registers), none
+of them tried. The logic stands 26,576 um2 under its budget of 339,800 um2.
+
+Spare cells
+-----------
+
+The block carries 36 groups of spare cells, so that a fix to a taped-out
+chip can be made in the metal and via layers alone. The spares are added by
+the layout flow, like taps and scan, and the synthesized netlist has none.
+Their places are given under Floorplan, Spare groups' places.
+
+Groups
+~~~~~~
 
 Each group holds 17 cells, all on the approved list. The mix covers the fixes
 we expect after tape-out: a sticky flag, a changed condition, an inverted or
@@ -1440,28 +1544,6 @@ site on each side with spare cells beyond, so no logic cell can abut it
 (a ``conb_1`` beside some cells breaks npc.2). 36 groups take 612 cells,
 6,170.9 um2.
 
-Places
-~~~~~~
-
-32 groups stand in the band in two rows of 16, at a quarter and three
-quarters of its height (536.4 and 627.7 um), on columns 139.4 um apart across
-the core. Every logic cell of the band is then within about 115 um of a
-group, as a Manhattan distance. A group whose span comes within 10 um of a
-channel, where the channel's wires and the clock trunk enter the band, moves
-along the band until it is clear: columns 0, 3, 6 and 9 move by +7.1, +52.6,
--13.0 and -1.0 um. Within 20 um of its point each group then takes the spot
-where global placement left the least cell area under it, so that
-legalization moves the least logic.
-
-Four groups stand outside the band, in the two westmost channels, south and
-north, just beyond the soft blockage over each mouth (about 45 um from the
-band). The coefficient capture registers stand at the southern mouths of
-these channels and the register port and scan logic at the northern ones,
-with the ports' buffers along the channels. An earlier layout had these four
-groups at the far ends of the channels, by the ports. Their flops then hung
-the clock tree and the scan chains on branches of about 470 um, with 3.0 mm
-more scan wire than at the mouths.
-
 Connections
 ~~~~~~~~~~~
 
@@ -1470,16 +1552,14 @@ the gate outputs are left open. The flops take D low and scan enable from
 ``scan_en``, the enable flop's DE is tied high, and both load 0 on every edge
 and are known after reset. The scan stitch after placement puts them into
 the eight chains like every other flop, so each chain grows by 9 flops. They
-are sinks of ``core_clk``'s ungated tree (see Clock tree below), so a change
-that uses a spare flop needs no tree or chain change, only its D and its
-loads.
+hang from ``core_clk``'s ungated tree on leaf buffers of their own (see Clock
+tree), so a change that uses a spare flop needs no tree or chain change, only
+its D and its loads.
 
-The groups are placed after global placement and fixed where they stand, so
-detailed placement legalizes the logic around them and no later stage moves
-them. The gates, the tie and the tie nets are marked so that repair neither
-sizes nor removes them. The flops are not marked, because a marked flop
-stops the tree builder. The spare check holds every spare's cell and place
-from the stage to the final layout instead.
+The gates, the tie and the tie nets are marked so that repair neither sizes
+nor removes them. The flops are not marked, because a marked flop stops the
+tree builder. The spare check holds every spare's cell and place from the
+spare stage to the final layout instead.
 
 The instances are named ``spare_<column>_<row>_<cell>_<n>``. Columns run 0 to
 15 from west to east (a channel group takes the nearest band column), rows 0
@@ -1492,17 +1572,6 @@ between them. Wells, implants, diffusion, poly, ``licon``, ``li1``, ``via4``
 and ``met5`` are base layers and stay as taped out. Every tie net runs on
 ``met1`` and above, with no ``li1`` wire, so a change can cut a tie and
 connect the input in the changeable layers.
-
-Budgets
-~~~~~~~
-
-Every target of release 2.0 holds. The logic, every cell but the spares,
-keeps its budget of 339,800 um2. The spares are budgeted on top, at most
-6,200 um2 for the 36 groups of 171.4 um2 (6,170.9 um2), and the whole at most
-346,000 um2, 52.0% of the 664,781 um2 that the macros leave. The floorplan
-check holds all three on the placed and the final layout. Global-route
-overflow against the adjusted capacity is to stay no worse than release
-2.0's 576 tracks at the same settings.
 
 Reach of a spare
 ~~~~~~~~~~~~~~~~
@@ -1577,456 +1646,395 @@ is the worst arc and edge of the cell, interpolated in the Liberty tables
 
 The spare alone takes 0.35 to 0.93 ns, about 0.6 ns for a typical gate, and
 the slower base driver adds about 0.3 ns to each. We take the median over
-the nine types, 0.85 ns, as the typical detour and 1.20 ns (``mux2_2``) as
-the largest. ``make spare_reach`` reads the final layout's 90 MHz path group
-report at ss and lists every group with its worst setup slack and whether it
-lies below either detour. A fix through a spare at full reach in a listed
-group needs a nearer spare or slack from elsewhere, so there a metal-only
-change keeps 80 MHz only, or base masks are needed for 90 MHz. The release
-record and the integration notes carry the list. From release 3.0 on, the
-report times the groups on the sign-off's 90 MHz parasitics and fails where
-a group of release 2.1's list lost slack or another group fell below the
-largest detour (Release 3.0, Reach of a later change).
+the nine types, 0.849 ns (``nor2_2``), as the typical detour and 1.198 ns
+(``mux2_2``) as the largest. A fix through a spare at full reach in a group
+below a detour needs a nearer spare or slack from elsewhere, so there a
+metal-only change keeps 80 MHz only, or base masks are needed for 90 MHz.
 
-Clock tree
-~~~~~~~~~~
+Release 2.1 had five groups below the largest detour at 90 MHz on the
+sign-off's extraction: the internal paths (+0.188 ns), reorder to gap
+(+0.258), ``out_ready`` (+0.474) and the pixel inputs (+0.747) below the
+typical detour too, and the coefficient inputs (+0.879) below the largest
+alone (run spares-1, flow/reach_release21.txt). A later base must add no
+group to that list and take no listed group below its release 2.1 slack
+(review P6). ``make spare_reach`` times the groups on the sign-off's 90 MHz
+parasitics after the sign-off and fails otherwise, and ``make
+spare_reach_floor_bad`` sees it fail on the coefficient inputs at +0.717 ns
+and on a new group below the largest detour. On release 3.0 every listed
+group keeps more slack than in release 2.1 (see Timing budgets) and no other
+group joined the list (run base3-3). Four of the five stay below the typical
+detour and the coefficient inputs only below the largest.
 
-The mean insertion of both clocks must stay within 3% of release 1.1's at
-ss, tt and ff (see Release 2.0, Clock tree). The spare groups move the
-logic, so the tree is built anew, and the release 2.0 settings landed it late
-in every trial layout with spares: ``core_clk`` 3.69 to 3.96 ns at ss against
-3.551, ``reg_clk`` up to 1.92 against 1.702 (run spares-1). The trim after
-routing can only add delay. Four changes to the tree's structure bring both
-clocks under release 1.1's, from where the trim can add what is missing:
+Trial route
+~~~~~~~~~~~
 
-- The tree is built without the spare flops. Given to the builder, the 36
-  pairs took 17 to 33 leaves of their own with their branches and up to
-  10 mm of clock wire in the band. Joined to existing leaves, they pushed 81
-  to 200 registers over the clock slew limit at tt, since the builder leaves
-  every leaf close to it. Once the tree is built, each group's two flops get
-  a leaf buffer of their own (``clkbuf_2``), fed from the net that drives the
-  ungated leaf with the register nearest to them, so they stand as deep in
-  the tree as their neighbours.
-- Every clock net above the registers takes the builder's rule of double
-  width and spacing. On one placement the routed ``core_clk`` tree then came
-  0.15 ns earlier at ss than on plain wires.
-- The test clock mux goes into the tree at full strength (``mux2_8``, the
-  size that repair gave it in every layout). At its RTL size the builder put a
-  level of its own behind it in some layouts, 0.45 ns at ss, which left
-  ``reg_clk`` 6 to 13% late.
-- The trim sets ``reg_clk`` by the size of the mux and then of the buffer at
-  the port, each timed on the extracted wires by the mean arrival at the
-  register port. A size changes no wire, so the timing is exact. Buffers of
-  other places on the 300 um from the port to the mux, timed on estimated
-  wires, had read up to 0.28 ns off once routed on the wider clock wires.
+The room that the base leaves for a metal-only change is measured directly
+(review P3). ``make trial_route`` joins release 2.2's change, with the same
+kinds of spare group, repeater chain and tap, on a copy of the routed base
+(flow/trial.tcl) and routes only its new and changed nets while every other
+net is held as special wiring. ``make trial_report`` gives the nets routed,
+the worst slew at ss and each new net's wire against its span, and holds them
+to the limits of release 2.2's change, at most 40 nets and 0.5 ns. The trial
+ships nothing.
 
-``core_clk`` keeps its trim, a clock cell ahead of the root, and either trim
-keeps no cell where every candidate lands farther from release 1.1's mean
-than the tree as it stands.
+Release 2.2's change used 20 spares in 12 groups: an ``xor2_2``, the stall
+register and the first repeater by ``out_valid``'s register at the east, one
+``buf_4`` in each of eight band groups on the 1.77 mm to the register file,
+two ``buf_4`` by the ``STATUS`` write decode, and seven cells by
+``read_data[14]`` for the flag, its clear, the read select's buffer and the
+read join (run eco2-1). It tapped ``out_valid``'s register output, a copy of
+the take signal, the ``STATUS`` write decode, ``access_wdata[14]``, the core
+reset's local inverter in ``pcc_regs``, the ``STATUS`` read select and the
+next value of ``read_data[14]``. The slew limit of 0.5 ns decided that
+layout. The band's ``met1`` and ``met3`` were full, the new wires detoured to
+1.6 to 3 times their span, and a weak base driver could not drive a branch
+of 60 to 90 um to the west group, so spare buffers took over the loads of
+such nets (run eco2-1).
 
-Timing closure
-~~~~~~~~~~~~~~
-
-In the band the repair on global routes rebuilt logic wherever the global
-routes came out slower than the tree's estimates, which raised the overflow
-by 10 to 70% and twice stopped global routing (GRT-0232). It is left out.
-The repair behind the tree, the last one before routing, keeps a setup margin
-of 0.15 ns instead. On one placement and tree it left -0.21 ns after routing
-where 0.3 ns left -1.17 ns (the router's own extraction), and 0.6 ns stopped
-global routing. The timing ECO after routing uses the router's own repair of a
-routed block, which repairs on extracted wires, routes the changed nets and
-takes back a round that loses. Its plain repair on extracted wires had taken
-back every step on misses of 0.25 to 0.6 ns. The ECO then holds two kinds of
-net that no repair looks at to their design rules: clock nets over the slew
-limit get a clock buffer beside their driver (an SRAM clock gate legalized
-160 um from its place had left 1.04 ns on its leaf net), and the nets of
-``scan_en`` and ``test_mode`` get a design rule repair with their case
-analysis lifted.
-
-Results
-~~~~~~~
-
-.. list-table:: Release 2.1 against its budgets (run spares-1)
-   :header-rows: 1
-
-   * - figure
-     - budget
-     - release 2.1
-   * - setup, func, ss, at 11.111 ns
-     - 0 or more
-     - +0.189 ns
-   * - setup, func, ss, at 12.5 ns
-     - 0 or more
-     - +1.578 ns
-   * - setup, shift, ss
-     - 0 or more
-     - +21.905 ns
-   * - hold, ff
-     - 0 or more
-     - +0.074 ns
-   * - worst half-cycle read at 11.111 ns
-     - +0.28 or more
-     - +2.537 ns (``u_reorder.banks[2]``, ``dout1[25]`` to ``rdata1[25]``)
-   * - mean insertion of ``core_clk`` at ss, tt, ff
-     - within 3% of release 1.1's
-     - 3.629, 1.940, 1.259 ns (+2.19%, +1.00%, +1.44%)
-   * - mean insertion of ``reg_clk`` at ss, tt, ff
-     - within 3% of release 1.1's
-     - 1.659, 0.894, 0.585 ns (-2.49%, -2.84%, -1.62%)
-   * - logic cell area
-     - 339,800 um2 or less
-     - 327,061 um2
-   * - spare cell area
-     - 6,200 um2 or less
-     - 6,171 um2 (36 groups, 612 cells)
-   * - whole cell area
-     - 346,000 um2 or less
-     - 333,232 um2 (50.13%)
-   * - global-route overflow against the adjusted capacity
-     - 576 tracks or less
-     - 1,219 tracks on 801 edges (missed, open)
-   * - scan chains
-     - eight within 10%
-     - 557 to 558 flops, the spare flops among them
-   * - power at the workload, 90 MHz, memories at 5 mW
-     -
-     - 136.3 mW (the spares about 0.5 mW)
-   * - static IR drop, 90 MHz, memories at 5 mW
-     - 36 mV
-     - 0.59 mV
-
-Release 2.2, STATUS.STALLED in metal
-------------------------------------
-
-Release 2.2 is the first change made in the metal and via layers alone on
-release 2.1, the tape-out base. It adds ``STATUS`` bit 14 ``STALLED``, a sticky
-flag that shows the chip's controller that the framer held the output
-(``out_valid`` at 1 and ``out_ready`` at 0 at a ``clk`` edge), since the row
-latency of 16 cycles is only promised without backpressure. The interface
-specification gives its exact edges (section Output stall flag). Every other
-port and register behaves as in release 2.1 in every cycle. The masks to
-re-cut are ``mcon``, ``met1`` to ``met4`` and ``via`` to ``via3``, and no
-cell, fill included, is added, removed, resized or moved.
-
-Function and RTL
-~~~~~~~~~~~~~~~~
-
-The RTL stays as released in 2.0 and 2.1. The change is eco/rtl.patch, which
-make applies to a copy, written register for register as the spares build
-it:
-
-- ``pcc_remap`` registers the stall condition (``out_valid`` and not the
-  queue's take signal) in one register without reset beside the output
-  queue. It is the one register on the long wire, so the flag follows a
-  stall by two edges. After reset it is 0 from the second edge on, since
-  ``out_valid`` is then 0.
-- ``pcc_regs`` holds the flag as a register with a load enable: it loads on
-  a stall, a clear (a ``STATUS`` write with bit 14 at 1) or the core reset,
-  and takes the stall unless in reset, so a set in the cycle of its clear
-  wins. The reset is written as a statement of its own (review T4).
-- The read of ``STATUS`` returns the flag in bit 14.
-
-The model and the testbench get patches of their own (eco/model.patch,
-eco/tb.patch), and the stall runs of the ECO are tests of the patched bench.
-
-Spares and tapped nets
-~~~~~~~~~~~~~~~~~~~~~~
-
-The ECO stage (flow/eco2.tcl) finds every spare and tapped net by query and
-names them in its connection report. It uses 20 spares in 12 groups:
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - spares
-     - function
-   * - ``spare_14_1``, by ``out_valid``'s register
-     - ``xor2_2``, ``sdfxtp_1``, ``buf_4``
-     - stall condition (``out_valid`` xor take), its register, the first
-       repeater
-   * - ``spare_13_1``, ``12_2``, ``10_2``, ``9_1``, ``7_1``, ``6_2``,
-       ``5_2``, ``3_2``
-     - one ``buf_4`` each
-     - repeaters on the 1.77 mm to the register file
-   * - ``spare_1_2``, by the ``STATUS`` write decode
-     - two ``buf_4``
-     - repeat the write decode and ``access_wdata[14]`` towards the flag,
-       taking over their base loads east of the group
-   * - ``spare_2_2``, by ``read_data[14]``
-     - ``nor2_2``, ``inv_2``, ``o21ai_2``, ``a21oi_2``, ``sedfxtp_1``,
-       ``buf_4``, ``mux2_2``
-     - the flag (D and DE), its clear, the ``STATUS`` read select's buffer
-       and the read join
-
-The flag's register loads on DE = stall or clear or reset and takes
-D = stall and not reset. With quiet = not stall and not reset (a ``nor2``),
-DE is ``o21ai`` (write decode low, ``access_wdata[14]`` low; quiet) and D is
-``a21oi`` (quiet and the group's high tie; reset), which is not (quiet or
-reset). The read join is a ``mux2`` in front of ``read_data[14]``: with the
-``STATUS`` read select at 1 the base's next value of bit 14 is 0, since its
-AND terms select other addresses, so the mux gives the flag there and the
-base value everywhere else.
-
-The tapped nets are ``out_valid``'s register output, a copy of the take
-signal behind two inverters (review T1), the ``STATUS`` write decode (the
-nand2 shared by five flags' clear terms), ``access_wdata[14]``'s buffered
-copy, the core reset's local inverter in ``pcc_regs`` (high in reset, never
-the trunk), the ``STATUS`` read select (the term that joins ``COEF_ALIGN``
-into bit 13) and the next value of ``read_data[14]`` (review T3). The spare
-registers stay in their chains and on their own leaf buffers.
-
-Routing
-~~~~~~~
-
-The stage cuts the used spares' inputs from their ties and routes only the
-new and changed nets in a design read from DEF, in which every other net is
-held as special wiring (held route), on ``met1`` to ``met4``. Antennas are
-mended by the router's layer jumps within ``met4``; the check after the route
-passes, so no spare diode is used. A joined pin that the held wires shut in
-frees the held nets on ``met1`` over it, then on ``met2``; a violation that
-names a held net frees that net. The route of release 2.2 frees one held
-net, for a spacing violation against the tapped copy of the take signal, 40
-in all with the 39 that the change needs.
-
-The slew limit of 0.5 ns at ss decided most of the layout. The band's
-``met1`` and ``met3`` are full, so the new wires detour to about 1.8 times
-their span, and a ``buf_4`` drives about 280 um of span (120 fF) within the
-limit. The repeaters stand in the band groups of the chain whose longest
-span is shortest for their number; nine buffers keep the longest span at
-265 um. The weak base drivers that the change taps (an ``inv_2`` for the read
-select, a ``nand2_2`` for the write decode, an ``a221o_1`` for bit 14's next
-value) each missed the limit on a branch of 60 to 90 um to ``spare_2_2`` that
-the router took round the register file at two to three times its length.
-Two measures close it: a spare buffer takes over all the base loads of such
-a net, so that the base driver sees only the short way to the buffer, and a
-tapped base net whose pins span under 300 um gets a guide box over its pins
-in place of the global router's guides, which count the held wires as full
-gcells.
-
-Timing
-~~~~~~
-
-The stall register captures ``out_valid`` xor take at the east, so the long
-wire has a whole cycle: its setup slack is about 3.5 ns at 90 MHz. The take
-signal's copy was chosen for its setup slack (+0.88 ns against +0.35 ns on
-the layout tool's extraction for the other copy, which leads the
-``out_ready`` group's worst path). The ``out_ready`` group's worst path
-loses 9 ps on the layout tool's extraction (+0.344 to +0.335 ns). Hold at
-ff is met on every new path against the spare registers' own leaves, the
-least being +0.294 ns from ``out_ready`` to the stall register. Run eco2-1
-gives the paths before and after.
-
-Causes left in the taped-out base
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A metal-only change cannot mend what lies in the base layers. These are left
-in release 2.1 for the next base change:
-
-- An SRAM clock gate was resized after the tree was built and legalized 160
-  um from its place, which left 1.04 ns of slew on its leaf net. Release 2.1
-  mends it with a clock buffer beside the gate (the timing ECO), not at its
-  cause: the gate should be sized before the tree, or held in place when it
-  is resized.
-- ``reg_clk``'s mean insertion is 2.84% below release 1.1's at tt, against the
-  3% bound (G1), set by the size of the test clock mux and the port buffer.
-- Global routing of release 2.1 ends with 1,219 tracks over the adjusted
-  capacity against release 2.0's 576 (signoff/pending), so the band's
-  ``met1`` and ``met3`` are full, which makes every metal-only change detour.
-
-Release 3.0, power recovery on a new base
------------------------------------------
-
-Release 3.0 is the next full mask set after release 2.2: release 2.2's
-function with the frame marker and ``STATUS.STALLED`` as ordinary parts of
-the RTL, at least a tenth less logic power at the sustained workload, and
-the causes that release 2.1 left in its base mended. It stays a drop-in for
-release 2.2 in the chip: the same die, pins and pin order, macro places and
-orientations, met5 straps, port budgets and clock insertion window.
-
-Function
-~~~~~~~~
-
-The RTL is release 2.2's patched RTL, and a power change may alter only
-what happens inside the block. The testbench is release 2.2's whole bench
-(the released tests, the marker runs and the stall runs in one file). The
-sign-off command takes twelve runs in the design's bench, so the design's
-bench holds ten released runs, ``marker_errors`` and ``stall_resets``, and
-the other nine stand in both configurations' extra bench and in make
-signoff's own runs (review P1). A lockstep run of release 2.2's RTL, taken
-from its commit with its patch, against the head compares every output in
-every cycle on random stimulus with backpressure, resets, malformed input
-and register traffic; the lockstep against release 1.0 leaves ``STATUS``
-bit 14 out (P4).
-
-Power target
-~~~~~~~~~~~~
-
-The target is the sign-off command's ``power_mw`` at the sustained workload
-(the testbench's ``workload`` run, seed 1, over the whole run), at most
-release 2.2's less a tenth of release 2.2's logic power (``power_mw`` less
-``macro_power_mw``). Run power-1 measured release 2.2:
-
-.. list-table::
-   :header-rows: 1
-
-   * - period
-     - release 2.2
-     - memories
-     - logic
-     - target
-   * - 12.5 ns
-     - 127.088 mW
-     - 73.589 mW
-     - 53.499 mW
-     - 127.088 - 5.350 = 121.738, goal 121.73 mW
-   * - 11.111 ns
-     - 136.282 mW
-     - 76.370 mW
-     - 59.912 mW
-     - 136.282 - 5.991 = 130.291, goal 130.29 mW
-
-The memories' figure holds the specification's fixed 5 mW each, and a
-saving anywhere counts.
-
-Where the power goes
-~~~~~~~~~~~~~~~~~~~~
-
-At 12.5 ns the flops take 19.0 mW, 4.3 uW a bit, and are clocked in every
-cycle unless a gate stands ahead of them. The output queue's 896 bits take
-3.8 mW, and its six entries behind the head never load in the workload,
-since ``out_ready`` stays 1 there: only the head takes each word. The pixel
-and coefficient queues' 400 bits take 2.2 mW, and each of their two entries
-loads in every other word. The memories' 23.6 mW beyond the fixed figure is
-their clock pins' energy, 9.59 pJ an edge on each of ``clk0`` and ``clk1``
-whatever ``csb`` is. The table and reorder memories are clocked in 93 to 95%
-of the cycles with both ports in use, so gating their ports apart would save
-little. Repair buffers take 16.4 mW, most of it the switching of the long
-wires they drive, which would stay with any other driver. The clock tree
-takes 8.3 mW.
-
-Power changes
-~~~~~~~~~~~~~
-
-Two changes were made, and both paid.
-
-The queue entries that load rarely run on clock gates of their own. The
-output queue's six entries behind the head (``pcc_remap``) each get a gate
-whose enable is the entry's load condition (a new word or a shift), and
-their registers lose the load-enable mux, since the gate already holds them.
-The pixel and coefficient queues' two entries each (``pcc_input``) get a gate
-on their write condition. Every gate goes through the clock-gate wrapper
-with ``scan_en`` as its test enable, so the entries shift with the chains.
-tests/gate_checks.sv, bound into both units, asserts in every cycle that
-each gate is open exactly when release 2.2's RTL loads the registers behind
-it (the load conditions are written there as release 2.2 has them, not
-taken from the gates), and make gate_checks runs it on the workload, a
-backpressure run and a stall run, in which every gated entry loads. The
-lockstep against release 2.2 passes on every output in every cycle. At
-placement, on the layout tool's power with the workload's activity (make
-stage_power), the block takes 110.9 mW against release 2.1's 116.5 mW on
-the same placement stage, the flops 14.5 mW against 19.3 mW.
-
-The clock tree settings changed for the insertion window (below), not for
-power; the tree ends with 725 buffers against 759 with release 2.1's settings
-on the same netlist, and takes 0.21 mW less than release 2.2's.
-
-At the sign-off (runs power-2 and base3-2) release 3.0 took 120.29 mW at
-12.5 ns and 128.64 mW at 11.111 ns, 1.44 and 1.65 mW under the goals: the
-logic power falls by 12.7% at both periods. The final layout (run base3-3,
-four cells sized up for the coefficient inputs' reach) takes 120.30 and
-128.65 mW. The flops lose 4.7 mW, the
-repair buffers 2.3 mW (most of it on the pop's fanout to 768 load enables,
-which is gone), the clock tree 0.21 mW, and the other logic gains 0.48 mW for the
-muxes that choose between a new word and a shift in each gated entry.
-
-Levers looked at and not taken: separate gates for the two ports of each
-memory (both ports are busy in 93 to 95% of the cycles), and downsizing or
-taking out repair buffers, which neither target needs and which would spend
-the slack that a later metal-only change needs (review P6).
-
-Clock cells and the insertion window
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The mean insertion of ``core_clk`` and ``reg_clk`` in functional mode
-stays between 3% below and 2.2% above release 1.1's at ss, tt and ff: the
-specification's 3%, less on the late side the 0.8% by which release 2.2's
-held route moved ``reg_clk`` (review P2). The clock report holds that window
-and is seen to fail at +2.25% and -3.05% and to pass at +2.15% and -2.95%.
-
-The gated queue entries at the far east end of the band, 1.8 mm from the
-``clk`` pin, made the tree builder's timing-driven tree two levels deeper
-and 4.5% late, and no setting of leaf clusters, skew bound or buffer list
-put it inside the window (run base3-1). Built without timing, with leaf
-clusters of 350 um and a leaf slew aim of 0.15 ns, it lands 1.2% late at ss
-on the final layout. The trim after routing can only add delay, in steps of about 5.6% at
-the ``core_clk`` root, so a tree that lands inside the window is left as it
-is. ``reg_clk``'s registers hang from the test clock mux. A buffer that the
-builder put alone behind the mux added a level of 0.45 ns at ss, so it is
-taken out after the tree, and the trim then chooses among the sizes of the
-mux, of the port buffer and of the register port's leaf buffers the one
-that lands inside the window nearest its middle.
-
-Clock gates are sized before the tree: the SRAM gates get sdlclkp_4 and the
-test clock mux mux2_8 (review P5). The spare groups' leaf buffers are
-clkbuf_4, since they stand beside their feed net and drive the way to the
-flops. Every clock cell is FIRM from the tree's
-last step, so each later legalization moves logic aside. A clock cell
-resized or added after it (the memory branches' clkbuf_8, the spare
-groups' leaf buffers, the trim's cells) goes on the free site nearest its
-origin. The places are recorded at that step, and make clock_places holds
-the final layout to the record, lists the trim's cells and fails on one
-moved cell. The timing ECO no longer puts a buffer beside a gate to mend
-its slew; it stops the flow instead.
-
-Routing room
-~~~~~~~~~~~~
+On release 3.0's layout the trial does not close: 43 nets against 40 and
+0.746 ns of slew at ss against 0.5 ns, on the take signal that the trial
+taps, an inv_1, with 0.538 ns at the flag's D and 0.501 ns on the tapped
+``access_wdata[14]``. It routed clean at the second try, and new nets of
+50 um or more run at 1.12 to 2.12 times their span (run base3-3). Repair
+leaves no buffered copy of the output queue's take signal by the east spare
+group, so the trial taps the take signal itself, and held nets beside the
+flag's register are freed after the first try. The same stage closed in 39
+nets and 0.474 ns on the first layout of the gated netlist, where repair had
+left two inverters behind the take signal there. On an earlier layout of the
+final flow, release 2.2's tap rules gave 66 nets and 0.588 ns, the strongest
+copy of ``out_valid`` as the tap 66 nets and 0.532 ns, and freeing only the
+held nets within 0.5 um of a violation 48 nets and 0.528 ns (run base3-2).
+The miss stays listed in signoff/pending (``trial_route``). A later change
+through the spares should plan a buffer of its own on every tap.
 
 Global routing of release 3.0 ends with 411 tracks over the adjusted
-capacity against release 2.1's 1,219 (make overflow, which fails above
-1,219): the pop no longer fans out to 768 load enables. The room for a
-metal-only change is measured directly (review P3): release 2.2's change,
-with the same kinds of spare group, repeater chain and tap, is routed as a
-trial on a copy of the routed base (make trial_route, flow/trial.tcl), and
-its report gives the nets routed, the worst slew at ss and each new net's
-wire against its span. On release 3.0's layout it does not close: 43 nets
-against 40 and 0.746 ns against 0.5 (0.722 ns on run base3-2's layout),
-because repair left no buffered copy of the take signal by the east group,
-so the trial taps the take signal itself, an inv_1. It stays listed
-(signoff/pending, run base3-3). New nets
-of 50 um or more route at 1.05 to 2.07 times their span, against 1.6 to 3 in
-release 2.2.
+capacity, 407 of them on met1, against release 2.1's 1,219 (runs base3-2
+and base3-3). The take signal no longer fans out to 768 load enables, and
+the demand fell from 267,979 to about 250,000 tracks (run base3-2). ``make
+overflow`` fails above release 2.1's 1,219 tracks.
 
-Reach of a later change
-~~~~~~~~~~~~~~~~~~~~~~~
+Sign-off and own checks
+-----------------------
 
-No downsizing or buffer removal was made. On the sign-off's extraction at 90
-MHz the groups that release 2.1's reach list names keep more slack than in
-release 2.1 (run spares-1): internal +0.725 ns (+0.188), reorder to gap
-+0.735 (+0.258), ``out_ready`` +0.572 (+0.474), pixel inputs +0.847
-(+0.747) and coefficient inputs +0.987 (+0.879), and no other group falls
-below the largest detour (make spare_reach, which times the groups on the
-sign-off's parasitics and fails against flow/reach_release21.txt, run
-base3-3).
+The installed sign-off command judges the block in two configurations on
+the one layout, with the same locked limits. signoff/marabou_pcc_90mhz.toml
+times it at the grade's 11.111 ns and carries goals of ``period_clk_ns`` at
+most 11.111 and ``power_mw`` at most 130.29. signoff/marabou_pcc.toml sets
+``CORE_PERIOD_NS`` to 12.5, times it at the specification's 80 MHz and
+carries a goal of ``power_mw`` at most 121.73. Both must pass. Release 3.0
+passes both, with 29 checks each in a clean clone and 30 each with the lock
+under ``--release``, the frame time and row latency goals among them (run
+release-3.0).
 
-The coefficient inputs first fell to +0.717 ns (run base3-2): their worst
-path now ends at the new gate of a coefficient queue entry, whose clock
-comes from the tree 1.77 ns before the port's reference register and whose
-enable is due 0.4 ns before it, and repair does not work on a path that
-meets its margin. The timing ECO on the extracted wires reads their input
-delay 1.1 ns later than the constraints (flow-only; the sign-off and the
-views read the constraints as they are), and sizes up four cells of that
-path, with the tree, the routing and the insertion unchanged. Two other
-attempts were taken back (run base3-3): the later budget in every repair
-moved the whole layout and ``reg_clk`` out of the insertion window, and the
-coefficient gates at the cell that drives their enable rebuilt the tree
-and took 0.4 ns from the internal paths for 0.03 ns on the coefficient
-inputs.
+The design's bench in both configurations holds twelve runs of the
+testbench: ten released runs, ``marker_errors`` and ``stall_resets``. The
+sign-off command takes at most twelve, so the other nine (a second seed of
+``resets`` and ``backpressure``, four marker runs and three stall runs) stand
+in both configurations' extra bench and in make signoff's own runs, and do
+not count at a release (review P1). The backpressure run also parks the
+output on the third-last word of a frame until the next frame's first row
+has been taken, so that the next frame's first word waits four entries deep
+in the output queue and moves up through it.
 
-Unchanged
-~~~~~~~~~
+The testbench catches 27 of the 30 mutants drawn over all modules and 19 of
+the 20 in control logic, against thresholds of 26 and 14, in both
+configurations, with 99.84% of lines and 99.2% of branches covered (run
+mutants-1). Four drawn mutants survive, and no input makes an output show
+them: a table memory's read data gate held open (the lane reads the
+register only in the cycle after a table read has loaded it anyway), a row
+bank's read port held on (the gap stage passes the data on only for a
+valid, fresh read), an inverted term of the reorder's position enable
+(it counts only for a split word, which eight lanes never give), and the
+output packer's flush row loaded in every cycle (it is read only one cycle
+after an input word has loaded it in either design). Run mutants-1 gives
+the proofs and the steps that rest on reading the RTL.
 
-Die, pins and pin order, macro places and orientations, met5 straps and port
-budgets are release 2.2's, and the abstract's outline and pins equal release
-2.2's (make lef_compare). The spares are release 2.1's 36 groups of 17 with
-their names and mix and 72 flops in the chains, placed by the same stage.
+The sign-off's register check does not pass on this netlist. It pairs the
+reorder's chip map, ``map_chip [2][4]`` of two-bit entries, under names that
+do not meet: synthesis names its bits by slot (``map_chip[1][0]`` is slot 1,
+column 0, bit 0), while the reading of the RTL that the check ends with
+names eight words by slot and column (``map_chip[1]`` is slot 0, column 1).
+The chip-map bits and the address bits that take them then read as
+differing or unmatched. No step moves these registers, so they are not
+listed as retimed. The item stands open in signoff/pending for both
+configurations as a fault of the command, and the placed equivalence proof
+and the sign-off's equivalence check of the final netlist against synthesis
+stand in. A chip map declared so that every reading names its bits alike
+passes the check, but each of three such declarations gave synthesis a new
+netlist whose clock tree missed the insertion window, so the declaration
+stays as it is (run regcheck-1). The sign-off therefore ends in SIGNOFF
+OPEN, and ``--release`` fails on that row alone.
+
+The project's own checks cover what the command does not measure. ``make
+signoff`` builds the layout from the sources to GDS, writes the hand-off
+views, runs every check below, then the sign-off command on both
+configurations, and last the reach report on the sign-off's 90 MHz
+parasitics and the area report, which reads the sign-off's power. A check that the project wrote is seen to fail on a bad input
+where the table names one (tests/cases/).
+
+.. list-table:: Own checks of make signoff
+   :header-rows: 1
+
+   * - check
+     - make target
+     - script
+     - bad case
+   * - no cell outside the approved list, in the final netlist and the
+       routed DEF
+     - ``check_final``
+     - scripts/check_cells.py
+     -
+   * - cell area against the logic's, the spares' and the whole's budget,
+       outline aspect, macro orientation and pin faces, pin sides, routing
+       layers
+     - ``check_final``, ``check_floorplan_bad``
+     - scripts/check_floorplan.py
+     - each budget set below the placed area (``floorplan_*.mk``)
+   * - eight chains, their balance and ends, and a shift through each
+     - ``check_final``
+     - scripts/check_scan.py, tools/scan_shift.sh
+     -
+   * - a clock gate on every lane, the reorder write registers, every
+       memory and every gated queue entry
+     - ``check_final`` (``check_gates_bad`` in CI)
+     - scripts/check_clock_gates.py
+     - one bit of an output queue entry on the free clock
+   * - no control output or ``scan_out`` unknown after reset, from an
+       unknown start, on the RTL and the final netlist
+     - ``fourstate``, ``check_final``
+     - tools/fourstate.sh
+     -
+   * - a supply via of each net at both faces of every macro
+     - ``check_final`` (``macro_feeds``)
+     - scripts/macro_feeds.tcl
+     -
+   * - the spare groups: count, mix, places, ties, open outputs, flops on
+       ungated leaves and in the chains, free sites beside each tie, tie
+       wiring, and every spare as the spare stage placed it
+     - ``check_final``, ``check_spares_bad``
+     - scripts/check_spares.py
+     - a removed and a resized spare
+   * - mean insertion of ``core_clk`` and ``reg_clk`` at ss, tt and ff
+       inside the window
+     - ``clock_report``, ``clock_report_bad``
+     - scripts/clock_report.tcl
+     - references 0.05 points outside and inside each edge
+   * - every clock cell where the tree's last step left it, the trim's
+       cells listed
+     - ``clock_places``, ``clock_places_bad``
+     - scripts/check_clock_places.py
+     - the reorder write gate one site to the right
+   * - slew at every clock tree pin at each corner and mode
+     - ``clock_slew``
+     - scripts/clock_slew.tcl
+     -
+   * - global-route overflow no worse than 1,219 tracks
+     - ``overflow``, ``overflow_bad``
+     - scripts/check_overflow.py
+     - a log one track over
+   * - release 2.2's change as a trial route, at most 40 nets and 0.5 ns
+     - ``trial_route``, ``trial_report``, ``trial_report_bad``
+     - flow/trial.tcl, scripts/trial_report.py
+     - a net limit below the trial's own figure
+   * - the path groups below a spare's detour at 90 MHz, against release
+       2.1's list
+     - ``spare_reach`` (after the sign-off), ``spare_reach_bad``,
+       ``spare_reach_floor_bad``
+     - scripts/spare_reach.py
+     - a slack that is not a number, a listed group below its release 2.1
+       slack, a new group below the largest detour
+   * - the area report: every cell of the final layout in a class, every
+       repair buffer given to the stage and repair that added it
+     - ``area_report`` (after the sign-off), ``area_report_bad``
+     - scripts/area_stage.tcl, scripts/area_report.py
+     - a garbled stage table, a missing stage table, a missing database
+   * - the slow timing abstract against the routed block, port by port at a
+       generated top
+     - ``abstract_check``
+     - scripts/abstract_top.py, scripts/abstract_check.tcl
+     -
+   * - the abstract against an earlier release's (``make lef_compare
+       REFERENCE_LEF=...``, run by hand at a release)
+     - ``lef_compare_bad``
+     - scripts/compare_lef.py
+     - the ``clk`` pin moved to met3
+   * - the lane counts that are not signed off
+     - ``lanes``
+     - scripts/check_lanes.sh
+     -
+   * - the marker runs at both periods, which must fail on release 1.0's
+       RTL on ``COEF_ALIGN`` and ``MARKER`` alone
+     - ``marker_runs``, ``marker_release``
+     - tools/marker_bench.sh
+     - release 1.0's RTL
+   * - the stall runs at both periods, which must fail on release 2.1's RTL
+       on ``STALLED`` alone, with the backpressure runs
+     - ``stall_runs``, ``stall_release``
+     - tools/marker_bench.sh
+     - release 2.1's RTL
+   * - release 1.0's RTL and this RTL cycle for cycle at every output but
+       ``STATUS`` bit 14, with ``MARKER`` at 0
+     - ``lockstep``, ``lockstep_bad``
+     - tests/lockstep_tb.sv, tools/lockstep.sh
+     - a late ``coef_ready``
+   * - release 2.2's RTL and this RTL cycle for cycle at every output
+     - ``lockstep22``, ``lockstep22_bad``
+     - tests/lockstep_tb.sv, tools/lockstep.sh
+     - ``STALLED`` shown in bit 15 as well
+   * - each gated queue entry's gate open exactly when release 2.2's RTL
+       loads it
+     - ``gate_checks``, ``gate_checks_bad``
+     - tests/gate_checks.sv
+     - the shift left out of an entry's enable
+   * - the model's marker and stall cases, and the model without them
+       against release 1.0's and release 2.1's model
+     - ``model_marker_test``, ``model_marker_bad``, ``model_stall_test``,
+       ``model_stall_bad``
+     - tests/test_model_marker.py, tests/test_model_stall.py
+     - a model that skips the check on pad words, and one in which the
+       clear wins over a set
+
+``make port_report`` and ``make path_groups`` write the port timing and the
+worst path of each group for the integration notes and the run records, and
+judge nothing. The block is flat, with no hardened partition, so there is no
+flat timing across a hierarchy to check.
+
+The trial route's miss, the outline's aspect and the register check stand in
+signoff/pending, which the reports and the sign-off read as open items. A release is rebuilt from its commit by
+checking the commit out into a folder of its own and running ``make
+signoff`` there (see History for the commits). The lockstep runs and the
+model tests take the sources of releases 1.0, 2.1 and 2.2 from their commits
+by git, so a checkout needs that history.
+
+``make ci``, which CI runs on every landing, takes the model's tests, the
+testbench through the sign-off command at 80 MHz with coverage and mutants
+and the lock, design and bench at 90 MHz, the other lane counts, synthesis
+with its equivalence proof, the flow through placement with its checks and
+their bad cases, the placed equivalence proof, the scan and four-state
+checks, the early sign-off on the placed design in both configurations, the
+gate assertions and both lockstep runs. It passed on release 3.0 in 17.6
+minutes (run release-3.0).
+
+History
+-------
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit 9e06540, and the first pass to GDS and the whole
+sign-off (runs route-1, signoff-1 and signoff-2) called for no RTL change.
+From there on every RTL change names its reason in the commit message, which
+is a report, a review finding or a failing test. The outline was first
+frozen at a band of 265.4 um and 36.9% (runs outline-1, route-2 and
+signoff-3), 10% less die than the trial outline but short of 48% and of the
+die goal, and then moved to the 48% outline that every release has kept
+(run outline-2). The derivation that fixes it is in Floorplan, Outline.
+
+Release 1.0 (commit 719cd82) closed at 12.5 ns with the designed clock tree
+at +0.978 ns of setup and +0.097 ns of hold, 126.3 mW at the workload and
+0.56 mV of IR drop (runs signoff-5 and release-1.0). It aimed at a mean
+insertion of at most 3.3 ns for every register group on placement wires,
+which the routed tree missed by up to 0.25 ns. The stock tree on the same
+placement had given 3.85 ns and +0.537 ns (run signoff-4). Its insertion by
+group is in run signoff-5.
+
+ECO 1 (release 1.1)
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 (commit 18dccab) added the coefficient frame marker (interface
+specification, section Coefficient frame marker) as a functional ECO on
+release 1.0's routed database, the way a chip team changes a signed-off
+block. No tool computes a functional patch, so the change was written by
+hand as five flops, 14 gates and an input buffer on the released netlist,
+proved register for register against the synthesis of the patched RTL, and
+placed and routed with every other net held, which cut the nets routed again
+from 399 to 279. Setup stayed at +0.978 ns and hold went to +0.086 ns (runs
+eco1-signoff-1 and release-1.1). Its clock insertion is the reference that
+every later release is held to. Since release 2.0 the marker is part of the
+RTL, the reference model and the testbench, and the lockstep run against
+release 1.0 checks the interface specification's claim of equivalence with
+``MARKER`` never set.
+
+Release 2.0, the 90 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 (commit 135ad5e) is a faster grade of the same block, with
+``core_clk`` at 11.111 ns, a drop-in for release 1.1 with the same die,
+pins, macros, channels, grid and outside budgets. Release 1.1's layout timed
+at 11.111 ns failed three groups by up to 0.41 ns, so the block was
+synthesized, placed, given its tree and routed again at the new period,
+which closed every group without an RTL change at +0.019 ns (90 MHz) and
++1.408 ns (80 MHz) of setup, within 1.1% of release 1.1's insertion with
+leaf clusters of 250 um, 331,540 um2 of cells against the new budget of
+339,800 um2, and 136.9 mW at 90 MHz (runs grade-1 and release-2.0). Global
+routing ended with 576 tracks over the adjusted capacity.
+
+Release 2.1, spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 (commit fb2a638) is release 2.0 with the 36 spare groups, so
+that a fix to a taped-out chip no longer needs new base masks as ECO 1 did.
+The spares moved the logic, so the tree was built anew, and release 2.0's
+settings landed it late. Four changes brought both clocks under release
+1.1's means: the spare flops on leaves of their own after the tree,
+double-width clock wires, the test clock mux at mux2_8 before the tree and a
+``reg_clk`` trim by cell size. The repair on global routes was left out for
+a margin behind the tree, and the timing ECO took the router's own repair on
+extracted wires. Setup was +0.189 and +1.578 ns, hold +0.074 ns, logic and
+spares 327,061 and 6,171 um2, power 136.3 mW at 90 MHz. Global routing ended
+with 1,219 tracks over the adjusted capacity against release 2.0's 576, a
+listed miss (runs spares-1 and release-2.1). Release 2.1 left in its base an
+SRAM clock gate mended by a buffer beside it rather than at its cause,
+``reg_clk`` 2.84% early at tt, and full ``met1`` and ``met3`` in the band,
+which release 3.0 took up.
+
+Release 2.2, STATUS.STALLED in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 (commit 7c0bfa6) is the first change made in the metal and via
+layers alone on release 2.1, the tape-out base. It adds ``STATUS.STALLED``,
+since the row latency of 16 cycles is only promised without backpressure.
+The RTL stayed as released and the change stood as patches to the RTL, model
+and testbench with an ECO stage of its own, which used 20 spares in 12
+groups, routed 40 nets with every other net held, re-cut ``mcon``, ``met1``
+to ``met4`` and ``via`` to ``via3``, and added, removed, resized or moved no
+cell (runs eco2-1 and release-2.2). The slew limit of 0.5 ns decided its
+layout, because the band's full ``met1`` and ``met3`` made its wires detour.
+Its held route moved ``reg_clk``'s mean by 0.8%, which is why the insertion
+window is 2.2% on the late side. The change's spares, taps and route are
+told in the integration notes and in run eco2-1, and the trial route repeats
+it on every later base.
+
+Release 3.0, power recovery on a new base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 (commit 0fd9af0) is the next full mask set after release 2.2. It
+takes the frame marker and ``STATUS.STALLED`` into the RTL, puts the queue
+entries that load rarely on clock gates of their own for at least a tenth
+less logic power at the workload, and mends the causes that release 2.1 left
+in its base. The gated entries at the far east end made the old tree settings
+two levels deeper and 4.5% late (run base3-1), so the tree is built without
+timing in a window of 3% below to 2.2% above release 1.1's insertion, with
+its clock cells held in place (run base3-2). The power goals were set from
+release 2.2's measured power (run power-1) and met with 12.7% less logic
+power (run power-2). The coefficient inputs first lost their release 2.1
+reach slack, and a flow-only later budget in the timing ECO gave it back
+(run base3-3). The derivations now stand in Clock tree, Power, Timing
+budgets and Spare cells. Release 3.0's record, with its comparison against
+release 2.2, is run release-3.0.
+
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.1 keeps release 3.0's RTL, netlist and layout. It takes the
+``[[retimed]]`` entry for the reorder's chip map and address bits out of the
+block's configuration, since no step moves them. Without it the sign-off's
+register check fails on a pairing of names, and a declaration that mends the
+pairing gave new layouts whose clock trees missed the insertion window, so
+the check stands open as a fault of the command (run regcheck-1). The
+testbench's backpressure run catches one more drawn mutant, and the other
+four survivors are shown to be invisible at the outputs (run mutants-1). The
+area of the layout is measured by class and by the repair that added each
+buffer (run area-1), and this plan describes the block as it is built.
+Release 3.1 is not signed off, because of the open register check (run
+release-3.1).
