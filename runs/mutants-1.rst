@@ -105,7 +105,103 @@ either design. Proved by induction on a copy of ``pcc_remap`` that holds both
 registers from the same start value: ``push_row`` is the same in every cycle.
 The mutant is equivalent, which confirms the earlier analysis.
 
-The proof harnesses are not in the repository.
+The harnesses are kept in ``tests/proofs``. ``make mutant_proofs`` builds
+the copies of each proof from ``rtl/`` when it runs. A script
+(``tests/proofs/gates_as_enables.py``) moves every flop behind a clock gate
+onto ``clk`` with the gate's enable, and a patch per copy applies the mutant,
+cuts out the macros and drops the assertions named above. Each proof runs in
+``build/mutant_proofs/NAME``, and a time-out, a crash or an undecided proof
+fails the target. ``make mutant_proofs_bad`` applies a case from
+``tests/cases`` to each proof and passes only if every one ends with a
+counterexample or an unproven equivalence. Neither target is part of CI or
+make signoff, because the gap proof alone takes about 13 minutes.
+
+Two details differ from the first runs, and the proofs pass with them. The
+macro stand-in of the mutant 28 proof now leaves its read data free instead
+of at 0, and the copy of ``pcc_remap`` for mutant 103 now takes its entries'
+clock gates as enables. One check is new (``mutant28_split``). It proves with
+Yosys's ``sat`` that ``split`` is 0 in every state of ``pcc_input`` at eight
+lanes, with its buffers' contents left free, and it finds a state with
+``split`` at 1 at seven lanes.
+
+Both targets ran on release 3.0's RTL (``rtl/`` is unchanged since 0fd9af0),
+one proof at a time. From the logs of the gap proof and of the equivalence::
+
+  SBY  1:41:00 [mutant17_gap] summary: engine_0 (abc pdr) returned PASS
+  SBY  1:41:00 [mutant17_gap] DONE (PASS, rc=0)
+  Of those cells 1462 are proven and 0 are unproven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - mutant
+     - method
+     - time (s)
+     - spoiled case
+     - spoiled result
+   * - ``mutant5_bank``
+     - 5
+     - induction, depth 6
+     - 1
+     - registers compared at ``valid[1]``
+     - fails at step 2
+   * - ``mutant17_bank``
+     - 17
+     - induction, depth 6
+     - 1
+     - read data not taken equal after a read
+     - fails at step 2
+   * - ``mutant17_gap``
+     - 17
+     - property-directed search
+     - 771
+     - bits 127:96 never taken equal
+     - fails at step 0, the gap memories' write data differ
+   * - ``mutant17_remap``
+     - 17
+     - Yosys equivalence, 1,462 pairs
+     - 18
+     - pixel bit 0 flipped in the masked copy
+     - 32 pairs unproven (``out_data`` and queue entry 0)
+   * - ``mutant28_reorder``
+     - 28
+     - induction, depth 8
+     - 1
+     - ``join_split`` not held at 0
+     - fails at step 5
+   * - ``mutant28_split``
+     - 28
+     - Yosys ``sat``, one step
+     - 1
+     - ``LANES = 7``
+     - a state with ``split`` at 1
+   * - ``mutant103_remap``
+     - 103
+     - induction, depth 4
+     - 1
+     - ``flush_row`` compared instead of ``push_row``
+     - fails at step 1
+   * - whole target
+     -
+     -
+     - 798
+     -
+     -
+     - 50 s, every case fails
+
+The gap proof took 11.5 minutes in the first run and 771 s here, so its time
+moves with the machine's load. Its limit is 900 s, and the other proofs stop
+after 120 s (300 s for the equivalence). The spoiled gap proof is searched by
+induction, not by the property-directed search. On the spoiled harness that
+search reported a failure after 5 s, but the conversion of its trace stopped
+with an internal assertion of the tool, which counts as an error. The bad
+target therefore shows that the gap harness can fail, not how the search
+reports it. For mutant 103 the start-value assumption turned out not to be
+needed (the proof passes without it), so its spoiled case compares the
+registers themselves and shows that the mutant does change ``flush_row``. The
+proofs that never finished (the whole lane pair of mutant 5, and the gap step
+by induction) are not in the repository.
 
 Results
 -------

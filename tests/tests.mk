@@ -1,5 +1,5 @@
-# Marker and stall runs, the lockstep runs against releases 1.0 and 2.2, and
-# the model's marker and stall tests
+# Marker and stall runs, the lockstep runs against releases 1.0 and 2.2, the
+# model's marker and stall tests, the clock gate checks and the mutant proofs
 
 .PHONY: release10_src release21_src release22_src marker_runs marker_release stall_runs stall_release \
 	lockstep lockstep_bad lockstep22 lockstep22_bad model_marker_test model_marker_bad model_stall_test model_stall_bad
@@ -310,3 +310,41 @@ gate_checks_bad:
 	if [ $$status -ne 1 ]; then echo "gate checks on the bad case: exit $$status, expected 1"; exit 1; fi
 	grep -q 'output queue entry [1-6]: load 1 with its clock gate enable at 0' $(GATE_CHECK_DIR)/bad/*.log
 	@echo "gate checks fail on the bad case as expected"
+
+# Mutant proofs
+# Proofs that mutants 5, 17, 28 and 103 of the sign-off's draw show at no
+# output (run mutants-1). tests/proofs/run_proof.sh builds each proof's copies
+# of rtl/ afresh and runs it in its own folder, and a time-out or an undecided
+# proof fails. Both targets stay out of CI and make signoff because
+# mutant17_gap takes about 13 minutes.
+MUTANT_PROOF_DIR := $(BUILD)/mutant_proofs
+MUTANT_PROOFS    := mutant5_bank mutant17_bank mutant17_gap mutant17_remap mutant28_reorder mutant28_split \
+	mutant103_remap
+MUTANT_PROOF_CASES := mutant5_bank:mutant5_bank_early mutant17_bank:mutant17_bank_free_data \
+	mutant17_gap:mutant17_gap_free_data mutant17_remap:mutant17_remap_pixel_flip \
+	mutant28_reorder:mutant28_reorder_split_free mutant28_split:mutant28_split_seven_lanes \
+	mutant103_remap:mutant103_remap_register
+
+.PHONY: mutant_proofs mutant_proofs_bad
+
+mutant_proofs:
+	status=0; \
+	for proof in $(MUTANT_PROOFS); do \
+	  tests/proofs/run_proof.sh -w $(MUTANT_PROOF_DIR)/$$proof $$proof || status=1; \
+	done; \
+	test $$status -eq 0 || { echo "a mutant proof did not pass"; exit 1; }
+	@echo "every mutant proof passes"
+
+# Each proof with its case from tests/cases applied (an assumption or a cycle
+# taken away, a bit flipped, or the mutated register itself compared) must
+# end with a counterexample or an unproven equivalence, never an error.
+mutant_proofs_bad:
+	test "$(sort $(MUTANT_PROOFS))" = "$(sort $(foreach pair,$(MUTANT_PROOF_CASES),$(firstword $(subst :, ,$(pair)))))"
+	status=0; \
+	for pair in $(MUTANT_PROOF_CASES); do \
+	  proof=$${pair%%:*}; case=$${pair#*:}; result=0; \
+	  tests/proofs/run_proof.sh -w $(MUTANT_PROOF_DIR)/bad/$$proof -c tests/cases/$$case.patch $$proof || result=$$?; \
+	  if [ $$result -ne 1 ]; then echo "$$proof with $$case: exit $$result, expected 1 (disproved)"; status=1; fi; \
+	done; \
+	test $$status -eq 0 || { echo "a spoiled mutant proof did not fail as expected"; exit 1; }
+	@echo "every spoiled mutant proof fails as expected"
