@@ -721,6 +721,14 @@ attempt the trim's choice of port buffer read inside the window on the wires
 as they stood, and once its two nets were routed again ``reg_clk`` read
 7.45% late (run base3-3).
 
+The window binds every later change that resynthesizes the block. Three
+declarations of the reorder's chip map, each of which changed only how its
+16 bits are written, gave synthesis netlists of 19,773 to 20,376 cells
+against release 3.0's 20,365, and trees from 3.47 to 4.29 ns before routing.
+``core_clk`` landed 7.2% to 24.1% late at ss, where no trim helps (run
+regcheck-1). A change that must keep release 3.0's window therefore keeps
+its netlist, or brings a way to take delay out of the tree.
+
 Targets and the shortest tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1722,9 +1730,11 @@ times it at the grade's 11.111 ns and carries goals of ``period_clk_ns`` at
 most 11.111 and ``power_mw`` at most 130.29. signoff/marabou_pcc.toml sets
 ``CORE_PERIOD_NS`` to 12.5, times it at the specification's 80 MHz and
 carries a goal of ``power_mw`` at most 121.73. Both must pass. Release 3.0
-passes both, with 29 checks each in a clean clone and 30 each with the lock
+passed both, with 29 checks each in a clean clone and 30 each with the lock
 under ``--release``, the frame time and row latency goals among them (run
-release-3.0).
+release-3.0). Release 3.1, on the same layout, ends in SIGNOFF OPEN in both,
+with 28 checks passing and the register check open, and ``--release`` fails
+on that row (run release-3.1).
 
 The design's bench in both configurations holds twelve runs of the
 testbench: ten released runs, ``marker_errors`` and ``stall_resets``. The
@@ -1913,7 +1923,8 @@ with its equivalence proof, the flow through placement with its checks and
 their bad cases, the placed equivalence proof, the scan and four-state
 checks, the early sign-off on the placed design in both configurations, the
 gate assertions and both lockstep runs. It passed on release 3.0 in 17.6
-minutes (run release-3.0).
+minutes (run release-3.0), and on release 3.1 in 21.6 minutes beside the
+clean-checkout sign-off (run release-3.1).
 
 History
 -------

@@ -294,8 +294,8 @@ capacity.
      - 0
      - as base3-3
    * - `area-1 <area-1.rst>`_
-     - 0fd9af0
-     - area and power of release 3.0's layout by class, and each repair
+     - 0fd9af0, e079d12
+     - area and power of release 3.1's layout (release 3.0's) by class, and each repair
        buffer by the stage and repair that added it: 8,495 repair buffers,
        53,688 um2, 14.111 mW at 12.5 ns, 4,762 of them from the timing-driven
        placement; nothing changed
@@ -305,3 +305,39 @@ capacity.
      - as release-3.0
      - 0
      - as release-3.0
+   * - `regcheck-1 <regcheck-1.rst>`_
+     - 0fd9af0, three declarations of the chip map
+     - the register check without the ``[[retimed]]`` entry fails in both
+       configurations on the chip map's pairing (synthesis already fails,
+       fb2a638 and e3a5835 pass); three declarations pass it but their
+       layouts put ``core_clk`` at +24.1%, +7.2% and +11.4% at ss, outside
+       the insertion window; release 3.0's layout stays
+     - not run on the three layouts
+     - not run
+     - not run
+     - 238, 2,069 and 741 tracks
+     - not run
+     - not run
+   * - `mutants-1 <mutants-1.rst>`_
+     - 506199c
+     - testbench only: the backpressure run parks the output at a frame's
+       end and catches the output queue's start-of-frame mutant, 27 of 30
+       and 19 of 20 in both configurations; the four survivors show at no
+       output
+     - as release-3.0
+     - 0
+     - as release-3.0
+     - as release-3.0
+     - 0
+     - as release-3.0
+   * - `release-3.1 <release-3.1.rst>`_
+     - e079d12
+     - ``make signoff`` from a clean checkout, layout byte-identical to
+       base3-3's, every own check passes, SIGNOFF OPEN at 90 and 80 MHz on
+       the register check alone; ``--release`` fails on that row in both
+     - +0.619 (90 MHz), +1.342 (80 MHz)
+     - 0
+     - +0.106
+     - as base3-3
+     - 0
+     - as base3-3

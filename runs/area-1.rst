@@ -1,21 +1,24 @@
-area-1: area baseline of release 3.0
+area-1: area baseline of release 3.1
 ====================================
 
-Release 3.0's routed layout holds 31,304 placed cells of 309,582 um2 against
-synthesis's 20,365 cells of 206,466 um2. We measured where the difference
-stands and which step of the flow put each buffer there. Nothing in the
-design, the constraints or the flow was changed.
+Release 3.1's routed layout, which is release 3.0's (run base3-3), holds
+31,304 placed cells of 309,582 um2 against synthesis's 20,365 cells of
+206,466 um2. We measured where the difference stands and which step of the
+flow put each buffer there. Nothing in the design, the constraints or the
+flow was changed.
 
-Sources: the stage databases, logs and clock cell lists of a build of release
-3.0 (run release-3.0, sources 0fd9af0) kept outside this checkout, and the
-sign-off's instance power of the same build at 12.5 and 11.111 ns (the
-``workload`` run, seed 1, as in runs power-1 and power-2). Commands::
+Sources: the stage databases, logs and clock cell lists that ``make
+signoff`` keeps, and the sign-off's instance power at 12.5 and 11.111 ns
+(the ``workload`` run, seed 1, as in runs power-1 and power-2). ``make
+signoff`` runs ``make area_report area_report_bad`` after the sign-off, and
+in the clean checkout of release 3.1 (run release-3.1) the report came out
+the same, line for line, as the first one on the build of run base3-3. To
+read another build::
 
-    make area_report AREA_FLOW_DIR=<release build>/flow AREA_SIGNOFF_DIR=<release build>/signoff
-    make area_report_bad AREA_FLOW_DIR=<release build>/flow AREA_SIGNOFF_DIR=<release build>/signoff
+    make area_report AREA_FLOW_DIR=<build>/flow AREA_SIGNOFF_DIR=<build>/signoff
 
-The report is ``build/area/area_report.txt``. Both targets ran in about 15 s
-on four cores.
+The report is ``build/area/area_report.txt``. Both targets run in about
+15 s on four cores.
 
 Method
 ------
