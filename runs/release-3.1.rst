@@ -102,4 +102,4 @@ CI
 --
 
 ``.ci/run`` in a clean clone of e079d12 with an empty HOME: 26 steps passed
-in 1,296 s (21.7 minutes) beside the clean-checkout sign-off.
+in 1,296 s (21.6 minutes) beside the clean-checkout sign-off.
