@@ -794,9 +794,10 @@ records and the sign-off command's help.
        ``reg_clk`` into the insertion window. Any fix at the cause (names
        in synthesis, the declaration, a flow step) rebuilds the layout, and
        the tree builder's insertion moves with every layout: one run that
-       changed only the repair put ``reg_clk`` at -4.13% at ss, and three
-       earlier ones ended 3.7% to 5.3% early. Holding the window and every
-       other figure left no way out.
+       changed only the repair put ``reg_clk`` at -4.13% at ss (run
+       base3-3), and earlier trees missed the window on either side (run
+       base3-1). Holding the window and every other figure left no way
+       out.
      - A fix that moves the netlist or layout is judged on every figure of
        release 3.0. If one is missed after three attempts, release 3.1
        keeps release 3.0's layout, the register check's miss stays listed
