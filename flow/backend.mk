@@ -59,7 +59,7 @@ export HOLD_SLACK_MARGIN  = 0.1
 # inputs this much later than their budget (flow/modes.tcl). Their worst path
 # ends at a queue entry's clock gate, whose clock comes early from the tree,
 # and kept +0.717 ns at 90 MHz on the sign-off's extraction, against release
-# 2.1's +0.872 (run base3-2). The repairs before routing keep the plain
+# 2.1's +0.879 (run spares-1). The repairs before routing keep the plain
 # budget: with the margin there the whole layout changed and the tree's
 # routed insertion moved with it (run base3-3).
 export ECO_COEF_INPUT_MARGIN = 1.1
