@@ -379,7 +379,7 @@ lef_compare_bad: $(VIEWS_DIR)/$(TOP).lef scripts/compare_lef.py tests/cases/lef_
 # grade's 90 MHz on the one layout, then the reach and area reports, which
 # read the sign-off's parasitics and power. Run with -k to see every miss.
 RELEASE_CHECKS := marker_runs marker_release stall_runs stall_release lockstep lockstep_bad lockstep22 lockstep22_bad \
-	gate_checks gate_checks_bad \
+	lockstep30 lockstep30_bad gate_checks gate_checks_bad \
 	model_marker_test model_marker_bad model_stall_test model_stall_bad
 
 signoff: route views abstract_check clock_report clock_report_bad clock_places clock_places_bad port_report path_groups clock_slew \

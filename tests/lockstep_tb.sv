@@ -2,6 +2,7 @@
 // MARKER stays 0 and every output is compared. MARKER_TRAFFIC sets MARKER at random and clears STATUS bit 14
 // (STALLED) at random, for an earlier release with both; WITHOUT_STALLED leaves bit 14 of reg_rdata out of
 // the comparison, for a release before STALLED.
+// MID_ROW_SOF also puts pix_sof on a later word of one of the first 64 rows in up to half of the frames.
 `timescale 1ns/1ps
 
 module lockstep_tb;
@@ -241,6 +242,11 @@ module lockstep_tb;
   int long_rows = 0;
   int stray_rows = 0;
   int short_frames = 0;
+`ifdef MID_ROW_SOF
+  int cut_row = -1;
+  int cut_word = 0;
+  longint mid_row_sofs = 0;
+`endif
 
   task automatic plan_row();
     int pick = $urandom_range(999);
@@ -297,6 +303,27 @@ module lockstep_tb;
         pix_valid = 1;
         pix_sof = row_sof && word == 0;
         pix_eor = word == row_eor;
+`ifdef MID_ROW_SOF
+
+        // pix_sof inside a row
+        // The word starts a new frame, and at times it carries pix_eor as well.
+        // Each frame draws whether and where it is cut.
+        if (!pix_sof && row == cut_row && word == cut_word) begin
+          pix_sof = 1;
+          row = 0;
+          word = 0;
+          stray_row = 0;
+          row_sof = 1;
+          row_words = ($urandom_range(3) == 0) ? 1 : W;
+          row_eor = row_words - 1;
+          pix_eor = row_words == 1;
+          mid_row_sofs++;
+        end
+        if (pix_sof) begin
+          cut_row = $urandom_range(1) ? $urandom_range(63) : -1;
+          cut_word = $urandom_range(W - 1, 1);
+        end
+`endif
         for (int lane = 0; lane < LANES; lane++) pix_data[12*lane +: 12] = 12'($urandom);
       end
     end
@@ -528,6 +555,10 @@ module lockstep_tb;
     if (stalled_reads < 5 || clear_reads < 2) error("STALLED was not seen both set and cleared");
 `endif
     if (core_resets < 2 || port_resets < 2) error("the resets did not all happen");
+`ifdef MID_ROW_SOF
+    $display("lockstep seed %0d: %0d words with pix_sof inside a row", seed, mid_row_sofs);
+    if (mid_row_sofs == 0) error("no pix_sof inside a row");
+`endif
     if (out_words < 10000 || accesses < 300) error("too little traffic to compare");
     if (!data_known || !rdata_known) error("out_data or reg_rdata was never compared");
     if (mismatches == 0 && errors == 0) begin

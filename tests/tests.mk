@@ -1,8 +1,10 @@
-# Marker and stall runs, the lockstep runs against releases 1.0 and 2.2, the
-# model's marker and stall tests, the clock gate checks and the mutant proofs
+# Marker and stall runs, the lockstep runs against releases 1.0, 2.2 and 3.0,
+# the proof of release 3.0's RTL against this checkout's, the model's marker
+# and stall tests, the clock gate checks and the mutant proofs
 
 .PHONY: release10_src release21_src release22_src marker_runs marker_release stall_runs stall_release \
-	lockstep lockstep_bad lockstep22 lockstep22_bad model_marker_test model_marker_bad model_stall_test model_stall_bad
+	lockstep lockstep_bad lockstep22 lockstep22_bad model_marker_test model_marker_bad model_stall_test model_stall_bad \
+	release30_src lockstep30 lockstep30_bad rtl_equivalence30 rtl_equivalence30_bad
 
 # Release 1.0's sources
 # They are taken from release 1.0's commit by git at build time, and none is
@@ -243,6 +245,101 @@ lockstep22_bad: release22_src
 	grep -q '^MISMATCH .*: reg_rdata ' $(LOCKSTEP22_DIR)/bad/seed1.log
 	grep -q '^lockstep: FAIL, [1-9][0-9]* mismatches' $(LOCKSTEP22_DIR)/bad/seed1.log
 	@echo "lockstep fails on the bad case as expected"
+
+# Release 3.0's sources
+# Taken from release 3.0's commit by git at build time, like those of the
+# releases above, with their module names prefixed
+RELEASE_3_0        := 0fd9af0
+RELEASE30_DIR      := $(BUILD)/release_3.0
+RELEASE30_FILES    := $(shell git show $(RELEASE_3_0):design.json 2>/dev/null \
+	| $(PYTHON) -c "import json,sys; print(' '.join(json.load(sys.stdin)['files']))" 2>/dev/null)
+RELEASE30_RTL       = $(addprefix $(RELEASE30_DIR)/,$(RELEASE30_FILES))
+RELEASE30_PREFIXED  = $(addprefix $(RELEASE30_DIR)/prefixed/release_,$(notdir $(RELEASE30_FILES)))
+
+release30_src:
+	@git cat-file -e $(RELEASE_3_0)^{commit} 2>/dev/null \
+	  || { echo "release 3.0's commit $(RELEASE_3_0) is not in this checkout's history, which the lockstep run and" \
+	       "the proof against release 3.0 need; fetch the whole history (git fetch --unshallow)"; exit 1; }
+	mkdir -p $(RELEASE30_DIR)/rtl
+	for file in $(RELEASE30_FILES); do \
+	  git show $(RELEASE_3_0):$$file > $(RELEASE30_DIR)/$$file.new; \
+	  cmp -s $(RELEASE30_DIR)/$$file.new $(RELEASE30_DIR)/$$file && rm $(RELEASE30_DIR)/$$file.new \
+	    || mv $(RELEASE30_DIR)/$$file.new $(RELEASE30_DIR)/$$file; \
+	done
+	$(PYTHON) scripts/prefix_modules.py --prefix release_ --out $(RELEASE30_DIR)/prefixed $(RELEASE30_RTL)
+
+# Lockstep against release 3.0
+# Release 3.0's RTL and the RTL of this checkout on the stimulus of the run
+# against release 2.2, with pix_sof inside rows as well. Every output is
+# compared in every cycle.
+LOCKSTEP30_DIR    := $(BUILD)/lockstep30
+LOCKSTEP30_SEEDS  := 1 2 3
+LOCKSTEP30_CYCLES := 400000
+LOCKSTEP30_BAD    := $(addprefix $(LOCKSTEP30_DIR)/bad_src/,$(RTL_FILES))
+
+lockstep30: release30_src
+	tools/lockstep.sh -w $(LOCKSTEP30_DIR)/run -c $(LOCKSTEP30_CYCLES) -d MARKER_TRAFFIC -d MID_ROW_SOF \
+	  -r "$(RELEASE30_PREFIXED)" -e "$(RTL_FILES)" $(LOCKSTEP30_SEEDS)
+
+# The bad case holds bit 4 of the word in the reorder's read address at 1,
+# applied to a copy of this checkout's RTL. A flipped chip-map bit is not
+# taken here, because two columns then share a chip and the reorder's bank
+# assertion stops the simulation before a verdict.
+lockstep30_bad: release30_src
+	rm -rf $(LOCKSTEP30_DIR)/bad_new
+	mkdir -p $(LOCKSTEP30_DIR)/bad_new $(LOCKSTEP30_DIR)/bad_src/rtl
+	cp -r rtl $(LOCKSTEP30_DIR)/bad_new/
+	patch --batch --forward --no-backup-if-mismatch -p1 -d $(LOCKSTEP30_DIR)/bad_new \
+	  -i $(CURDIR)/tests/cases/lockstep_read_address_bit.patch
+	for file in $(LOCKSTEP30_DIR)/bad_new/rtl/*.sv; do \
+	  target=$(LOCKSTEP30_DIR)/bad_src/rtl/$$(basename $$file); \
+	  cmp -s $$file $$target || cp $$file $$target; \
+	done
+	status=0; \
+	tools/lockstep.sh -w $(LOCKSTEP30_DIR)/bad -c $(LOCKSTEP30_CYCLES) -d MARKER_TRAFFIC -d MID_ROW_SOF \
+	  -r "$(RELEASE30_PREFIXED)" -e "$(LOCKSTEP30_BAD)" 1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "lockstep on the bad case: exit $$status, expected 1 (a mismatch)"; exit 1; fi
+	grep -q '^MISMATCH .*: out_data ' $(LOCKSTEP30_DIR)/bad/seed1.log
+	grep -q '^lockstep: FAIL, [1-9][0-9]* mismatches' $(LOCKSTEP30_DIR)/bad/seed1.log
+	@echo "lockstep fails on the bad case as expected"
+
+# Proof against release 3.0
+# Release 3.0's RTL and the RTL of this checkout, read alike by Yosys and cut
+# at every register and at the pins of the kit cells and the memory macros,
+# are proved equal at every output, at the data and clock of every register
+# and at every pin (tests/proofs/release30_equivalence.ys). The equivalence
+# checker of the synthesis flow takes only a netlist as the design under test,
+# so the two RTLs are compared with Yosys. A time-out or a run without a
+# verdict fails.
+RTL_EQUIVALENCE30_DIR   := $(BUILD)/rtl_equivalence30
+RTL_EQUIVALENCE30_LIMIT := 600
+RTL_EQUIVALENCE30_BAD   := $(addprefix $(RTL_EQUIVALENCE30_DIR)/bad_src/,$(RTL_FILES))
+
+rtl_equivalence30: release30_src $(SRAM_LIB)
+	tests/proofs/release_equivalence.sh -w $(RTL_EQUIVALENCE30_DIR)/run -t $(RTL_EQUIVALENCE30_LIMIT) \
+	  -l "$(SLOW_LIB) $(SRAM_LIB)" -r "$(RELEASE30_PREFIXED)" -e "$(RTL_FILES)" tests/proofs/release30_equivalence.ys
+
+# The bad case flips bit 0 of chip column 2 in the reorder's row-end map
+# update, so the proof must leave exactly bit 0 of the data of map_chip[0][2]
+# and map_chip[1][2] unproven.
+rtl_equivalence30_bad: release30_src $(SRAM_LIB)
+	rm -rf $(RTL_EQUIVALENCE30_DIR)/bad_src
+	mkdir -p $(RTL_EQUIVALENCE30_DIR)/bad_src
+	cp -r rtl $(RTL_EQUIVALENCE30_DIR)/bad_src/
+	patch --batch --forward --no-backup-if-mismatch -p1 -d $(RTL_EQUIVALENCE30_DIR)/bad_src \
+	  -i $(CURDIR)/tests/cases/rtl_equivalence_chip_map_bit.patch
+	status=0; \
+	tests/proofs/release_equivalence.sh -w $(RTL_EQUIVALENCE30_DIR)/bad -t $(RTL_EQUIVALENCE30_LIMIT) \
+	  -l "$(SLOW_LIB) $(SRAM_LIB)" -r "$(RELEASE30_PREFIXED)" -e "$(RTL_EQUIVALENCE30_BAD)" \
+	  tests/proofs/release30_equivalence.ys || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "proof on the bad case: exit $$status, expected 1 (unproven pairs)"; exit 1; fi
+	grep 'Unproven $$equiv' $(RTL_EQUIVALENCE30_DIR)/bad/release30_equivalence.log | sed 's/.*: //' | sort \
+	  > $(RTL_EQUIVALENCE30_DIR)/bad/unproven.txt
+	printf '%s\n' '\u_reorder.map_chip[0][2].d_gold [0] \u_reorder.map_chip[0][2].d_gate [0]' \
+	  '\u_reorder.map_chip[1][2].d_gold [0] \u_reorder.map_chip[1][2].d_gate [0]' \
+	  | diff - $(RTL_EQUIVALENCE30_DIR)/bad/unproven.txt \
+	  || { echo "the unproven pairs are not exactly bit 0 of map_chip[0][2] and map_chip[1][2]"; exit 1; }
+	@echo "proof fails on the bad case as expected"
 
 # Stall model tests
 # The model's stall cases, and without stalls the same words and status as
