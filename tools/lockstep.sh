@@ -2,7 +2,7 @@
 # Lockstep of an earlier release and the RTL under test in Verilator
 # Usage: tools/lockstep.sh -w WORK_DIR [-c CYCLES] [-d DEFINE]... -r 'RELEASE.sv...' -e 'HEAD.sv...' SEED...
 # The release files must carry prefixed module names (scripts/prefix_modules.py).
-# -d defines a macro of the bench (MARKER_TRAFFIC, WITHOUT_STALLED), once for each.
+# -d defines a macro of the bench (MARKER_TRAFFIC, WITHOUT_STALLED, MID_ROW_SOF), once for each.
 # Exit 0 when every seed passes, 1 when a seed reports a mismatch or error,
 # 2 when the build or a run breaks down without a verdict.
 
