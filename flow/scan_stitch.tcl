@@ -274,13 +274,62 @@ if {$clock_errors ne {}} {
   error "Scan: flops off clk in shift mode: [lrange $clock_errors 0 9]"
 }
 
+# Launch flop of a crossing
+# A flop whose output reaches a flop of another clock through at most two
+# gates launches a crossing, and the sign-off wants its output on the
+# synchronizer alone. scan_out would follow it at a chain end, so it is kept
+# off the ends as well.
+proc scan_crossing_output {flop} {
+  set domain [scan_domain_of $flop]
+  set nets [list [list [[$flop findITerm Q] getNet] 0]]
+  set seen 0
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets entry]
+    lassign $entry net depth
+    if {$net eq "NULL" || [incr seen] > 64} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[scan_is_flop $inst]} {
+        if {[[$iterm getMTerm] getName] ni {SCD SCE CLK} && [scan_domain_of $inst] ne $domain} {
+          return 1
+        }
+        continue
+      }
+      if {![scan_is_logic $inst]} {
+        continue
+      }
+      set next $depth
+      if {![scan_is_buffer [$inst getMaster]] && ![scan_is_inverter [$inst getMaster]]} {
+        incr next
+      }
+      if {$next > $::scan_crossing_depth} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [list [$output getNet] $next]
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set last_excluded {}
+set launch_flops [dict create]
 foreach flop $flops {
   if {[scan_synchronizer_first $flop]} {
     lappend last_excluded $flop
+  } elseif {[scan_crossing_output $flop]} {
+    dict set launch_flops $flop 1
   }
 }
-puts "Scan: [llength $last_excluded] flops kept off the chain ends"
+puts "Scan: [llength $last_excluded] synchronizer first stages and [dict size $launch_flops] launch flops kept off the chain ends"
 
 # Flops with a reset
 # scan_out follows the last flop of its chain in functional operation too, so
@@ -487,7 +536,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # swaps its last flop for the nearest such flop of a chain that has more.
 set ::scan_end_flops [dict create]
 foreach flop $flops {
-  if {[info exists with_reset($flop)] && $flop ni $last_excluded} {
+  if {[info exists with_reset($flop)] && $flop ni $last_excluded && ![dict exists $launch_flops $flop]} {
     dict set ::scan_end_flops $flop 1
   }
 }
