@@ -150,7 +150,7 @@ placed_equivalence: $(PLACED_EQUIVALENCE_RESULT)
 # router, and the pin shapes are then copied to drawing metal in the GDS.
 .PHONY: route final_picture
 
-BACKEND_HOOKS := flow/cts.tcl flow/clock_plan.tcl flow/post_cts.tcl flow/modes.tcl flow/layers.tcl flow/padding.tcl flow/post_detail_route.tcl flow/clock_trim.tcl flow/timing_eco.tcl \
+BACKEND_HOOKS := flow/cts.tcl flow/clock_plan.tcl flow/post_cts.tcl flow/modes.tcl flow/layers.tcl flow/padding.tcl flow/post_detail_route.tcl flow/clock_trim.tcl flow/clock_trim_rules.tcl flow/timing_eco.tcl \
 	flow/global_route.tcl flow/post_global_route.tcl flow/pre_detail_route.tcl flow/route_antennas.tcl
 BACKEND_INPUTS := $(BACKEND_HOOKS) flow/backend.mk tools/backend.mk tools/routed_repair.tcl constraints/shift.sdc \
 	flow/clock_insertion_release11.txt scripts/clock_report.tcl scripts/load_corner.tcl
@@ -382,7 +382,7 @@ RELEASE_CHECKS := marker_runs marker_release stall_runs stall_release lockstep l
 	lockstep30 lockstep30_bad gate_checks gate_checks_bad \
 	model_marker_test model_marker_bad model_stall_test model_stall_bad
 
-signoff: route views abstract_check clock_report clock_report_bad clock_places clock_places_bad port_report path_groups clock_slew \
+signoff: route views abstract_check clock_report clock_report_bad clock_trim_bad clock_places clock_places_bad port_report path_groups clock_slew \
 		overflow overflow_bad trial_route trial_report trial_report_bad check_final check_floorplan_bad check_spares_bad spare_reach_bad spare_reach_floor_bad lef_compare_bad lanes fourstate \
 		$(RELEASE_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

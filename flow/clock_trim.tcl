@@ -9,17 +9,21 @@
 # because the repairs before routing react to any change of the tree.
 #
 # The cells are chosen by measurement. The routed block is written out and
-# timed by the clock report at the slow corner in a session of its own, which
-# gives each clock's mean insertion as it stands. Each candidate cell is then
-# put in place in turn, and the late arrival that it adds or takes away at
-# the next cell of the tree, on estimated wires and scaled to the mean of the
-# early and late derates, moves that mean. The clock report's window runs
-# from CLOCK_INSERTION_EARLY percent below release 1.1's mean to
-# CLOCK_INSERTION_LATE percent above it. The candidate nearest to the middle
-# of that window is kept if it lands inside, and the clock report reads the
-# final layout again.
+# timed by the clock report at ss, tt and ff, each in a session of its own,
+# which gives each clock's mean insertion as it stands. The clock report's
+# window runs at each corner from CLOCK_INSERTION_EARLY percent below release
+# 1.1's mean to CLOCK_INSERTION_LATE percent above it, and the trim aims at
+# the middle of the three windows' overlap (flow/clock_trim_rules.tcl). Each
+# candidate cell is put in place in turn, and the late arrival that it adds
+# or takes away at the next cell of the tree, scaled to the mean of the early
+# and late derates, moves the mean at ss. Only a candidate that lands inside
+# the overlap in a step of at most a third of it is kept. Once its nets are
+# routed again the three corners are timed again, and a kept cell that lands
+# outside at any corner, or whose step on the routed wires exceeds the bound,
+# stops the flow.
 
 source $::env(BLOCK_ROOT)/flow/clock_plan.tcl
+source $::env(BLOCK_ROOT)/flow/clock_trim_rules.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -27,48 +31,80 @@ set ::clock_trim_dir $::env(RESULTS_DIR)/clock_trim
 file delete -force $::clock_trim_dir
 file mkdir $::clock_trim_dir
 
-# Release 1.1's means at the slow corner
+# Release 1.1's means
+set corners {slow typical fast}
 set targets {}
 set reference [open $::env(CLOCK_REFERENCE)]
 foreach line [split [read $reference] "\n"] {
-  if {[llength $line] == 4 && [lrange $line 0 1] eq {func slow}} {
-    dict set targets [lindex $line 2] [lindex $line 3]
+  if {[llength $line] == 4 && [lindex $line 0] eq "func" && [lindex $line 1] in $corners} {
+    dict set targets [lindex $line 2] [lindex $line 1] [lindex $line 3]
   }
 }
 close $reference
 foreach clock {core_clk reg_clk} {
-  if {![dict exists $targets $clock]} {
-    error "clock trim: no slow $clock mean in $::env(CLOCK_REFERENCE)"
+  foreach corner $corners {
+    if {![dict exists $targets $clock $corner]} {
+      error "clock trim: no $corner $clock mean in $::env(CLOCK_REFERENCE)"
+    }
   }
 }
 
-# Mean insertion of each clock at the slow corner, from the clock report
-set trim_dir $::clock_trim_dir
-set db $trim_dir/start.odb
-write_db $db
-exec env MODE=func CORNER=slow PARASITICS=extraction LAYOUT_DB=$db \
-  SPEF=$trim_dir/start.spef CLOCK_REPORT=$trim_dir/start.rpt CLOCK_REFERENCE=none \
-  CLOCK_MEANS=$trim_dir/start.means SLOW_LIB=[lindex $::env(SLOW_LIB_FILES) 0] \
-  FAST_LIB=[lindex $::env(FAST_LIB_FILES) 0] SRAM_LIB=$::env(ADDITIONAL_LIBS) PDK_ROOT=$::env(PDK_ROOT) \
-  $::env(OPENROAD_EXE) -exit $::env(BLOCK_ROOT)/scripts/clock_report.tcl >& $trim_dir/start.log
-file delete $db $trim_dir/start.spef
+# Mean insertion of each clock at each corner, from the clock report
+proc clock_trim_measure {name} {
+  set db $::clock_trim_dir/$name.odb
+  write_db $db
+  set means {}
+  foreach corner {slow typical fast} {
+    set stem $::clock_trim_dir/${name}_$corner
+    exec env MODE=func CORNER=$corner PARASITICS=extraction LAYOUT_DB=$db \
+      SPEF=$stem.spef CLOCK_REPORT=$stem.rpt CLOCK_REFERENCE=none \
+      CLOCK_MEANS=$stem.means SLOW_LIB=[lindex $::env(SLOW_LIB_FILES) 0] \
+      TYPICAL_LIB=[string map {ss_100C_1v60 tt_025C_1v80} [lindex $::env(SLOW_LIB_FILES) 0]] \
+      FAST_LIB=[lindex $::env(FAST_LIB_FILES) 0] SRAM_LIB=$::env(ADDITIONAL_LIBS) PDK_ROOT=$::env(PDK_ROOT) \
+      $::env(OPENROAD_EXE) -exit $::env(BLOCK_ROOT)/scripts/clock_report.tcl >& $stem.log
+    file delete $stem.spef
+    set file [open $stem.means]
+    foreach line [split [read $file] "\n"] {
+      if {[llength $line] == 4 && [lrange $line 0 1] eq [list func $corner]} {
+        dict set means [lindex $line 2] $corner [lindex $line 3]
+      }
+    }
+    close $file
+  }
+  file delete $db
+  foreach clock {core_clk reg_clk} {
+    foreach corner {slow typical fast} {
+      if {![dict exists $means $clock $corner]} {
+        error "clock trim: the clock report gave no $corner mean of $clock ($::clock_trim_dir/${name}_$corner.log)"
+      }
+    }
+    puts [format "Clock trim: %s %s at ss, tt and ff: %.3f, %.3f and %.3f ns" $name $clock \
+      {*}[lmap corner {slow typical fast} {dict get $means $clock $corner}]]
+  }
+  return $means
+}
+
+set measured [clock_trim_measure start]
+set ::clock_trim_measured $measured
+set ::clock_trim_targets $targets
 set starts {}
-set means [open $trim_dir/start.means]
-foreach line [split [read $means] "\n"] {
-  if {[llength $line] == 4 && [lrange $line 0 1] eq {func slow}} {
-    dict set starts [lindex $line 2] [lindex $line 3]
-  }
+foreach clock {core_clk reg_clk} {
+  dict set starts $clock [dict get $measured $clock slow]
 }
-close $means
 
-# Window of each clock, and its middle as the aim
-# A clock is trimmed only where its mean lies off the aim by more than a
-# third of the window's half width.
-proc clock_trim_window {target} {
-  set early [expr {$::env(CLOCK_INSERTION_EARLY) / 100.0}]
-  set late [expr {$::env(CLOCK_INSERTION_LATE) / 100.0}]
-  dict create target $target low [expr {$target * (1 - $early)}] high [expr {$target * (1 + $late)}] \
-    aim [expr {$target * (1 + ($late - $early) / 2)}] reach [expr {$target * ($early + $late) / 6}]
+# Window of each clock at ss: the overlap of the three corners' windows, its
+# middle as the aim and a third of it as the largest step. A clock is
+# trimmed only where its mean lies off the aim by more than one step.
+proc clock_trim_window {clock} {
+  set overlap [clock_trim_overlap [dict get $::clock_trim_measured $clock] [dict get $::clock_trim_targets $clock] \
+    $::env(CLOCK_INSERTION_EARLY) $::env(CLOCK_INSERTION_LATE)]
+  if {$overlap eq {}} {
+    puts "Clock trim: $clock's windows at ss, tt and ff do not overlap, so no trim can bring it inside"
+    return {}
+  }
+  dict set overlap target [dict get $::clock_trim_targets $clock slow]
+  dict set overlap reach [dict get $overlap step]
+  return $overlap
 }
 
 set ::clock_trim_early [expr {0.5 * (1.0 + 0.95 / 1.05)}]
@@ -121,9 +157,9 @@ proc clock_trim_arrival {pin} {
 }
 
 # Tries each master on a cell and keeps the one whose mean lands inside the
-# window nearest to its middle, if that comes nearer than the start. The
-# arrival is read at the pin behind the cell. The cells of the tree are
-# marked against repair, and the mark stays.
+# window nearest to its middle, in a step of at most the window's bound, if
+# that comes nearer than the start. The arrival is read at the pin behind the
+# cell. The cells of the tree are marked against repair, and the mark stays.
 proc clock_trim_choose {clock inst pin before start window masters {parasitics estimated}} {
   set aim [dict get $window aim]
   set original [[$inst getMaster] getName]
@@ -138,8 +174,14 @@ proc clock_trim_choose {clock inst pin before start window masters {parasitics e
     set added [expr {[clock_trim_arrival $pin] - $before}]
     set mean [expr {$start + $::clock_trim_early * $added}]
     set inside [expr {$mean >= [dict get $window low] && $mean <= [dict get $window high]}]
+    set step [expr {abs($mean - $start)}]
+    set note [expr {$inside ? "" : ", outside the window"}]
+    if {$inside && $step > [dict get $window step]} {
+      set inside 0
+      set note [format ", a step of %.3f ns over the bound of %.3f ns" $step [dict get $window step]]
+    }
     puts [format "Clock trim: %s %s moves the late arrival by %+.3f ns, mean %.3f ns%s" \
-      $clock $master $added $mean [expr {$inside ? "" : ", outside the window"}]]
+      $clock $master $added $mean $note]
     if {$inside && ($best eq {} || abs($mean - $aim) < abs([lindex $best 1] - $aim))} {
       set best [list $master $mean]
     }
@@ -198,14 +240,16 @@ set changed {}
 # extraction fails on the clk net once a cell ahead of the root has left it
 # open.
 set start [dict get $starts reg_clk]
-set window [clock_trim_window [dict get $targets reg_clk]]
-puts [format "Clock trim: reg_clk mean %.3f ns at ss, release 1.1 %.3f ns, aim %.3f ns" \
-  $start [dict get $targets reg_clk] [dict get $window aim]]
+set window [clock_trim_window reg_clk]
 set port_buffer [clock_port_load reg_clk]
 if {[[$port_buffer getMaster] getName] ni $::env(CLOCK_PORT_BUFFERS)} {
   error "clock trim: reg_clk drives [[$port_buffer getMaster] getName], not one of the port buffers"
 }
-if {abs($start - [dict get $window aim]) > [dict get $window reach]} {
+if {$window ne {}} {
+  puts [format "Clock trim: reg_clk mean %.3f ns at ss, release 1.1 %.3f ns, aim %.3f ns, steps of %.3f ns at most" \
+    $start [dict get $targets reg_clk slow] [dict get $window aim] [dict get $window step]]
+}
+if {$window ne {} && abs($start - [dict get $window aim]) > [dict get $window reach]} {
   extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_SLOW)
   write_spef $::clock_trim_dir/trim.spef
   read_spef -corner slow $::clock_trim_dir/trim.spef
@@ -238,10 +282,12 @@ if {abs($start - [dict get $window aim]) > [dict get $window reach]} {
 # core_clk: a cell ahead of the root, when the tree is early of the aim
 # The trim can only add delay here.
 set start [dict get $starts core_clk]
-set window [clock_trim_window [dict get $targets core_clk]]
-puts [format "Clock trim: core_clk mean %.3f ns at ss, release 1.1 %.3f ns, aim %.3f ns" \
-  $start [dict get $targets core_clk] [dict get $window aim]]
-if {$start < [dict get $window aim] - [dict get $window reach]} {
+set window [clock_trim_window core_clk]
+if {$window ne {}} {
+  puts [format "Clock trim: core_clk mean %.3f ns at ss, release 1.1 %.3f ns, aim %.3f ns, steps of %.3f ns at most" \
+    $start [dict get $targets core_clk slow] [dict get $window aim] [dict get $window step]]
+}
+if {$window ne {} && $start < [dict get $window aim] - [dict get $window reach]} {
   set root [clock_port_load clk]
   set root_pin [get_pins -of_objects [get_cells [$root getName]] -filter "direction == input"]
   estimate_parasitics -placement
@@ -325,4 +371,22 @@ foreach inst $changed {
 global_route -end_incremental
 if {$changed ne {}} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_clock_trim_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
+}
+
+# Kept cells on their routed wires
+if {$kept ne {}} {
+  set trimmed [clock_trim_measure trimmed]
+  set faults {}
+  foreach clock {core_clk reg_clk} {
+    set overlap [clock_trim_overlap [dict get $measured $clock] [dict get $targets $clock] \
+      $::env(CLOCK_INSERTION_EARLY) $::env(CLOCK_INSERTION_LATE)]
+    if {[dict get $trimmed $clock] ne [dict get $measured $clock]} {
+      lappend faults {*}[clock_trim_faults $clock [dict get $measured $clock] [dict get $trimmed $clock] \
+        [dict get $targets $clock] $::env(CLOCK_INSERTION_EARLY) $::env(CLOCK_INSERTION_LATE) \
+        [expr {$overlap eq {} ? 0 : [dict get $overlap step]}]]
+    }
+  }
+  if {$faults ne {}} {
+    error "clock trim: [join $faults {; }]"
+  }
 }

@@ -17,7 +17,7 @@ LAYOUT_ENV = $(FLOW_SCRIPT_ENV) TYPICAL_LIB=$(TYPICAL_LIB) PDK_ROOT=$(PDK_ROOT) 
 mode_of = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
 
-.PHONY: gds_pins clock_report clock_reference clock_report_bad clock_slew clock_places clock_places_bad \
+.PHONY: gds_pins clock_report clock_reference clock_report_bad clock_trim_bad clock_slew clock_places clock_places_bad \
 	macro_feeds port_report path_groups views abstract_check eco
 
 # Block pins on drawing metal
@@ -83,6 +83,11 @@ clock_reference:
 	mv $(CLOCK_REFERENCE).new $(CLOCK_REFERENCE)
 
 # The window seen to hold at both edges, at the slow corner
+# The trim's rules on written cases: a trim that lands inside at ss and
+# outside at tt, and one that keeps a step over its bound, must fail it.
+clock_trim_bad: flow/clock_trim_rules.tcl scripts/clock_trim_cases.tcl tests/cases/clock_trim_cases.txt
+	tclsh scripts/clock_trim_cases.tcl tests/cases/clock_trim_cases.txt $(CLOCK_INSERTION_EARLY) $(CLOCK_INSERTION_LATE)
+
 # Each case scales a reference from the layout's own means, so that both
 # clocks change by the given percentage points beyond the named edge of the
 # window (inside it where negative). A case outside must fail on both clocks
