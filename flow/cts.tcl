@@ -75,22 +75,6 @@ foreach inst $clock_cells {
 }
 puts "Clock gates of $sram_gates SRAMs sized to $::env(SRAM_CLOCK_GATE)"
 
-# Other clock gates at full strength too
-# The tree builder starts from these sizes and sizes unmarked gates by their
-# load again, most of them back to their RTL size. On release 3.2's netlist
-# its tree landed core_clk 7.1% late of release 1.1 at ss from the RTL sizes
-# and 0.3% late from these. The same start gave release 3.0's netlist a tree
-# 6.7% late, so this is a start that suits one netlist, not a designed
-# insertion (run tree-1).
-set other_gates 0
-foreach inst $clock_cells {
-  if {[string match *__sdlclkp_* [[$inst getMaster] getName]] && [$inst getMaster] ne $sram_gate} {
-    $inst swapMaster $sram_gate
-    incr other_gates
-  }
-}
-puts "Clock gates: $other_gates more sized to $::env(SRAM_CLOCK_GATE)"
-
 # Places
 # A memory's gate stands at the band edge above the clock pin that lies
 # farthest from the band, which is clk1 at the core edge. Its other pin is
