@@ -11,6 +11,10 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON   ?= python3
 
+# The simulation scripts read the kit's root from the environment, which CI
+# may start empty.
+export PDK_ROOT
+
 # Sources
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FUNC_SDC  := constraints/func.sdc
@@ -49,13 +53,15 @@ FLOW_CONFIG  ?= flow/config.mk
 # Content stamps
 # The checkout is laid anew in every session, so the dates of its files say
 # nothing about change. A stamp holds the hashes of its inputs and is
-# rewritten only when they differ, and a stage depends on its stamp.
+# rewritten only when they differ, and a stage depends on its stamp. The
+# hashes go first to a file named by the shell's process, because CI runs
+# makes side by side that each check the same stamp.
 STAMPS := $(BUILD)/stamps
 
 define content_stamp
 	mkdir -p $(@D)
-	sha256sum $(filter-out FORCE,$^) > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	sha256sum $(filter-out FORCE,$^) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "$(@F): inputs changed"; fi
 endef
 
 .PHONY: FORCE
@@ -402,7 +408,29 @@ fourstate:
 
 CI_STEPS := cells model_test function lanes check_cells_synth check_gates check_gates_bad equivalence placed_timing \
 	place_checks check_floorplan check_floorplan_bad check_spares check_spares_bad check_cells_placed placed_equivalence check_scan_placed fourstate early \
-	bench_90mhz early_90mhz lockstep lockstep22 gate_checks model_marker_test model_stall_test
+	bench_90mhz early_90mhz lockstep lockstep22 lockstep30 rtl_equivalence30 clock_trim_bad gate_checks model_marker_test \
+	model_stall_test
+
+# CI groups
+# The groups run beside each other, each with its steps in the order given
+# and pinned to its own share of CI_CPUS, the cores that make may run on
+# unless named. The numbers before the colons split 15 cores, and other
+# counts are shared out in proportion. The first group alone builds the cell
+# list, the memory views, the netlist and the placement that other steps
+# read, and the lane counts' synthesis waits for that netlist, so no target
+# is built by two makes at once.
+CI_CPUS ?= $(shell sed -n 's/^Cpus_allowed_list:[[:space:]]*//p' /proc/self/status)
+CI_DIR  := $(BUILD)/ci
+CI_GROUPS := \
+	'3: cells check_cells_synth check_gates check_gates_bad equivalence placed_timing place_checks check_floorplan \
+	  check_floorplan_bad check_spares check_spares_bad check_cells_placed placed_equivalence check_scan_placed \
+	  early early_90mhz' \
+	'6: function' \
+	'1: model_marker_test' \
+	'1: model_test model_stall_test' \
+	'2: gate_checks lockstep lockstep22 lockstep30 rtl_equivalence30 clock_trim_bad fourstate' \
+	'2: lanes bench_90mhz'
+CI_AFTER := check_cells_synth:lanes check_cells_synth:rtl_equivalence30
 
 ci:
-	scripts/ci_steps.sh $(CI_STEPS)
+	scripts/ci_steps.sh -w $(CI_DIR) -c $(CI_CPUS) -s "$(CI_STEPS)" -a "$(CI_AFTER)" $(CI_GROUPS)

@@ -8,7 +8,9 @@
 
 # Release 1.0's sources
 # They are taken from release 1.0's commit by git at build time, and none is
-# committed. A checkout without that commit in its history fails here.
+# committed. A checkout without that commit in its history fails here. Each
+# file is written under a name of the shell's own and then renamed, because
+# CI runs two steps side by side that both take these sources.
 RELEASE_1_0     := 719cd82
 RELEASE10_DIR   := $(BUILD)/release_1.0
 RELEASE10_MODEL := $(RELEASE10_DIR)/model/pcc_model.py
@@ -18,12 +20,10 @@ release10_src:
 	  || { echo "release 1.0's commit $(RELEASE_1_0) is not in this checkout's history, which the lockstep and" \
 	       "marker model tests need; fetch the whole history (git fetch --unshallow)"; exit 1; }
 	mkdir -p $(RELEASE10_DIR)/rtl $(RELEASE10_DIR)/model
-	git show $(RELEASE_1_0):design.json > $(RELEASE10_DIR)/design.json
-	for file in $$($(PYTHON) -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" \
-	    $(RELEASE10_DIR)/design.json) model/pcc_model.py; do \
-	  git show $(RELEASE_1_0):$$file > $(RELEASE10_DIR)/$$file.new; \
-	  cmp -s $(RELEASE10_DIR)/$$file.new $(RELEASE10_DIR)/$$file && rm $(RELEASE10_DIR)/$$file.new \
-	    || mv $(RELEASE10_DIR)/$$file.new $(RELEASE10_DIR)/$$file; \
+	for file in design.json $(RELEASE10_FILES) model/pcc_model.py; do \
+	  git show $(RELEASE_1_0):$$file > $(RELEASE10_DIR)/$$file.$$$$; \
+	  cmp -s $(RELEASE10_DIR)/$$file.$$$$ $(RELEASE10_DIR)/$$file && rm $(RELEASE10_DIR)/$$file.$$$$ \
+	    || mv $(RELEASE10_DIR)/$$file.$$$$ $(RELEASE10_DIR)/$$file; \
 	done
 	$(PYTHON) scripts/prefix_modules.py --prefix release_ --out $(RELEASE10_DIR)/prefixed $(RELEASE10_RTL)
 
@@ -34,7 +34,9 @@ RELEASE10_PREFIXED = $(addprefix $(RELEASE10_DIR)/prefixed/release_,$(notdir $(R
 
 # Releases 2.1 and 2.2
 # Release 2.2 is release 2.1's RTL and model with the patches of its commit
-# applied, so both are taken from that commit by git at build time.
+# applied, so both are taken from that commit by git at build time. Release
+# 2.1's files are written and renamed as release 1.0's are, and release 2.2's
+# are made in a folder of the shell's own.
 RELEASE_2_2     := 7c0bfa6
 RELEASE21_DIR   := $(BUILD)/release_2.1
 RELEASE22_DIR   := $(BUILD)/release_2.2
@@ -50,26 +52,27 @@ release21_src:
 	       "stall tests need; fetch the whole history (git fetch --unshallow)"; exit 1; }
 	mkdir -p $(RELEASE21_DIR)/rtl $(RELEASE21_DIR)/model
 	for file in $(RELEASE2_FILES) model/pcc_model.py; do \
-	  git show $(RELEASE_2_2):$$file > $(RELEASE21_DIR)/$$file.new; \
-	  cmp -s $(RELEASE21_DIR)/$$file.new $(RELEASE21_DIR)/$$file && rm $(RELEASE21_DIR)/$$file.new \
-	    || mv $(RELEASE21_DIR)/$$file.new $(RELEASE21_DIR)/$$file; \
+	  git show $(RELEASE_2_2):$$file > $(RELEASE21_DIR)/$$file.$$$$; \
+	  cmp -s $(RELEASE21_DIR)/$$file.$$$$ $(RELEASE21_DIR)/$$file && rm $(RELEASE21_DIR)/$$file.$$$$ \
+	    || mv $(RELEASE21_DIR)/$$file.$$$$ $(RELEASE21_DIR)/$$file; \
 	done
 
 release22_src: release21_src
-	rm -rf $(RELEASE22_DIR)/new
-	mkdir -p $(RELEASE22_DIR)/new $(RELEASE22_DIR)/prefixed
-	cp -r $(RELEASE21_DIR)/rtl $(RELEASE21_DIR)/model $(RELEASE22_DIR)/new/
+	mkdir -p $(RELEASE22_DIR)/prefixed
+	scratch=$$(mktemp -d $(RELEASE22_DIR)/new.XXXXXX); \
+	trap "rm -rf $$scratch" EXIT; \
+	mkdir $$scratch/rtl $$scratch/model; \
+	for file in $(RELEASE2_FILES) model/pcc_model.py; do cp $(RELEASE21_DIR)/$$file $$scratch/$$file; done; \
 	for patch in eco/rtl.patch eco/model.patch; do \
-	  git show $(RELEASE_2_2):$$patch | patch --batch --forward --no-backup-if-mismatch -p1 -d $(RELEASE22_DIR)/new \
+	  git show $(RELEASE_2_2):$$patch | patch --batch --forward --no-backup-if-mismatch -p1 -d $$scratch \
 	    || { echo "$$patch of release 2.2 does not apply"; exit 1; }; \
-	done
-	$(PYTHON) scripts/prefix_modules.py --prefix release_ --out $(RELEASE22_DIR)/prefixed.new \
-	  $(addprefix $(RELEASE22_DIR)/new/,$(RELEASE2_FILES))
-	for file in $(RELEASE22_DIR)/prefixed.new/*.sv; do \
+	done; \
+	$(PYTHON) scripts/prefix_modules.py --prefix release_ --out $$scratch/prefixed \
+	  $(addprefix $$scratch/,$(RELEASE2_FILES)); \
+	for file in $$scratch/prefixed/*.sv; do \
 	  target=$(RELEASE22_DIR)/prefixed/$$(basename $$file); \
-	  cmp -s $$file $$target || cp $$file $$target; \
+	  cmp -s $$file $$target || mv $$file $$target; \
 	done
-	rm -rf $(RELEASE22_DIR)/prefixed.new
 
 # Marker and stall runs
 # The testbench holds every run. The sign-off configurations take twelve of
@@ -262,9 +265,9 @@ release30_src:
 	       "the proof against release 3.0 need; fetch the whole history (git fetch --unshallow)"; exit 1; }
 	mkdir -p $(RELEASE30_DIR)/rtl
 	for file in $(RELEASE30_FILES); do \
-	  git show $(RELEASE_3_0):$$file > $(RELEASE30_DIR)/$$file.new; \
-	  cmp -s $(RELEASE30_DIR)/$$file.new $(RELEASE30_DIR)/$$file && rm $(RELEASE30_DIR)/$$file.new \
-	    || mv $(RELEASE30_DIR)/$$file.new $(RELEASE30_DIR)/$$file; \
+	  git show $(RELEASE_3_0):$$file > $(RELEASE30_DIR)/$$file.$$$$; \
+	  cmp -s $(RELEASE30_DIR)/$$file.$$$$ $(RELEASE30_DIR)/$$file && rm $(RELEASE30_DIR)/$$file.$$$$ \
+	    || mv $(RELEASE30_DIR)/$$file.$$$$ $(RELEASE30_DIR)/$$file; \
 	done
 	$(PYTHON) scripts/prefix_modules.py --prefix release_ --out $(RELEASE30_DIR)/prefixed $(RELEASE30_RTL)
 
@@ -413,7 +416,7 @@ gate_checks_bad:
 # output (run mutants-1). tests/proofs/run_proof.sh builds each proof's copies
 # of rtl/ afresh and runs it in its own folder, and a time-out or an undecided
 # proof fails. Both targets stay out of CI and make signoff because
-# mutant17_gap takes about 13 minutes.
+# mutant17_gap takes 11 to 17 minutes (runs mutants-1 and ci-1).
 MUTANT_PROOF_DIR := $(BUILD)/mutant_proofs
 MUTANT_PROOFS    := mutant5_bank mutant17_bank mutant17_gap mutant17_remap mutant28_reorder mutant28_split \
 	mutant103_remap

@@ -3,6 +3,9 @@
 # Exit 0: proved. Exit 1: disproved (a counterexample or an unproven
 # equivalence). Exit 2: anything else, a time-out, crash or undecided run.
 # The time limit is 120 s unless the proof's entry below or -t gives another.
+# Each limit is about twice the proof's longest run or more, because the
+# solvers' time grows with the load of the machine (the gap proof took 771 s
+# in run mutants-1 and 1,003 s in run ci-1).
 set -uo pipefail
 
 usage() {
@@ -55,7 +58,7 @@ case $proof in
   mutant17_gap)
     copy pcc_gap.sv pcc_gap_cut.sv gap_cut.patch
     files="$proof.sv $proof.sby"
-    limit=${limit:-900} ;;
+    limit=${limit:-2100} ;;
   mutant17_remap)
     copy pcc_clock_gate.sv pcc_clock_gate.sv
     copy pcc_remap.sv pcc_remap.sv remap_checks.patch
