@@ -156,7 +156,7 @@ placed_equivalence: $(PLACED_EQUIVALENCE_RESULT)
 # router, and the pin shapes are then copied to drawing metal in the GDS.
 .PHONY: route final_picture
 
-BACKEND_HOOKS := flow/cts.tcl flow/clock_plan.tcl flow/post_cts.tcl flow/modes.tcl flow/layers.tcl flow/padding.tcl flow/post_detail_route.tcl flow/clock_trim.tcl flow/clock_trim_rules.tcl flow/timing_eco.tcl \
+BACKEND_HOOKS := flow/cts.tcl flow/clock_plan.tcl flow/post_cts.tcl flow/take_tap.tcl flow/modes.tcl flow/layers.tcl flow/padding.tcl flow/post_detail_route.tcl flow/clock_trim.tcl flow/clock_trim_rules.tcl flow/timing_eco.tcl \
 	flow/global_route.tcl flow/post_global_route.tcl flow/pre_detail_route.tcl flow/route_antennas.tcl
 BACKEND_INPUTS := $(BACKEND_HOOKS) flow/backend.mk tools/backend.mk tools/routed_repair.tcl constraints/shift.sdc \
 	flow/clock_insertion_release11.txt scripts/clock_report.tcl scripts/load_corner.tcl

@@ -232,6 +232,8 @@ while 1 {
   clock_cell_settle $driver $x $y
 }
 
+source $::env(BLOCK_ROOT)/flow/take_tap.tcl
+
 # Logic aside, and the places of the clock cells on record
 detailed_placement
 set tree_cells [clock_network_cells]

@@ -18,6 +18,7 @@ NUMBERED = re.compile(r"^(rebuffer|remap|hold|input|output|load_slew|max_cap|wir
 SCAN_ENABLE = re.compile(r"^scan_enable_\d+_\d+_buffer$")
 CLOCK_NAME = re.compile(r"^(clkbuf_|clock_root_delay)")
 SPARE = re.compile(r"^spare_")
+TAP = re.compile(r"^eco_tap_")
 
 
 class Failure(Exception):
@@ -368,7 +369,7 @@ def report(arguments):
             label = "clock gates"
         elif sequential:
             label = "flip-flops"
-        elif first == 0:
+        elif first == 0 or TAP.match(name):
             label = "logic"
         elif BUFFER.match(cell) and (name in clock_cells or CLOCK_NAME.match(name)):
             if name not in clock_cells:
