@@ -534,9 +534,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # Every chain ends on a flop with a reset that is no synchronizer's first
 # stage, so that its scan output is known after reset. A chain without one
 # swaps its last flop for the nearest such flop of a chain that has more.
+# The end flop is clocked from clk in functional operation too, because the
+# scan outputs are timed against core_clk there: a register port flop at a
+# chain end made scan_out a crossing from reg_clk.
 set ::scan_end_flops [dict create]
 foreach flop $flops {
-  if {[info exists with_reset($flop)] && $flop ni $last_excluded && ![dict exists $launch_flops $flop]} {
+  if {[info exists with_reset($flop)] && $flop ni $last_excluded && ![dict exists $launch_flops $flop]
+      && [scan_domain_of $flop] eq "port:clk"} {
     dict set ::scan_end_flops $flop 1
   }
 }
