@@ -42,7 +42,8 @@ $(STAMPS)/trial_route.stamp: $(sort $(TRIAL_SCRIPTS)) FORCE
 # A joined spare pin that a try finds shut in puts its spare on the list to
 # avoid, and the change is joined again with a twin of the spare where its
 # group has one; a pin that stays joined frees the held nets over it. A try
-# that leaves violations frees the held nets round them.
+# that leaves violations on joined spare pins avoids those spares in the
+# same way, once each. Violations elsewhere free the held nets round them.
 TRIAL_JOIN = TRIAL_REPEATER_SPAN=$(TRIAL_REPEATER_SPAN) TRIAL_WEST_GROUP=$(TRIAL_WEST_GROUP) \
 	$(FLOW_MAKE) FLOW_VARIANT=trial RUN_SCRIPT=$(CURDIR)/flow/trial.tcl RUN_LOG_NAME_STEM=6_0_trial run
 
@@ -53,6 +54,7 @@ $(TRIAL_RESULTS)/6_final.odb: $(STAMPS)/trial_route.stamp
 	cp $(TRIAL_BASE)/6_final.sdc $(TRIAL_RESULTS)/6_0_start.sdc
 	$(TRIAL_JOIN)
 	: > $(TRIAL_RESULTS)/6_0_trial_shut.txt
+	: > $(TRIAL_RESULTS)/6_0_trial_avoid.txt
 	faults=; for round in $$(seq $(TRIAL_ROUTE_TRIES)); do \
 	  $(PYTHON) scripts/eco_route_def.py hold --def $(TRIAL_RESULTS)/6_0_trial_connected.def --tech-lef $(TECH_LEF) \
 	    --nets $(TRIAL_RESULTS)/6_0_trial_nets.txt --cells $(TRIAL_RESULTS)/6_0_trial_shut.txt $$faults \
@@ -77,6 +79,18 @@ $(TRIAL_RESULTS)/6_final.odb: $(STAMPS)/trial_route.stamp
 	  left=$$(grep -c '^violation type' $$report || true); \
 	  echo "Trial route, try $$round: $$left violations, antenna check $$(cat $(TRIAL_REPORTS)/6_trial_antennas.txt)"; \
 	  [ "$$left" = 0 ] && break; \
+	  $(PYTHON) scripts/eco_route_def.py struck --faults $$report --pins $(TRIAL_RESULTS)/6_0_trial_pins.txt \
+	    --output $(TRIAL_RESULTS)/6_0_trial_struck.txt; \
+	  struck=$$(awk '{ sub("/[^/]*$$", "", $$5) } $$5 ~ /^spare_/ { print $$5 }' $(TRIAL_RESULTS)/6_0_trial_struck.txt \
+	    | sort -u | grep -vxF -f $(TRIAL_RESULTS)/6_0_trial_avoid.txt || true); \
+	  if [ -n "$$struck" ]; then \
+	    echo "$$struck" >> $(TRIAL_RESULTS)/6_0_trial_avoid.txt; \
+	    $(TRIAL_JOIN) > $(TRIAL_LOGS)/6_0_trial_join_$$round.log || exit 1; \
+	    awk 'NR == FNR { joined[$$5]; next } $$5 in joined' $(TRIAL_RESULTS)/6_0_trial_pins.txt \
+	      $(TRIAL_RESULTS)/6_0_trial_shut.txt > $(TRIAL_RESULTS)/6_0_trial_shut.new; \
+	    mv $(TRIAL_RESULTS)/6_0_trial_shut.new $(TRIAL_RESULTS)/6_0_trial_shut.txt; \
+	    echo "Trial route, try $$round: violations on the joined pins of" $$struck; continue; \
+	  fi; \
 	  cp $$report $(TRIAL_RESULTS)/6_0_trial_faults_$$round.rpt; \
 	  faults="$$faults --faults $(TRIAL_RESULTS)/6_0_trial_faults_$$round.rpt"; \
 	done; [ "$$left" = 0 ]

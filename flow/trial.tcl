@@ -213,9 +213,10 @@ proc take_spare {group cell} {
 }
 
 # Output queue taps
-# The take signal is out_valid and out_ready. Its inverse is the nand2 among
-# the loads of out_ready's port buffer whose other input is out_valid's
-# register output behind buffers and an even number of inverters.
+# The take signal is out_valid and out_ready. Its gates are the nand2 and
+# and2 cells among the loads of out_ready's port buffer whose other input is
+# out_valid's register output behind buffers and an even number of
+# inverters. Repair may have cloned the synthesized gate.
 set valid_register [find_inst {u_remap.out_valid$_DFF_P_}]
 set out_valid [pin_net $valid_register Q]
 
@@ -225,9 +226,10 @@ if {[llength $port_loads] != 1 || ![is_buffer [[lindex $port_loads 0] getInst]]}
   fail "out_ready does not drive one port buffer"
 }
 set port_buffer_net [output_net [[lindex $port_loads 0] getInst]]
+set take_gates {}
 foreach iterm [loads $port_buffer_net] {
   set inst [$iterm getInst]
-  if {![string match nand2_* [cell_of $inst]]} {
+  if {![regexp {^(nand2|and2)_} [cell_of $inst]]} {
     continue
   }
   foreach net [input_nets $inst] {
@@ -236,29 +238,17 @@ foreach iterm [loads $port_buffer_net] {
     }
     foreach entry [through_repeaters $net] {
       lassign $entry behind inverted
-      if {$behind eq $out_valid && $inverted % 2 == 0} {
-        set take_gate $inst
+      if {$behind eq $out_valid && $inverted % 2 == 0 && $inst ni $take_gates} {
+        lappend take_gates $inst
       }
     }
   }
 }
-if {![info exists take_gate]} {
-  fail "no nand2 of out_ready's port buffer and a buffered out_valid"
+if {$take_gates eq {}} {
+  fail "no nand2 or and2 of out_ready's port buffer and a buffered out_valid"
 }
-set take_n [output_net $take_gate]
-note "take signal, inverse: [describe $take_n]"
-
-set takes {}
-foreach iterm [loads $take_n] {
-  if {[is_inverter [$iterm getInst]]} {
-    lappend takes [output_net [$iterm getInst]]
-  }
-}
-if {$takes eq {}} {
-  fail "the take gate drives no inverter"
-}
-foreach take $takes {
-  note "take signal (out_valid and out_ready): [describe $take]"
+foreach gate $take_gates {
+  note "take gate: [describe [output_net $gate]]"
 }
 
 set read_register [find_inst {u_regs.read_data\[14\]$_DFFE_PP_}]
@@ -273,6 +263,38 @@ if {$::env(TRIAL_WEST_GROUP) ne ""} {
 }
 note "east group spare_$east_group at [um [group_place $east_group]], [expr {[distance [center $valid_register] [group_place $east_group]] / 1000.0}] um from out_valid's register"
 note "west group spare_$west_group at [um [group_place $west_group]], [expr {[distance [center $read_register] [group_place $west_group]] / 1000.0}] um from read_data\[14\]'s register"
+
+# The base's tap of the take signal beside the east group
+# (flow/take_tap.tcl), in place of a copy that repair may or may not leave
+# there. Its sense is taken from the path back to a take gate.
+set take_tap [$block findInst eco_tap_take]
+if {$take_tap eq "NULL"} {
+  fail "the base has no tap of the take signal, eco_tap_take"
+}
+if {![is_buffer $take_tap] && ![is_inverter $take_tap]} {
+  fail "the take tap eco_tap_take is a [cell_of $take_tap], not a buffer or an inverter"
+}
+set tap_input [lindex [input_nets $take_tap] 0]
+if {$tap_input eq ""} {
+  fail "the take tap eco_tap_take has no input net"
+}
+foreach entry [through_repeaters $tap_input] {
+  lassign $entry behind inverted
+  set drive [driver $behind]
+  if {$drive ne "NULL" && [$drive getInst] in $take_gates} {
+    set gate_inverts [string match nand2_* [cell_of [$drive getInst]]]
+    set take_sense [expr {($gate_inverts + $inverted + [is_inverter $take_tap]) % 2}]
+  }
+}
+if {![info exists take_sense]} {
+  fail "the take tap eco_tap_take ([cell_of $take_tap]) is not behind a gate of out_valid and out_ready: [describe $tap_input]"
+}
+set tap_distance [distance [center $take_tap] [group_place $east_group]]
+if {$tap_distance > 100000} {
+  fail "the take tap eco_tap_take is [expr {$tap_distance / 1000.0}] um from spare_$east_group"
+}
+note "take tap eco_tap_take ([cell_of $take_tap]) at [um [center $take_tap]], [expr {$tap_distance / 1000.0}] um from\
+  spare_$east_group, [expr {$take_sense ? "inverse of the take signal" : "the take signal"}], on [describe $tap_input]"
 
 # Extracted wires, for the slack of the candidate taps
 foreach corner $::env(CORNERS) {
@@ -338,88 +360,36 @@ if {[distance [center $valid_register] [group_place $east_group]] > 60000} {
   lappend valid_taps [list $out_valid 0 [setup_slack $out_valid]]
 }
 
-# A copy of the take signal off its critical path, in the sense of the
-# out_valid tap, so that the xor of the two is the stall condition: copies
-# behind the take signal through buffers and inverters within reach of the
-# east group, never the take signal itself, which leads the out_ready
-# group's worst path. The pair of taps with the most setup slack on the
-# extracted wires, the lesser of the two, is kept.
-set take_copies {}
-foreach take $takes {
-  foreach entry [copies $take 0 4] {
-    lassign $entry copy inverted
-    if {$inverted == 0 || ![near_east $copy]} {
-      continue
-    }
-    set slack [setup_slack $copy]
-    note "take signal copy [describe $copy], [expr {$inverted % 2 ? "inverted" : "in sense"}]: setup slack $slack ns"
-    lappend take_copies [list $copy [expr {$inverted % 2}] $slack]
-  }
-}
-set ::trial_same_sense 0
+# The out_valid tap in the sense of the take tap with the most setup slack
+# on the extracted wires, so that the xor of the two is the stall condition.
+# Where no tap has that sense, one in the other sense is taken (the xor then
+# gives the inverse of the stall condition), since the trial measures the
+# routing.
+set same_sense {}
 foreach valid $valid_taps {
-  foreach take $take_copies {
-    if {[lindex $valid 1] == [lindex $take 1]} {
-      set ::trial_same_sense 1
-    }
+  if {[lindex $valid 1] == $take_sense} {
+    lappend same_sense $valid
   }
 }
-
-# The trial measures the routing, so where no pair in the same sense lies
-# by the group, a pair in opposite senses is taken as well (the xor then
-# gives the inverse of the stall condition).
+if {$same_sense eq {}} {
+  note "no out_valid tap in the sense of the take tap: the xor gives the inverse of the stall condition"
+  set same_sense $valid_taps
+}
 set best -1e18
-foreach valid $valid_taps {
-  lassign $valid valid_copy sense valid_slack
-  foreach take $take_copies {
-    lassign $take copy take_sense take_slack
-    if {$take_sense != $sense && [llength $take_copies] > 0 && $::trial_same_sense} {
-      continue
-    }
-    set slack [expr {min($valid_slack, $take_slack)}]
-    if {$slack > $best} {
-      set best $slack
-      set out_valid $valid_copy
-      set valid_sense $sense
-      set take_copy $copy
-    }
+foreach valid $same_sense {
+  lassign $valid valid_copy sense slack
+  if {$slack > $best} {
+    set best $slack
+    set out_valid $valid_copy
+    set valid_sense $sense
   }
-}
-# Where repair left the take signal no copy by the group, the take signal
-# itself is tapped, which loads the out_ready group's worst path; the report
-# gives setup before and after.
-if {![info exists take_copy]} {
-  foreach take $takes {
-    if {![near_east $take]} {
-      continue
-    }
-    # The strongest out_valid copy carries the new branch, in either sense.
-    set strongest -1
-    foreach valid $valid_taps {
-      lassign $valid valid_copy sense valid_slack
-      regexp {_(\d+)$} [cell_of [[driver $valid_copy] getInst]] -> size
-      if {$size > $strongest} {
-        set strongest $size
-        set out_valid $valid_copy
-        set valid_sense $sense
-        set take_copy $take
-      }
-    }
-  }
-  if {[info exists take_copy]} {
-    note "no copy of the take signal by spare_$east_group: the take signal itself is tapped"
-  }
-}
-if {![info exists take_copy]} {
-  fail "no copy of the take signal by the east group in the sense of an out_valid tap"
 }
 note "tap out_valid[expr {$valid_sense ? " (inverted)" : ""}]: [describe $out_valid]"
-note "tap a copy of the take signal[expr {$valid_sense ? " (inverted)" : ""}]: [describe $take_copy]"
 
 # Register file taps
 # The STATUS read select is the partner of COEF_ALIGN (flags[5]) in the AND
 # term that joins it into bit 13 of the read data, in the gate at the
-# register or one gate behind it.
+# register or in a nand2 or and2 up to two gates behind it.
 set read_next [pin_net $read_register D]
 note "read data bit 14 next value (cut and joined again): [describe $read_next]"
 
@@ -427,11 +397,19 @@ set flag_register [find_inst {u_regs.flags\[5\]$_DFF_P_}]
 set flag_q [pin_net $flag_register Q]
 set bit13_gate [[driver [pin_net [find_inst {u_regs.read_data\[13\]$_DFFE_PP_}] D]] getInst]
 set term_gates [list $bit13_gate]
-foreach net [input_nets $bit13_gate] {
-  set drive [driver $net]
-  if {$drive ne "NULL" && [regexp {^(nand2|and2)_} [cell_of [$drive getInst]]]} {
-    lappend term_gates [$drive getInst]
+set front [list $bit13_gate]
+for {set level 0} {$level < 2} {incr level} {
+  set next {}
+  foreach gate $front {
+    foreach net [input_nets $gate] {
+      set drive [driver $net]
+      if {$drive ne "NULL" && [regexp {^(nand2|and2)_} [cell_of [$drive getInst]]]} {
+        lappend next [$drive getInst]
+      }
+    }
   }
+  lappend term_gates {*}$next
+  set front $next
 }
 foreach gate $term_gates {
   foreach {first second} {A B B A A1 A2 A2 A1 B1 B2 B2 B1} {
@@ -463,26 +441,46 @@ proc fanin {net depth} {
 }
 
 # The STATUS write decode is the one gate output common to the clear terms
-# of the flags (five of six share it at most three gates from their
-# register). Buffers and inverters are left out, since the reset tree reaches
-# every flag too. The trial's clear takes it high for a write.
-set counts {}
-for {set bit 0} {$bit < 6} {incr bit} {
-  foreach net [lsort -unique [fanin [pin_net [find_inst "u_regs.flags\\\[$bit\\\]\$_DFF_P_"] D] 3]] {
-    set drive [driver $net]
-    if {$drive ne "NULL" && ![is_buffer [$drive getInst]] && ![is_inverter [$drive getInst]]
-        && ![string match *df* [cell_of [$drive getInst]]]} {
-      dict incr counts $net
+# of the flags (five or six of six share it at most three gates from their
+# register, or four where none does at three). Buffers and inverters are
+# left out, since the reset tree reaches every flag too. The trial's clear
+# takes it high for a write: an AND is tapped, and an OR or NAND, low for a
+# write, is tapped at its one inverter.
+foreach depth {3 4} {
+  set counts {}
+  for {set bit 0} {$bit < 6} {incr bit} {
+    foreach net [lsort -unique [fanin [pin_net [find_inst "u_regs.flags\\\[$bit\\\]\$_DFF_P_"] D] $depth]] {
+      set drive [driver $net]
+      if {$drive ne "NULL" && ![is_buffer [$drive getInst]] && ![is_inverter [$drive getInst]]
+          && ![string match *df* [cell_of [$drive getInst]]]} {
+        dict incr counts $net
+      }
     }
   }
+  set common [dict keys [dict filter $counts value {[5-6]}]]
+  if {$common ne {}} {
+    break
+  }
 }
-set common [dict keys [dict filter $counts value {[5-6]}]]
 if {[llength $common] != 1} {
   fail "the flags' clear terms share [llength $common] gate outputs ([lmap net $common {describe $net}]), expected one"
 }
 set status_write [lindex $common 0]
-if {![regexp {^and} [cell_of [[driver $status_write] getInst]]]} {
-  fail "the STATUS write decode [describe $status_write] is not an AND, high for a write"
+set decode_cell [cell_of [[driver $status_write] getInst]]
+if {[regexp {^(or|nand)} $decode_cell]} {
+  note "STATUS write decode (low for a write), $depth gates deep: [describe $status_write]"
+  set inverted {}
+  foreach iterm [loads $status_write] {
+    if {[is_inverter [$iterm getInst]]} {
+      lappend inverted [output_net [$iterm getInst]]
+    }
+  }
+  if {[llength $inverted] != 1} {
+    fail "the STATUS write decode [describe $status_write] drives [llength $inverted] inverters, expected one"
+  }
+  set status_write [lindex $inverted 0]
+} elseif {![regexp {^and} $decode_cell]} {
+  fail "the STATUS write decode [describe $status_write] is not an AND, high for a write, nor an OR or NAND"
 }
 note "tap the STATUS write decode (high for a write): [describe $status_write]"
 
@@ -588,6 +586,8 @@ proc join_pin {inst pin net} {
 set stall_gate [take_spare $east_group xor2_2]
 set stall_register [take_spare $east_group sdfxtp_1]
 note "stall condition in group spare_$east_group"
+set take_copy [new_net trial_take]
+join_pin $take_tap [expr {[is_inverter $take_tap] ? "Y" : "X"}] $take_copy
 join_pin $stall_gate A $out_valid
 join_pin $stall_gate B $take_copy
 join_pin $stall_gate X [new_net trial_stall_set]
@@ -606,12 +606,27 @@ set start [group_place $east_group]
 set end [group_place $flag_group]
 set length [distance $start $end]
 set count [expr {int(ceil(double($length) / $span)) - 1}]
+# A group whose buf_4 are all on the list to avoid is left out.
+proc repeater_free {group} {
+  global groups avoid
+  foreach entry [dict get $groups $group] {
+    lassign $entry kind inst
+    if {$kind eq "buf_4" && [$inst getName] ni $avoid} {
+      return 1
+    }
+  }
+  return 0
+}
 set candidates {}
 foreach group [dict keys $groups] {
   set x [lindex [group_place $group] 0]
   if {[regexp {_[12]$} $group] && $group ni [list $east_group $flag_group $decode_group]
       && $x < [lindex $start 0] && $x > [lindex $end 0]} {
-    lappend candidates [list $x $group]
+    if {[repeater_free $group]} {
+      lappend candidates [list $x $group]
+    } else {
+      note "spare_$group left out of the chain: its buf_4 are shut in"
+    }
   }
 }
 set nodes [list $east_group {*}[lmap entry [lsort -real -decreasing -index 0 $candidates] {lindex $entry 1}] $flag_group]
@@ -757,10 +772,10 @@ foreach inst $used {
 }
 close $handle
 
-# Pins of the used spares that the route joins, for the held nets whose met1
-# would shut them in
+# Pins of the used spares and of the take tap that the route joins, for the
+# held nets whose met1 would shut them in
 set handle [open $::env(RESULTS_DIR)/6_0_trial_pins.txt w]
-foreach inst $used {
+foreach inst [linsert $used end $take_tap] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getName] in $rerouted && [$net getSigType] ni {POWER GROUND}} {

@@ -5,6 +5,7 @@ hold: every signal net that is not to be routed again goes to SPECIALNETS with
 its wires as special wiring, which the router keeps and routes around. A net
 with wire over a new cell is routed again, since it shuts in the cell's pins,
 but for a clock net, whose wires set the tree's delays.
+struck: the joined pins that the violations of a route touch.
 splice: the routed scratch DEF gets the held nets and the pins back as they
 were, so that their entries are the start layout's own text.
 """
@@ -198,18 +199,19 @@ def statement_boxes(special):
 
 
 def read_faults(path, units):
-    """Boxes of the violations in a router report, in database units, and the
-    nets that each names as its sources."""
-    boxes = []
+    """Each violation in a router report: its box in database units and the
+    nets that it names as its sources."""
+    violations = []
     names = set()
     for line in open(path):
-        match = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", line)
-        if match:
-            boxes.append(tuple(int(round(float(value) * units)) for value in match.groups()))
         match = re.search(r"srcs: (.*)", line)
         if match:
-            names.update(re.findall(r"net:(\S+)", match.group(1)))
-    return boxes, names
+            names = set(re.findall(r"net:(\S+)", match.group(1)))
+        match = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", line)
+        if match:
+            violations.append((tuple(int(round(float(value) * units)) for value in match.groups()), names))
+            names = set()
+    return violations
 
 
 def unrouted(entry):
@@ -233,17 +235,20 @@ def hold(arguments):
             cells.append((tuple(int(value) for value in words[:4]),
                           set(words[5].split(",")) if len(words) > 5 else layers))
     margin = arguments.margin
+    # A violation that names a held net frees that net alone. One that names
+    # only routed nets, or a held clock net, which stays held, frees the held
+    # nets round it.
+    held_names = {entry_name(entry) for entry in sections(text)[1]} - routed
+    clock_names = {entry_name(entry) for entry in sections(text)[1] if "+ USE CLOCK" in entry}
     faults = []
     fault_nets = set()
     for path in arguments.faults:
-        boxes, names = read_faults(path, arguments.units)
-        faults += boxes
-        fault_nets |= names
-    # A violation that names a held net frees that net alone; one that names
-    # only routed nets frees the held nets round it.
-    held_names = {entry_name(entry) for entry in sections(text)[1]} - routed
-    if fault_nets & held_names:
-        faults = []
+        for box, names in read_faults(path, arguments.units):
+            freed = (names & held_names) - clock_names
+            if freed:
+                fault_nets |= freed
+            else:
+                faults.append(box)
     rules = read_rules(text)
     before, entries, after = sections(text)
     kept = []
@@ -327,6 +332,25 @@ def splice(arguments):
     print("restored %d held nets beside %d routed" % (len(restored), len(routed_entries)))
 
 
+def struck(arguments):
+    """Joined pins that a violation of the route touches, in the lines of the
+    pins file."""
+    violations = []
+    for path in arguments.faults:
+        violations += read_faults(path, arguments.units)
+    lines = []
+    for line in open(arguments.pins):
+        words = line.split()
+        if not words:
+            continue
+        x1, y1, x2, y2 = (int(value) for value in words[:4])
+        if any(x1 <= fx2 and fx1 <= x2 and y1 <= fy2 and fy1 <= y2 for (fx1, fy1, fx2, fy2), _ in violations):
+            lines.append(line.rstrip("\n"))
+    with open(arguments.output, "w") as handle:
+        handle.write("".join(line + "\n" for line in lines))
+    print("%d joined pins touched by %d violations" % (len(lines), len(violations)))
+
+
 def clock_boxes(arguments):
     """Boxes of clock wires on the given layers, for placement blockages that
     keep new cells from under them."""
@@ -362,6 +386,11 @@ def main():
     command.add_argument("--fault-margin", type=int, default=2000, help="reach round a violation, database units")
     command.add_argument("--units", type=int, default=1000, help="database units a micron")
     command.add_argument("--output", required=True)
+    command = commands.add_parser("struck")
+    command.add_argument("--faults", action="append", required=True, help="router report of violations")
+    command.add_argument("--pins", required=True, help="joined pins: x1 y1 x2 y2 instance/pin cell orientation")
+    command.add_argument("--units", type=int, default=1000, help="database units a micron")
+    command.add_argument("--output", required=True)
     command = commands.add_parser("clock-boxes")
     command.add_argument("--def", dest="def_file", required=True)
     command.add_argument("--tech-lef", required=True)
@@ -374,6 +403,8 @@ def main():
     arguments = parser.parse_args()
     if arguments.command == "hold":
         hold(arguments)
+    elif arguments.command == "struck":
+        struck(arguments)
     elif arguments.command == "clock-boxes":
         clock_boxes(arguments)
     else:
