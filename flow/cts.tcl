@@ -75,6 +75,24 @@ foreach inst $clock_cells {
 }
 puts "Clock gates of $sram_gates SRAMs sized to $::env(SRAM_CLOCK_GATE)"
 
+# Input queue gates at full strength
+# The pixel and coefficient entries' registers stand over the band's west
+# end, and their subtrees were among the latest branches of the tree, 1.06
+# to 1.66 ns from gate to registers at ss. Started at full strength and
+# marked, so that the builder keeps the size, they gave release 3.2's layout
+# a tree inside the insertion window. The builder's insertion does not follow
+# such a change in any foreseeable way: with the lane gates sized as well it
+# came out 10.3% late (run tree-1).
+set queue_gates 0
+foreach inst $clock_cells {
+  if {[string match *__sdlclkp_* [[$inst getMaster] getName]] && [string match u_input.* [$inst getName]]} {
+    $inst swapMaster $sram_gate
+    $inst setDoNotTouch 1
+    incr queue_gates
+  }
+}
+puts "Clock gates of $queue_gates input queue entries sized to $::env(SRAM_CLOCK_GATE)"
+
 # Places
 # A memory's gate stands at the band edge above the clock pin that lies
 # farthest from the band, which is clk1 at the core edge. Its other pin is
