@@ -211,9 +211,13 @@ proc clock_trim_remove {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm X] getNet]
   foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
+    set load [$iterm getInst]
+    if {$load ne $inst} {
+      set marked [$load isDoNotTouch]
+      $load setDoNotTouch 0
       $iterm disconnect
       $iterm connect $input
+      $load setDoNotTouch $marked
     }
   }
   odb::dbInst_destroy $inst
