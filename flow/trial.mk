@@ -39,6 +39,8 @@ $(STAMPS)/trial_route.stamp: $(sort $(TRIAL_SCRIPTS)) FORCE
 
 # Joins and held route
 # Each try holds every net but the new and changed ones as special wiring.
+# Violations left after the last try are a miss of the trial, which the
+# report gives, and the layout is finished with them.
 # A joined spare pin that a try finds shut in puts its spare on the list to
 # avoid, and the change is joined again with a twin of the spare where its
 # group has one; a pin that stays joined frees the held nets over it. A try
@@ -93,7 +95,7 @@ $(TRIAL_RESULTS)/6_final.odb: $(STAMPS)/trial_route.stamp
 	  fi; \
 	  cp $$report $(TRIAL_RESULTS)/6_0_trial_faults_$$round.rpt; \
 	  faults="$$faults --faults $(TRIAL_RESULTS)/6_0_trial_faults_$$round.rpt"; \
-	done; [ "$$left" = 0 ]
+	done; echo "$$left" > $(TRIAL_RESULTS)/6_0_trial_left.txt; [ "$$left" != access ]
 	grep -qx pass $(TRIAL_REPORTS)/6_trial_antennas.txt \
 	  || { echo "Trial: antenna violations on the new routes"; exit 1; }
 	$(PYTHON) scripts/eco_route_def.py splice --start $(TRIAL_RESULTS)/6_0_trial_connected.def \
@@ -113,6 +115,8 @@ $(TRIAL_REPORTS)/trial_measures.txt: $(TRIAL_RESULTS)/6_final.odb scripts/trial_
 		scripts/load_corner.tcl
 	$(PYTHON) scripts/trial_report.py nets --base $(TRIAL_BASE)/6_final.def --trial $(TRIAL_RESULTS)/6_final.def \
 	  --output $(TRIAL_REPORTS)/trial_nets.txt
+	if [ "$$(cat $(TRIAL_RESULTS)/6_0_trial_left.txt)" != 0 ]; then \
+	  echo "# not measured: violations left in the trial's route" > $@; exit 0; fi; \
 	TRIAL_NETS=$(CURDIR)/$(TRIAL_REPORTS)/trial_nets.txt TRIAL_MEASURES=$(CURDIR)/$@ \
 	  MODE=func CORNER=slow SPEF=$(CURDIR)/$(TRIAL_REPORTS)/trial.slow.spef \
 	  $(LAYOUT_ENV) LAYOUT_DB=$(TRIAL_RESULTS)/6_final.odb $(LAYOUT_SCRIPT) scripts/trial_report.tcl \
@@ -120,7 +124,7 @@ $(TRIAL_REPORTS)/trial_measures.txt: $(TRIAL_RESULTS)/6_final.odb scripts/trial_
 	rm -f $(TRIAL_REPORTS)/trial.slow.spef
 
 TRIAL_CHECK = $(PYTHON) scripts/trial_report.py check --nets $(TRIAL_REPORTS)/trial_nets.txt \
-	--measures $(TRIAL_REPORTS)/trial_measures.txt
+	--measures $(TRIAL_REPORTS)/trial_measures.txt --left $(TRIAL_RESULTS)/6_0_trial_left.txt
 
 trial_report: $(TRIAL_REPORTS)/trial_measures.txt
 	$(TRIAL_CHECK) --max-nets $(TRIAL_MAX_NETS) --max-slew $(TRIAL_MAX_SLEW) --pending signoff/pending \

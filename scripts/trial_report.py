@@ -108,6 +108,13 @@ def check(arguments):
         raise SystemExit("give --limits or both --max-nets and --max-slew")
 
     kinds = dict(read_table(arguments.nets, 2))
+    if not kinds:
+        raise SystemExit("%s: no nets" % arguments.nets)
+    left = open(arguments.left).read().split()
+    if len(left) != 1 or not left[0].isdigit():
+        raise SystemExit("%s holds no count of the violations left" % arguments.left)
+    if int(left[0]) > 0:
+        return unrouted(arguments, limits, kinds, int(left[0]))
     measures = {}
     for name, driver, pins, span, length, slew, worst_pin in read_table(arguments.measures, 7):
         try:
@@ -163,6 +170,7 @@ def check(arguments):
     count = len(kinds)
     if count > limits["nets"]:
         failures.insert(0, "FAIL nets: %d routed, limit %d" % (count, limits["nets"]))
+
     worst_name = max(measures, key=lambda name: measures[name][4])
     summary = [
         "",
@@ -192,6 +200,29 @@ def check(arguments):
     return 0
 
 
+def unrouted(arguments, limits, kinds, left):
+    """A trial whose last try left violations: its nets, and no measures,
+    since extraction refuses a layout with shorts."""
+    count = len(kinds)
+    text = ("Trial route: %d nets routed (%d new, %d changed), limit %d\n"
+            "Not measured: the trial's route keeps %d violations after its last try, and extraction "
+            "refuses a layout with shorts, so slews and detours are not given\n"
+            % (count, sum(kind == "new" for kind in kinds.values()), sum(kind == "changed" for kind in kinds.values()),
+               limits["nets"], left))
+    with open(arguments.output, "w") as handle:
+        handle.write(text)
+    print(text)
+    failures = ["FAIL route: %d violations left after the last try" % left]
+    if count > limits["nets"]:
+        failures.append("FAIL nets: %d routed, limit %d" % (count, limits["nets"]))
+    for failure in failures:
+        print(failure)
+    if PENDING_KEY in pending_keys(arguments.pending):
+        print("OPEN %s: the miss above stands in %s" % (PENDING_KEY, arguments.pending))
+        return 0
+    return 1
+
+
 def pending_keys(path):
     """The project's own keys (no colon) of a pending list."""
     if not path:
@@ -217,6 +248,7 @@ def main():
     command.add_argument("--max-nets", type=int)
     command.add_argument("--max-slew", type=float)
     command.add_argument("--limits", help="file of limits, 'nets N' and 'slew_ns S' a line")
+    command.add_argument("--left", required=True, help="violations that the trial's last try left, a count")
     command.add_argument("--pending", help="pending list; a miss under its key trial_route is reported as open")
     command.add_argument("--output", required=True)
     arguments = parser.parse_args()
