@@ -63,6 +63,11 @@ export HOLD_SLACK_MARGIN  = 0.1
 # budget: with the margin there the whole layout changed and the tree's
 # routed insertion moved with it (run base3-3).
 export ECO_COEF_INPUT_MARGIN = 1.1
+# out_ready likewise. Its worst path runs 2 mm from the east edge to the
+# input queue's pending flags, and release 3.2's first layout kept +0.144 ns
+# at 90 MHz on the sign-off's extraction against release 2.1's +0.474 (run
+# release-3.2).
+export ECO_OUT_READY_MARGIN = 0.5
 # Hold margin of the timing ECO, which repairs on extracted wires
 export ECO_HOLD_SLACK_MARGIN = 0.02
 export TNS_END_PERCENT    = 100

@@ -26,6 +26,19 @@ if {[info exists ::coef_input_margin] && $::coef_input_margin != 0} {
   puts "Repair: coefficient inputs at $coef_delay ns, the constraints' $coef_budget plus $::coef_input_margin"
 }
 
+# out_ready likewise, by ::out_ready_margin ns
+if {[info exists ::out_ready_margin] && $::out_ready_margin != 0} {
+  set sdc_file [open $::env(FUNC_SDC_FILE)]
+  set sdc_text [read $sdc_file]
+  close $sdc_file
+  if {![regexp -line {^set_input_delay \{\*\}\$core -max ([0-9.]+) \[get_ports out_ready\]$} $sdc_text -> ready_budget]} {
+    error "modes: no maximum input delay of out_ready in $::env(FUNC_SDC_FILE)"
+  }
+  set ready_delay [expr {$ready_budget + $::out_ready_margin}]
+  set_input_delay {*}[at_mean_arrival core_clk] -max $ready_delay [get_ports out_ready]
+  puts "Repair: out_ready at $ready_delay ns, the constraints' $ready_budget plus $::out_ready_margin"
+}
+
 set_mode shift
 foreach corner $::env(CORNERS) {
   define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)

@@ -20,6 +20,7 @@ proc eco_extract {} {
 
 eco_extract
 set ::coef_input_margin $::env(ECO_COEF_INPUT_MARGIN)
+set ::out_ready_margin $::env(ECO_OUT_READY_MARGIN)
 source $::env(BLOCK_ROOT)/flow/modes.tcl
 source $::env(BLOCK_ROOT)/flow/layers.tcl
 source $::env(BLOCK_ROOT)/flow/padding.tcl
