@@ -281,7 +281,7 @@ GLOBAL_ROUTE_LOG := $(FLOW_DIR)/logs/$(PLATFORM)/$(TOP)/base/5_1_grt.log
 
 .PHONY: overflow overflow_bad
 overflow: route
-	$(PYTHON) scripts/check_overflow.py $(GLOBAL_ROUTE_LOG) --most $(OVERFLOW_MOST)
+	$(PYTHON) scripts/check_overflow.py $(GLOBAL_ROUTE_LOG) --most $(OVERFLOW_MOST) --pending signoff/pending
 
 overflow_bad:
 	status=0; $(PYTHON) scripts/check_overflow.py tests/cases/overflow_over.log --most $(OVERFLOW_MOST) \

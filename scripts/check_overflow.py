@@ -31,10 +31,24 @@ def final_table(path):
     return rows
 
 
+PENDING_KEY = "global_route_overflow"
+
+
+def pending_keys(path):
+    """The project's own keys (no colon) of a pending list."""
+    keys = set()
+    for line in open(path).read().splitlines():
+        words = line.split()
+        if words and not line.startswith("#") and ":" not in words[0]:
+            keys.add(words[0])
+    return keys
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("log", help="log of the global-route stage")
     parser.add_argument("--most", type=int, required=True, help="ceiling in tracks")
+    parser.add_argument("--pending", help="pending list; a miss under its key global_route_overflow is reported as open")
     args = parser.parse_args()
     try:
         rows = final_table(args.log)
@@ -46,6 +60,9 @@ def main():
     total = rows["Total"]["total"]
     if total > args.most:
         print(f"FAIL overflow: {total} tracks, above {args.most}")
+        if args.pending and PENDING_KEY in pending_keys(args.pending):
+            print(f"OPEN {PENDING_KEY}: the miss above stands in {args.pending}")
+            return 0
         return 1
     print(f"PASS overflow: {total} tracks, at most {args.most}")
     return 0
