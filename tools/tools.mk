@@ -7,9 +7,11 @@ EQCHECK  ?= eqcheck
 OPENROAD ?= openroad
 
 # Threads are pinned to their own cores, because other jobs run on the machine.
+# The layout tool's results follow its thread count, so release 3.2's layout
+# is rebuilt only with the eight threads it was made with.
 SYNTH_THREADS ?= 4
 SYNTH_CPUS    ?= 3-6
-FLOW_CORES    ?= 6
+FLOW_CORES    ?= 8
 FLOW_CPUS     ?= 7-14
 
 # Synthesis
