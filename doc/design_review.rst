@@ -858,3 +858,76 @@ records and the sign-off command's help.
      - run area-1 (``make area_report``, in ``make signoff``); release 3.1
        keeps release 3.0's RTL and layout, so neither a lockstep nor a
        proof against release 3.0 applies
+
+Release 3.2 review
+------------------
+
+The plan of release 3.2, a clock tree set to its insertion and the register
+check closed at its cause, was worked through the trim at each corner, the
+trim's elements and their steps after routing, the three-netlist test,
+shift mode and the fallback rule, against release 3.1's documents, flow
+scripts, configurations, run records and the sign-off command's help.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - test or run that covers it
+   * - R32-1
+     - serious
+     - The trim aimed at the window's middle at ss, but a tree's tt and ff
+       figures sit up to 2 points from its ss figure (release 3.0's
+       ``reg_clk``: -0.83, -2.81, -1.73%), so a step inside at ss can land
+       outside at tt.
+     - The trim times the block at ss, tt and ff, aims at the middle of the
+       three windows' overlap, keeps only a step of at most a third of it,
+       and times the three corners again on the routed wires of a kept
+       cell, stopping the flow on a corner outside or a step over its bound.
+     - ``make clock_trim_bad``: a case inside at ss and outside at tt, and a
+       step over its bound, each fail, and two cases within pass; on
+       release 3.2's layout the trim timed all three corners and kept no
+       cell (run tree-1)
+   * - R32-2
+     - serious
+     - No element of the flow meets the step bound: the smallest root cell
+       adds 0.198 ns, a mux or port buffer size 0.14 to 0.25 ns, and the
+       leaves about 0.01 ns in all.
+     - Not met. A ladder of cells on the trunk adds at least one cell delay
+       of about 0.2 ns at its smallest setting, so it needs a tree that lands
+       below the window, and three designed trees did not (see R32-3).
+       ``reg_clk``'s miss stands in signoff/pending under
+       ``clock_insertion_reg_clk``.
+     - run tree-1: the trim's candidates and their steps; the pending row
+   * - R32-3
+     - minor
+     - The trim's range must reach from the earliest untrimmed tree to the
+       overlap's middle, plus one step.
+     - Not met, since no tree lands below the window. The floorplan's gated
+       registers at the band's east end put the shortest tree at about
+       3.3 ns at ss, and designed tops came at 3.99 to 4.59 ns before
+       routing.
+     - run tree-1: three designed trees, the builder's trees and the floor
+   * - R32-4
+     - minor
+     - The third netlist of the robustness test is the latest-landing of
+       regcheck-1's declarations other than release 3.2's.
+     - Release 3.2 takes declaration 1 (packed within a slot), so the third
+       netlist is declaration 3, the flat ``map_chip [8]``. Release 3.2's
+       flow on release 3.0's, release 3.2's and that netlist put
+       ``core_clk`` at +2.91%, -0.96% and +8.38% at ss and ``reg_clk`` at
+       -5.13%, -6.65% and +11.91%, so on no netlist are both clocks inside
+       and the flow is not robust.
+     - run tree-1: the three netlists at ss, tt and ff
+   * - R32-5
+     - minor
+     - The only fine ``reg_clk`` steps sit behind the test clock mux, through
+       which the register port hangs from ``core_clk`` in shift mode.
+     - No trim cell is kept on release 3.2's layout, so no clock cell
+       changes behind the mux or on ``core_clk`` after the tree. Setup and
+       hold in both modes are the sign-off's, on the final wires at ss and
+       ff.
+     - run release-3.2: the sign-off's timing in both modes

@@ -10,18 +10,19 @@ come in on the north edge. These notes give what the chip team needs to place
 and connect the block. Ports and registers are specified in the interface
 specification.
 
-The notes describe release 3.1, whose RTL, netlist and layout are release
-3.0's (see Release 3.1). Release 3.0 is a new base that replaces release 2.2 in
-the chip as it stands: the same die, pins and pin order, outline, macro
+The notes describe release 3.2 (see Release 3.2). It is a new layout of
+release 3.0's function: the same die, pins and pin order, outline, macro
 places and supply straps, the same budgets outside in ns, and the same
 behaviour in every cycle at every port and register, ``STATUS.STALLED``
-included (see Release 3.0). It takes 12.7% less logic power at the workload.
-Its layout is new, so its timing views and scan chains are new, and its
-clock insertion is held between 3% below and 2.2% above release 1.1's (see
-Clocks). Release 2.2 is a metal-only change on release 2.1, which is release
-2.0 at 90 MHz with 36 groups of spare cells for later metal-only changes
-(see Spare cells); release 3.0 keeps those groups. The same layout also
-meets the specification's 80 MHz.
+included. Its timing views, scan chains and spare places are new, since the
+layout is. Its ``clk`` insertion lies inside 3% below and 2.2% above release
+1.1's, and its ``reg_clk`` insertion is 5.9 to 7.3% earlier than release
+1.1's, which the chip's tree must balance to (see Clocks). Release 3.0 was a
+new base that replaced release 2.2 with 12.7% less logic power at the
+workload (see Release 3.0). Release 2.2 is a metal-only change on release
+2.1, which is release 2.0 at 90 MHz with 36 groups of spare cells for later
+metal-only changes (see Spare cells); releases 3.0 and 3.2 keep those
+groups. The same layout also meets the specification's 80 MHz.
 
 The coefficient frame marker (``CONTROL.MARKER``, ``STATUS.COEF_ALIGN``)
 came with release 1.1, as ECO 1 on release 1.0's layout. In functional mode,
@@ -30,8 +31,9 @@ behaves cycle for cycle as release 1.0 at every port and register.
 
 The outline, pin and supply figures come from the floorplan, pin and power
 grid scripts, which are the same as release 1.0's. The timing, clock, power
-and scan figures come from release 3.0's routed layout (run base3-3) where
-the text says so, and from release 2.1's (run spares-1) elsewhere.
+and scan figures come from release 3.2's routed layout (run release-3.2)
+where the text says so, and from release 3.0's (run base3-3) or release
+2.1's (run spares-1) where it names them.
 
 Outline and pins
 ----------------
@@ -232,15 +234,20 @@ block.
 The port budgets below count from the mean clock arrival at the block's
 registers. For balancing, the chip's tree must therefore reach the block's
 ``clk`` and ``reg_clk`` pins earlier than the neighbours' registers by the
-insertion delay in this table. The block holds it between 3% below and 2.2%
-above release 1.1's figures at every corner (``clk`` 3.551, 1.920 and 1.241
-ns, ``reg_clk`` 1.702, 0.920 and 0.595 ns at ss, tt and ff), so a chip tree
-balanced for release 1.1 serves release 3.0 as it is. The window is narrower
-on the late side by the 0.8% by which release 2.2's metal-only change moved
-``reg_clk``, so that a later change of that kind stays inside 3%.
+insertion delay in this table. Releases 3.0 and earlier held it between 3%
+below and 2.2% above release 1.1's figures at every corner (``clk`` 3.551,
+1.920 and 1.241 ns, ``reg_clk`` 1.702, 0.920 and 0.595 ns at ss, tt and ff),
+so that a chip tree balanced for release 1.1 served them as it was. Release
+3.2 holds ``clk`` in that window. Its ``reg_clk`` arrives 0.113 ns earlier
+at ss (0.067 ns at tt, 0.035 ns at ff) than release 1.1's, outside the
+window, so the chip's tree must delay its ``reg_clk`` pin by that much to
+keep the register port's budgets where release 1.1 put them (run tree-1).
+The window is narrower on the late side by the 0.8% by which release 2.2's
+metal-only change moved ``reg_clk``, so that a later change of that kind
+stays inside 3%.
 
 .. list-table:: Mean insertion delay of the rising edge at the registers (ns),
-   release 3.0, run base3-3
+   release 3.2, run tree-1
    :header-rows: 1
 
    * - clock
@@ -248,17 +255,17 @@ on the late side by the 0.8% by which release 2.2's metal-only change moved
      - tt, 1.80 V, 25 C
      - ff, 1.95 V, -40 C
    * - ``clk`` (``core_clk``)
-     - 3.595 (+1.23%)
-     - 1.924 (+0.20%)
-     - 1.253 (+0.97%)
+     - 3.517 (-0.96%)
+     - 1.884 (-1.89%)
+     - 1.228 (-1.00%)
    * - ``reg_clk``
-     - 1.688 (-0.83%)
-     - 0.895 (-2.81%)
-     - 0.584 (-1.73%)
+     - 1.589 (-6.65%)
+     - 0.853 (-7.31%)
+     - 0.560 (-5.89%)
    * - ``clk`` in shift mode
-     - 3.589
-     - 1.921
-     - 1.251
+     - 3.513
+     - 1.882
+     - 1.227
 
 The block was closed to the specification's budgets at a core period of
 11.111 ns, with 5% OCV, 375 ps setup and 50 ps hold uncertainty, setup at ss
@@ -623,7 +630,10 @@ with every spare's instance, cell, place (lower left corner in um, in the
 block's coordinates), orientation and group. It is written by
 scripts/spare_list.py from the final layout. The instances are named
 ``spare_<column>_<row>_<cell>_<n>`` and the tie nets ``spare_<column>_<row>_lo``
-and ``_hi``.
+and ``_hi``. Since release 3.2 the base also carries ``eco_tap_take``, an
+inv_4 behind the output queue's take gate beside the east group's
+``xor2_2``, with its output open, so that a change on the output queue taps
+a strong copy of the take signal there.
 
 In the taped-out block every spare gate input and the diode sit on their
 group's ``_lo`` net, and every gate output is open. The spare flops load 0
@@ -673,6 +683,48 @@ metal-only change in them keeps 80 MHz only, or needs base masks to keep
    * - coefficient inputs
      - +0.879
      - 1.20 ns (``mux2_2``)
+
+Release 3.2
+-----------
+
+Release 3.2 replaces release 3.0 and 3.1 in the chip. Nothing changes at the
+ports: the pins, their order and shapes, the outline, the macro places and
+orientations, the met5 straps and every port budget are release 3.0's, and
+the abstract's outline and pins equal release 2.2's (``make lef_compare``).
+The block behaves as release 3.0 in every cycle at every port and register
+(``make lockstep30`` and ``make rtl_equivalence30``). Its netlist, timing
+views, scan chains and spare places are new, since the layout is, and it
+passes the sign-off and its release bars in both configurations (run
+release-3.2).
+
+The chip must take one change into its tree: ``reg_clk`` reaches the
+register port's flops 0.113 ns earlier at ss than release 1.1's figure
+(0.067 ns at tt, 0.035 ns at ff), outside the window that earlier releases
+held, so the chip's tree delays its ``reg_clk`` pin by that much to keep the
+register port's budgets where release 1.1 put them (see Clocks). ``clk``
+stays inside the window.
+
+.. list-table:: Power at the workload (tt) and static IR drop, release 3.2 (run release-3.2)
+   :header-rows: 1
+
+   * - configuration
+     - power
+     - goal
+     - IR drop
+   * - 90 MHz
+     - 130.02 mW
+     - 130.29 mW
+     - 0.45 mV
+   * - 80 MHz
+     - 121.52 mW
+     - 121.73 mW
+     - 0.40 mV
+
+A metal-only change on the output queue, as release 2.2's, can tap
+``eco_tap_take``, an inv_4 that carries the take signal beside the east
+spare group's ``xor2_2`` with its output open. Release 2.2's change routed as
+a trial on release 3.2's base still misses its limits (see Spare cells and
+run release-3.2).
 
 Release 3.1
 -----------

@@ -341,3 +341,26 @@ capacity.
      - as base3-3
      - 0
      - as base3-3
+   * - `ci-1 <ci-1.rst>`_
+     - b0f6aac
+     - ``.ci/run`` from a clean clone, 26 steps in six groups pass in 572 s
+       on seven cores; the mutant proofs pass, the gap proof in 1,003 s
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+   * - `tree-1 <tree-1.rst>`_
+     - 13b1231 to 4a7bbbb
+     - the clock tree on release 3.2's netlist: three trees with a designed
+       top come 0.4 to 1.0 ns above the window before routing; the
+       builder's tree moves from -1.0% to +10.6% with small layout changes;
+       the same flow on three netlists holds neither clock on all
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+

@@ -1,6 +1,13 @@
 release-3.0: make signoff from a clean checkout and the release bars
 ====================================================================
 
+Correction (release 3.1, run regcheck-1): the SIGNOFF PASS below rested on
+a ``[[retimed]]`` entry for the reorder's chip map and address bits in the
+block's configuration, which was untrue. No step moves those registers, and
+without the entry the register check fails on release 3.0's netlist, on a
+pairing of names. Release 3.2 mends the declaration and passes the check
+without the entry.
+
 Release 3.0's sources are commit 0fd9af0. A first release run of release
 3.0 (sources 43a52f7, layout of run base3-2) passed the sign-off and the
 release bars, but its coefficient inputs kept +0.717 ns at 90 MHz against
