@@ -1776,8 +1776,10 @@ overflow`` fails above release 2.1's 1,219 tracks, unless the miss stands in
 signoff/pending. Release 3.2's layout ends with 2,167 tracks, 2,121 of them
 on met1, at a demand of 265,022 tracks. The same flow gives release 3.0's
 netlist 538 tracks at about 249,500, and every layout of release 3.2's
-netlist came out between 1,953 and 2,197 (runs tree-1 and release-3.2), so
-the packed chip map's netlist raised the demand. Detailed routing closes
+netlist came out between 1,953 and 2,197 (runs tree-1 and release-3.2). The
+two synthesized netlists differ only in the chip map's few cells (72,086
+against 72,100 pins), so the new netlist's placements take about 6% more
+wire, and why the placer does so was not found. Detailed routing closes
 clean and the sign-off's routing and DRC pass. The miss stands in
 signoff/pending (``global_route_overflow``), and no change to lower the
 demand was tried in this release.
