@@ -1781,8 +1781,10 @@ two synthesized netlists differ only in the chip map's few cells (72,086
 against 72,100 pins), so the new netlist's placements take about 6% more
 wire, and why the placer does so was not found. Detailed routing closes
 clean and the sign-off's routing and DRC pass. The miss stands in
-signoff/pending (``global_route_overflow``), and no change to lower the
-demand was tried in this release.
+signoff/pending (``global_route_overflow``). Placement without timing drive
+gave 301 tracks on the same netlist, but its tree landed ``core_clk`` 9.3%
+late at ss, and routability-driven placement and a target density of 0.45
+left the placement as it was, so none was adopted (run release-3.2).
 
 Sign-off and own checks
 -----------------------
