@@ -919,7 +919,7 @@ scripts, configurations, run records and the sign-off command's help.
        netlist is declaration 3, the flat ``map_chip [8]``. Release 3.2's
        flow on release 3.0's, release 3.2's and that netlist put
        ``core_clk`` at +2.91%, -0.96% and +8.38% at ss and ``reg_clk`` at
-       -5.13%, -6.65% and +11.91%, so on no netlist are both clocks inside
+       -5.13%, -6.66% and +11.91%, so on no netlist are both clocks inside
        and the flow is not robust.
      - run tree-1: the three netlists at ss, tt and ff
    * - R32-5

@@ -259,9 +259,9 @@ stays inside 3%.
      - 1.884 (-1.89%)
      - 1.228 (-1.00%)
    * - ``reg_clk``
-     - 1.589 (-6.65%)
+     - 1.589 (-6.66%)
      - 0.853 (-7.31%)
-     - 0.560 (-5.89%)
+     - 0.560 (-5.90%)
    * - ``clk`` in shift mode
      - 3.513
      - 1.882

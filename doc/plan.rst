@@ -702,9 +702,9 @@ written by ``make clock_reference``). That layout is ECO 1's, whose
      - -2.81%
      - -1.73%
    * - ``reg_clk``, release 3.2 against the reference (run tree-1)
-     - -6.65%
+     - -6.66%
      - -7.31%
-     - -5.89%
+     - -5.90%
 
 A shorter tree is not wanted. The port budgets count from the block's own
 mean clock arrival, so neither sign-off configuration sees a change of
@@ -742,7 +742,7 @@ The cells that the trim can try are too coarse for these bounds. The
 smallest root cell adds 0.198 ns at ss (run base3-1), and a size step of
 the mux or of the port buffer 0.14 to 0.25 ns (runs base3-3 and tree-1), so
 on release 3.2's layout the trim keeps no cell. ``core_clk`` lies inside at
-every corner there (-0.96, -1.89 and -1.00%). ``reg_clk`` lies 5.89 to 7.31%
+every corner there (-0.96, -1.89 and -1.00%). ``reg_clk`` lies 5.90 to 7.31%
 early, and the port buffer's smallest step (0.137 ns at ss) is over its
 bound of 0.021 ns. Its miss stands in signoff/pending
 (``clock_insertion_reg_clk``), and the integration notes give its figures
@@ -2152,7 +2152,7 @@ and the floorplan's gated registers at the band's east end put the shortest
 tree within 0.15 ns of the window's bottom (run tree-1). The register check
 therefore came first. The builder's tree with release 3.0's settings, and
 the input queue's gates started at full strength, puts ``core_clk`` inside
-the window at every corner and ``reg_clk`` 6.65% early at ss, a change that
+the window at every corner and ``reg_clk`` 6.66% early at ss, a change that
 the integration notes give for the chip's tree. The trim now judges its steps at ss, tt and ff on
 routed wires and keeps none on this layout. The scan chains no longer end
 on a flop that launches a crossing, which the sign-off's crossings check

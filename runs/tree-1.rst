@@ -43,9 +43,12 @@ The builder's tree on the new netlist
    * - the same, with the lane and input queue gates started at full strength and marked
      - +10.28 / +8.94 / +9.62%
      - -7.22 / -8.30 / -6.86%
-   * - the same, with the input queue's four gates alone so (release 3.2, commits 4614bd5 and 4a7bbbb)
+   * - the same, with the input queue's four gates alone so (commits 4614bd5 and 4a7bbbb)
      - -0.96 / -1.89 / -1.00%
      - -6.65 / -7.31 / -5.89%
+   * - the same, with the timing ECO's out_ready margin (release 3.2, commit 3279c61)
+     - -0.96 / -1.89 / -1.00%
+     - -6.66 / -7.31 / -5.90%
 
 The change of netlist is the chip map's declaration alone, and each further
 row changed a few cells or nets. Before routing the builder reads 0.19 to
@@ -141,8 +144,9 @@ their gates.
 The same flow on three netlists
 -------------------------------
 
-Release 3.2's committed flow (commit 4a7bbbb), with no setting changed and
-eight threads each, on release 3.0's RTL, release 3.2's RTL, and the chip
+Release 3.2's committed flow as of commit 4a7bbbb, with no setting changed
+and eight threads each (the timing ECO's ``out_ready`` margin came later and
+moved release 3.2's ``reg_clk`` by 0.01 points), on release 3.0's RTL, release 3.2's RTL, and the chip
 map as ``logic [1:0] map_chip [8]`` indexed by slot and column
 (regcheck-1's third declaration, the latest-landing one other than release
 3.2's). Untrimmed is the trim's first measurement after detailed routing,
@@ -168,6 +172,7 @@ trimmed is the clock report on the final layout.
      - -1.41 / -2.34 / -1.42%
      - -0.96 / -1.89 / -1.00%
      - -6.68 / -7.33 / -5.92%, then -6.65 / -7.31 / -5.89%
+       (-6.66 / -7.31 / -5.90% with the later out_ready margin)
      - none: the root cells tried landed 3.0 to 22.9% late, and the root's
        nets routed again moved core_clk by +0.016 ns at ss
    * - flat chip map
@@ -204,7 +209,7 @@ Three tree designs missed the window on release 3.2's netlist, so the
 register check comes first. Release 3.2 keeps the packed chip map and the
 builder's tree with release 3.0's settings and the input queue's gates
 started at full strength. ``core_clk`` lands 0.96 to 1.89% early, inside the
-window at ss, tt and ff, and ``reg_clk`` 5.89 to 7.31% early. Its miss
+window at ss, tt and ff, and ``reg_clk`` 5.90 to 7.31% early. Its miss
 stands in signoff/pending under ``clock_insertion_reg_clk``, and the
 integration notes give its insertion for the chip's tree to balance to. The
 trim now times its steps at ss, tt and ff on routed wires and keeps none on
