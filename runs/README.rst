@@ -363,4 +363,16 @@ capacity.
      - not recorded
      - 0
      - not recorded
+   * - `release-3.2 <release-3.2.rst>`_
+     - cb0c4d1, 18f8ddd
+     - ``make signoff`` from a clean checkout, layout byte-identical to the
+       recorded one, SIGNOFF PASS at 90 and 80 MHz with the register check
+       passing; ``reg_clk`` insertion, overflow, trial route and outline
+       aspect open in signoff/pending
+     - +0.541 (90 MHz), +1.930 (80 MHz)
+     - 0
+     - +0.098
+     - 2,167
+     - 0
+     - 321,074
 

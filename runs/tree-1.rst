@@ -1,9 +1,10 @@
 tree-1: the clock tree's insertion on release 3.2's netlist
 ===========================================================
 
-Sources: commit 13b1231 (the chip map packed within a slot) and the flow of
-208ae7b. Synthesis, placement and ``make route`` on pinned threads (eight
-for release 3.2's layout, four for the other two netlists). Tree designs
+Sources: commit 13b1231 (the chip map packed within a slot) and the flows of
+commits 208ae7b to 3279c61. Synthesis, placement and ``make route`` on
+pinned threads, eight in every layout below but the first comparison of
+three netlists, which took four. Tree designs
 were built on release 3.2's placed database in a session of their own and
 timed at ss on estimated wires (``estimate_parasitics -placement``), as the
 tree settings of run base3-1 were. Insertion is the mean of the early and
@@ -16,7 +17,7 @@ A trim that can only add delay needs a tree that lands below 3.444 ns.
 The builder's tree on the new netlist
 -------------------------------------
 
-.. list-table:: ``core_clk`` against release 1.1 after routing (trim's measurement), ss / tt / ff
+.. list-table:: Insertion against release 1.1 after routing, ss / tt / ff (the trim's first measurement; the clock report on the final layout for the last two rows)
    :header-rows: 1
 
    * - layout of release 3.2's netlist
