@@ -2009,7 +2009,8 @@ and the lane counts' step waits for that synthesis. One after another the
 steps took 17.6 minutes on release 3.0 (run release-3.0) and 21.6 minutes on
 release 3.1 beside the clean-checkout sign-off (run release-3.1). In groups
 they took 9.5 minutes on seven cores of a loaded machine (run ci-1), and
-with the three new steps 6.8 minutes on eight cores (run release-3.2).
+with the three new steps 6.8 minutes on eight cores and 5.2 minutes on all
+fifteen (run release-3.2).
 
 History
 -------

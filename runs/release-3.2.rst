@@ -234,6 +234,10 @@ CI
      - 0-6, beside the clean-checkout sign-off
      - 8.7 minutes (``make ci`` 515 s)
      - 29 passed
+   * - c224f5a
+     - all 15, alone
+     - 5.2 minutes (``make ci`` 307 s)
+     - 29 passed
 
 The longest group is the testbench through the sign-off with coverage and
 mutants (403 to 465 s). ``make mutant_proofs`` passed on release 3.2's RTL
