@@ -508,8 +508,9 @@ a word on every cycle until their buffer is empty. The output's spare
 capacity of about 4% works the backlog off within about 40 rows. Each
 receiver needs the depth below plus a margin for its own latency.
 
-.. list-table:: Receiver buffer depth at 15 valid cycles in 16, testbench on
-   the RTL of commit 9e06540, run signoff-5
+.. list-table:: Receiver buffer depth with one idle cycle in every 16 (the
+   worst over its phase), testbench on the RTL of commit 9e06540, run
+   signoff-5
    :header-rows: 1
 
    * - geometry

@@ -297,12 +297,14 @@ previous virtual row has left, so rows never interleave at the output.
 
 The latency of a row is counted in ``clk`` cycles from the transfer of its
 row-end word (the word with ``pix_eor``, or word ``W-1``) to the transfer of
-the first word of its first virtual row. With ``out_ready`` held at 1 it is at
-most 16 cycles for every well-formed row, in every legal geometry. To keep
+the first word of its first virtual row. With ``out_ready`` at 1 from the
+transfer of the row-end word until the row's first word has been sent, it is
+at most 16 cycles for every well-formed row, in every legal geometry. To keep
 that bound ``pix_ready`` is held at 0 for the row-end word until the row can
 start within it and until the row-end word's coefficient word has been
-received. The word at position ``W-1`` is taken as the row-end word for this
-rule, because ``pix_ready`` cannot depend on ``pix_eor``.
+received at an earlier edge. The word at position ``W-1`` is taken as the
+row-end word for this rule, because ``pix_ready`` cannot depend on
+``pix_eor``.
 
 With a pixel word and a coefficient word offered on every cycle and
 ``out_ready`` held at 1, the first output words of two consecutive frames are
@@ -427,8 +429,11 @@ Addresses are 32-bit word addresses. An address that is not listed reads as
 ``HOLD`` stops frames so that the tables and the geometry can be loaded.
 While it is 1 the current frame is finished, and then no pixel word is
 accepted (``pix_ready`` stays 0 outside a frame). Once that frame's last
-virtual row has left, ``STATUS.IDLE`` is 1. While ``HOLD`` is 0 pixel words
-outside a frame are accepted, and one with ``pix_sof`` starts a frame.
+virtual row has left, ``STATUS.IDLE`` is 1. ``pix_ready`` follows ``HOLD``
+one edge late, so a word outside a frame can still be accepted at the edge
+after the write that sets ``HOLD`` takes effect, and a frame that it starts
+is finished as well. While ``HOLD`` is 0 pixel words outside a frame are
+accepted, and one with ``pix_sof`` starts a frame.
 ``HOLD`` is 1 after reset because the table has no reset value. Coefficient
 words may still be received while the block is idle and are kept for the
 next frame.
@@ -450,11 +455,14 @@ included.
    * - 0
      - ``IDLE``
      - ``HOLD`` is 1, no frame is open at the input and every virtual row has
-       left
+       left. With ``HOLD`` at 1 it is 1 from the edge that transfers the
+       frame's last output word
    * - 1
      - ``IN_FRAME``
-     - the input is inside a frame (after an accepted ``pix_sof``, until row
-       511 has ended)
+     - the input is inside a frame, from the edge that accepts the
+       ``pix_sof`` word to the edge that accepts the word that ends row 511
+       (its ``pix_eor`` word or word ``W-1``). The pad words of a short row
+       511 follow outside the frame
    * - 8
      - ``REJECTED``
      - a table or geometry write, or a table read, was made while not idle,
@@ -481,7 +489,9 @@ included.
        edge of ``clk``: the output was held (section Output stall flag)
 
 Bits 8 to 14 stay 1 until a write with 1 in that bit, and ``rst_n`` clears
-them. If a flag is set in the same cycle as it is cleared, it stays 1.
+them. ``NO_SOF``, ``SHORT_ROW``, ``LONG_ROW`` and ``SHORT_FRAME`` are set at
+the edge after the transfer of the word that causes them. If a flag is set
+in the same cycle as it is cleared, it stays 1.
 Clearing ``MARKER`` does not clear ``COEF_ALIGN``. With the flag set and
 ``MARKER`` written 0, ``STATUS`` still reads bit 13 at 1 (0x2002 inside a
 frame) until a write of 1 in bit 13.
@@ -527,8 +537,12 @@ Accesses that meet
      - cannot meet: geometry writes are only carried out while idle
    * - ``HOLD`` set during a frame
      - the frame is finished, including all its virtual rows
+   * - ``pix_sof`` inside a frame while ``HOLD`` is 1
+     - the frame is padded, and the word starts a new frame, which is
+       finished as well before ``IDLE`` is 1
    * - ``HOLD`` cleared while a word with ``pix_sof`` waits
-     - the word is accepted from the next cycle on
+     - the word is accepted at the second rising edge of ``clk`` after the
+       write takes effect
    * - a flag set while its clear is written
      - the flag stays 1, ``COEF_ALIGN`` included; for ``STALLED`` the set
        that meets a clear is the one from a stall one edge before the
@@ -616,7 +630,9 @@ core takes the new frame's words once it has left reset.
    * - new requests
      - the port takes a request only once it has seen ``reg_req`` at 0 after
        leaving reset, and the core has finished any access that was in
-       flight
+       flight. ``reg_req`` at 0 at the edge at which the port leaves reset
+       counts, and a request is taken at the second rising edge of
+       ``reg_clk`` after that edge at the earliest
    * - core
      - keeps running, frames are not disturbed, and ``MARKER``,
        ``COEF_ALIGN`` and ``STALLED`` keep their values (``STALLED`` is
