@@ -12,7 +12,7 @@ TRIAL_BASE    ?= $(FLOW_RESULTS)
 TRIAL_RESULTS := $(FLOW_DIR)/results/$(PLATFORM)/$(TOP)/trial
 TRIAL_REPORTS := $(FLOW_DIR)/reports/$(PLATFORM)/$(TOP)/trial
 TRIAL_LOGS    := $(FLOW_DIR)/logs/$(PLATFORM)/$(TOP)/trial
-TRIAL_SCRIPTS := flow/trial.mk flow/trial.tcl flow/trial_route.tcl flow/trial_finish.tcl \
+TRIAL_SCRIPTS := flow/trial.mk flow/trial.tcl flow/eco_lib.tcl flow/held_route.tcl flow/held_finish.tcl \
 	scripts/eco_route_def.py tools/route_access.py
 # Release 2.2 cut its 1,770 um chain into nine repeaters at a span of 200 um.
 # The base's chain is 1,865 um, where 200 gives ten repeaters and 41 nets,
@@ -63,8 +63,8 @@ $(TRIAL_RESULTS)/6_final.odb: $(STAMPS)/trial_route.stamp
 	    --released $(TRIAL_RESULTS)/6_0_trial_released.txt --fault-margin $(TRIAL_FAULT_MARGIN) \
 	    --output $(TRIAL_RESULTS)/6_0_trial_held.def; \
 	  log=$(TRIAL_LOGS)/6_0_trial_route_$$round.log; \
-	  status=0; TRIAL_BOX_GUIDE=$(TRIAL_BOX_GUIDE) TRIAL_BOX_MARGIN=$(TRIAL_BOX_MARGIN) \
-	    $(FLOW_MAKE) FLOW_VARIANT=trial RUN_SCRIPT=$(CURDIR)/flow/trial_route.tcl \
+	  status=0; HELD_STEM=trial HELD_BOX_GUIDE=$(TRIAL_BOX_GUIDE) HELD_BOX_MARGIN=$(TRIAL_BOX_MARGIN) \
+	    $(FLOW_MAKE) FLOW_VARIANT=trial RUN_SCRIPT=$(CURDIR)/flow/held_route.tcl \
 	    RUN_LOG_NAME_STEM=6_0_trial_route_$$round run || status=$$?; \
 	  if [ $$status -ne 0 ]; then \
 	    $(PYTHON) tools/route_access.py --log $$log --pins $(TRIAL_RESULTS)/6_0_trial_pins.txt \
@@ -100,7 +100,8 @@ $(TRIAL_RESULTS)/6_final.odb: $(STAMPS)/trial_route.stamp
 	  || { echo "Trial: antenna violations on the new routes"; exit 1; }
 	$(PYTHON) scripts/eco_route_def.py splice --start $(TRIAL_RESULTS)/6_0_trial_connected.def \
 	  --routed $(TRIAL_RESULTS)/6_0_trial_routed.def --output $(TRIAL_RESULTS)/6_0_trial_spliced.def
-	$(FLOW_MAKE) FLOW_VARIANT=trial RUN_SCRIPT=$(CURDIR)/flow/trial_finish.tcl RUN_LOG_NAME_STEM=6_0_trial_finish run
+	HELD_STEM=trial HELD_OUTPUT=6_final \
+	  $(FLOW_MAKE) FLOW_VARIANT=trial RUN_SCRIPT=$(CURDIR)/flow/held_finish.tcl RUN_LOG_NAME_STEM=6_0_trial_finish run
 
 .PHONY: trial_route trial_report trial_report_bad
 trial_route: $(TRIAL_RESULTS)/6_final.odb
