@@ -185,6 +185,7 @@ final_picture: route
 include flow/views.mk
 include flow/power.mk
 include flow/trial.mk
+include flow/eco3.mk
 include tests/tests.mk
 
 # Sign-off and the project's own checks
@@ -204,22 +205,22 @@ cells: $(DONT_USE)
 model_test:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
-# Testbench on the RTL, then coverage and mutants, at 80 MHz; the lock,
-# design and bench at 90 MHz
-bench:
+# Testbench on release 3.3's RTL, then coverage and mutants, at 80 MHz;
+# the lock, design and bench at 90 MHz
+bench: $(ECO3_STAMP)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_bench
 
-function:
+function: $(ECO3_STAMP)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_function
 
-bench_90mhz:
+bench_90mhz: $(ECO3_STAMP)
 	$(SIGNOFF) run $(SIGNOFF_90MHZ) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_bench_90mhz
 
 # Constraints and taps on the placed design, in both configurations
-early: check_floorplan
+early: check_floorplan $(ECO3_STAMP)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early
 
-early_90mhz: check_floorplan
+early_90mhz: check_floorplan $(ECO3_STAMP)
 	$(SIGNOFF) run $(SIGNOFF_90MHZ) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early_90mhz
 
 # Approved cells in the synthesized netlist and the placed design
@@ -380,20 +381,24 @@ lef_compare_bad: $(VIEWS_DIR)/$(TOP).lef scripts/compare_lef.py tests/cases/lef_
 	grep -q '^DIFF pin clk: shapes differ' $(LEF_BAD_DIR)/compare.log
 	@echo "abstract comparison fails on the moved pin as expected"
 
-# Everything from the sources to GDS, the hand-off views, the project's own
-# checks, and the sign-off command at the specification's 80 MHz and at the
-# grade's 90 MHz on the one layout, then the reach and area reports, which
-# read the sign-off's parasitics and power. Run with -k to see every miss.
+# Everything from the sources to GDS: release 3.2's base with the checks
+# that read it (routing overflow, the trial, the spare and floorplan cases),
+# then release 3.3's change on it with the checks of its final layout and
+# the hand-off views, the project's own runs, and the sign-off command at the
+# specification's 80 MHz and at the grade's 90 MHz on the one layout. The
+# reach and area reports come last, since they read the sign-off's
+# parasitics and power. Run with -k to see every miss.
 RELEASE_CHECKS := marker_runs marker_release stall_runs stall_release lockstep lockstep_bad lockstep22 lockstep22_bad \
-	lockstep30 lockstep30_bad gate_checks gate_checks_bad \
+	lockstep30 lockstep30_bad lockstep33 lockstep33_bad gate_checks gate_checks_bad \
 	model_marker_test model_marker_bad model_stall_test model_stall_bad
+BASE_CHECKS := route overflow overflow_bad trial_route trial_report trial_report_bad check_floorplan_bad \
+	check_spares_bad spare_reach_bad spare_reach_floor_bad clock_trim_bad lanes
+ECO3_CHECKS := eco3_digest_bad eco3_layout eco3_synth eco3_checks eco3_masks eco3_masks_bad fourstate
 
-signoff: route views abstract_check clock_report clock_report_bad clock_trim_bad clock_places clock_places_bad port_report path_groups clock_slew \
-		overflow overflow_bad trial_route trial_report trial_report_bad check_final check_floorplan_bad check_spares_bad spare_reach_bad spare_reach_floor_bad lef_compare_bad lanes fourstate \
-		$(RELEASE_CHECKS)
+signoff: $(BASE_CHECKS) $(ECO3_CHECKS) $(RELEASE_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run $(SIGNOFF_90MHZ) -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory spare_reach
+	$(ECO3_CHECK_MAKE) spare_reach
 	$(MAKE) --no-print-directory area_report area_report_bad
 
 # What CI runs on every landing
@@ -402,13 +407,13 @@ check_scan_placed: $(PLACED_NETLIST)
 	$(PYTHON) scripts/check_scan.py $(PLACED_NETLIST) --liberty $(SLOW_LIB) --liberty $(SRAM_LIB)
 	tools/scan_shift.sh $(PLACED_NETLIST) $(BUILD)/scan_shift_placed
 
-# No control output unknown after reset, on the RTL
-fourstate:
-	tools/fourstate.sh -w $(BUILD)/fourstate
+# No control output unknown after reset, on release 3.3's RTL
+fourstate: $(ECO3_STAMP)
+	tools/fourstate.sh -w $(BUILD)/fourstate $(ECO3_RTL)
 
 CI_STEPS := cells model_test function lanes check_cells_synth check_gates check_gates_bad equivalence placed_timing \
 	place_checks check_floorplan check_floorplan_bad check_spares check_spares_bad check_cells_placed placed_equivalence check_scan_placed fourstate early \
-	bench_90mhz early_90mhz lockstep lockstep22 lockstep30 rtl_equivalence30 clock_trim_bad gate_checks model_marker_test \
+	bench_90mhz early_90mhz lockstep lockstep22 lockstep30 lockstep33 rtl_equivalence30 clock_trim_bad gate_checks model_marker_test \
 	model_stall_test
 
 # CI groups
@@ -428,7 +433,7 @@ CI_GROUPS := \
 	'6: function' \
 	'1: model_marker_test' \
 	'1: model_test model_stall_test' \
-	'2: gate_checks lockstep lockstep22 lockstep30 rtl_equivalence30 clock_trim_bad fourstate' \
+	'2: gate_checks lockstep lockstep22 lockstep30 lockstep33 rtl_equivalence30 clock_trim_bad fourstate' \
 	'2: lanes bench_90mhz'
 CI_AFTER := check_cells_synth:lanes check_cells_synth:rtl_equivalence30
 

@@ -1,12 +1,14 @@
-# Sign-off at the specification's 80 MHz (12.5 ns), on the layout that is
-# built and closed at 90 MHz
+# Sign-off of release 3.3 at the specification's 80 MHz (12.5 ns): the
+# register crossing mended in metal on release 3.2's layout, which is built
+# and closed at 90 MHz
 include = ["signoff/marabou_pcc.limits.toml", "signoff/marabou_pcc_block.toml"]
-design = "design.json"
+# The patched RTL
+design = "eco/design.json"
 
 [files]
-synth = "build/synth/marabou_pcc.v"
-def = "build/flow/results/sky130hd/marabou_pcc/base/6_final.def"
-gds = "build/flow/results/sky130hd/marabou_pcc/base/6_final.gds"
+synth = "build/eco3/synth/marabou_pcc.v"
+def = "build/flow/results/sky130hd/marabou_pcc/eco3/6_final.def"
+gds = "build/flow/results/sky130hd/marabou_pcc/eco3/6_final.gds"
 
 # Modes
 [[mode]]
@@ -23,6 +25,39 @@ sdc = ["constraints/shift.sdc"]
 [[goal]]
 figure = "power_mw"
 max = 121.73
+
+# Release 3.2's layout: a change in mcon, met1 to met4 and via to via3
+# only. The cells and fill, and with them every device layer, are held by
+# base_layers, and via4 and met5 by layers. li1 is not listed, since every
+# new pin connection is an mcon via whose li1 square lies on the cell's pin.
+[frozen]
+start = "build/flow/results/sky130hd/marabou_pcc/base/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["via4", "met5"]
+reason = "A metal-only change on release 3.2's routed base: only mcon, met1 to met4 and via to via3 may change."
+
+# The change's own targets: no cell added, removed, resized or moved, and
+# at most 20 nets routed again (the 8 that it joins and the held nets that
+# the route may free round them)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 20
 
 # Spare input bits
 [[allow]]

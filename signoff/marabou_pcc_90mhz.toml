@@ -1,15 +1,15 @@
-# Sign-off of the 90 MHz grade (11.111 ns), on the same layout as the
-# sign-off at the specification's 80 MHz. The limits are the same locked
-# file, and the grade's period is a goal of this configuration.
+# Sign-off of release 3.3 at the 90 MHz grade (11.111 ns), on the same
+# layout as the sign-off at the specification's 80 MHz. The limits are the
+# same locked file, and the grade's period is a goal of this configuration.
 include = ["signoff/marabou_pcc.limits.toml", "signoff/marabou_pcc_block.toml"]
-# The design at the grade's clock: the bench and the workload run clk at
-# 11.111 ns
-design = "design_90mhz.json"
+# The patched RTL at the grade's clock: the bench and the workload run clk
+# at 11.111 ns
+design = "eco/design_90mhz.json"
 
 [files]
-synth = "build/synth/marabou_pcc.v"
-def = "build/flow/results/sky130hd/marabou_pcc/base/6_final.def"
-gds = "build/flow/results/sky130hd/marabou_pcc/base/6_final.gds"
+synth = "build/eco3/synth/marabou_pcc.v"
+def = "build/flow/results/sky130hd/marabou_pcc/eco3/6_final.def"
+gds = "build/flow/results/sky130hd/marabou_pcc/eco3/6_final.gds"
 
 # Modes: the functional SDC at its own period, 11.111 ns
 [[mode]]
@@ -30,6 +30,39 @@ max = 11.111
 [[goal]]
 figure = "power_mw"
 max = 130.29
+
+# Release 3.2's layout: a change in mcon, met1 to met4 and via to via3
+# only. The cells and fill, and with them every device layer, are held by
+# base_layers, and via4 and met5 by layers. li1 is not listed, since every
+# new pin connection is an mcon via whose li1 square lies on the cell's pin.
+[frozen]
+start = "build/flow/results/sky130hd/marabou_pcc/base/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["via4", "met5"]
+reason = "A metal-only change on release 3.2's routed base: only mcon, met1 to met4 and via to via3 may change."
+
+# The change's own targets: no cell added, removed, resized or moved, and
+# at most 20 nets routed again (the 8 that it joins and the held nets that
+# the route may free round them)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 20
 
 # Spare input bits
 [[allow]]

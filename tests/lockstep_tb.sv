@@ -3,6 +3,8 @@
 // (STALLED) at random, for an earlier release with both; WITHOUT_STALLED leaves bit 14 of reg_rdata out of
 // the comparison, for a release before STALLED.
 // MID_ROW_SOF also puts pix_sof on a later word of one of the first 64 rows in up to half of the frames.
+// RESETS_BETWEEN_ACCESSES gives rst_n only while no register access is in flight, for a pair of releases
+// whose register crossings differ only where a core reset meets an access.
 `timescale 1ns/1ps
 
 module lockstep_tb;
@@ -168,8 +170,35 @@ module lockstep_tb;
   longint port_resets = 0;
   bit table_loaded = 0;
 
+`ifdef RESETS_BETWEEN_ACCESSES
+
+  // Core resets between accesses
+  // A core reset first keeps new accesses from starting and then waits until
+  // reg_req and both acknowledges have been 0 for QUIET_CYCLES, long enough for
+  // the core to have seen the last request fall. Accesses start again
+  // RESUME_CYCLES after rst_n rises, once the core has left reset. A count is
+  // held, not a flag, because the two branches below can overlap their pulses.
+  localparam int QUIET_CYCLES = 12;
+  localparam int RESUME_CYCLES = 8;
+  int held_resets = 0;
+  int quiet_cycles = 0;
+  longint waiting_resets = 0;
+
+  function automatic bit port_quiet();
+    return !reg_req && new_reg_ack === 1'b0 && old_reg_ack === 1'b0;
+  endfunction
+
+  always @(negedge clk) quiet_cycles = port_quiet() ? quiet_cycles + 1 : 0;
+`endif
+
   task automatic core_reset_pulse(input real length);
+`ifdef RESETS_BETWEEN_ACCESSES
+    held_resets++;
+    if (!port_quiet() || quiet_cycles < QUIET_CYCLES) waiting_resets++;
+    do @(negedge clk); while (!port_quiet() || quiet_cycles < QUIET_CYCLES);
+`else
     @(negedge clk);
+`endif
     #1.0;
     rst_n = 0;
     core_resets++;
@@ -178,6 +207,10 @@ module lockstep_tb;
     @(negedge clk);
     #1.0;
     rst_n = 1;
+`ifdef RESETS_BETWEEN_ACCESSES
+    repeat (RESUME_CYCLES) @(negedge clk);
+    held_resets--;
+`endif
   endtask
 
   task automatic port_reset_pulse(input real length);
@@ -402,7 +435,11 @@ module lockstep_tb;
     int waited = 0;
     read_data = '0;
     repeat ($urandom_range(3)) @(negedge reg_clk);
+`ifdef RESETS_BETWEEN_ACCESSES
+    do @(negedge reg_clk); while (!reg_rst_n || port_edges < 6 || held_resets > 0);
+`else
     do @(negedge reg_clk); while (!reg_rst_n || port_edges < 6);
+`endif
     reg_write = write;
     reg_addr = address;
     reg_wdata = write ? data : $urandom;
@@ -555,6 +592,9 @@ module lockstep_tb;
     if (stalled_reads < 5 || clear_reads < 2) error("STALLED was not seen both set and cleared");
 `endif
     if (core_resets < 2 || port_resets < 2) error("the resets did not all happen");
+`ifdef RESETS_BETWEEN_ACCESSES
+    $display("lockstep seed %0d: %0d rst_n pulses waited for the register port to go quiet", seed, waiting_resets);
+`endif
 `ifdef MID_ROW_SOF
     $display("lockstep seed %0d: %0d words with pix_sof inside a row", seed, mid_row_sofs);
     if (mid_row_sofs == 0) error("no pix_sof inside a row");

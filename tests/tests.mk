@@ -1,10 +1,11 @@
-# Marker and stall runs, the lockstep runs against releases 1.0, 2.2 and 3.0,
-# the proof of release 3.0's RTL against this checkout's, the model's marker
-# and stall tests, the clock gate checks and the mutant proofs
+# Marker and stall runs, the lockstep runs of release 3.2's RTL against
+# releases 1.0, 2.2 and 3.0 and of release 3.3's against release 3.0, the
+# proof of release 3.0's RTL against release 3.2's, the model's marker and
+# stall tests, the clock gate checks and the mutant proofs
 
 .PHONY: release10_src release21_src release22_src marker_runs marker_release stall_runs stall_release \
 	lockstep lockstep_bad lockstep22 lockstep22_bad model_marker_test model_marker_bad model_stall_test model_stall_bad \
-	release30_src lockstep30 lockstep30_bad rtl_equivalence30 rtl_equivalence30_bad
+	release30_src lockstep30 lockstep30_bad lockstep33 lockstep33_bad rtl_equivalence30 rtl_equivalence30_bad
 
 # Release 1.0's sources
 # They are taken from release 1.0's commit by git at build time, and none is
@@ -77,17 +78,18 @@ release22_src: release21_src
 # Marker and stall runs
 # The testbench holds every run. The sign-off configurations take twelve of
 # them as the design's bench and the other nine as their extra bench; make
-# signoff runs the marker and stall runs here as well, at both core periods.
+# signoff runs the marker and stall runs here as well, at both core periods,
+# on release 3.3's RTL.
 MARKER_RUNS  := '+test=marker_aligned +seed=21' '+test=marker_reset +seed=22' '+test=marker_restart +seed=23' \
 	'+test=marker_errors +seed=24' '+test=marker_clear +seed=25'
 MARKER_FLAG_RUNS := marker_reset marker_restart marker_errors marker_clear
 MARKER_DIR   := $(BUILD)/marker
 BENCH_FILE   := tb/marabou_pcc_tb.sv
 
-marker_runs:
-	tools/marker_bench.sh -w $(MARKER_DIR)/head -b $(BENCH_FILE) $(RTL_FILES) -- $(MARKER_RUNS)
+marker_runs: $(ECO3_STAMP)
+	tools/marker_bench.sh -w $(MARKER_DIR)/head -b $(BENCH_FILE) $(ECO3_RTL) -- $(MARKER_RUNS)
 	MARKER_DESIGN=design_90mhz.json tools/marker_bench.sh -w $(MARKER_DIR)/head_90mhz -b $(BENCH_FILE) \
-	  $(RTL_FILES) -- $(MARKER_RUNS)
+	  $(ECO3_RTL) -- $(MARKER_RUNS)
 
 # On release 1.0's RTL COEF_ALIGN never sets and CONTROL bit 1 reads 0, so
 # every marker run must fail, and only on those two bits. A build that
@@ -188,15 +190,17 @@ RELEASED_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(\"'%s'\" % ru
 	'+test=resets +seed=11 +reg_period_ns=49.8 +reg_phase_ns=3.9' \
 	'+test=backpressure +seed=12 +geometry_bottom=04567 +geometry_top=03210 +reg_phase_ns=31.1'
 
-stall_runs:
-	tools/marker_bench.sh -w $(STALL_DIR)/head -b $(BENCH_FILE) $(RTL_FILES) -- $(STALL_RUNS)
+stall_runs: $(ECO3_STAMP)
+	tools/marker_bench.sh -w $(STALL_DIR)/head -b $(BENCH_FILE) $(ECO3_RTL) -- $(STALL_RUNS)
 	MARKER_DESIGN=design_90mhz.json tools/marker_bench.sh -w $(STALL_DIR)/head_90mhz -b $(BENCH_FILE) \
-	  $(RTL_FILES) -- $(STALL_RUNS)
+	  $(ECO3_RTL) -- $(STALL_RUNS)
 
 # On release 2.1's RTL bit 14 reads 0. The released runs that never stall the
 # output pass there, the backpressure runs and every stall run fail, and every
-# failure is on STALLED. A build that breaks or a run without a verdict fails
-# this target.
+# failure is on STALLED. The reset runs fail too, only on the accesses that
+# meet the core's reset entry, which release 2.1 carries out a second time
+# after the reset. A build that breaks or a run without a verdict fails this
+# target.
 stall_release: release21_src
 	status=0; \
 	tools/marker_bench.sh -k -w $(STALL_DIR)/release -b $(BENCH_FILE) $(RELEASE21_RTL) \
@@ -209,12 +213,18 @@ stall_release: release21_src
 	      grep -q '^BENCH FAIL cycle .*STALLED' $$log || { echo "$$log: no miss on STALLED"; exit 1; }; \
 	      if grep '^BENCH FAIL cycle' $$log | grep -v 'STALLED'; then \
 	        echo "$$log: failures above are not on STALLED"; exit 1; fi ;; \
+	    test=resets,*) \
+	      if grep -q '^BENCH PASS' $$log; then echo "$$log passed on release 2.1"; exit 1; fi; \
+	      grep -q '^BENCH FAIL cycle .* into reset ' $$log || { echo "$$log: no miss at the reset entry"; exit 1; }; \
+	      if grep '^BENCH FAIL cycle' $$log | grep -v -e ' into reset ' -e 'taken outside a frame while HOLD was 1'; then \
+	        echo "$$log: failures above are not at the reset entry"; exit 1; fi ;; \
 	    *) grep -q '^BENCH PASS' $$log || { echo "$$log failed on release 2.1"; exit 1; } ;; \
 	  esac; \
 	done
 	test $$(ls $(STALL_DIR)/release/test=stall_*.log | wc -l) -eq $(words $(STALL_TESTS))
 	test $$(ls $(STALL_DIR)/release/test=backpressure,*.log | wc -l) -eq 2
-	@echo "stall runs and backpressure runs fail on release 2.1, only on STALLED, as expected"
+	test $$(ls $(STALL_DIR)/release/test=resets,*.log | wc -l) -eq 2
+	@echo "stall runs and backpressure runs fail on release 2.1, only on STALLED, and the reset runs only at the reset entry, as expected"
 
 # Lockstep against release 2.2
 # Release 2.2's RTL, with its module names prefixed, and the RTL of this
@@ -306,6 +316,31 @@ lockstep30_bad: release30_src
 	grep -q '^lockstep: FAIL, [1-9][0-9]* mismatches' $(LOCKSTEP30_DIR)/bad/seed1.log
 	@echo "lockstep fails on the bad case as expected"
 
+# Lockstep of release 3.0 against release 3.3
+# Release 3.0's RTL and release 3.3's (this checkout's with eco/rtl.patch) on
+# the stimulus of the run against release 3.0, with every rst_n pulse given
+# between register accesses. Every output is compared in every cycle.
+LOCKSTEP33_DIR  := $(BUILD)/lockstep33
+LOCKSTEP33_LOGS := $(foreach seed,$(LOCKSTEP30_SEEDS),$(LOCKSTEP33_DIR)/bad/seed$(seed).log)
+
+lockstep33: release30_src $(ECO3_STAMP)
+	tools/lockstep.sh -w $(LOCKSTEP33_DIR)/run -c $(LOCKSTEP30_CYCLES) -d MARKER_TRAFFIC -d MID_ROW_SOF \
+	  -d RESETS_BETWEEN_ACCESSES -r "$(RELEASE30_PREFIXED)" -e "$(ECO3_RTL)" $(LOCKSTEP30_SEEDS)
+
+# The same pair with rst_n pulses at any time must fail in every seed, and
+# only on reg_ack and reg_rdata within 150 clk cycles of an rst_n fall. The
+# bound takes a pulse of up to 66 cycles, the core's reset synchronizer and
+# the acknowledge's way back to the port with about 50 cycles to spare (the
+# runs show at most 76).
+lockstep33_bad: release30_src $(ECO3_STAMP)
+	rm -f $(LOCKSTEP33_LOGS)
+	status=0; \
+	tools/lockstep.sh -w $(LOCKSTEP33_DIR)/bad -c $(LOCKSTEP30_CYCLES) -d MARKER_TRAFFIC -d MID_ROW_SOF \
+	  -r "$(RELEASE30_PREFIXED)" -e "$(ECO3_RTL)" $(LOCKSTEP30_SEEDS) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "lockstep with resets at any time: exit $$status, expected 1 (a mismatch)"; exit 1; fi
+	$(PYTHON) scripts/reset_mismatches.py --signals reg_ack,reg_rdata --bound 150 $(LOCKSTEP33_LOGS)
+	@echo "lockstep fails only after rst_n pulses that meet an access, as expected"
+
 # Proof against release 3.0
 # Release 3.0's RTL and the RTL of this checkout, read alike by Yosys and cut
 # at every register and at the pins of the kit cells and the memory macros,
@@ -383,8 +418,8 @@ GATE_CHECK_BAD_RTL := $(addprefix $(GATE_CHECK_DIR)/bad_src/,$(RTL_FILES))
 
 .PHONY: gate_checks gate_checks_bad
 
-gate_checks:
-	tools/marker_bench.sh -a -w $(GATE_CHECK_DIR)/head -b $(BENCH_FILE) $(RTL_FILES) tests/gate_checks.sv \
+gate_checks: $(ECO3_STAMP)
+	tools/marker_bench.sh -a -w $(GATE_CHECK_DIR)/head -b $(BENCH_FILE) $(ECO3_RTL) tests/gate_checks.sv \
 	  -- $(GATE_CHECK_RUNS)
 	cat $(GATE_CHECK_DIR)/head/*.log | $(PYTHON) -c "import re, sys; \
 	  loads = {}; \
@@ -394,10 +429,10 @@ gate_checks:
 	  sys.exit(0 if len(loads) == 10 and min(loads.values()) > 0 else 'an entry behind a gate never loaded')"
 
 # The bad case leaves the shift out of an output queue entry's gate enable
-gate_checks_bad:
+gate_checks_bad: $(ECO3_STAMP)
 	rm -rf $(GATE_CHECK_DIR)/bad_new
 	mkdir -p $(GATE_CHECK_DIR)/bad_new $(GATE_CHECK_DIR)/bad_src/rtl
-	cp -r rtl $(GATE_CHECK_DIR)/bad_new/
+	cp -r $(ECO3_SRC)/rtl $(GATE_CHECK_DIR)/bad_new/
 	patch --batch --forward --no-backup-if-mismatch -p1 -d $(GATE_CHECK_DIR)/bad_new \
 	  -i $(CURDIR)/tests/cases/gate_enable_no_shift.patch
 	for file in $(GATE_CHECK_DIR)/bad_new/rtl/*.sv; do \
