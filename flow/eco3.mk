@@ -35,7 +35,7 @@ eco3_designs:
 	    print(json.dumps(design, indent=2))" $$config.json > eco/$$config.json; \
 	done
 
-.PHONY: eco3_src eco3_designs eco3_digest eco3_digest_bad eco3_masks eco3_masks_bad eco3_synth eco3_layout eco3_used_list eco3_checks
+.PHONY: eco3_src eco3_designs eco3_digest eco3_digest_bad eco3_masks eco3_masks_bad eco3_paths eco3_synth eco3_layout eco3_used_list eco3_checks
 
 eco3_src: $(ECO3_STAMP)
 
@@ -53,9 +53,10 @@ eco3_synth: $(ECO3_SYNTH_NETLIST)
 # The start is first held to the committed digest of release 3.2's base.
 # The change is joined in the database, the new and changed nets are routed
 # in a design from DEF that holds every other net, and the held nets then
-# take their start wiring back. The flow's final report and GDS follow, and
-# the base's records of the clock tree, the trim and the spares are copied
-# beside them for the checks of the final layout.
+# take their start wiring back. The flow's final report and GDS follow, with
+# the pins copied to drawing metal, and the base's records of the clock
+# tree, the trim and the spares are copied beside them for the checks of the
+# final layout.
 ECO3_RESULTS := $(FLOW_DIR)/results/$(PLATFORM)/$(TOP)/eco3
 ECO3_REPORTS := $(FLOW_DIR)/reports/$(PLATFORM)/$(TOP)/eco3
 ECO3_LOGS    := $(FLOW_DIR)/logs/$(PLATFORM)/$(TOP)/eco3
@@ -117,6 +118,7 @@ $(ECO3_RESULTS)/6_final.odb: $(STAMPS)/eco3_layout.stamp
 	$(FLOW_MAKE) FLOW_VARIANT=eco3 do-6_report do-gds
 	cp $(FLOW_RESULTS)/spares_stage.txt $(FLOW_RESULTS)/4_cts_clock_cells.txt $(ECO3_RESULTS)/
 	cp -r $(FLOW_RESULTS)/clock_trim $(ECO3_RESULTS)/
+	$(ECO3_CHECK_MAKE) gds_pins
 
 eco3_layout: $(ECO3_RESULTS)/6_final.odb
 
@@ -166,6 +168,25 @@ ECO3_LAYOUT_CHECKS := gds_pins views abstract_check clock_report clock_report_ba
 
 eco3_checks: $(ECO3_RESULTS)/6_final.odb
 	$(ECO3_CHECK_MAKE) $(ECO3_LAYOUT_CHECKS)
+
+# Setup at ss (90 and 80 MHz) and hold at ff (both modes) into the registers
+# that the change feeds, on release 3.2's layout and on release 3.3's
+ECO3_PATH_DIR  := $(ECO3_DIR)/paths
+ECO3_PATH_RUNS := func_slow_11.111 func_slow_12.5 func_fast_12.5 shift_fast_12.5
+
+eco3_paths: $(ECO3_RESULTS)/6_final.odb scripts/eco3_paths.tcl scripts/load_corner.tcl
+	mkdir -p $(ECO3_PATH_DIR)
+	for layout in base eco3; do \
+	  for run in $(ECO3_PATH_RUNS); do \
+	    set -- $$(echo $$run | tr _ ' '); \
+	    MODE=$$1 CORNER=$$2 CORE_PERIOD_NS=$$3 ECO3_PATH_REPORT=$(CURDIR)/$(ECO3_PATH_DIR)/$${layout}_$$run.rpt \
+	      SPEF=$(CURDIR)/$(ECO3_PATH_DIR)/$$layout.spef \
+	      $(LAYOUT_ENV) LAYOUT_DB=$(FLOW_DIR)/results/$(PLATFORM)/$(TOP)/$$layout/6_final.odb \
+	      $(LAYOUT_SCRIPT) scripts/eco3_paths.tcl > $(ECO3_PATH_DIR)/$${layout}_$$run.log; \
+	  done; \
+	done
+	rm -f $(ECO3_PATH_DIR)/*.spef
+	cat $(ECO3_PATH_DIR)/*.rpt
 
 # Mask XOR
 # Release 3.3 may change mcon, met1 to met4 and via to via3 alone. The XOR
