@@ -92,6 +92,9 @@ LAYOUT_INPUTS := $(SYNTH_NETLIST) $(SYNTH_SDC) $(FUNC_SDC) $(FLOW_CONFIG) flow/c
 $(STAMPS)/layout.stamp: $(sort $(LAYOUT_INPUTS)) FORCE
 	$(content_stamp)
 
+# A make of the change's checks points FLOW_RESULTS at the change's results,
+# where no stage of the base flow may run.
+ifndef ECO_SUBMAKE
 $(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/layout.stamp
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
@@ -101,6 +104,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/layout.stamp
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
 	$(FLOW_MAKE) place
+endif
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -164,9 +168,11 @@ BACKEND_INPUTS := $(BACKEND_HOOKS) flow/backend.mk tools/backend.mk tools/routed
 $(STAMPS)/backend.stamp: $(sort $(BACKEND_INPUTS)) FORCE
 	$(content_stamp)
 
+ifndef ECO_SUBMAKE
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/backend.stamp
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(FLOW_MAKE) finish
+endif
 
 route: $(FLOW_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory gds_pins
@@ -393,7 +399,8 @@ RELEASE_CHECKS := marker_runs marker_release stall_runs stall_release lockstep l
 	model_marker_test model_marker_bad model_stall_test model_stall_bad
 BASE_CHECKS := route overflow overflow_bad trial_route trial_report trial_report_bad check_floorplan_bad \
 	check_spares_bad spare_reach_bad spare_reach_floor_bad clock_trim_bad lanes
-ECO3_CHECKS := eco3_digest_bad eco3_layout eco3_synth eco3_checks eco3_masks eco3_masks_bad fourstate
+ECO3_CHECKS := eco3_digest_bad eco3_layout eco3_synth eco3_checks eco3_masks eco3_masks_bad eco3_paths eco3_picture \
+	eco3_picture_bad fourstate
 
 signoff: $(BASE_CHECKS) $(ECO3_CHECKS) $(RELEASE_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

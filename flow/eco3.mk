@@ -35,7 +35,7 @@ eco3_designs:
 	    print(json.dumps(design, indent=2))" $$config.json > eco/$$config.json; \
 	done
 
-.PHONY: eco3_src eco3_designs eco3_digest eco3_digest_bad eco3_masks eco3_masks_bad eco3_paths eco3_synth eco3_layout eco3_used_list eco3_checks
+.PHONY: eco3_src eco3_designs eco3_digest eco3_digest_bad eco3_masks eco3_masks_bad eco3_paths eco3_picture eco3_picture_bad eco3_synth eco3_layout eco3_used_list eco3_checks
 
 eco3_src: $(ECO3_STAMP)
 
@@ -157,11 +157,10 @@ eco3_digest_bad: $(FLOW_RESULTS)/6_final.def scripts/base_digest.py tests/cases/
 
 # Checks of the final layout
 # The project's rules run on the ECO's results folder through a make of
-# their own that takes the ECO's final files as they are, so that nothing of
-# the base flow runs there. Views, clock reports and the check logs are
+# their own, which has no rule for a stage of the base flow and so takes the
+# ECO's final files as they are. Views, clock reports and the check logs are
 # written to their usual folders.
-ECO3_FINAL_FILES  := $(addprefix $(ECO3_RESULTS)/6_final.,odb def v gds spef sdc)
-ECO3_CHECK_MAKE    = $(MAKE) --no-print-directory $(addprefix -o ,$(ECO3_FINAL_FILES)) ECO_SUBMAKE=1 \
+ECO3_CHECK_MAKE    = $(MAKE) --no-print-directory ECO_SUBMAKE=1 \
 	FLOW_RESULTS=$(ECO3_RESULTS) FLOW_REPORTS=$(ECO3_REPORTS) SPARE_USED=eco/spares_used.csv
 ECO3_LAYOUT_CHECKS := gds_pins views abstract_check clock_report clock_report_bad clock_places clock_places_bad \
 	port_report path_groups clock_slew check_final lef_compare_bad
@@ -187,6 +186,29 @@ eco3_paths: $(ECO3_RESULTS)/6_final.odb scripts/eco3_paths.tcl scripts/load_corn
 	done
 	rm -f $(ECO3_PATH_DIR)/*.spef
 	cat $(ECO3_PATH_DIR)/*.rpt
+
+# Picture of the new wiring and the used spare over the routed layout, for
+# the run records. The layout's files are taken as they are.
+ECO3_PICTURE = $(PYTHON_EXE) scripts/eco_picture.py --gds $(ECO3_RESULTS)/6_final.gds --def $(ECO3_RESULTS)/6_final.def \
+	--cell-lef $(CELL_LEF) --tech-lef $(TECH_LEF)
+
+eco3_picture: scripts/eco_picture.py eco/spares_used.csv
+	mkdir -p $(ECO3_DIR)/pictures
+	$(ECO3_PICTURE) --nets $(ECO3_RESULTS)/6_0_eco3_nets.txt --nets $(ECO3_RESULTS)/6_0_eco3_released.txt \
+	  --used eco/spares_used.csv --window 165 595 245 675 --width 1200 \
+	  --title "Release 3.3 on release 3.2, the register crossing (make eco3_picture)" \
+	  --output $(ECO3_DIR)/pictures/release33_eco.png
+
+# The picture seen to refuse a net that the change's DEF lacks
+eco3_picture_bad: scripts/eco_picture.py tests/cases/eco_picture_nets.txt
+	mkdir -p $(ECO3_DIR)/pictures/bad
+	status=0; $(ECO3_PICTURE) --nets tests/cases/eco_picture_nets.txt --used eco/spares_used.csv \
+	  --output $(ECO3_DIR)/pictures/bad/nets.png > $(ECO3_DIR)/pictures/bad/nets.log || status=$$?; \
+	cat $(ECO3_DIR)/pictures/bad/nets.log; \
+	test $$status -eq 1 || { echo "picture with an unknown net: exit $$status, expected 1"; exit 1; }
+	grep -q '^eco picture: FAIL net eco3_acknowledge_held is not in ' $(ECO3_DIR)/pictures/bad/nets.log
+	test ! -e $(ECO3_DIR)/pictures/bad/nets.png
+	@echo "the picture refuses the unknown net as expected"
 
 # Mask XOR
 # Release 3.3 may change mcon, met1 to met4 and via to via3 alone. The XOR
