@@ -16,14 +16,14 @@ marabou_pcc,core_area_um2,2.57191e+06
 marabou_pcc,die_area_um2,2.60688e+06
 marabou_pcc,excepted_endpoints,606
 marabou_pcc,exceptions,13
-marabou_pcc,hold_slack_ns,0.097997
+marabou_pcc,hold_slack_ns,0.098318
 marabou_pcc,max_delays_ns,43.75
 marabou_pcc,period_ns,12.5
-marabou_pcc,power_mw,121.519
+marabou_pcc,power_mw,121.52
 marabou_pcc,setup_slack_ns,1.93039
-marabou_pcc,synth_cells,20376
+marabou_pcc,synth_cells,19501
 marabou_pcc,timed_endpoints,20096
-marabou_pcc,wire_length_um,1.66933e+06
+marabou_pcc,wire_length_um,1.66937e+06
 marabou_pcc_90mhz,bench_frame_cycles,67082
 marabou_pcc_90mhz,bench_gap_stall,255
 marabou_pcc_90mhz,bench_gap_stall_adjacent_ascending,263
@@ -41,14 +41,14 @@ marabou_pcc_90mhz,core_area_um2,2.57191e+06
 marabou_pcc_90mhz,die_area_um2,2.60688e+06
 marabou_pcc_90mhz,excepted_endpoints,606
 marabou_pcc_90mhz,exceptions,13
-marabou_pcc_90mhz,hold_slack_ns,0.097997
+marabou_pcc_90mhz,hold_slack_ns,0.098318
 marabou_pcc_90mhz,max_delays_ns,41.6665
 marabou_pcc_90mhz,period_ns,11.111
 marabou_pcc_90mhz,power_mw,130.016
 marabou_pcc_90mhz,setup_slack_ns,0.541388
-marabou_pcc_90mhz,synth_cells,20376
+marabou_pcc_90mhz,synth_cells,19501
 marabou_pcc_90mhz,timed_endpoints,20096
-marabou_pcc_90mhz,wire_length_um,1.66933e+06
+marabou_pcc_90mhz,wire_length_um,1.66937e+06
 marabou_pcc_eco2,bench_frame_cycles,67082
 marabou_pcc_eco2,bench_gap_stall,255
 marabou_pcc_eco2,bench_gap_stall_adjacent_ascending,263
