@@ -8,8 +8,9 @@ once the block had been routed, a fourth through the plan's outline
 arithmetic after release 1.0, a fifth through the plan of ECO 1, a sixth
 through the plan of release 2.0, the 90 MHz grade, a seventh through the
 spare plan of release 2.1, and later sets through the plans of releases
-2.2, 3.0 and 3.1. Each finding below was a
-failing case that could be shown on the plan or in a run record. The table
+2.2, 3.0, 3.1 and 3.2, and one fault through release 3.2's RTL. Each finding
+below was a failing case that could be shown on the plan, the RTL or in a
+run record. The table
 gives the fix that the plan, the specification or the layout scripts now
 carry, and the test or run that covers it. Test names are the testbench's
 runs (``test=NAME``) and the project's own scripts.
@@ -931,3 +932,42 @@ scripts, configurations, run records and the sign-off command's help.
        hold in both modes are the sign-off's, on the final wires at ss and
        ff.
      - run release-3.2: the sign-off's timing in both modes
+
+Release 3.3
+-----------
+
+The fault below was found in release 3.2's register crossing after its
+release, by a case worked cycle by cycle through the interface
+specification's reset rules and the RTL. Release 3.3's change had no plan
+review of its own; the row records the case, the fix and its cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - test or run that covers it
+   * - R33-1
+     - serious
+     - A ``GEOMETRY_BOTTOM`` write carried out at ``clk`` edge A, with
+       ``rst_n`` falling between edges A-2 and A-1, so that the core
+       enters reset at A+1. The core reset clears the acknowledge level
+       after one cycle and the request synchronizer, the port still holds
+       its request, and the core carries the write out again after the
+       reset: the geometry reads 0x00012301 instead of its reset value. A
+       ``CONTROL`` write of 0x2 then lets frames start before the
+       post-reset sequence, and a read returns the value after the reset.
+       At 90 MHz an access two edges before the reset entry fails too when
+       no ``reg_clk`` edge falls between.
+     - The core's copy of the request has no reset, and the acknowledge
+       level falls only after it, with nothing acknowledged in reset
+       (eco/rtl.patch, release 3.3 in metal). A ``reg_rst_n`` alone or both
+       resets lose no state that the other side needs: the port's copy of
+       the acknowledge resets to 1 and the port waits to see it fall.
+     - ``test=resets`` (the three accesses one and two edges before the
+       reset entry, alone and with both resets, at 80 and 90 MHz);
+       ``lockstep33``, ``lockstep33_bad``; ``stall_release`` (the reset
+       runs fail on release 2.1 at the reset entry alone)

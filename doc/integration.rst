@@ -10,8 +10,10 @@ come in on the north edge. These notes give what the chip team needs to place
 and connect the block. Ports and registers are specified in the interface
 specification.
 
-The notes describe release 3.2 (see Release 3.2). It is a new layout of
-release 3.0's function: the same die, pins and pin order, outline, macro
+The notes describe release 3.3 (see Release 3.3), a metal-only change on
+release 3.2 that mends the register port's clock crossing for an access that
+meets ``rst_n``; everything else below is release 3.2's. Release 3.2 is a
+new layout of release 3.0's function: the same die, pins and pin order, outline, macro
 places and supply straps, the same budgets outside in ns, and the same
 behaviour in every cycle at every port and register, ``STATUS.STALLED``
 included. Its timing views, scan chains and spare places are new, since the
@@ -413,8 +415,11 @@ flop, driven by a buf_4: 5.556 ns for ``rst_n`` at 90 MHz (6.25 ns at
        words are dropped. ``CONTROL`` (so ``HOLD`` is 1 again), ``STATUS``,
        ``FRAME_COUNT`` and the geometry return to their reset values, and the
        table keeps its contents. The register port keeps running, and an
-       access waits for the core and then completes exactly once.
-       ``MARKER`` and ``COEF_ALIGN`` are cleared with the rest.
+       access waits for the core and then completes exactly once: one that
+       waited through the reset is carried out at the edge at which the
+       core leaves reset, and one carried out before the core entered reset
+       is acknowledged and not carried out again. ``MARKER`` and
+       ``COEF_ALIGN`` are cleared with the rest.
    * - ``reg_rst_n``
      - ``reg_ack`` is 0 while the port is in reset. An access in flight is
        carried out whole in the core or not at all, and is not
@@ -637,7 +642,8 @@ inv_4 behind the output queue's take gate beside the east group's
 a strong copy of the take signal there.
 
 In the taped-out block every spare gate input and the diode sit on their
-group's ``_lo`` net, and every gate output is open. The spare flops load 0
+group's ``_lo`` net, and every gate output is open, except for the spare
+that release 3.3 uses (``spare_1_2_mux2_2_0``, see Release 3.3). The spare flops load 0
 on every edge: D is on ``_lo``, the enable flop's DE on ``_hi``, scan enable
 comes from ``scan_en``, and each flop is in a scan chain and on an ungated
 leaf of ``core_clk``. A metal-only change uses a spare like this:
@@ -684,6 +690,57 @@ metal-only change in them keeps 80 MHz only, or needs base masks to keep
    * - coefficient inputs
      - +0.879
      - 1.20 ns (``mux2_2``)
+
+Release 3.3
+-----------
+
+Release 3.3 replaces release 3.2 in the chip with new ``mcon``, ``met1``,
+``via``, ``met2``, ``via2``, ``met3``, ``via3`` and ``met4`` masks. A
+layer-by-layer XOR of release 3.2's and release 3.3's GDS (``make
+eco3_masks``) finds no difference on any other layer, so wells, implants,
+diffusion, poly, ``licon``, ``li1``, ``via4`` and ``met5`` are as taped out,
+and the cells, fill, pins, outline, clock tree and scan chains are release
+3.2's. The timing views are written again from the changed layout.
+
+At the ports the block differs from release 3.2 only where ``rst_n`` meets
+a register access (interface specification, section Resets). An access
+carried out before the core enters reset is acknowledged and not carried
+out again after it, so a ``CONTROL`` write of 0x2 just before ``rst_n`` no
+longer releases frames ahead of the post-reset sequence (see Resets), and a
+geometry written just before ``rst_n`` returns to its reset value. An
+access that waits through the core's reset is carried out at the edge at
+which the core leaves reset, two ``clk`` edges earlier than in release 3.2.
+
+The change takes the core reset off the register crossing's core side: the
+request synchronizer's two AND gates take their data on both inputs, and
+``spare_1_2_mux2_2_0`` holds the acknowledge level, once given, until the
+request falls. It routes 8 nets and adds, removes, resizes or moves no cell
+(eco/spares_used.csv lists the spare's pins, and the spare list of the views
+marks it). Group 1_2 has no free ``mux2_2`` left, and the other 35 groups
+are as release 3.2 left them.
+
+.. list-table:: Worst paths into the changed registers (``make eco3_paths``,
+   the flow's extraction)
+   :header-rows: 1
+
+   * - path
+     - release 3.2 (ns)
+     - release 3.3 (ns)
+   * - setup into the acknowledge level, ss, 90 MHz
+     - +5.711
+     - +5.160
+   * - setup into the second synchronizer flop, ss, 90 MHz
+     - +5.339
+     - +9.268
+   * - hold into the acknowledge level, ff, functional mode
+     - +0.284
+     - +0.307
+   * - hold into the second synchronizer flop, ff, functional mode
+     - +0.245
+     - +0.255
+   * - hold into the first synchronizer flop, ff, shift mode
+     - +0.164
+     - +0.171
 
 Release 3.2
 -----------

@@ -8,14 +8,17 @@ registers. ``LANES`` is the number of correction lanes (8 in the signed-off
 block, 6 and 7 also legal). ``W`` is the number of words in a raw row,
 ``ceil(1024 / LANES)``: 128, 147 and 171 for 8, 7 and 6 lanes.
 
-The page describes release 3.0, which behaves at the ports and registers as
-release 2.2 in every cycle. Releases 2.0 to 2.2 run ``clk`` at 90 MHz and
-also meet the specification's 80 MHz. ``STATUS.STALLED`` (bit 14, see
-section Output stall flag) came with release 2.2, and in releases 1.0 to
-2.1 bit 14 reads 0. The coefficient frame marker, with ``CONTROL.MARKER``
-and ``STATUS.COEF_ALIGN``, came with release 1.1 and is absent from release
-1.0, which otherwise behaves the same (see section Coefficient frame
-marker). Port timing in ns is given in the
+The page describes release 3.3. At the ports and registers it behaves as
+release 2.2 in every cycle, except where ``rst_n`` meets a register access
+(section Resets): earlier releases could carry out an access done just
+before the core entered reset a second time after it, and carried out an
+access that waited through the core's reset two edges later. Releases 2.0 to
+3.3 run ``clk`` at 90 MHz and also meet the specification's 80 MHz.
+``STATUS.STALLED`` (bit 14, see section Output stall flag) came with release
+2.2, and in releases 1.0 to 2.1 bit 14 reads 0. The coefficient frame
+marker, with ``CONTROL.MARKER`` and ``STATUS.COEF_ALIGN``, came with release
+1.1 and is absent from release 1.0, which otherwise behaves the same (see
+section Coefficient frame marker). Port timing in ns is given in the
 integration notes.
 
 Ports
@@ -615,7 +618,12 @@ core takes the new frame's words once it has left reset.
        ``STALLED`` is 0 at every edge of the core's reset
    * - register port
      - keeps running; a request waits until the core has left reset and is
-       then carried out, so every access completes exactly once
+       then carried out, so every access completes exactly once. An access
+       that the port took while the core was in reset, or whose third rising
+       edge of ``clk`` falls at or before the edge at which the core leaves
+       reset, is carried out at that edge. An access carried out before the
+       core enters reset is acknowledged once it has been carried out and is
+       not carried out again
 
 .. list-table:: ``reg_rst_n`` alone
    :header-rows: 1
@@ -641,7 +649,10 @@ core takes the new frame's words once it has left reset.
 ``reg_rdata`` has no reset. The address, data and write flag of an access
 cross to the core in registers without reset, and so does the read data on its
 way back, so a completed access always carries one consistent transfer. Only
-the request and acknowledge levels of the crossing are reset.
+the port's request level and its copy of the acknowledge are reset, with the
+port. The core's copy of the request and its acknowledge level have no reset
+and follow the request level, so a core reset never loses a request that the
+port holds or an acknowledge that the port has not yet seen.
 
 Test mode
 ---------

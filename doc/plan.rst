@@ -453,7 +453,12 @@ layout is also timed at the specification's 12.5 ns (80 MHz). The register
 port crosses to the core with a four-phase handshake. The request and
 acknowledge levels pass through ``pcc_sync``, and the address, write data,
 write flag and read data are held stable in registers without reset while
-they cross.
+they cross. Only the port's side of the handshake is reset. The core's copy
+of the request has no reset, and its acknowledge level falls only once that
+copy has fallen, with nothing acknowledged while the core is in reset. A
+core reset alone then never loses an acknowledge that the port has not yet
+seen, nor makes a request that the port still holds look new, so every
+access is carried out exactly once.
 
 Clock gates with a test enable (sky130_fd_sc_hd__sdlclkp) gate each lane's
 data registers, the reorder write registers, each memory's clock, each
@@ -470,9 +475,9 @@ then change memory pins or a clock gate's enable inside the setup window and
 could write a wrong table word. With the assertion synchronized, every
 register that drives a memory pin or a clock gate enable is reset through its
 data input, and the path is timed like any other. The minimum reset length
-of 200 ns covers the two synchronizer stages of both clocks and lets the
-register port see a dropped acknowledge before the core can answer the same
-request again. In core cycles 200 ns is 16 at 80 MHz and 18 at 90 MHz, so
+of 200 ns covers the two synchronizer stages of both clocks, and a table
+access that a port reset cuts finishes in the core within it, before the
+port can raise a new request. In core cycles 200 ns is 16 at 80 MHz and 18 at 90 MHz, so
 the faster clock only adds margin.
 
 In ``shift`` mode ``test_mode`` is 1: ``pcc_clock_mux`` puts the ``reg_clk``
@@ -1794,8 +1799,11 @@ the one layout, with the same locked limits. signoff/marabou_pcc_90mhz.toml
 times it at the grade's 11.111 ns and carries goals of ``period_clk_ns`` at
 most 11.111 and ``power_mw`` at most 130.29. signoff/marabou_pcc.toml sets
 ``CORE_PERIOD_NS`` to 12.5, times it at the specification's 80 MHz and
-carries a goal of ``power_mw`` at most 121.73. Both must pass. Release 3.0
-passed both, with 29 checks each in a clean clone and 30 each with the lock
+carries a goal of ``power_mw`` at most 121.73. Both must pass. Both are
+release 3.3's: they read the patched RTL (eco/design.json and
+eco/design_90mhz.json, written by ``make eco3_designs``) and the change's
+layout, and carry its ``[frozen]`` table and goals (see History, Release
+3.3). Release 3.0 passed both, with 29 checks each in a clean clone and 30 each with the lock
 under ``--release``, the frame time and row latency goals among them (run
 release-3.0). Release 3.1, on the same layout, ends in SIGNOFF OPEN in both,
 with 28 checks passing and the register check open, and ``--release`` fails
@@ -1831,18 +1839,25 @@ alike, ``map_chip[SLOT][2*COLUMN+BIT]``, and the check passes in both
 configurations with no register listed as retimed. Declared as ``logic
 [1:0] map_chip [2][4]`` (releases 1.0 to 3.1), the bits took different names
 in the check's last reading of the RTL, which named eight words by slot and
-column, and the check failed on a pairing of names (run regcheck-1). The
-function is release 3.0's in every cycle: ``make lockstep30`` runs both RTLs
-side by side on random stimulus and compares every output in every cycle,
-and ``make rtl_equivalence30`` proves them equal at every output, register
-and macro pin.
+column, and the check failed on a pairing of names (run regcheck-1).
+Release 3.2's function is release 3.0's in every cycle: ``make lockstep30``
+runs both RTLs side by side on random stimulus and compares every output in
+every cycle, and ``make rtl_equivalence30`` proves them equal at every
+output, register and macro pin. Release 3.3 differs from both where
+``rst_n`` meets a register access (see History).
 
 The project's own checks cover what the command does not measure. ``make
-signoff`` builds the layout from the sources to GDS, writes the hand-off
-views, runs every check below, then the sign-off command on both
-configurations, and last the reach report on the sign-off's 90 MHz
-parasitics and the area report, which reads the sign-off's power. A check that the project wrote is seen to fail on a bad input
-where the table names one (tests/cases/).
+signoff`` builds release 3.2's layout from the sources to GDS with the
+checks that read the base (overflow, the trial, the spare and floorplan
+cases), then release 3.3's change on it, the hand-off views and the checks
+of the final layout on the change's results, every other check below, the
+sign-off command on both configurations, and last the reach report on the
+sign-off's 90 MHz parasitics and the area report, which reads the base's
+stage databases and the sign-off's power. The testbench runs, the marker,
+stall and gate runs and the four-state run take release 3.3's RTL, and the
+lockstep runs against releases 1.0, 2.2 and 3.0 and the proof take release
+3.2's. A check that the project wrote is seen to fail on a bad input where
+the table names one (tests/cases/).
 
 .. list-table:: Own checks of make signoff
    :header-rows: 1
@@ -1940,29 +1955,46 @@ where the table names one (tests/cases/).
      - tools/marker_bench.sh
      - release 1.0's RTL
    * - the stall runs at both periods, which must fail on release 2.1's RTL
-       on ``STALLED`` alone, with the backpressure runs
+       on ``STALLED`` alone, with the backpressure runs, and the reset runs
+       only at the reset entry
      - ``stall_runs``, ``stall_release``
      - tools/marker_bench.sh
      - release 2.1's RTL
-   * - release 1.0's RTL and this RTL cycle for cycle at every output but
-       ``STATUS`` bit 14, with ``MARKER`` at 0
+   * - release 1.0's RTL and release 3.2's cycle for cycle at every output
+       but ``STATUS`` bit 14, with ``MARKER`` at 0
      - ``lockstep``, ``lockstep_bad``
      - tests/lockstep_tb.sv, tools/lockstep.sh
      - a late ``coef_ready``
-   * - release 2.2's RTL and this RTL cycle for cycle at every output
+   * - release 2.2's RTL and release 3.2's cycle for cycle at every output
      - ``lockstep22``, ``lockstep22_bad``
      - tests/lockstep_tb.sv, tools/lockstep.sh
      - ``STALLED`` shown in bit 15 as well
-   * - release 3.0's RTL and this RTL cycle for cycle at every output, with
-       ``pix_sof`` inside rows as well
+   * - release 3.0's RTL and release 3.2's cycle for cycle at every output,
+       with ``pix_sof`` inside rows as well
      - ``lockstep30``, ``lockstep30_bad``
      - tests/lockstep_tb.sv, tools/lockstep.sh
      - a read address bit held at 1
-   * - release 3.0's RTL and this RTL equal at every output, register and
-       macro pin, the chip map's bits paired by element
+   * - release 3.0's RTL and release 3.2's equal at every output, register
+       and macro pin, the chip map's bits paired by element
      - ``rtl_equivalence30``, ``rtl_equivalence30_bad``
      - tests/proofs/release30_equivalence.ys, tests/proofs/release_equivalence.sh
      - a chip-map bit flipped in the row-end update
+   * - release 3.0's RTL and release 3.3's cycle for cycle at every output,
+       with every ``rst_n`` pulse between register accesses, and differing
+       only on ``reg_ack`` and ``reg_rdata`` within 150 cycles of an
+       ``rst_n`` that meets one
+     - ``lockstep33``, ``lockstep33_bad``
+     - tests/lockstep_tb.sv, scripts/reset_mismatches.py
+     - ``rst_n`` at any time (the known difference)
+   * - release 3.2's routed base as its committed digest, before the change
+     - ``eco3_layout``, ``eco3_digest_bad``
+     - scripts/base_digest.py
+     - a flop moved by one site
+   * - release 3.3's GDS against release 3.2's, layer by layer: only
+       ``mcon``, ``met1`` to ``met4`` and ``via`` to ``via3`` differ
+     - ``eco3_masks``, ``eco3_masks_bad``
+     - scripts/mask_xor.py
+     - a flop moved by one site in the GDS
    * - the trim's rules: inside the window at ss, tt and ff on routed wires,
        steps within a third of the overlap
      - ``clock_trim_bad``
@@ -2160,3 +2192,38 @@ on a flop that launches a crossing, which the sign-off's crossings check
 failed on the first layout, and a strong copy of the output queue's take
 signal stands by the east spare group for a later metal-only change.
 
+
+Release 3.3, the register crossing in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 3.2 and every earlier release the core reset also reset the core's
+copy of the request and the acknowledge level. An access carried out one or
+two ``clk`` edges before the core entered reset then lost its acknowledge
+before the port had seen it, and the core, leaving reset with the request
+still high, carried the access out a second time on the reset register
+file: a geometry write survived the reset, a ``CONTROL`` write of 0x2 let
+frames start before the post-reset sequence, and a read returned the value
+after the reset. The reset test swept ``rst_n`` across table accesses only,
+where an access done twice looks like one done once. Release 3.3 takes the
+core reset off both (see Clocks, resets and test), which also moves an
+access that waits through the core's reset to the edge at which the core
+leaves reset, two edges earlier.
+
+The RTL of release 3.2 stays in rtl/ so that make rebuilds its routed
+database, and the change is eco/rtl.patch, applied by make to a copy. The
+layout change is a stage on release 3.2's routed database (flow/eco3.tcl)
+that finds its cells by query: the two AND gates of the request
+synchronizer take their data on both inputs, and ``spare_1_2_mux2_2_0``, 25
+um from the acknowledge register, passes the old next value while the level
+is 0 and the synchronized request while it is 1. It routes 8 nets with every
+other net held, adds, removes, resizes or moves no cell, and changes
+``mcon``, ``met1`` to ``met4`` and ``via`` to ``via3`` alone (``make
+eco3_masks``). Both sign-off configurations are release 3.3's, with a
+``[frozen]`` table against release 3.2's routed DEF and goals of no cell
+added, removed, resized or moved and at most 20 nets routed again. The
+testbench's reset test now carries register writes and reads out one and
+two edges before the core enters reset, and fails on release 3.2's RTL.
+Release 3.3 is release 3.0 in every cycle where ``rst_n`` meets no register
+access (``make lockstep33``), and differs from it only on ``reg_ack`` and
+``reg_rdata`` after a reset that meets one (``make lockstep33_bad``). Run
+release-3.3 holds the figures.
