@@ -622,8 +622,7 @@ core takes the new frame's words once it has left reset.
        that the port took while the core was in reset, or whose third rising
        edge of ``clk`` falls at or before the edge at which the core leaves
        reset, is carried out at that edge. An access carried out before the
-       core enters reset is acknowledged once it has been carried out and is
-       not carried out again
+       core enters reset is acknowledged as usual and not carried out again
 
 .. list-table:: ``reg_rst_n`` alone
    :header-rows: 1

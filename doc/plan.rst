@@ -477,8 +477,8 @@ register that drives a memory pin or a clock gate enable is reset through its
 data input, and the path is timed like any other. The minimum reset length
 of 200 ns covers the two synchronizer stages of both clocks, and a table
 access that a port reset cuts finishes in the core within it, before the
-port can raise a new request. In core cycles 200 ns is 16 at 80 MHz and 18 at 90 MHz, so
-the faster clock only adds margin.
+port can raise a new request. In core cycles 200 ns is 16 at 80 MHz and 18
+at 90 MHz, so the faster clock only adds margin.
 
 In ``shift`` mode ``test_mode`` is 1: ``pcc_clock_mux`` puts the ``reg_clk``
 flip-flops on ``clk``, the reset synchronizers pass ``rst_n`` and
@@ -1803,9 +1803,9 @@ carries a goal of ``power_mw`` at most 121.73. Both must pass. Both are
 release 3.3's: they read the patched RTL (eco/design.json and
 eco/design_90mhz.json, written by ``make eco3_designs``) and the change's
 layout, and carry its ``[frozen]`` table and goals (see History, Release
-3.3). Release 3.0 passed both, with 29 checks each in a clean clone and 30 each with the lock
-under ``--release``, the frame time and row latency goals among them (run
-release-3.0). Release 3.1, on the same layout, ends in SIGNOFF OPEN in both,
+3.3). Release 3.0 passed both, with 29 checks each in a clean clone and 30
+each with the lock under ``--release``, the frame time and row latency goals
+among them (run release-3.0). Release 3.1, on the same layout, ends in SIGNOFF OPEN in both,
 with 28 checks passing and the register check open, and ``--release`` fails
 on that row (run release-3.1).
 
@@ -2032,8 +2032,9 @@ and the lock, design and bench at 90 MHz, the other lane counts, synthesis
 with its equivalence proof, the flow through placement with its checks and
 their bad cases, the placed equivalence proof, the scan and four-state
 checks, the early sign-off on the placed design in both configurations, the
-gate assertions, the three lockstep runs, the proof against release 3.0's
-RTL and the trim's rule cases. The steps run in six groups side by
+gate assertions, the four lockstep runs, the proof against release 3.0's
+RTL and the trim's rule cases. ``.ci/run`` writes release 3.3's patched RTL
+before the groups start, since steps of several groups read it. The steps run in six groups side by
 side, each group in order on its own share of the cores that make may run on
 (``CI_CPUS`` names others), and the table at the end gives every step's
 verdict and time. Only the first group builds the netlist and the placement,
@@ -2042,7 +2043,9 @@ steps took 17.6 minutes on release 3.0 (run release-3.0) and 21.6 minutes on
 release 3.1 beside the clean-checkout sign-off (run release-3.1). In groups
 they took 9.5 minutes on seven cores of a loaded machine (run ci-1), and
 with the three new steps 6.8 minutes on eight cores and 5.2 minutes on all
-fifteen (run release-3.2).
+fifteen (run release-3.2). With ``lockstep33`` the 30 steps took 4.9
+minutes on seven cores beside the clean-checkout sign-off (run
+release-3.3).
 
 History
 -------

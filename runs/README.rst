@@ -375,4 +375,16 @@ capacity.
      - 2,167
      - 0
      - 321,074
+   * - `release-3.3 <release-3.3.rst>`_
+     - a2774c1
+     - release 3.2's layout with the register crossing mended in metal (8
+       nets, 1 spare, no cell added or moved, masks ``mcon`` to ``met4``);
+       ``make signoff`` from a clean checkout, SIGNOFF PASS at 90 and 80 MHz
+       with the frozen table; the same items open as release 3.2
+     - +0.541 (90 MHz), +1.930 (80 MHz)
+     - 0
+     - +0.098
+     - 2,167 (release 3.2's)
+     - 0
+     - 321,074
 
