@@ -968,6 +968,7 @@ review of its own; the row records the case, the fix and its cover.
        resets lose no state that the other side needs: the port's copy of
        the acknowledge resets to 1 and the port waits to see it fall.
      - ``test=resets`` (the three accesses one and two edges before the
-       reset entry, alone and with both resets, at 80 and 90 MHz);
+       reset entry, alone and with both resets, at 80 and 90 MHz, and
+       ``CONTROL`` writes at the reset exit); ``test=reset_exit``;
        ``lockstep33``, ``lockstep33_bad``; ``stall_release`` (the reset
        runs fail on release 2.1 at the reset entry alone)

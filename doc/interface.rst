@@ -619,10 +619,11 @@ core takes the new frame's words once it has left reset.
    * - register port
      - keeps running; a request waits until the core has left reset and is
        then carried out, so every access completes exactly once. An access
-       that the port took while the core was in reset, or whose third rising
-       edge of ``clk`` falls at or before the edge at which the core leaves
-       reset, is carried out at that edge. An access carried out before the
-       core enters reset is acknowledged as usual and not carried out again
+       whose third rising edge of ``clk`` (section Registers) falls at or
+       before the edge at which the core leaves reset is carried out at that
+       edge, and a later one at its own edge. An access carried out before
+       the core enters reset is acknowledged as usual and not carried out
+       again
 
 .. list-table:: ``reg_rst_n`` alone
    :header-rows: 1

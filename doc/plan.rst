@@ -1563,7 +1563,8 @@ Spare cells
 The block carries 36 groups of spare cells, so that a fix to a taped-out
 chip can be made in the metal and via layers alone. The spares are added by
 the layout flow, like taps and scan, and the synthesized netlist has none.
-Their places are given under Floorplan, Spare groups' places.
+Their places are given under Floorplan, Spare groups' places. Release 3.3
+uses one, ``spare_1_2_mux2_2_0`` (eco/spares_used.csv).
 
 Groups
 ~~~~~~
@@ -2225,7 +2226,9 @@ eco3_masks``). Both sign-off configurations are release 3.3's, with a
 ``[frozen]`` table against release 3.2's routed DEF and goals of no cell
 added, removed, resized or moved and at most 20 nets routed again. The
 testbench's reset test now carries register writes and reads out one and
-two edges before the core enters reset, and fails on release 3.2's RTL.
+two edges before the core enters reset, and ``CONTROL`` writes whose third
+edge falls before, at and after the edge at which the core leaves reset,
+and fails on release 3.2's RTL.
 Release 3.3 is release 3.0 in every cycle where ``rst_n`` meets no register
 access (``make lockstep33``), and differs from it only on ``reg_ack`` and
 ``reg_rdata`` after a reset that meets one (``make lockstep33_bad``). Run

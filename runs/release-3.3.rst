@@ -27,11 +27,8 @@ request synchronizer no reset. The port's side is unchanged: its copy of the
 acknowledge resets to 1 and the port takes no request until it has seen the
 level low, so ``reg_rst_n`` alone or both resets lose nothing that the core
 still needs. An access that waits through the core's reset is now carried
-out at the edge at which the core leaves reset instead of two edges later.
-A probe run of the testbench (eight ``CONTROL`` writes taken while the core
-was in reset, on release 3.3's RTL, not committed) showed each write taking
-effect at the edge at which the core's flops first sampled the reset
-released, which the interface specification now states.
+out at the edge at which the core leaves reset instead of two edges later,
+which the interface specification now states.
 
 Tests
 -----
@@ -46,6 +43,17 @@ The two-edge case with no ``reg_clk`` edge between A and A+2 exists only at
 the run says so. With both resets ``reg_rst_n`` always cut the access before
 its acknowledge came back, so the acknowledge and read checks of that case
 were never exercised.
+
+The same test then takes ``CONTROL`` writes of 0x2 at the core's reset exit,
+with the write's third ``clk`` edge P at 8 edges before, at, and 1, 2 and 3
+edges after the edge E at which the core leaves reset, and checks from the
+ports that the write takes effect at E when P is at or before E and at P
+otherwise: with no pixel word offered, ``pix_ready`` must first rise one
+edge after that edge, and not before. ``+test=reset_exit`` runs these cases
+alone, and the extra bench runs it at another ``reg_clk`` period. On release
+3.2's RTL the writes with P at E-8, E and E+1 take effect at E+2 and the
+checks fail at both periods (for example "pix_ready first 1 after clk edge
+53806, expected after 53804"); P at E+2 and E+3 pass there.
 
 .. list-table::
    :header-rows: 1
@@ -270,9 +278,9 @@ Not run or not checked
 - The two-edge case with no ``reg_clk`` edge in between cannot occur at 80
   MHz. With both resets the access is always cut, so the both-resets cases
   check the reset values and the port's recovery only.
-- The probe run of the edge at the end of ``rst_n`` is not part of the
-  bench; the bench checks that an access after the reset completes, not
-  its edge.
+- The reset exit is checked with ``CONTROL`` writes alone, one phase of
+  ``reg_clk`` to ``clk`` for each offset in a run, and the edge of the
+  write is seen through ``pix_ready``.
 - The trial route of release 2.2's change still runs on release 3.2's
   base, not on release 3.3's layout, whose group 1_2 has no free
   ``mux2_2``.

@@ -199,8 +199,9 @@ stall_runs: $(ECO3_STAMP)
 # output pass there, the backpressure runs and every stall run fail, and every
 # failure is on STALLED. The reset runs fail too, only on the accesses that
 # meet the core's reset entry, which release 2.1 carries out a second time
-# after the reset. A build that breaks or a run without a verdict fails this
-# target.
+# after the reset, and on those that meet its exit, which release 2.1 carries
+# out two edges late. A build that breaks or a run without a verdict fails
+# this target.
 stall_release: release21_src
 	status=0; \
 	tools/marker_bench.sh -k -w $(STALL_DIR)/release -b $(BENCH_FILE) $(RELEASE21_RTL) \
@@ -216,7 +217,8 @@ stall_release: release21_src
 	    test=resets,*) \
 	      if grep -q '^BENCH PASS' $$log; then echo "$$log passed on release 2.1"; exit 1; fi; \
 	      grep -q '^BENCH FAIL cycle .* into reset ' $$log || { echo "$$log: no miss at the reset entry"; exit 1; }; \
-	      if grep '^BENCH FAIL cycle' $$log | grep -v -e ' into reset ' -e 'taken outside a frame while HOLD was 1'; then \
+	      if grep '^BENCH FAIL cycle' $$log | grep -v -e ' into reset ' -e 'taken outside a frame while HOLD was 1' \
+	        -e ' with its third clk edge at E'; then \
 	        echo "$$log: failures above are not at the reset entry"; exit 1; fi ;; \
 	    *) grep -q '^BENCH PASS' $$log || { echo "$$log failed on release 2.1"; exit 1; } ;; \
 	  esac; \
@@ -224,7 +226,7 @@ stall_release: release21_src
 	test $$(ls $(STALL_DIR)/release/test=stall_*.log | wc -l) -eq $(words $(STALL_TESTS))
 	test $$(ls $(STALL_DIR)/release/test=backpressure,*.log | wc -l) -eq 2
 	test $$(ls $(STALL_DIR)/release/test=resets,*.log | wc -l) -eq 2
-	@echo "stall runs and backpressure runs fail on release 2.1, only on STALLED, and the reset runs only at the reset entry, as expected"
+	@echo "stall runs and backpressure runs fail on release 2.1, only on STALLED, and the reset runs only at the reset entry and exit, as expected"
 
 # Lockstep against release 2.2
 # Release 2.2's RTL, with its module names prefixed, and the RTL of this
