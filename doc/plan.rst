@@ -2044,7 +2044,7 @@ steps took 17.6 minutes on release 3.0 (run release-3.0) and 21.6 minutes on
 release 3.1 beside the clean-checkout sign-off (run release-3.1). In groups
 they took 9.5 minutes on seven cores of a loaded machine (run ci-1), and
 with the three new steps 6.8 minutes on eight cores and 5.2 minutes on all
-fifteen (run release-3.2). With ``lockstep33`` the 30 steps took 4.9
+fifteen (run release-3.2). With ``lockstep33`` the 30 steps took 4.8
 minutes on seven cores beside the clean-checkout sign-off (run
 release-3.3).
 

@@ -376,7 +376,7 @@ capacity.
      - 0
      - 321,074
    * - `release-3.3 <release-3.3.rst>`_
-     - a2774c1
+     - a2774c1, 124f2c0
      - release 3.2's layout with the register crossing mended in metal (8
        nets, 1 spare, no cell added or moved, masks ``mcon`` to ``met4``);
        ``make signoff`` from a clean checkout, SIGNOFF PASS at 90 and 80 MHz

@@ -1,7 +1,7 @@
 release-3.3: the register crossing mended in metal on release 3.2
 =================================================================
 
-Release 3.3's sources are commit a2774c1. Against release 3.2 (18f8ddd) it
+Release 3.3's sources are commit 124f2c0. Against release 3.2 (18f8ddd) it
 adds eco/rtl.patch, which takes the core reset off the register port's
 crossing on the core side, and a metal-only stage on release 3.2's routed
 database that builds the patched logic from the request synchronizer's own
@@ -207,11 +207,13 @@ shapes".
 Clean checkout
 --------------
 
-A clean clone of a2774c1 with an empty build folder ran ``make signoff`` in
+A clean clone of 124f2c0 with an empty build folder ran ``make signoff`` in
 47 minutes with the layout tool on its eight threads, exit 0. Its
 synthesized netlist, release 3.2's final DEF and netlist, release 3.3's
 final DEF and netlist and the synthesis of the patched RTL came out
-byte-identical to those on which ``--record`` had written the figures.
+byte-identical to those on which ``--record`` had written the figures. (A
+first clean run on a2774c1, before the reset exit cases joined the bench,
+passed the same way, also in 47 minutes.)
 The base passed its digest (86,132 instances in 426 groups), the change
 routed its 8 nets at the first try, and every own check passed with its bad
 case: the digest and mask XOR cases, clock insertion (``reg_clk`` open under
@@ -244,17 +246,18 @@ Release bars
 ------------
 
 ``signoff run --release`` once on each configuration, in the project's
-checkout on the same layout (the build of the clean clone):
+checkout at 124f2c0 on the same layout (the build of the clean clone of
+124f2c0; the same passed on a2774c1's clean build before):
 
 .. code-block:: text
 
    PASS  lock         3 of 3 items passed, 0 s
-   PASS  frozen       8 of 8 items passed, 93 s
+   PASS  frozen       8 of 8 items passed, 123 s
    PASS  goals        9 of 9 items passed, 0 s
    PASS  record       27 of 27 items passed, 0 s
    SIGNOFF PASS marabou_pcc: 31 passed; not applicable: rebuilt, levels, faults
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  frozen       8 of 8 items passed, 95 s
+   PASS  frozen       8 of 8 items passed, 142 s
    PASS  goals        10 of 10 items passed, 0 s
    PASS  record       27 of 27 items passed, 0 s
    SIGNOFF PASS marabou_pcc_90mhz: 31 passed; not applicable: rebuilt, levels, faults
@@ -268,9 +271,10 @@ project's own checks and no items of the sign-off; they stand as in release
 CI
 --
 
-``.ci/run`` in a clean clone of a2774c1 with no HOME, on seven cores beside
-the clean-checkout sign-off: 30 steps passed in 296 s (the steps add up to
-1,224 s), ``lockstep33`` among them in 32 s.
+``.ci/run`` in a clean clone with no HOME, on seven cores beside the
+clean-checkout sign-off: 30 steps passed in 287 s on 124f2c0 (the steps add
+up to 1,210 s), and in 296 s on a2774c1, ``lockstep33`` among them in about
+32 s.
 
 Not run or not checked
 ----------------------
