@@ -1981,9 +1981,9 @@ the table names one (tests/cases/).
      - tests/proofs/release30_equivalence.ys, tests/proofs/release_equivalence.sh
      - a chip-map bit flipped in the row-end update
    * - release 3.0's RTL and release 3.3's cycle for cycle at every output,
-       with every ``rst_n`` pulse between register accesses, and differing
-       only on ``reg_ack`` and ``reg_rdata`` within 150 cycles of an
-       ``rst_n`` that meets one
+       with every ``rst_n`` pulse between register accesses, and, for the
+       check's own stimulus, differing only on ``reg_ack`` and ``reg_rdata``
+       within 150 cycles of an ``rst_n`` that meets one
      - ``lockstep33``, ``lockstep33_bad``
      - tests/lockstep_tb.sv, scripts/reset_mismatches.py
      - ``rst_n`` at any time (the known difference)
@@ -2230,6 +2230,6 @@ two edges before the core enters reset, and ``CONTROL`` writes whose third
 edge falls before, at and after the edge at which the core leaves reset,
 and fails on release 3.2's RTL.
 Release 3.3 is release 3.0 in every cycle where ``rst_n`` meets no register
-access (``make lockstep33``), and differs from it only on ``reg_ack`` and
-``reg_rdata`` after a reset that meets one (``make lockstep33_bad``). Run
-release-3.3 holds the figures.
+access (``make lockstep33``), and differs from it where ``rst_n`` meets a
+register access (interface specification, section Resets)
+(``make lockstep33_bad``). Run release-3.3 holds the figures.
